@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before any design work,
+by reviewers who had no part in it. The first pass worked ordinary traffic
+through it, the second its limits, errors and mode changes, and the third its
+area, pin, routing, timing and power budgets. A second review of the plan
+(S1 to S4) followed. Each finding below has its failing case, its severity,
+the fix, and the test or run that covers it. Bench runs are named by their
+plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A retry lets younger instructions of the warp overtake. Warp 7 issues
+       i (allocates, warp at quota) and then i+1, which releases r1. If i is
+       answered retry and i+1 completes, r1's register is freed, and the
+       replayed i reads a register that is gone.
+     - high
+     - A retry holds the warp in replay: every later instruction of the warp
+       is answered retry with no effect until the retried slot is issued
+       again.
+     - bench ``test=directed``: retry with up to six younger instructions in
+       flight
+   * - R2
+     - Reset leaves stale map rows in the macros while the free map comes out
+       all free, so a register still named by warp 5's old map is given to
+       warp 9.
+     - high
+     - After reset the rename partition writes all 32 rows empty with
+       ``iss_ready`` low. Shift returns to functional mode through a reset.
+     - bench ``test=reset``, four-state simulation
+   * - R3
+     - A released source that is also the destination (r1 = r1 + r2, release
+       on r1) is cleared and kept at once, so its register is freed while
+       still mapped.
+     - high
+     - The release is dropped unless the destination is moved to a new
+       register, in which case the old one is released after its read.
+     - bench ``test=directed``: accumulate
+   * - R4
+     - A warp at its quota retries a net-zero instruction for good, because
+       its own release is not counted. With all free rows in banks that every
+       warp's next instruction reads, every warp retries.
+     - high
+     - Releases are netted against the allocation. The quota sum is capped.
+       With no eligible free row, the source bank with the most free rows is
+       used and counted.
+     - bench ``test=directed``, ``test=quota``
+   * - R5
+     - The readies cannot fall in the cycle in which reset is asserted, so a
+       packet and a writeback are accepted at the edge that resets the logic
+       behind them.
+     - medium
+     - ``rst_n`` is registered once and the partitions reset from that
+       register. The ready flops sample ``rst_n`` directly.
+     - bench ``test=reset`` with every valid held high
+   * - R6
+     - Fixed priority of writeback port 0 holds a port 1 write back without
+       bound, so a consumer issued after the write reads stale data.
+     - high
+     - The ports take turns on a collision, and the interface states that a
+       read issued one edge after a writeback's transfer sees the data.
+     - bench ``test=directed``: both ports on one bank with dependent reads
+   * - R7
+     - An instruction that names one register twice, both with release, frees
+       it twice and the row is handed to two destinations.
+     - medium
+     - Only the last request naming the register carries the release.
+     - bench ``test=directed``: duplicate released sources
+   * - R8
+     - A map write that lands at edge 6 is missed by a rename three
+       instructions later, which keeps a register that is then freed.
+     - medium
+     - The bypass covers every instruction of the warp whose write has not
+       reached the macros, and a same-edge read and write returns the old row.
+     - bench ``test=directed``: release and redefinition 1 to 5 apart
+   * - R9
+     - The space from ``u_rename`` to ``u_bank2`` came to 17 um, over the
+       12 um limit for plain channels.
+     - medium
+     - The rename partition takes the whole height of the middle stripe, so
+       every plain channel is 10 um.
+     - floorplan check in CI (channel widths)
+   * - R10
+     - The stripe heights added to 280 um, not the stated 290 um.
+     - low
+     - The table was corrected (superseded by S3's floorplan).
+     - floorplan check in CI (outline and aspect)
+   * - R11
+     - The top cannot be built in 15,000 cells: the read-return buffers,
+       writeback registers and steering alone come to about 9,300.
+     - low
+     - The first synthesis decides the planned size.
+     - cell counts at first synthesis in ``runs/``
+
+Two points were left as risks. The two-entry read-return buffer works only if
+the bank's read pipeline stalls on the registered ready and starts a macro read
+only with a stage free to catch its data. The macro orientation point was
+taken up again by S3.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - All 32 quotas at 32 add up to 1,024. Each warp maps 32 registers and
+       the free map is empty. Every warp's next instruction is r40 = r1 + r2
+       with r1 released: the netted count passes the quota, no bank has a
+       free register, and all 32 warps retry for good.
+     - high
+     - The quota sum is capped at 1,023 and a quota below the warp's mapped
+       count is refused, so one register is always free or about to be freed
+       by a pending read, and a net-zero instruction can complete.
+     - bench ``test=quota``: all warps at quota with the sum at 1,023
+   * - S2
+     - Warp 0 releases r5 (register 300), which is then given to warp 1.
+       Warp 0 names r5 with release again. Sent as a read with its stale
+       number, it reads warp 1's data and frees register 300 under warp 1.
+     - high
+     - An unmapped source releases nothing and changes no count. It is sent
+       as a zero request, which the bank answers with zero data and its tag.
+     - bench ``test=directed``: unmapped released source
+   * - S3
+     - All bank SRAMs were turned by 90 degrees to face their pins north. In a
+       FinFET process fins and gates run one way across the die, so a turned
+       macro cannot be built, although its abstract places and routes.
+     - high
+     - Macros keep R0, R180, MX or MY. Each bank is a block as tall as its
+       macros, and the four banks stand in two rows of two with the rename
+       partition between the rows. Half of each bank's data crosses the
+       centre line in the top.
+     - floorplan check in CI (macro orientation)
+   * - S4
+     - r1 = r1 * r2 + r3 with r1 in bank 0, r2 in bank 1 and r3 in bank 2
+       keeps its destination in bank 0, a source bank, while bank 3 is idle.
+       A stream of them halves the rename rate.
+     - medium
+     - A mapped destination in a source bank is moved to a new register in an
+       eligible bank when one has a free register. The old register is
+       released with the instruction's read of that bank, after every earlier
+       read of it.
+     - bench ``test=directed``: moved destination

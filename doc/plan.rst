@@ -1,0 +1,346 @@
+Cheonan-PRF plan
+================
+
+Cheonan-PRF is the renamed register file of one GPU shader sub-partition. It
+holds 1,024 physical registers of 16 lanes by 32 bits for 32 warps of 64
+architectural registers, so the file runs 2:1 oversubscribed. A register is
+taken on a warp's first write of an architectural register and given back
+after the last read, which the compiler marks with a release flag. The block
+is built in ASAP7 at 800 MHz at the SS corner (0.63 V, 100 C).
+
+The renaming follows the map table and free list of "Superscalar Processors:
+Register Renaming, Reorder Buffers, and How Modern Cores Extract ILP"
+(section 2.1), with the hardware threads of its section 13.1 taken as warps.
+Here renaming virtualizes capacity. It does not remove false dependencies,
+because the warp scheduler's scoreboard already orders a warp's reads and
+writes.
+
+What is seen at the ports is specified in ``interface.rst``. This document
+covers how the block is built.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros
+     - estimated cells
+     - signal layers
+   * - top
+     - ``prf_top``
+     - 1
+     - none of its own
+     - 15,000
+     - M1 to M7
+   * - rename partition
+     - ``prf_rename``
+     - ``u_rename``
+     - 16 ``fakeregfile_32x46``
+     - 20,000
+     - M1 to M5
+   * - bank partition
+     - ``prf_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 5 ``fakeram_256x128`` each
+     - 19,000
+     - M1 to M6
+
+M8 and M9 carry power only. The clock is ``clk`` and the reset ``rst_n``
+(active low, synchronous). The modes are ``func`` (1.25 ns) and ``shift``
+(scan shift, 10 ns). The write-buffer depth ``WB_DEPTH`` of ``prf_bank`` is the
+sizing parameter (2 or 3). The SRAMs sit behind two wrappers
+(``prf_map_ram``, ``prf_bank_ram``) and the clock gates behind one
+(``prf_clock_gate``, around ``ICGx1_ASAP7_75t_R``).
+
+A physical register ``p[9:0]`` lives in bank ``p[9:8]`` at row ``p[7:0]``. A
+map entry is 11 bits (a valid bit and ``p``), so a warp's map row is 64
+entries or 704 bits. Rename macro ``k`` holds entries ``4k`` to ``4k+3`` in its
+bits 43:0, entry ``j`` of the macro at bits ``11j+10:11j`` with the valid bit
+on top. A bank row is 16 lanes of a (39,32) SEC-DED codeword, 624 of the 640
+bits of its five macros. Lane ``L`` sits at row bits ``39L+38:39L`` and macro
+``m`` holds row bits ``128m+127:128m``.
+
+Pipeline
+--------
+
+We count the clock edges from the one that accepts an instruction at the issue
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - what is registered
+   * - 1
+     - top, north strip
+     - issue register
+   * - 2
+     - rename
+     - input register
+   * - 3
+     - rename
+     - map row read from the sixteen macros (data about 220 ps after the edge)
+   * - 4
+     - rename
+     - sources selected from the 704-bit row and bypassed
+   * - 5
+     - rename
+     - allocation, response and read requests
+   * - 6
+     - top, middle
+     - request queues and response FIFO
+   * - 7
+     - bank
+     - request register
+   * - 8
+     - bank
+     - macro read, or write-buffer forward
+   * - 9
+     - bank
+     - corrected data in the read-return register
+   * - 10
+     - top, north strip
+     - two-entry read-return buffer
+
+The operand is taken at the port at edge 11, so the latency is 10 against the
+specification's bound of 12. That leaves two cycles for stages that placement
+may ask for.
+
+Every partition output is driven by a flop, and every partition input is
+captured in a flop before it feeds more than a few gates. Readies that cross a
+partition boundary (``req_ready`` from a bank, ``rr_ready`` into a bank) are
+flop outputs, and a sender may transfer whenever such a ready was high. This
+keeps every path between levels a plain flop-to-flop wire with repeaters, which
+the port budgets below rely on.
+
+Rename partition
+----------------
+
+The rename partition takes one packet a cycle and never stalls. The top only
+issues into it when the request queues and the response FIFO have room.
+
+Map row read
+~~~~~~~~~~~~
+
+The input register addresses the warp's row in all sixteen macros at once. The
+row comes back after edge 3, and the three sources are selected from it by
+64-to-1 multiplexers of 11 bits. A write changes at most four entries (the
+destination and up to three releases), and because the macros have a bit mask
+it writes only those entries, with no read-modify-write. The write lands one
+edge after the allocation.
+
+Bypass and the rename loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read and a write of one row at the same edge return the old row, so every
+earlier instruction of the warp whose write has not reached the macros before
+the read must be applied by bypass. That is up to three instructions ahead of
+the one being read. Updates of instructions two or more ahead are applied at
+edge 4 from a small table of pending writes. The instruction directly ahead is
+still being allocated in the same cycle, so its result is applied inside the
+allocation stage from its registered outcome.
+
+This makes the allocation stage a one-cycle loop: the mapping, the releases,
+the bank choice, the warp's count, the free-register queues, the rotating
+pointer and the replay hold of one instruction feed the next one. Everything
+that does not depend on the previous instruction is computed at edge 4, and
+the loop only compares the three sources and the destination against the
+previous instruction's destination and releases, forms a 4-bit mask of source
+banks, and picks a bank.
+
+Free map
+~~~~~~~~
+
+The 1,024-bit free map is held in flops. Each bank has a short queue of
+prefetched free rows that a find-first search over that bank's 256 bits
+refills, so the allocation picks among four queue heads and does no search. A
+row that is in a queue is not marked free in the map. Up to eight registers
+are freed in a cycle: a released read and a moved destination's old register
+from each bank. The free count of a bank includes its queue.
+
+Release rules
+~~~~~~~~~~~~~
+
+A released source's map entry is cleared at rename time and the warp's count
+falls, while the physical register is returned to the free map only when its
+bank reports the read done. Because the request queues are in order, a release
+that travels with a read is only reported after every earlier read of that
+register in that bank. The same holds for the old register of a moved
+destination, which travels with the instruction's own read of that bank (there
+is always one, since the destination is moved only when its bank is a source
+bank).
+
+Configuration
+~~~~~~~~~~~~~
+
+Quotas, the mapped counts, the policy, the free counts and the fallback count
+live in the rename partition. Configuration packets pass through its pipeline
+like instructions, so they act in order. Packets for the top's registers
+(error counts and injection) are marked and answered by the top when the
+response arrives there.
+
+Bank partition
+--------------
+
+Each bank performs one access a cycle on its single-ported macros. A request
+is registered at the bank's edge, and the macro read (or the write-buffer
+forward) follows at the next edge. The corrected data is registered in the
+read-return register one edge later. The read pipeline stalls in place on the
+registered ready from the top, and a macro read is started only when a stage
+is free to catch its data, because the macro's output is not held after the
+next edge.
+
+Writes arrive at most one a cycle and are always taken. They are encoded on
+the way into the write buffer. A read has priority over a drain, and the
+buffer drains on a cycle with no read to start, or takes the cycle when all
+``WB_DEPTH`` entries are full. A second write to a buffered row replaces the
+entry, and a read of a buffered row returns the buffered data. The corrector
+sits after the macros and after the forward.
+
+Top level
+---------
+
+Request queues and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds one request queue per bank, which takes up to three requests a
+cycle in operand order and gives one. Because the queues are written five
+edges after the issue, the issue ready reserves room for an instruction's
+requests in every queue when it is accepted, and the rename output returns
+what was not used. The queue depth is set so that a conflict-free stream of
+three-source instructions never drops ``iss_ready``.
+
+Writeback
+~~~~~~~~~
+
+Each writeback port has one input register at the pins. The registers are
+steered to per-bank write registers that drive the banks. When both target one
+bank, the ports take turns, so a waiting writeback always goes before a
+younger one and reaches its bank within three edges of its transfer. A read
+issued one edge after the writeback reaches the bank six edges later, so it
+finds the data in the write buffer or the macros.
+
+Read return
+~~~~~~~~~~~
+
+Each read return leaves its bank through the bank's registered stage and is
+held at the north edge in a two-entry buffer. The ready from the pin is
+registered there before it travels to the bank, about 230 um away, and the
+second entry catches the beat that the bank sends in the cycle in which that
+registered ready falls.
+
+Clock, reset and test
+---------------------
+
+``clk`` enters at the centre of the south edge. The top builds a trunk up the
+centre line with a branch to each partition's clock pin at the centre of its
+north edge. Each partition builds its own tree, and the top balances its own
+registers against the partitions' latencies from their timing views.
+
+``rst_n`` is registered once in the top, and every partition is reset from
+that register. The readies of the issue and writeback ports sample ``rst_n``
+directly, so they fall at the edge that captures the reset and rise only once
+all logic behind them has left reset. The map macros are not cleared by reset,
+so the rename partition writes all 32 rows empty after reset while
+``iss_ready`` stays low.
+
+Every register is scanned and every reset is synchronous, because ASAP7's scan
+flops have no reset pin. Each partition has eight chains with scan ports in its
+RTL, and the top's own registers form sixteen chains, 56 in all. Scan shift
+returns to functional mode through a reset. Clock gates sit on the
+write-buffer entries, the request queues and the wide pipeline registers, with
+their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The north-edge pins are lane-major with lane 0 west, in the operand
+collectors' order, so every read-return and writeback port spreads across the
+whole width of the die.
+
+The SRAMs keep their drawn orientation (R0, R180, MX or MY only). In a FinFET
+process the fins and gates run one way across the die, and a macro turned by
+90 degrees cannot be built, even though its abstract can be placed and routed.
+A ``fakeram_256x128`` is 16.72 um wide and 84 um tall with its pins on one
+long edge. A bank can therefore not be a stripe as wide as the die: a stripe
+tall enough for the macros would hold the bank at about a quarter of its
+utilization target. Each bank is instead a block about as tall as its macros,
+with the five macros in a row along its south edge, pins facing the logic
+beside them, and lanes running west to east.
+
+The four banks stand in two rows of two, with the rename partition and the
+top's queues in a middle stripe between the rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stripe, north to south
+     - height (um)
+     - contents
+   * - north strip
+     - about 40
+     - issue register, writeback input registers, read-return buffers, all
+       port pins
+   * - ``u_bank0`` (west), ``u_bank1`` (east)
+     - about 88
+     - bank partitions, with a 10 um channel between them
+   * - channel
+     - 10
+     - repeaters, bank pins
+   * - middle
+     - about 46
+     - ``u_rename`` in the centre, request queues, steering and counters at
+       both sides
+   * - channel
+     - 10
+     - repeaters, rename and bank pins
+   * - ``u_bank2`` (west), ``u_bank3`` (east)
+     - about 88
+     - bank partitions, with a 10 um channel between them
+   * - south strip
+     - 12
+     - clock, reset and scan pins
+
+The exact heights and widths follow from the first synthesis and the
+utilization targets (54% for a bank and 52% for the rename partition, macros
+included), and are given under Sizes.
+
+Because each bank now spans only half of the die's width, half of each bank's
+read return and half of each bank's write data cross the centre line to reach
+their lanes' pins. The north banks' buses are spread horizontally in the north
+strip on M4 and M6, and the south banks' in the middle stripe, and both run
+north on M7 over the banks. This crossing is the main routing risk of the top.
+
+Timing budgets
+--------------
+
+The port budgets of the top are the specification's. Inputs of the issue port
+arrive 680 ps after the clock, those of the writeback ports 625 ps, and
+read-return outputs must reach the pin 500 ps before the next edge. Signals that
+run against an interface's flow (the readies and the issue response) get the
+same share of the cycle on the outside. Clock, reset and scan ports get 625 ps
+in ``func``, and every port 5 ns in ``shift``. Minimum delays are 0.
+
+Power
+-----
+
+The top's grid is a mesh on M8 and M9 fed from bumps on a regular pitch, which
+sign-off is given as its power sources. The bank grid runs rails on M1 and M2
+and straps on M5 and M6, with its pins on M6, and the rename grid ends on M5.
+The specification's static-drop limit of 3% per rail is shared out as 2% for
+the top and 1% for each partition, since the drops of the levels add. Each
+``fakeram_256x128`` is taken at 4 mW and each ``fakeregfile_32x46`` at 1 mW.
+
+Deviations
+----------
+
+The bank rule (a destination goes to a bank that none of its sources uses) is
+broken in one case: when no eligible bank has a free register, the register is
+taken from the source bank with the most free registers, and the event is
+counted in FALLBACK. Without it, every warp can wait for good on one full
+bank.
