@@ -1,0 +1,1773 @@
+// Scheduler, execution units and operand collectors of the prf_top testbench
+package prf_bench_pkg;
+
+  import prf_pkg::*;
+  import prf_model_pkg::*;
+
+  typedef struct {
+    int      id;
+    longint  seq;
+    packet_t pkt;
+    bit      has_slot;
+    int      reads;
+  } item_t;
+
+  typedef struct {
+    bit [9:0]   preg;
+    bit [511:0] data;
+    longint     due;
+    int         port;
+    int         warp;
+    int         areg;
+    bit         stale;
+    bit         gated;
+  } wb_item_t;
+
+  class prf_bench;
+
+    virtual prf_bench_if vif;
+
+    // ------------------------------------------------------------------
+    // bench state
+
+    prf_model model;
+
+    string   test_name;
+    int      seed;
+    longint  cycle;
+    int      bench_errors;
+    bit      checks_on;
+    bit      prev_low;
+    bit      finished;
+
+    // issue side
+    item_t   prog [WARPS][$];
+    item_t   cfg_queue [$];
+    item_t   sent [$];
+    item_t   iss_item;
+    bit      iss_busy;
+    bit      issue_enable;
+    int      next_id;
+    longint  next_seq [WARPS];
+    bit      replay_wait [WARPS];
+    int      in_flight_warp [WARPS];
+    int      pick_mode;            // 0 random warp, 1 round robin, 2 lowest warp first
+    int      rr_pointer;
+    longint  issue_gap;
+    longint  last_issue_edge;
+
+    // scoreboard of the scheduler
+    int      wb_pending [WARPS][ARCH_REGS];
+
+    // operand collector slots
+    int      slot_owner    [64];
+    int      slot_expected [64];
+    int      slot_seen     [64];
+    longint  slot_issue_edge [64];
+    longint  slot_free_after [64];
+
+    // writebacks
+    wb_item_t wb_queue [$];
+    wb_item_t wb_item  [2];
+    bit       wb_busy  [2];
+    int       wb_delay_min, wb_delay_max;
+    int       wb_port_mode;        // 0 random, 1 alternate
+    int       wb_alternate;
+    bit       wb_gate;
+
+    // readies
+    int       rr_ready_pct;
+    int       rsp_ready_pct;
+    bit [3:0] rr_hold;
+
+    // responses seen by directed tests
+    response_t rsp_last [int];
+    bit        rsp_final [int];
+
+    // generators
+    int       gen_mode;            // 0 none, 1 random, 2 conflict-free workload
+    int       gen_budget;
+    bit       gen_live  [WARPS][ARCH_REGS];
+    int       gen_count [WARPS];
+    int       gen_limit [WARPS];
+    int       gen_regs;
+    int       gen_release_pct;
+    int       gen_unmapped_pct;
+
+    // statistics
+    longint   n_instr_issued, n_rr_transfers, n_wb_transfers, n_responses;
+    longint   last_progress;
+    int       latency_max;
+    longint   release_edge;
+    bit       wait_wb_ready [2];
+    bit       wait_iss_ready;
+    bit       first_packet_pending;
+    int       first_packet_ok;
+    int       n_dependent_next;
+    longint   wb_last_edge [WARPS][ARCH_REGS];
+
+    // previous samples for the hold checks
+    bit         prev_rsp_stall;
+    response_t  prev_rsp;
+    bit [3:0]   prev_rr_stall;
+    bit [7:0]   prev_rr_tag  [4];
+    bit [511:0] prev_rr_data [4];
+    bit         prev_rr_err  [4];
+
+    // writeback fairness check
+    bit       fair_check;
+    int       fair_bank;
+    int       fair_miss [2];
+    int       fair_window;
+
+    localparam int WATCHDOG = 4000;
+    bit       trace;
+
+    function void fail(string msg);
+      bench_errors++;
+      if (bench_errors <= 40) $display("BENCH FAIL bench @%0d: %s", cycle, msg);
+    endfunction
+
+    function int total_errors();
+      return bench_errors + model.errors;
+    endfunction
+
+    function bit [511:0] random_data();
+      bit [511:0] d;
+      for (int l = 0; l < LANES; l++) d[32 * l +: 32] = $urandom;
+      return d;
+    endfunction
+
+    function void clear_bench();
+      for (int w = 0; w < WARPS; w++) begin
+        prog[w].delete();
+        replay_wait[w] = 0;
+        in_flight_warp[w] = 0;
+        for (int r = 0; r < ARCH_REGS; r++) begin
+          wb_pending[w][r] = 0;
+          wb_last_edge[w][r] = -10;
+          gen_live[w][r] = 0;
+        end
+        gen_count[w] = 0;
+      end
+      cfg_queue.delete();
+      sent.delete();
+      wb_queue.delete();
+    endfunction
+
+    function void init_bench();
+      cycle = 0;
+      bench_errors = 0;
+      checks_on = 0;
+      prev_low = 0;
+      finished = 0;
+      iss_busy = 0;
+      issue_enable = 1;
+      next_id = 1;
+      pick_mode = 0;
+      rr_pointer = 0;
+      issue_gap = 0;
+      last_issue_edge = 0;
+      for (int w = 0; w < WARPS; w++) begin
+        next_seq[w] = 0;
+        gen_limit[w] = 12;
+      end
+      for (int s = 0; s < 64; s++) begin
+        slot_owner[s] = -1;
+        slot_expected[s] = 0;
+        slot_seen[s] = 0;
+        slot_issue_edge[s] = 0;
+        slot_free_after[s] = 0;
+      end
+      wb_busy[0] = 0;
+      wb_busy[1] = 0;
+      wb_delay_min = 1;
+      wb_delay_max = 6;
+      wb_port_mode = 0;
+      wb_alternate = 0;
+      wb_gate = 1;
+      rr_ready_pct = 100;
+      rsp_ready_pct = 100;
+      rr_hold = 0;
+      gen_mode = 0;
+      gen_budget = 0;
+      gen_regs = 24;
+      gen_release_pct = 25;
+      gen_unmapped_pct = 6;
+      n_instr_issued = 0;
+      n_rr_transfers = 0;
+      n_wb_transfers = 0;
+      n_responses = 0;
+      last_progress = 0;
+      latency_max = 0;
+      release_edge = 0;
+      wait_wb_ready[0] = 0;
+      wait_wb_ready[1] = 0;
+      wait_iss_ready = 0;
+      first_packet_pending = 0;
+      first_packet_ok = 0;
+      n_dependent_next = 0;
+      prev_rsp_stall = 0;
+      prev_rr_stall = 0;
+      fair_check = 0;
+      fair_bank = 0;
+      fair_miss[0] = 0;
+      fair_miss[1] = 0;
+      fair_window = 0;
+      clear_bench();
+    endfunction
+
+    // ------------------------------------------------------------------
+    // packets
+
+    function packet_t blank_packet(int warp);
+      packet_t p;
+      p.cfg = 0;
+      p.warp = warp;
+      p.slot = 0;
+      for (int n = 0; n < 3; n++) begin
+        p.src_reg[n] = 0;
+        p.src_valid[n] = 0;
+        p.src_release[n] = 0;
+      end
+      p.dst_reg = 0;
+      p.dst_valid = 0;
+      p.stamp = 0;
+      return p;
+    endfunction
+
+    function int push_packet(packet_t p);
+      item_t it;
+      it.id = next_id++;
+      it.pkt = p;
+      it.has_slot = 0;
+      it.reads = p.src_valid[0] + p.src_valid[1] + p.src_valid[2];
+      if (p.cfg) begin
+        it.seq = 0;
+        cfg_queue.push_back(it);
+      end else begin
+        it.seq = next_seq[p.warp]++;
+        prog[p.warp].push_back(it);
+      end
+      return it.id;
+    endfunction
+
+    // sources as register numbers, -1 for none; rel bit N releases source N
+    function int push_instr(int warp, int s0, int s1, int s2, int dst, bit [2:0] rel = 3'b000);
+      packet_t p = blank_packet(warp);
+      int s [3];
+      s[0] = s0;
+      s[1] = s1;
+      s[2] = s2;
+      for (int n = 0; n < 3; n++) begin
+        p.src_valid[n] = s[n] >= 0;
+        p.src_reg[n] = s[n] >= 0 ? s[n] : $urandom % 64;
+        p.src_release[n] = rel[n];
+      end
+      p.dst_valid = dst >= 0;
+      p.dst_reg = dst >= 0 ? dst : $urandom % 64;
+      return push_packet(p);
+    endfunction
+
+    function int push_cfg(int addr, int index, bit write, int data = 0);
+      packet_t p = blank_packet(index);
+      p.cfg = 1;
+      p.slot = $urandom % 64;
+      p.src_reg[0] = addr;
+      p.src_reg[1] = data[5:0];
+      p.src_reg[2] = data[11:6];
+      p.dst_valid = write;
+      // ignored fields carry noise
+      p.src_valid[0] = $urandom % 2;
+      p.src_valid[1] = $urandom % 2;
+      p.src_valid[2] = $urandom % 2;
+      p.src_release[0] = $urandom % 2;
+      p.src_release[1] = $urandom % 2;
+      p.src_release[2] = $urandom % 2;
+      p.dst_reg = $urandom % 64;
+      return push_packet(p);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // scheduler
+
+    function bit hazard_free(item_t it);
+      packet_t p = it.pkt;
+      for (int n = 0; n < 3; n++)
+        if (p.src_valid[n] && wb_pending[p.warp][p.src_reg[n]] != 0) return 0;
+      if (p.dst_valid && wb_pending[p.warp][p.dst_reg] != 0) return 0;
+      return 1;
+    endfunction
+
+    function bit reads_fresh(item_t it);
+      for (int n = 0; n < 3; n++)
+        if (it.pkt.src_valid[n] && wb_last_edge[it.pkt.warp][it.pkt.src_reg[n]] == cycle) return 1;
+      return 0;
+    endfunction
+
+    function int free_slot();
+      int start = $urandom % 64;
+      for (int k = 0; k < 64; k++) begin
+        int s = (start + k) % 64;
+        if (slot_owner[s] < 0 && slot_free_after[s] <= cycle) return s;
+      end
+      return -1;
+    endfunction
+
+    function bit warp_can_issue(int w);
+      if (replay_wait[w] && in_flight_warp[w] != 0) return 0;
+      if (prog[w].size() == 0 && gen_mode != 0) generate_for(w);
+      if (prog[w].size() == 0) return 0;
+      return hazard_free(prog[w][0]);
+    endfunction
+
+    function void pick_issue();
+      int order [$];
+      if (!issue_enable) return;
+      if (issue_gap != 0 && cycle < last_issue_edge + issue_gap) return;
+      if (cfg_queue.size() != 0) begin
+        iss_item = cfg_queue.pop_front();
+        iss_busy = 1;
+        return;
+      end
+      for (int k = 0; k < WARPS; k++) order.push_back(pick_mode == 1 ? (rr_pointer + k) % WARPS : k);
+      if (pick_mode == 0) begin
+        order.shuffle();
+        // a read of a register written at this edge goes first
+        for (int k = 0; k < WARPS; k++) begin
+          int w = order[k];
+          if (prog[w].size() != 0 && reads_fresh(prog[w][0])) begin
+            order.delete(k);
+            order.push_front(w);
+            break;
+          end
+        end
+      end
+      for (int k = 0; k < WARPS; k++) begin
+        int w = order[k];
+        if (!warp_can_issue(w)) continue;
+        if (!prog[w][0].has_slot) begin
+          int s = free_slot();
+          if (s < 0) return;
+          prog[w][0].has_slot = 1;
+          prog[w][0].pkt.slot = s;
+          slot_owner[s] = prog[w][0].id;
+        end
+        iss_item = prog[w].pop_front();
+        iss_busy = 1;
+        rr_pointer = (w + 1) % WARPS;
+        return;
+      end
+    endfunction
+
+    function void requeue(item_t it);
+      int w = it.pkt.warp;
+      int at = prog[w].size();
+      for (int i = 0; i < prog[w].size(); i++)
+        if (prog[w][i].seq > it.seq) begin
+          at = i;
+          break;
+        end
+      prog[w].insert(at, it);
+    endfunction
+
+    function void release_slot(int s);
+      slot_owner[s] = -1;
+      slot_expected[s] = 0;
+      slot_seen[s] = 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // generators
+
+    function void generate_for(int w);
+      if (gen_mode == 1 && gen_budget > 0) begin
+        generate_random(w);
+        gen_budget--;
+      end else if (gen_mode == 2) generate_workload(w);
+    endfunction
+
+    function void apply_to_view(packet_t p);
+      int w = p.warp;
+      for (int n = 0; n < 3; n++) begin
+        bit rel = 0;
+        bit last = 1;
+        if (!p.src_valid[n] || !gen_live[w][p.src_reg[n]]) continue;
+        for (int m = 0; m < 3; m++) begin
+          if (!p.src_valid[m] || p.src_reg[m] != p.src_reg[n]) continue;
+          if (m > n) last = 0;
+          if (p.src_release[m]) rel = 1;
+        end
+        if (last && rel && !(p.dst_valid && p.dst_reg == p.src_reg[n])) begin
+          gen_live[w][p.src_reg[n]] = 0;
+          gen_count[w]--;
+        end
+      end
+      if (p.dst_valid && !gen_live[w][p.dst_reg]) begin
+        gen_live[w][p.dst_reg] = 1;
+        gen_count[w]++;
+      end
+    endfunction
+
+    function int view_count_after(packet_t p);
+      int w = p.warp;
+      int c = gen_count[w];
+      for (int n = 0; n < 3; n++) begin
+        bit rel = 0;
+        bit last = 1;
+        if (!p.src_valid[n] || !gen_live[w][p.src_reg[n]]) continue;
+        for (int m = 0; m < 3; m++) begin
+          if (!p.src_valid[m] || p.src_reg[m] != p.src_reg[n]) continue;
+          if (m > n) last = 0;
+          if (p.src_release[m]) rel = 1;
+        end
+        if (last && rel && !(p.dst_valid && p.dst_reg == p.src_reg[n])) c--;
+      end
+      if (p.dst_valid && !gen_live[w][p.dst_reg]) c++;
+      return c;
+    endfunction
+
+    function void generate_random(int w);
+      packet_t p = blank_packet(w);
+      int live [$];
+      int free_regs [$];
+      int release_pct = gen_release_pct;
+      for (int r = 0; r < gen_regs; r++) begin
+        if (gen_live[w][r]) live.push_back(r);
+        else free_regs.push_back(r);
+      end
+      if (gen_count[w] >= gen_limit[w] - 1) release_pct = 2 * gen_release_pct;
+      for (int n = 0; n < 3; n++) begin
+        int c = $urandom % 100;
+        if ($urandom % 100 >= 75) continue;
+        p.src_valid[n] = 1;
+        if (live.size() == 0 || c < gen_unmapped_pct) p.src_reg[n] = $urandom % gen_regs;
+        else if (c < gen_unmapped_pct + 10 && n > 0 && p.src_valid[n - 1]) p.src_reg[n] = p.src_reg[n - 1];
+        else p.src_reg[n] = live[$urandom % live.size()];
+        p.src_release[n] = ($urandom % 100) < release_pct;
+      end
+      if ($urandom % 100 < 80) begin
+        p.dst_valid = 1;
+        if (live.size() != 0 && ($urandom % 100 < 45 || free_regs.size() == 0)) p.dst_reg = live[$urandom % live.size()];
+        else if (free_regs.size() != 0) p.dst_reg = free_regs[$urandom % free_regs.size()];
+        else p.dst_valid = 0;
+        if (p.dst_valid && view_count_after(p) > gen_limit[w]) begin
+          if (live.size() != 0) p.dst_reg = live[$urandom % live.size()];
+          else p.dst_valid = 0;
+        end
+      end
+      if (!p.dst_valid) p.dst_reg = $urandom % 64;
+      apply_to_view(p);
+      void'(push_packet(p));
+    endfunction
+
+    // Three sources in three banks and a new destination, so that only the
+    // fourth bank is eligible. Needs the warp's map to be settled.
+    function void generate_workload(int w);
+      int avail [4][$];
+      int own [4];
+      int dst_bank = -1;
+      int best = 1000;
+      int order [$];
+      int src [3];
+      int banks [3];
+      int k = 0;
+      int most = -1;
+      int rel = 0;
+      int new_reg [$];
+      packet_t p = blank_packet(w);
+      if (in_flight_warp[w] != 0) return;
+      for (int b = 0; b < 4; b++) own[b] = 0;
+      for (int r = 0; r < ARCH_REGS; r++) begin
+        if (!model.map_valid[w][r]) begin
+          if (wb_pending[w][r] == 0) new_reg.push_back(r);
+          continue;
+        end
+        own[model.map_preg[w][r][9:8]]++;
+        if (wb_pending[w][r] == 0) avail[model.map_preg[w][r][9:8]].push_back(r);
+      end
+      if (new_reg.size() == 0) return;
+      for (int b = 0; b < 4; b++) order.push_back(b);
+      order.shuffle();
+      foreach (order[i]) begin
+        int d = order[i];
+        bit ok = 1;
+        for (int b = 0; b < 4; b++) if (b != d && avail[b].size() == 0) ok = 0;
+        if (ok && own[d] < best) begin
+          best = own[d];
+          dst_bank = d;
+        end
+      end
+      if (dst_bank < 0) return;
+      for (int b = 0; b < 4; b++) begin
+        if (b == dst_bank) continue;
+        banks[k] = b;
+        src[k] = avail[b][$urandom % avail[b].size()];
+        k++;
+      end
+      for (int i = 0; i < 3; i++) if (most < 0 || own[banks[i]] > own[banks[most]]) most = i;
+      for (int i = 0; i < 3; i++) begin
+        int n = (i + w) % 3;
+        p.src_valid[n] = 1;
+        p.src_reg[n] = src[i];
+        p.src_release[n] = i == most;
+      end
+      p.dst_valid = 1;
+      p.dst_reg = new_reg[$urandom % new_reg.size()];
+      void'(push_packet(p));
+    endfunction
+
+    // ------------------------------------------------------------------
+    // writebacks
+
+    function void schedule_writeback(item_t it, bit [9:0] preg);
+      wb_item_t x;
+      x.preg = preg;
+      x.data = random_data();
+      x.due = cycle + wb_delay_min + ($urandom % (wb_delay_max - wb_delay_min + 1));
+      x.warp = it.pkt.warp;
+      x.areg = it.pkt.dst_reg;
+      x.stale = 0;
+      x.gated = !wb_gate;
+      if (wb_port_mode == 1) begin
+        x.port = wb_alternate;
+        wb_alternate ^= 1;
+      end else x.port = -1;
+      wb_queue.push_back(x);
+    endfunction
+
+    function void pick_writeback(int port);
+      for (int i = 0; i < wb_queue.size(); i++) begin
+        if (wb_queue[i].gated || wb_queue[i].due > cycle) continue;
+        if (wb_queue[i].port >= 0 && wb_queue[i].port != port) continue;
+        if (wb_queue[i].port < 0 && $urandom % 4 == 0) continue;
+        wb_item[port] = wb_queue[i];
+        wb_queue.delete(i);
+        wb_busy[port] = 1;
+        return;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // reset handling
+
+    function void on_reset();
+      model.reset();
+      for (int i = 0; i < sent.size(); i++) begin
+        int s = sent[i].pkt.slot;
+        if (!sent[i].pkt.cfg) begin
+          release_slot(s);
+          slot_free_after[s] = cycle + 400;
+        end
+      end
+      for (int s = 0; s < 64; s++) begin
+        if (slot_owner[s] >= 0 && !(iss_busy && iss_item.id == slot_owner[s])) begin
+          release_slot(s);
+          slot_free_after[s] = cycle + 400;
+        end
+      end
+      clear_bench();
+      for (int p = 0; p < 2; p++) wb_item[p].stale = 1;
+      if (iss_busy && !iss_item.pkt.cfg) begin
+        iss_item.seq = next_seq[iss_item.pkt.warp]++;
+        apply_to_view(iss_item.pkt);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // per-edge sampling and checking
+
+    // read-return ports by bank
+    function bit [3:0] rr_valid();
+      return {vif.rr3_valid, vif.rr2_valid, vif.rr1_valid, vif.rr0_valid};
+    endfunction
+
+    function bit [3:0] rr_err();
+      return {vif.rr3_err, vif.rr2_err, vif.rr1_err, vif.rr0_err};
+    endfunction
+
+    function bit [7:0] rr_tag(int b);
+      case (b)
+        0: return vif.rr0_tag;
+        1: return vif.rr1_tag;
+        2: return vif.rr2_tag;
+        default: return vif.rr3_tag;
+      endcase
+    endfunction
+
+    function bit [511:0] rr_data(int b);
+      case (b)
+        0: return vif.rr0_data;
+        1: return vif.rr1_data;
+        2: return vif.rr2_data;
+        default: return vif.rr3_data;
+      endcase
+    endfunction
+
+    function void check_reset_outputs();
+      if (vif.iss_ready !== 1'b0) fail("iss_ready high during reset");
+      if (vif.iss_rsp_valid !== 1'b0) fail("iss_rsp_valid high during reset");
+      if (rr_valid() !== 4'b0) fail($sformatf("rr valid %b during reset", rr_valid()));
+      if (vif.wb0_ready !== 1'b0) fail("wb0_ready high during reset");
+      if (vif.wb1_ready !== 1'b0) fail("wb1_ready high during reset");
+    endfunction
+
+    function void sample();
+      bit iss_x;
+      bit rsp_x;
+      bit [1:0] wb_x;
+      bit [3:0] rr_x;
+      cycle++;
+
+      if (!vif.rst_n) begin
+        if (prev_low && checks_on) check_reset_outputs();
+        // transfers at a reset edge are discarded
+        if (vif.iss_valid && vif.iss_ready === 1'b1) begin
+          if (!iss_item.pkt.cfg) begin
+            release_slot(iss_item.pkt.slot);
+            slot_free_after[iss_item.pkt.slot] = cycle + 400;
+          end
+          iss_busy = 0;
+        end
+        if (vif.wb0_valid && vif.wb0_ready === 1'b1) wb_busy[0] = 0;
+        if (vif.wb1_valid && vif.wb1_ready === 1'b1) wb_busy[1] = 0;
+        if (!prev_low) begin
+          checks_on = 1;
+          on_reset();
+        end
+        prev_low = 1;
+        prev_rsp_stall = 0;
+        prev_rr_stall = 0;
+        return;
+      end
+      if (!checks_on) return;
+      if (prev_low) begin
+        check_reset_outputs();
+        prev_low = 0;
+        release_edge = cycle;
+        wait_wb_ready[0] = 1;
+        wait_wb_ready[1] = 1;
+        wait_iss_ready = 1;
+        first_packet_pending = iss_busy;
+        last_progress = cycle;
+        return;
+      end
+
+      // rise of the readies after reset
+      if (wait_wb_ready[0] && vif.wb0_ready) wait_wb_ready[0] = 0;
+      if (wait_wb_ready[1] && vif.wb1_ready) wait_wb_ready[1] = 0;
+      if ((wait_wb_ready[0] || wait_wb_ready[1]) && cycle > release_edge + 9) begin
+        fail($sformatf("wb readies %b still low 8 cycles after reset", {wait_wb_ready[1], wait_wb_ready[0]}));
+        wait_wb_ready[0] = 0;
+        wait_wb_ready[1] = 0;
+      end
+      if (wait_iss_ready && vif.iss_ready) begin
+        wait_iss_ready = 0;
+        if (first_packet_pending) begin
+          if (vif.iss_valid) first_packet_ok++;
+          else fail("bench: no packet waiting at the first iss_ready after reset");
+        end
+      end
+      if (wait_iss_ready && cycle > release_edge + 49) begin
+        fail("iss_ready still low 48 cycles after reset");
+        wait_iss_ready = 0;
+      end
+
+      iss_x = vif.iss_valid && vif.iss_ready === 1'b1;
+      rsp_x = vif.iss_rsp_valid === 1'b1 && vif.iss_rsp_ready;
+      wb_x = {vif.wb1_valid && vif.wb1_ready === 1'b1, vif.wb0_valid && vif.wb0_ready === 1'b1};
+      for (int b = 0; b < 4; b++) rr_x[b] = rr_valid()[b] === 1'b1 && vif.rr_ready[b];
+
+      // valid/ready hold rules on the block's outputs
+      if (prev_rsp_stall) begin
+        if (vif.iss_rsp_valid !== 1'b1) fail("iss_rsp_valid fell before the transfer");
+        else if (vif.iss_rsp_slot != prev_rsp.slot || vif.iss_rsp_status != prev_rsp.status ||
+                 vif.iss_rsp_preg != prev_rsp.preg || vif.iss_rsp_data != prev_rsp.data)
+          fail("response payload changed while waiting");
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (!prev_rr_stall[b]) continue;
+        if (rr_valid()[b] !== 1'b1) fail($sformatf("rr%0d_valid fell before the transfer", b));
+        else if (rr_tag(b) != prev_rr_tag[b] || rr_data(b) != prev_rr_data[b] || rr_err()[b] != prev_rr_err[b])
+          fail($sformatf("rr%0d payload changed while waiting", b));
+      end
+      prev_rsp_stall = vif.iss_rsp_valid === 1'b1 && !vif.iss_rsp_ready;
+      prev_rsp.slot = vif.iss_rsp_slot;
+      prev_rsp.status = vif.iss_rsp_status;
+      prev_rsp.preg = vif.iss_rsp_preg;
+      prev_rsp.data = vif.iss_rsp_data;
+      for (int b = 0; b < 4; b++) begin
+        prev_rr_stall[b] = rr_valid()[b] === 1'b1 && !vif.rr_ready[b];
+        prev_rr_tag[b] = rr_tag(b);
+        prev_rr_data[b] = rr_data(b);
+        prev_rr_err[b] = rr_err()[b];
+      end
+
+      if (vif.iss_valid && vif.iss_ready === 1'bx) fail("iss_ready unknown");
+
+      // writeback fairness while both ports wait on one bank
+      if (fair_check) begin
+        bit both = vif.wb0_valid && vif.wb1_valid && vif.wb0_preg[9:8] == fair_bank && vif.wb1_preg[9:8] == fair_bank;
+        if (both) begin
+          fair_window++;
+          for (int p = 0; p < 2; p++) begin
+            if (wb_x[p]) fair_miss[p] = 0;
+            else fair_miss[p]++;
+            if (fair_window > 3 && fair_miss[p] >= 2)
+              fail($sformatf("wb%0d waited two cycles in a row on bank %0d", p, fair_bank));
+          end
+        end else begin
+          fair_miss[0] = 0;
+          fair_miss[1] = 0;
+        end
+      end
+
+      if (iss_x) take_issue();
+      if (rsp_x) take_response();
+      for (int p = 0; p < 2; p++) if (wb_x[p]) take_writeback(p);
+      for (int b = 0; b < 4; b++) if (rr_x[b]) take_read(b);
+
+      if (!busy()) last_progress = cycle;
+      if (cycle - last_progress > WATCHDOG) begin
+        fail($sformatf("watchdog: no progress for %0d cycles", WATCHDOG));
+        finish_now();
+      end
+    endfunction
+
+    function void take_issue();
+      item_t it = iss_item;
+      it.pkt.stamp = cycle;
+      model.issue(it.pkt);
+      sent.push_back(it);
+      iss_busy = 0;
+      last_issue_edge = cycle;
+      if (!it.pkt.cfg) begin
+        int w = it.pkt.warp;
+        n_instr_issued++;
+        in_flight_warp[w]++;
+        if (it.pkt.dst_valid) wb_pending[w][it.pkt.dst_reg]++;
+        slot_issue_edge[it.pkt.slot] = cycle;
+        slot_seen[it.pkt.slot] = 0;
+        slot_expected[it.pkt.slot] = -1;
+        for (int n = 0; n < 3; n++)
+          if (it.pkt.src_valid[n] && wb_last_edge[w][it.pkt.src_reg[n]] == cycle - 1) begin
+            n_dependent_next++;
+            break;
+          end
+      end
+    endfunction
+
+    function void take_response();
+      response_t r;
+      item_t it;
+      r.slot = vif.iss_rsp_slot;
+      r.status = vif.iss_rsp_status;
+      r.preg = vif.iss_rsp_preg;
+      r.data = vif.iss_rsp_data;
+      r.stamp = cycle;
+      n_responses++;
+      if (sent.size() == 0) begin
+        model.respond(r);
+        return;
+      end
+      it = sent.pop_front();
+      if (trace) $display("trace @%0d rsp warp %0d slot %0d status %0d preg %0d (item %0d)", cycle, it.pkt.warp, r.slot, r.status, r.preg, it.id);
+      model.respond(r);
+      rsp_last[it.id] = r;
+      if (r.status != STATUS_RETRY || it.pkt.cfg) begin
+        rsp_final[it.id] = 1;
+        last_progress = cycle;
+      end
+      if (it.pkt.cfg) return;
+      in_flight_warp[it.pkt.warp]--;
+      if (r.status == STATUS_RETRY) begin
+        if (it.pkt.dst_valid) wb_pending[it.pkt.warp][it.pkt.dst_reg]--;
+        // the warp resumes in order once every older attempt is answered
+        replay_wait[it.pkt.warp] = in_flight_warp[it.pkt.warp] != 0;
+        requeue(it);
+        return;
+      end
+      if (in_flight_warp[it.pkt.warp] == 0) replay_wait[it.pkt.warp] = 0;
+      if (it.pkt.dst_valid) begin
+        if (r.status == STATUS_DONE) schedule_writeback(it, r.preg);
+        else wb_pending[it.pkt.warp][it.pkt.dst_reg]--;
+      end
+      slot_expected[it.pkt.slot] = r.status == STATUS_DONE ? it.reads : 0;
+      if (slot_seen[it.pkt.slot] >= slot_expected[it.pkt.slot]) release_slot(it.pkt.slot);
+    endfunction
+
+    function void take_writeback(int port);
+      bit [9:0] preg = port == 0 ? vif.wb0_preg : vif.wb1_preg;
+      bit [511:0] data = port == 0 ? vif.wb0_data : vif.wb1_data;
+      wb_item_t x = wb_item[port];
+      model.writeback(port, preg, data, cycle);
+      n_wb_transfers++;
+      last_progress = cycle;
+      wb_busy[port] = 0;
+      if (!x.stale) begin
+        wb_pending[x.warp][x.areg]--;
+        wb_last_edge[x.warp][x.areg] = cycle;
+      end
+    endfunction
+
+    function void take_read(int b);
+      bit [5:0] s = rr_tag(b)[7:2];
+      model.read_return(b, rr_tag(b), rr_data(b), rr_err()[b], cycle);
+      n_rr_transfers++;
+      last_progress = cycle;
+      if (rr_err()[b] === 1'bx) fail($sformatf("rr%0d_err unknown", b));
+      if (slot_owner[s] >= 0) begin
+        int lat = cycle - slot_issue_edge[s];
+        if (lat > latency_max) latency_max = lat;
+        slot_seen[s]++;
+        if (slot_expected[s] >= 0 && slot_seen[s] >= slot_expected[s]) release_slot(s);
+      end
+    endfunction
+
+    function bit busy();
+      if (iss_busy || sent.size() != 0 || cfg_queue.size() != 0) return 1;
+      if (wb_busy[0] || wb_busy[1] || wb_queue.size() != 0) return 1;
+      if (model.outstanding_reads() != 0) return 1;
+      for (int w = 0; w < WARPS; w++) if (prog[w].size() != 0) return 1;
+      return 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // test helpers
+
+    task ticks(int n);
+      repeat (n) @(negedge vif.clk);
+    endtask
+
+    task quiesce(int idle = 24);
+      @(negedge vif.clk);
+      while (busy()) @(negedge vif.clk);
+      ticks(idle);
+    endtask
+
+    task wait_final(int id);
+      while (!rsp_final.exists(id)) @(negedge vif.clk);
+    endtask
+
+    task cfg(int addr, int index, bit write, int data, output response_t r);
+      int id = push_cfg(addr, index, write, data);
+      wait_final(id);
+      r = rsp_last[id];
+    endtask
+
+    task cfg_write(int addr, int index, int data);
+      response_t r;
+      cfg(addr, index, 1, data, r);
+    endtask
+
+    task cfg_expect(int addr, int index, bit write, int data, int status);
+      response_t r;
+      cfg(addr, index, write, data, r);
+      if (r.status != status)
+        fail($sformatf("config addr %0d index %0d write %0d: status %0d, expected %0d", addr, index, write, r.status, status));
+    endtask
+
+    task reset_block(int low_cycles);
+      @(negedge vif.clk);
+      vif.rst_n = 0;
+      ticks(low_cycles);
+      vif.rst_n = 1;
+    endtask
+
+    task wait_ready_after_reset();
+      while (wait_iss_ready || prev_low || !vif.rst_n) @(negedge vif.clk);
+    endtask
+
+    function int bank_of(int w, int r);
+      return model.map_preg[w][r][9:8];
+    endfunction
+
+    // every configuration register after reset
+    task check_defaults(int warps_to_check = WARPS);
+      for (int w = 0; w < warps_to_check; w++) begin
+        void'(push_cfg(CFG_QUOTA, w, 0));
+        void'(push_cfg(CFG_MAPPED, w, 0));
+      end
+      void'(push_cfg(CFG_POLICY, 0, 0));
+      for (int b = 0; b < 4; b++) begin
+        void'(push_cfg(CFG_FREE, b, 0));
+        void'(push_cfg(CFG_CORRECTED, b, 0));
+        void'(push_cfg(CFG_UNCORRECTABLE, b, 0));
+        void'(push_cfg(CFG_INJECT, b, 0));
+      end
+      void'(push_cfg(CFG_FALLBACK, 0, 0));
+      quiesce(4);
+    endtask
+
+    // registers r60 to r63 of each warp, one in each bank
+    int anchor [WARPS][4];
+
+    task make_anchors(int warps);
+      for (int w = 0; w < warps; w++)
+        for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, 60 + k));
+      pick_mode = 2;
+      quiesce();
+      pick_mode = 0;
+      for (int w = 0; w < warps; w++) begin
+        for (int b = 0; b < 4; b++) anchor[w][b] = -1;
+        for (int k = 0; k < 4; k++) anchor[w][bank_of(w, 60 + k)] = 60 + k;
+        for (int b = 0; b < 4; b++)
+          if (anchor[w][b] < 0) fail($sformatf("bench: warp %0d has no anchor in bank %0d", w, b));
+      end
+    endtask
+
+    // an instruction whose only eligible bank is `bank`
+    function int push_in_bank(int w, int dst, int bank, bit [2:0] rel = 0);
+      int s [$];
+      for (int b = 0; b < 4; b++) if (b != bank) s.push_back(anchor[w][b]);
+      return push_instr(w, s[0], s[1], s[2], dst, rel);
+    endfunction
+
+    task expect_count(string what, int got, int at_least);
+      if (got < at_least) fail($sformatf("bench: case not reached: %s (%0d, wanted %0d)", what, got, at_least));
+      else $display("reached: %s (%0d)", what, got);
+    endtask
+
+    // ------------------------------------------------------------------
+    // tests
+
+    task test_workload();
+      longint start_cycle, start_instr, start_access;
+      real renames, accesses;
+      rr_ready_pct = 100;
+      rsp_ready_pct = 100;
+      wb_delay_min = 2;
+      wb_delay_max = 2;
+      wb_port_mode = 1;
+      for (int w = 0; w < WARPS; w++)
+        for (int r = 0; r < 8; r++) void'(push_instr(w, -1, -1, -1, r));
+      pick_mode = 2;
+      quiesce();
+      pick_mode = 1;
+      gen_mode = 2;
+      ticks(300);
+      start_cycle = cycle;
+      start_instr = n_instr_issued;
+      start_access = n_rr_transfers + n_wb_transfers;
+      ticks(2000);
+      renames = real'(n_instr_issued - start_instr) / real'(cycle - start_cycle);
+      accesses = real'(n_rr_transfers + n_wb_transfers - start_access) / real'(cycle - start_cycle);
+      gen_mode = 0;
+      $display("FIGURE renames_per_cycle %0.3f", renames);
+      $display("FIGURE bank_accesses_per_cycle %0.3f", accesses);
+      quiesce();
+    endtask
+
+    task test_latency();
+      rr_ready_pct = 100;
+      rsp_ready_pct = 100;
+      wb_delay_min = 2;
+      wb_delay_max = 2;
+      for (int w = 0; w < 4; w++)
+        for (int r = 0; r < 8; r++) void'(push_instr(w, -1, -1, -1, r));
+      pick_mode = 2;
+      quiesce();
+      latency_max = 0;
+      pick_mode = 1;
+      issue_gap = 24;
+      gen_mode = 2;
+      for (int i = 0; i < 60; i++) ticks(24);
+      gen_mode = 0;
+      quiesce();
+      issue_gap = 0;
+      $display("FIGURE operand_latency_max %0d", latency_max);
+    endtask
+
+    function void sync_views();
+      for (int w = 0; w < WARPS; w++) begin
+        gen_count[w] = model.count[w];
+        for (int r = 0; r < ARCH_REGS; r++) gen_live[w][r] = model.map_valid[w][r];
+      end
+    endfunction
+
+    function int quota_sum();
+      int s = 0;
+      for (int w = 0; w < WARPS; w++) s += model.quota[w];
+      return s;
+    endfunction
+
+    task random_traffic(int instructions);
+      sync_views();
+      gen_mode = 1;
+      gen_budget = instructions;
+      while (gen_budget > 0) ticks(16);
+      gen_mode = 0;
+    endtask
+
+    task test_reset();
+      int mapped_before [WARPS][$];
+      check_defaults();
+
+      // traffic, then reset with every valid held
+      rr_ready_pct = 70;
+      rsp_ready_pct = 80;
+      gen_mode = 1;
+      gen_budget = 100000;
+      ticks(500);
+      wb_gate = 0;
+      ticks(40);
+      for (int i = 0; i < wb_queue.size(); i++) wb_queue[i].gated = 0;
+      wb_gate = 1;
+      begin
+        int guard = 0;
+        @(negedge vif.clk);
+        while (!(vif.iss_valid && vif.wb0_valid && vif.wb1_valid) && guard < 500) begin
+          @(negedge vif.clk);
+          guard++;
+        end
+        if (!(vif.iss_valid && vif.wb0_valid && vif.wb1_valid)) fail("bench: could not hold all valids at reset");
+      end
+      for (int w = 0; w < WARPS; w++)
+        for (int r = 0; r < ARCH_REGS; r++) if (model.map_valid[w][r]) mapped_before[w].push_back(r);
+      // the generator keeps a packet waiting through the reset
+      vif.rst_n = 0;
+      ticks(6);
+      vif.rst_n = 1;
+      // stale mappings must not be seen
+      for (int w = 0; w < WARPS; w += 3)
+        for (int i = 0; i + 2 < mapped_before[w].size() && i < 6; i += 3)
+          void'(push_instr(w, mapped_before[w][i], mapped_before[w][i + 1], mapped_before[w][i + 2], -1, 3'b101));
+      wait_ready_after_reset();
+      gen_mode = 0;
+      quiesce();
+      if (first_packet_ok != 1) fail("bench: first packet after reset not checked");
+      for (int w = 0; w < WARPS; w++) void'(push_cfg(CFG_MAPPED, w, 0));
+      for (int b = 0; b < 4; b++) void'(push_cfg(CFG_FREE, b, 0));
+      quiesce(4);
+
+      // traffic after the reset
+      random_traffic(400);
+      quiesce();
+
+      // reset alone, with a configuration packet waiting for the first ready
+      @(negedge vif.clk);
+      vif.rst_n = 0;
+      ticks(2);
+      void'(push_cfg(CFG_QUOTA, 5, 0));
+      ticks(1);
+      vif.rst_n = 1;
+      wait_ready_after_reset();
+      check_defaults(4);
+      if (first_packet_ok != 2) fail("bench: packet at the first ready after the idle reset not seen");
+
+      // reset again while the map is being cleared, an instruction waiting
+      reset_block(2);
+      ticks(10);
+      @(negedge vif.clk);
+      vif.rst_n = 0;
+      ticks(2);
+      void'(push_instr(7, 3, 4, -1, 9, 3'b001));
+      ticks(2);
+      vif.rst_n = 1;
+      wait_ready_after_reset();
+      quiesce();
+      check_defaults(8);
+      if (first_packet_ok != 3) fail("bench: instruction at the first ready after reset not seen");
+
+      // scan shift scrambles the state, a reset restores it
+      quiesce();
+      issue_enable = 0;
+      @(negedge vif.clk);
+      checks_on = 0;
+      vif.scan_en = 1;
+      for (int i = 0; i < 120; i++) begin
+        vif.scan_in = {$urandom, $urandom};
+        @(negedge vif.clk);
+      end
+      vif.scan_en = 0;
+      vif.scan_in = 0;
+      vif.rst_n = 0;
+      ticks(3);
+      vif.rst_n = 1;
+      issue_enable = 1;
+      wait_ready_after_reset();
+      check_defaults();
+      random_traffic(200);
+      quiesce();
+    endtask
+
+    task test_ecc();
+      response_t r;
+      int w = 3;
+      // the four registers lie in four banks
+      for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, k));
+      quiesce();
+      for (int round = 0; round < 12; round++) begin
+        int reg_index = round % 4;
+        int b = bank_of(w, reg_index);
+        int lane = $urandom % 16;
+        bit dbl = round >= 4 && (round % 2 == 1 || round >= 10);
+        int index = b + 4 * ($urandom % 8);
+        // an earlier arming is replaced by the last write
+        if (round % 3 == 2) cfg_write(CFG_INJECT, index, {1'b1, 4'(lane + 5)});
+        cfg_write(CFG_INJECT, index, {dbl, 4'(lane)});
+        void'(push_cfg(CFG_INJECT, b, 0));
+        quiesce(2);
+        // rewrite the register, keeping its mapping
+        void'(push_instr(w, -1, -1, -1, reg_index));
+        quiesce(2);
+        void'(push_instr(w, reg_index, -1, reg_index, -1));
+        void'(push_instr(w, -1, reg_index, -1, -1));
+        quiesce();
+        void'(push_cfg(CFG_CORRECTED, b, 0));
+        void'(push_cfg(CFG_UNCORRECTABLE, b, 0));
+        void'(push_cfg(CFG_INJECT, b + 4, 0));
+        quiesce(2);
+        if (round % 4 == 3) begin
+          for (int k = 0; k < 4; k++) begin
+            cfg_write(round % 8 == 3 ? CFG_CORRECTED : CFG_UNCORRECTABLE, k, $urandom % 4096);
+            void'(push_cfg(CFG_CORRECTED, k, 0));
+            void'(push_cfg(CFG_UNCORRECTABLE, k, 0));
+          end
+          quiesce(2);
+        end
+      end
+      // a clean rewrite removes the stored error
+      for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, k));
+      quiesce();
+      for (int k = 0; k < 4; k++) void'(push_instr(w, k, -1, -1, -1));
+      quiesce();
+      for (int b = 0; b < 4; b++) begin
+        void'(push_cfg(CFG_CORRECTED, b, 0));
+        void'(push_cfg(CFG_UNCORRECTABLE, b, 0));
+      end
+      quiesce(2);
+      expect_count("corrected reads", model.n_corrected_reads, 6);
+      expect_count("uncorrectable reads", model.n_uncorrectable_reads, 6);
+      test_config();
+    endtask
+
+    task test_config();
+      int sum;
+      // every address, read and write, with noise in the other fields
+      for (int addr = 0; addr < 64; addr++) begin
+        int index = $urandom % 32;
+        void'(push_cfg(addr, index, 0));
+        if (addr != CFG_INJECT) void'(push_cfg(addr, index, 1, $urandom % 4096));
+        void'(push_cfg(addr, index, 0));
+      end
+      quiesce(2);
+      cfg_write(CFG_POLICY, 0, 0);
+      cfg_write(CFG_FALLBACK, 0, 0);
+
+      // quota limits
+      cfg_expect(CFG_QUOTA, 0, 1, 1025, STATUS_ERROR);
+      cfg_expect(CFG_QUOTA, 0, 1, 2047, STATUS_ERROR);
+      sum = 0;
+      for (int w = 0; w < WARPS; w++) sum += model.quota[w];
+      cfg_expect(CFG_QUOTA, 1, 1, model.quota[1] + QUOTA_SUM_MAX - sum + 1, STATUS_ERROR);
+      cfg_expect(CFG_QUOTA, 1, 1, model.quota[1] + QUOTA_SUM_MAX - sum, STATUS_DONE);
+      cfg_expect(CFG_QUOTA, 2, 1, model.quota[2] + 1, STATUS_ERROR);
+      cfg_expect(CFG_QUOTA, 1, 1, 0, STATUS_DONE);
+      cfg_expect(CFG_QUOTA, 2, 1, model.quota[2] + QUOTA_SUM_MAX - quota_sum(), STATUS_DONE);
+      cfg_expect(CFG_QUOTA, 4, 1, model.quota[4] + 1, STATUS_ERROR);
+      cfg_expect(CFG_QUOTA, 2, 1, 7, STATUS_DONE);
+      cfg_expect(CFG_QUOTA, 3, 1, model.count[3] - 1, STATUS_ERROR);
+      cfg_expect(CFG_QUOTA, 3, 1, model.count[3], STATUS_DONE);
+      cfg_expect(CFG_MAPPED, 3, 1, 0, STATUS_ERROR);
+      cfg_expect(CFG_FREE, 2, 1, 0, STATUS_ERROR);
+      for (int w = 0; w < WARPS; w++) void'(push_cfg(CFG_QUOTA, w, 0));
+      void'(push_cfg(CFG_MAPPED, 3, 0));
+      quiesce(2);
+      expect_count("configuration errors", model.n_cfg_error, 60);
+    endtask
+
+    // policies, retry and replay, releases, moves and quotas
+    task test_directed();
+      make_anchors(8);
+      directed_policy();
+      directed_retry();
+      directed_accumulate();
+      directed_duplicates();
+      directed_sequences();
+      directed_unmapped_release();
+      directed_move_behind_reads();
+      directed_quota_net();
+    endtask
+
+    task directed_policy();
+      int exact_before = model.n_exact_policy;
+      // rotating, with every bank eligible and with one source bank
+      cfg_write(CFG_POLICY, 0, 0);
+      for (int k = 0; k < 10; k++) void'(push_instr(8, -1, -1, -1, k));
+      pick_mode = 2;
+      quiesce();
+      for (int k = 0; k < 10; k++) void'(push_instr(8, -1, 0, -1, 20 + k));
+      quiesce();
+      // most free, after an imbalance of the free counts
+      cfg_write(CFG_POLICY, 0, 1);
+      void'(push_cfg(CFG_POLICY, 0, 0));
+      for (int k = 0; k < 10; k++) void'(push_instr(8, -1, -1, -1, 40 + k));
+      quiesce();
+      for (int k = 0; k < 10; k++) if (bank_of(8, 40 + k) == bank_of(8, 0)) void'(push_instr(8, 40 + k, -1, -1, -1, 3'b001));
+      quiesce();
+      for (int k = 0; k < 8; k++) void'(push_instr(9, -1, -1, -1, k));
+      quiesce();
+      for (int k = 0; k < 6; k++) void'(push_instr(9, k, -1, -1, 20 + k));
+      quiesce();
+      for (int b = 0; b < 4; b++) void'(push_cfg(CFG_FREE, b, 0));
+      cfg_write(CFG_POLICY, 0, 0);
+      pick_mode = 0;
+      // release everything of warps 8 and 9
+      for (int w = 8; w < 10; w++)
+        for (int r = 0; r < ARCH_REGS; r++)
+          if (model.map_valid[w][r]) void'(push_instr(w, r, -1, -1, -1, 3'b001));
+      quiesce();
+      expect_count("policy choices fixed by the model", model.n_exact_policy - exact_before, 30);
+    endtask
+
+    task directed_retry();
+      int w = 2;
+      int ids [$];
+      int retries = model.n_retry_held;
+      int other;
+      // warp 2 holds its four anchors; a quota of 4 refuses a new register
+      cfg_write(CFG_QUOTA, w, 4);
+      rsp_ready_pct = 0;
+      ids.push_back(push_instr(w, anchor[w][0], -1, -1, 10));
+      for (int k = 0; k < 6; k++) ids.push_back(push_instr(w, anchor[w][k % 4], -1, -1, -1));
+      other = push_instr(5, anchor[5][1], -1, -1, 11);
+      ticks(14);
+      rsp_ready_pct = 100;
+      wait_final(other);
+      // a few rounds of replay before the quota is raised
+      ticks(80);
+      if (!rsp_last.exists(ids[0]) || rsp_last[ids[0]].status != STATUS_RETRY) fail("bench: quota retry not reached");
+      cfg_write(CFG_QUOTA, w, 5);
+      foreach (ids[i]) wait_final(ids[i]);
+      quiesce();
+      expect_count("younger instructions held in replay", model.n_retry_held - retries, 6);
+      void'(push_instr(w, 10, -1, -1, -1, 3'b001));
+      void'(push_instr(5, 11, -1, -1, -1, 3'b001));
+      quiesce();
+      cfg_write(CFG_QUOTA, w, 31);
+    endtask
+
+    task directed_accumulate();
+      int moves = model.n_move;
+      for (int w = 0; w < 4; w++) begin
+        void'(push_instr(w, -1, -1, -1, 5));
+        void'(push_instr(w, -1, -1, -1, 6));
+      end
+      quiesce();
+      for (int i = 0; i < 4; i++)
+        for (int w = 0; w < 4; w++) begin
+          // accumulate with and without the release
+          void'(push_instr(w, 5, 6, -1, 5, i % 2 ? 3'b001 : 3'b000));
+          void'(push_instr(w, 6, -1, 5, 6, 3'b001));
+        end
+      quiesce();
+      for (int w = 0; w < 4; w++) void'(push_instr(w, 5, 6, 6, -1, 3'b011));
+      quiesce();
+      expect_count("moved destinations", model.n_move - moves, 8);
+    endtask
+
+    task directed_duplicates();
+      int dups = model.n_duplicate_release;
+      for (int w = 0; w < 4; w++)
+        for (int r = 0; r < 6; r++) void'(push_instr(w, -1, -1, -1, r));
+      quiesce();
+      for (int w = 0; w < 4; w++) begin
+        void'(push_instr(w, 0, 1, 0, -1, 3'b001));
+        void'(push_instr(w, 1, 1, 1, -1, 3'b111));
+        void'(push_instr(w, 2, 2, 3, -1, 3'b010));
+        void'(push_instr(w, 4, 5, 4, 4, 3'b101));
+        void'(push_instr(w, 3, 5, 5, 5, 3'b100));
+      end
+      quiesce();
+      for (int b = 0; b < 4; b++) void'(push_cfg(CFG_FREE, b, 0));
+      for (int w = 0; w < 4; w++) void'(push_cfg(CFG_MAPPED, w, 0));
+      for (int w = 0; w < 4; w++)
+        for (int r = 0; r < 6; r++) if (model.map_valid[w][r]) void'(push_instr(w, r, -1, -1, -1, 3'b001));
+      quiesce();
+      expect_count("duplicate released sources", model.n_duplicate_release - dups, 8);
+    endtask
+
+    task directed_sequences();
+      for (int gap = 1; gap <= 5; gap++) begin
+        for (int w = 0; w < 6; w++) begin
+          void'(push_instr(w, -1, -1, -1, 7));
+          void'(push_instr(w, -1, -1, -1, 8));
+        end
+        quiesce(2);
+        for (int w = 0; w < 6; w++) begin
+          // release then redefine
+          void'(push_instr(w, 7, 8, -1, -1, 3'b001));
+          for (int k = 1; k < gap; k++) void'(push_instr(w, -1, -1, -1, 12 + k));
+          void'(push_instr(w, 8, -1, -1, 7));
+          void'(push_instr(w, 7, 8, -1, 9, 3'b010));
+          // redefine then release
+          for (int k = 1; k < gap; k++) void'(push_instr(w, 12 + k, -1, -1, -1, 3'b001));
+          void'(push_instr(w, -1, -1, -1, 8));
+          for (int k = 1; k < gap; k++) void'(push_instr(w, 9, -1, -1, 20 + k));
+          void'(push_instr(w, 8, 9, 7, -1, 3'b111));
+          for (int k = 1; k < gap; k++) void'(push_instr(w, 20 + k, -1, -1, -1, 3'b001));
+        end
+        quiesce();
+        for (int w = 0; w < 6; w++) void'(push_cfg(CFG_MAPPED, w, 0));
+        quiesce(2);
+      end
+    endtask
+
+    task directed_unmapped_release();
+      int w = 10;
+      int v = 11;
+      int unmapped_before = model.n_unmapped_release;
+      for (int r = 0; r < 4; r++) void'(push_instr(v, -1, -1, -1, r));
+      quiesce();
+      for (int b = 0; b < 4; b++) void'(push_cfg(CFG_FREE, b, 0));
+      void'(push_cfg(CFG_MAPPED, w, 0));
+      // warp 10 has nothing mapped: its released sources free nothing
+      for (int k = 0; k < 8; k++) void'(push_instr(w, k % 4, (k + 1) % 4, 33, -1, 3'b111));
+      quiesce();
+      for (int b = 0; b < 4; b++) void'(push_cfg(CFG_FREE, b, 0));
+      void'(push_cfg(CFG_MAPPED, w, 0));
+      void'(push_cfg(CFG_MAPPED, v, 0));
+      for (int r = 0; r < 4; r++) void'(push_instr(v, r, -1, -1, -1));
+      quiesce();
+      // a register released and then named again is unmapped too
+      void'(push_instr(v, 0, -1, -1, -1, 3'b001));
+      void'(push_instr(v, 0, 1, 0, -1, 3'b101));
+      quiesce();
+      for (int r = 1; r < 4; r++) void'(push_instr(v, r, -1, -1, -1, 3'b001));
+      quiesce();
+      expect_count("released sources that are unmapped", model.n_unmapped_release - unmapped_before, 24);
+    endtask
+
+    // The old register of a moved destination must outlive reads queued before the move.
+    task directed_move_behind_reads();
+      int w = 12;
+      int moves = model.n_move;
+      int b;
+      for (int r = 0; r < 4; r++) void'(push_instr(w, -1, -1, -1, r));
+      quiesce();
+      b = bank_of(w, 0);
+      for (int round = 0; round < 3; round++) begin
+        rr_hold[b] = 1;
+        for (int k = 0; k < 3; k++) void'(push_instr(w, 0, -1, -1, -1));
+        // r0 sits in a source bank, so it moves
+        void'(push_instr(w, 0, -1, -1, 0));
+        // other warps take registers from that bank meanwhile
+        for (int k = 0; k < 6; k++) void'(push_in_bank(k, 30 + k, b));
+        ticks(40);
+        rr_hold[b] = 0;
+        quiesce();
+        for (int k = 0; k < 6; k++) void'(push_instr(k, 30 + k, -1, -1, -1, 3'b001));
+        quiesce();
+        b = bank_of(w, 0);
+      end
+      for (int r = 0; r < 4; r++) void'(push_instr(w, r, -1, -1, -1, 3'b001));
+      quiesce();
+      expect_count("moves behind held reads", model.n_move - moves, 3);
+    endtask
+
+    task directed_quota_net();
+      int w = 13;
+      int refused = model.n_retry_quota;
+      for (int r = 0; r < 6; r++) void'(push_instr(w, -1, -1, -1, r));
+      quiesce();
+      cfg_expect(CFG_QUOTA, w, 1, 5, STATUS_ERROR);
+      cfg_expect(CFG_QUOTA, w, 1, 6, STATUS_DONE);
+      // at quota: net zero and negative pass, a net rise is refused
+      void'(push_instr(w, 0, -1, -1, 10, 3'b001));
+      void'(push_instr(w, 1, 2, -1, 11, 3'b011));
+      void'(push_instr(w, 3, -1, -1, 3));
+      quiesce();
+      void'(push_cfg(CFG_MAPPED, w, 0));
+      quiesce(2);
+      void'(push_instr(w, 3, -1, -1, 12));
+      void'(push_instr(w, 3, -1, -1, 13));
+      ticks(30);
+      cfg_write(CFG_QUOTA, w, 7);
+      quiesce();
+      expect_count("quota refusals", model.n_retry_quota - refused, 1);
+      for (int r = 0; r < 64; r++) if (model.map_valid[w][r]) void'(push_instr(w, r, -1, -1, -1, 3'b001));
+      quiesce();
+      cfg_write(CFG_QUOTA, w, 31);
+    endtask
+
+    // Quotas add up to 1,023 and every warp is at its quota.
+    task test_full();
+      int fallbacks = model.n_fallback;
+      int keeps;
+      int z;
+      int ids [$];
+      // quotas of 32, warp 31 at 31
+      for (int w = 0; w < 31; w++) cfg_write(CFG_QUOTA, w, 32);
+      for (int w = 0; w < WARPS; w++)
+        for (int r = 0; r < model.quota[w]; r++) void'(push_instr(w, -1, -1, -1, r));
+      pick_mode = 0;
+      wb_delay_max = 3;
+      quiesce();
+      for (int b = 0; b < 4; b++) void'(push_cfg(CFG_FREE, b, 0));
+      quiesce(2);
+      model.promote(cycle);
+      if (model.free_total() != 1) fail($sformatf("bench: fill left %0d free", model.free_total()));
+
+      // every warp takes one and releases one
+      for (int w = 0; w < WARPS; w++) ids.push_back(push_instr(w, 1, 2, -1, 40, 3'b001));
+      foreach (ids[i]) wait_final(ids[i]);
+      quiesce();
+
+      // fallback: the one free register is in a source bank, the eligible banks are full
+      model.promote(cycle);
+      for (int b = 0; b < 4; b++) if (model.free_count[b] != 0) z = b;
+      begin
+        int found = 0;
+        for (int w = 0; w < WARPS && found < 3; w++) begin
+          int two [$];
+          for (int r = 0; r < 40; r++) if (model.map_valid[w][r] && bank_of(w, r) == z) two.push_back(r);
+          if (two.size() < 2) continue;
+          void'(push_instr(w, two[0], two[1], -1, 50 + found, 3'b010));
+          quiesce();
+          found++;
+        end
+      end
+      void'(push_cfg(CFG_FALLBACK, 0, 0));
+      quiesce(2);
+      expect_count("fallback allocations", model.n_fallback - fallbacks, 2);
+      cfg_write(CFG_FALLBACK, 0, 0);
+      void'(push_cfg(CFG_FALLBACK, 0, 0));
+
+      // a mapped destination in a source bank stays when no eligible bank has room
+      keeps = model.n_keep_in_source;
+      model.promote(cycle);
+      for (int b = 0; b < 4; b++) if (model.free_count[b] != 0) z = b;
+      for (int w = 0; w < WARPS; w++) begin
+        int in_z = -1;
+        int other = -1;
+        for (int r = 0; r < 32; r++) begin
+          if (!model.map_valid[w][r]) continue;
+          if (bank_of(w, r) == z && in_z < 0) in_z = r;
+          else if (bank_of(w, r) != z && other < 0) other = r;
+        end
+        if (in_z < 0 || other < 0) continue;
+        void'(push_instr(w, in_z, other, -1, in_z, w % 2 ? 3'b001 : 3'b000));
+        void'(push_instr(w, other, in_z, -1, other, 3'b001));
+        if (w > 12) break;
+      end
+      quiesce();
+      expect_count("destinations kept in a source bank", model.n_keep_in_source - keeps, 4);
+
+      // no register anywhere: hold the port of a released register
+      begin
+        int a = 0;
+        int rel = -1;
+        int y;
+        for (int r = 0; r < 32; r++) if (model.map_valid[a][r]) rel = r;
+        y = bank_of(a, rel);
+        rr_hold[y] = 1;
+        for (int w = 1; w < 6; w++)
+          for (int r = 0; r < 32; r++)
+            if (model.map_valid[w][r] && bank_of(w, r) == y) begin
+              void'(push_instr(w, r, -1, -1, -1));
+              break;
+            end
+        void'(push_instr(a, rel, -1, -1, 55, 3'b001));
+        for (int w = 6; w < 12; w++)
+          for (int r = 0; r < 32; r++)
+            if (model.map_valid[w][r]) begin
+              void'(push_instr(w, r, -1, -1, 56, 3'b001));
+              break;
+            end
+        ticks(60);
+        rr_hold[y] = 0;
+        quiesce();
+      end
+      expect_count("retries for want of a register", model.n_retry_free + model.n_retry_either, 1);
+
+      full_move_behind_reads();
+
+      // random traffic at full quotas
+      for (int w = 0; w < WARPS; w++) gen_limit[w] = model.quota[w];
+      gen_regs = 64;
+      gen_unmapped_pct = 2;
+      rr_ready_pct = 85;
+      rsp_ready_pct = 90;
+      for (int k = 0; k < 4; k++) void'(push_cfg(CFG_FREE, k, 0));
+      random_traffic(1800);
+      quiesce();
+    endtask
+
+    // With every bank full, a moved destination's old register is the only
+    // one that could be given out early. Its reads wait behind a held port,
+    // so an early reuse shows up as new data in those reads.
+    task full_move_behind_reads();
+      int z = -1;
+      int a = -1;
+      int rx = -1;
+      int rs = -1;
+      int y;
+      int moves = model.n_move;
+      quiesce();
+      model.promote(cycle);
+      for (int b = 0; b < 4; b++) if (model.free_count[b] != 0) z = b;
+      if (z < 0) begin
+        fail("bench: no free register left for the move");
+        return;
+      end
+      for (int w = 0; w < WARPS && a < 0; w++) begin
+        for (int r = 0; r < 32 && rx < 0; r++)
+          if (model.map_valid[w][r] && bank_of(w, r) != z) rx = r;
+        if (rx < 0) continue;
+        for (int r = 0; r < 32; r++)
+          if (model.map_valid[w][r] && bank_of(w, r) != z && bank_of(w, r) != bank_of(w, rx)) rs = r;
+        if (rs >= 0) a = w;
+        else rx = -1;
+      end
+      if (a < 0) begin
+        fail("bench: no warp for the move behind held reads");
+        return;
+      end
+      y = bank_of(a, rx);
+      rr_hold[y] = 1;
+      for (int w = 0; w < WARPS; w++) begin
+        if (w == a) continue;
+        for (int r = 0; r < 32; r++)
+          if (model.map_valid[w][r] && bank_of(w, r) == y) begin
+            void'(push_instr(w, r, -1, -1, -1));
+            break;
+          end
+        if (w > 6) break;
+      end
+      void'(push_instr(a, rx, -1, -1, -1));
+      wait_final(push_instr(a, rx, rs, -1, rx));
+      for (int w = 0; w < WARPS; w++) begin
+        int k = 0;
+        if (w == a) continue;
+        for (int r = 0; r < 32 && k < 2; r++)
+          if (model.map_valid[w][r] && bank_of(w, r) != y) begin
+            void'(push_instr(w, r, -1, -1, 57 + k, 3'b001));
+            k++;
+          end
+        if (w > 12) break;
+      end
+      ticks(80);
+      rr_hold[y] = 0;
+      quiesce();
+      expect_count("move into the last free register", model.n_move - moves, 1);
+    endtask
+
+    // both writeback ports on one bank, with reads right behind the writes
+    task test_writeback();
+      int x;
+      int regs [$];
+      int warps [$];
+      for (int w = 0; w < 8; w++)
+        for (int r = 0; r < 24; r++) void'(push_instr(w, -1, -1, -1, r));
+      pick_mode = 2;
+      quiesce();
+      pick_mode = 0;
+      x = $urandom % 4;
+      for (int round = 0; round < 3; round++) begin
+        regs.delete();
+        warps.delete();
+        for (int w = 0; w < 8; w++)
+          for (int r = 0; r < 24; r++)
+            if (bank_of(w, r) == x) begin
+              warps.push_back(w);
+              regs.push_back(r);
+            end
+        // rewrite each register with its mapping kept, holding the writebacks
+        wb_gate = 0;
+        foreach (regs[i]) begin
+          int src = -1;
+          for (int r = 0; r < 24; r++) if (bank_of(warps[i], r) != x) src = r;
+          void'(push_instr(warps[i], src, -1, -1, regs[i]));
+        end
+        if (round != 0)
+          foreach (regs[i]) void'(push_instr(warps[i], regs[i], -1, -1, -1));
+        while (wb_queue.size() < regs.size()) @(negedge vif.clk);
+        ticks(4);
+        fair_bank = x;
+        fair_window = 0;
+        fair_check = round == 0;
+        wb_port_mode = 1;
+        foreach (wb_queue[i]) begin
+          wb_queue[i].gated = 0;
+          wb_queue[i].port = i % 2;
+        end
+        wb_gate = 1;
+        quiesce();
+        fair_check = 0;
+        wb_port_mode = 0;
+        if (round == 0 && fair_window < 10) fail($sformatf("bench: only %0d cycles of colliding writebacks", fair_window));
+        x = (x + 1) % 4;
+      end
+      expect_count("reads issued one edge after their writeback", n_dependent_next, 10);
+      random_traffic(600);
+      quiesce();
+    endtask
+
+    task test_random();
+      int style = seed % 4;
+      rr_ready_pct = 50 + $urandom % 45;
+      rsp_ready_pct = 50 + $urandom % 45;
+      wb_delay_max = 2 + $urandom % 12;
+      if (style == 3) gen_release_pct = 12;
+      gen_regs = style == 1 ? 12 : 32;
+      for (int w = 0; w < WARPS; w++) gen_limit[w] = style == 3 ? (w == 31 ? 31 : 32) : 4 + $urandom % 20;
+      if (style == 3) begin
+        // every bank fills up
+        for (int w = 0; w < 31; w++) cfg_write(CFG_QUOTA, w, 32);
+        for (int w = 0; w < WARPS; w++)
+          for (int r = 0; r < gen_limit[w] - 1; r++) void'(push_instr(w, -1, -1, -1, r));
+        quiesce(2);
+      end
+      if (style == 2) cfg_write(CFG_POLICY, 0, 1);
+      fork
+        random_traffic(style == 3 ? 1800 : 2400);
+        random_config(style);
+      join
+      quiesce();
+    endtask
+
+    // configuration traffic mixed with the instructions
+    task random_config(int style);
+      while (gen_budget > 0) begin
+        int w = $urandom % WARPS;
+        int c = $urandom % 100;
+        ticks(20 + $urandom % 120);
+        if (c < 25) begin
+          // a quota below the generator's limit makes the warp retry until raised
+          int q = model.count[w] + ($urandom % 5) - 2;
+          if (q < 0) q = 0;
+          if (style == 3 && q > gen_limit[w]) q = gen_limit[w];
+          void'(push_cfg(CFG_QUOTA, w, 1, q));
+        end else if (c < 50) begin
+          for (int v = 0; v < WARPS; v++)
+            if (model.hold[v] || model.quota[v] < gen_limit[v])
+              void'(push_cfg(CFG_QUOTA, v, 1, gen_limit[v] + (style == 3 ? 0 : $urandom % 3)));
+        end else if (c < 60) void'(push_cfg(CFG_POLICY, 0, 1, $urandom % 2));
+        else if (c < 75) void'(push_cfg(CFG_FREE, $urandom % 32, 0));
+        else if (c < 85) void'(push_cfg(CFG_MAPPED, w, 0));
+        else if (c < 92) void'(push_cfg(CFG_FALLBACK, 0, $urandom % 2));
+        else void'(push_cfg($urandom % 16, w, 0));
+      end
+      for (int pass = 0; pass < 2; pass++)
+        for (int v = 0; v < WARPS; v++) void'(push_cfg(CFG_QUOTA, v, 1, gen_limit[v]));
+    endtask
+
+    // ------------------------------------------------------------------
+    // run
+
+    function void finish_now();
+      if (finished) return;
+      finished = 1;
+      model.final_check();
+      model.summary();
+      $display("bench: %0d cycles, %0d instructions, %0d read returns, %0d writebacks, operand latency max %0d",
+               cycle, n_instr_issued, n_rr_transfers, n_wb_transfers, latency_max);
+      $display("FIGURE cycles %0d", cycle);
+      if (total_errors() == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL (%0d errors)", total_errors());
+      $finish;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // per-edge process
+
+    task run();
+      forever begin
+        bit [3:0] next_rr_ready;
+        bit       next_rsp_ready;
+        @(posedge vif.clk);
+        sample();
+        if (!vif.scan_en) begin
+          if (!iss_busy) pick_issue();
+          for (int p = 0; p < 2; p++) if (!wb_busy[p]) pick_writeback(p);
+        end
+        for (int b = 0; b < 4; b++)
+          next_rr_ready[b] = !rr_hold[b] && ($urandom % 100 < rr_ready_pct);
+        next_rsp_ready = $urandom % 100 < rsp_ready_pct;
+
+        // Inputs change at the falling edge. Registers behind a clock gate see the
+        // rising edge one evaluation step later than the others, so inputs driven at
+        // the rising edge would race with them.
+        @(negedge vif.clk);
+        vif.iss_valid        <= iss_busy;
+        vif.iss_cfg          <= iss_item.pkt.cfg;
+        vif.iss_warp         <= iss_item.pkt.warp;
+        vif.iss_slot         <= iss_item.pkt.slot;
+        vif.iss_src0_reg     <= iss_item.pkt.src_reg[0];
+        vif.iss_src0_valid   <= iss_item.pkt.src_valid[0];
+        vif.iss_src0_release <= iss_item.pkt.src_release[0];
+        vif.iss_src1_reg     <= iss_item.pkt.src_reg[1];
+        vif.iss_src1_valid   <= iss_item.pkt.src_valid[1];
+        vif.iss_src1_release <= iss_item.pkt.src_release[1];
+        vif.iss_src2_reg     <= iss_item.pkt.src_reg[2];
+        vif.iss_src2_valid   <= iss_item.pkt.src_valid[2];
+        vif.iss_src2_release <= iss_item.pkt.src_release[2];
+        vif.iss_dst_reg      <= iss_item.pkt.dst_reg;
+        vif.iss_dst_valid    <= iss_item.pkt.dst_valid;
+        vif.wb0_valid        <= wb_busy[0];
+        vif.wb0_preg         <= wb_item[0].preg;
+        vif.wb0_data         <= wb_item[0].data;
+        vif.wb1_valid        <= wb_busy[1];
+        vif.wb1_preg         <= wb_item[1].preg;
+        vif.wb1_data         <= wb_item[1].data;
+        vif.rr_ready         <= next_rr_ready;
+        vif.iss_rsp_ready    <= next_rsp_ready;
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // run
+
+    task main(string name, int run_seed, real period);
+      test_name = name;
+    trace = $test$plusargs("trace");
+      seed = run_seed;
+      vif.rst_n = 0;
+      vif.scan_en = 0;
+      vif.scan_in = 0;
+      model = new();
+      init_bench();
+      iss_item.pkt = blank_packet(0);
+      iss_item.id = 0;
+      wb_item[0].preg = 0;
+      wb_item[0].data = 0;
+      wb_item[0].stale = 1;
+      wb_item[1] = wb_item[0];
+      $display("bench: test %s seed %0d period %0.3f ns", test_name, seed, period);
+      fork
+        run();
+        limit_cycles();
+      join_none
+
+      ticks(8);
+      vif.rst_n = 1;
+      wait_ready_after_reset();
+
+      case (test_name)
+        "workload":  test_workload();
+        "latency":   test_latency();
+        "reset":     test_reset();
+        "ecc":       test_ecc();
+        "directed":  test_directed();
+        "full":      test_full();
+        "writeback": test_writeback();
+        "random":    test_random();
+        default:     fail($sformatf("unknown test %s", test_name));
+      endcase
+      quiesce(8);
+      finish_now();
+    endtask
+
+    // hard limit on the run length
+    task limit_cycles();
+      longint limit = 200000;
+      void'($value$plusargs("max_cycles=%d", limit));
+      while (cycle < limit) @(posedge vif.clk);
+      fail($sformatf("run longer than %0d cycles", limit));
+      finish_now();
+    endtask
+
+  endclass
+
+endpackage
