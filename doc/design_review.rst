@@ -7,7 +7,8 @@ through it, the second its limits, errors and mode changes, and the third its
 area, pin, routing, timing and power budgets. A second review of the plan
 (S1 to S4) followed. Each finding below has its failing case, its severity,
 the fix, and the test or run that covers it. Bench runs are named by their
-plusargs.
+plusargs. The revised plan got a third review (T1 to T14) before its RTL was
+integrated.
 
 First review
 ------------
@@ -144,10 +145,9 @@ Second review
        FinFET process fins and gates run one way across the die, so a turned
        macro cannot be built, although its abstract places and routes.
      - high
-     - Macros keep R0, R180, MX or MY. Each bank is a block as tall as its
-       macros, and the four banks stand in two rows of two with the rename
-       partition between the rows. Half of each bank's data crosses the
-       centre line in the top.
+     - Macros keep R0, R180, MX or MY. Each bank is a narrow block with its
+       macros in a row along its south edge, and the four banks stand in one
+       row under the north strip (T3 moved them out of two rows of two).
      - floorplan check in CI (macro orientation)
    * - S4
      - r1 = r1 * r2 + r3 with r1 in bank 0, r2 in bank 1 and r3 in bank 2
@@ -159,3 +159,110 @@ Second review
        released with the instruction's read of that bank, after every earlier
        read of it.
      - bench ``test=directed``: moved destination
+
+Review of the revised plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With one request register behind a registered ready and one catch
+       stage behind the registered read-return ready, a bank starts a read
+       only every second cycle, so a conflict-free stream runs at half rate.
+     - high
+     - The bank has a spare request register and a catch register after the
+       corrector, so it reads every cycle.
+     - bench ``test=workload`` (renames and bank accesses per cycle)
+   * - T2
+     - A writeback reaches its bank four edges before a read issued at the
+       same edge. Six reads of bank 2 followed by eight writebacks to it fill
+       the write buffer, and the last read comes back after 15 edges.
+     - high
+     - Not fixed. Delaying writes by four edges costs about 8,000 flops.
+       The latency bound is stated for traffic with at most one access per
+       bank per cycle counted at the bank (plan, Deviations).
+     - open, listed in the plan
+   * - T3
+     - With two rows of banks, 1,024 wires cross the centre line in the
+       middle stripe, where the rename partition leaves the top only M6
+       (718 tracks).
+     - high
+     - The banks stand in one row under the north strip, where every
+       crossing runs on M2, M4 and M6 with no partition below.
+     - top global route (north strip overflow)
+   * - T4
+     - Two reads of one bank in an instruction whose destination moves: the
+       old register rides on the first, is freed and reallocated while the
+       second is stalled, and the second reads the new owner's data.
+     - high
+     - The old register rides on the instruction's last read of that bank,
+       and the interface says so.
+     - bench ``test=directed``: moved destination with two reads in its bank
+   * - T5
+     - A late writeback of an older instruction lands in a register that a
+       moved destination has already given back to another warp.
+     - medium
+     - The interface states the write-after-write rule for the scheduler.
+     - bench scheduler keeps the rule
+   * - T6
+     - With every quota at 31, a warp that needs 32 registers retries for
+       good, so "cannot deadlock" needs a precondition.
+     - medium
+     - The interface states the precondition and the outcome.
+     - bench ``test=quota``
+   * - T7
+     - Whether a register released by a read is free for a later instruction
+       depends on when the bank performed the read, which the ports do not
+       show.
+     - medium
+     - The interface gives the window in port terms, and the model accepts
+       either outcome inside it.
+     - reference model
+   * - T8
+     - The plan named sizes and partition budgets that it did not give.
+     - medium
+     - Sizes and budgets are derived from the first synthesis and placement.
+     - ``runs/`` sizing record
+   * - T9
+     - A counter clear issued after a read can land before the read is
+       counted.
+     - low
+     - The interface states which reads a clear sees.
+     - bench ``test=ecc``
+   * - T10
+     - A read-return valid reset from the registered reset would allow a
+       transfer one edge into reset.
+     - low
+     - Already held: every port valid has ``rst_n`` in its register's input.
+     - bench ``test=reset``
+   * - T11
+     - A mapped destination that cannot move stays in a source bank, a second
+       break of the bank rule that was not listed.
+     - low
+     - Listed as a deviation, and not counted.
+     - bench ``test=directed``
+   * - T12
+     - A moved destination whose source carries the release could be counted
+       as released twice.
+     - low
+     - The interface counts it once.
+     - bench ``test=directed`` (MAPPED before and after)
+   * - T13
+     - An injection applied in the top before the encoder stores a valid
+       codeword, so nothing is corrected.
+     - low
+     - Already held: the injection travels to the bank and is applied after
+       the encoder.
+     - bench ``test=ecc``
+   * - T14
+     - The top's own structures come to 18,000 to 20,000 cells, not 15,000.
+     - low
+     - The first synthesis decides (28,862 cells before the flow's buffers).
+     - ``runs/`` sizing record

@@ -191,14 +191,17 @@ no source uses it. The destination is handled as follows.
      - the mapping is kept
    * - mapped, in a source bank, an eligible bank has a free register
      - a new register is taken in an eligible bank (by the policy), the map
-       entry points to it, and the old register is released after every
-       earlier read of it has been performed
+       entry points to it, and the old register is released once every read
+       of it by earlier instructions and by this instruction has been
+       performed
    * - mapped, in a source bank, no eligible bank has a free register
      - the mapping is kept
 
-The fallback row is the one case in which a destination shares a bank with a
-source. It is a deviation from the bank rule, kept because without it every
-warp can wait for good on one full bank.
+Two rows leave a destination in a bank that a source uses, and both are
+deviations from the bank rule. The fallback is kept because without it every
+warp can wait for good on one full bank, and FALLBACK counts it. A mapped
+destination that cannot move keeps its register because moving it would need
+a free register that does not exist, and it is not counted.
 
 The policy (POLICY register) chooses among the eligible banks that have a free
 register:
@@ -209,17 +212,21 @@ register:
 - most free (1): the eligible bank with the most free registers is chosen,
   the lowest bank number on a tie.
 
-Which row of the bank is given out is not specified. Free registers are
-counted per bank, and a register is free from the cycle after its bank
-reports the read that released it until it is given out again.
+Which row of the bank is given out is not specified. A released register
+becomes free some time after its read. It is never free for an instruction
+issued within 3 edges after the releasing instruction, and it is always free
+for an instruction issued after the read-return transfer of the releasing
+read. In between, the allocation may see it either way, and so may FREE, the
+policy and the fallback.
 
 Quotas
 ~~~~~~
 
 Each warp has a mapped count and a quota. For each instruction the net change
-is the number of new registers taken minus the number of registers released
-by its sources, where a moved destination counts as one taken and one
-released. The instruction is refused with retry when the count plus the net
+is the number of new registers taken minus the number of registers released.
+A moved destination counts as one taken and its old register as one
+released, once, whether or not a source that names it carries the release
+flag. The instruction is refused with retry when the count plus the net
 change would be above the quota. A net change of zero or less is never refused
 for the quota.
 
@@ -271,7 +278,10 @@ reuses the instruction's fields.
 The other fields are ignored. A configuration packet never changes the replay
 hold and is never answered retry. Its effect takes place in packet order: an
 instruction issued after it sees the new value, and one issued before it does
-not.
+not. The error counts are the exception, because reads are counted when the
+bank performs them. A read or clear of CORRECTED or UNCORRECTABLE sees every
+read whose read return transferred before the packet's issue, and reads still
+in flight may fall on either side of it.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +297,8 @@ not.
      - read, write
      - 31
      - bits 10:0, quota of the warp. A write is answered error, with no
-       effect, when the new quota is below the warp's mapped count, above
-       1,024, or when the quotas of all warps would add up to more than 1,023.
+       effect, when the new quota is below the warp's mapped count or when
+       the quotas of all warps would add up to more than 1,023.
    * - 1
      - MAPPED
      - read
@@ -336,7 +346,10 @@ above 7, is answered error with no effect.
 The sum of the quotas is limited to 1,023 so that, when every warp is at its
 quota, at least one register is free or about to be freed by a pending read.
 An instruction that takes one register and releases another can then always
-complete, and the file cannot deadlock with all warps in replay.
+complete. Provided that each warp's quota is at least the largest number of
+registers its program holds mapped at once, the file cannot deadlock with all
+warps in replay. A warp whose program needs more than its quota is answered
+retry for good, with MAPPED equal to QUOTA, and the other warps go on.
 
 Read returns
 ------------
@@ -355,7 +368,11 @@ Writeback
 ---------
 
 A writeback writes all 16 lanes of one physical register. The block does not
-check that the register is allocated, which is the scheduler's job.
+check that the register is allocated, which is the scheduler's job. The
+scheduler must also keep the usual write-after-write order: a writeback must
+transfer before the issue of any later instruction of the same warp that
+writes the same architectural register. Otherwise a late writeback can land in
+a register that a moved destination has already given back.
 
 Both ports may transfer in the same cycle. When both target one bank, one of
 them goes ahead and the other waits, and the two ports take turns on such

@@ -269,12 +269,15 @@ process the fins and gates run one way across the die, and a macro turned by
 A ``fakeram_256x128`` is 16.72 um wide and 84 um tall with its pins on one
 long edge. A bank can therefore not be a stripe as wide as the die: a stripe
 tall enough for the macros would hold the bank at about a quarter of its
-utilization target. Each bank is instead a block about as tall as its macros,
-with the five macros in a row along its south edge, pins facing the logic
-beside them, and lanes running west to east.
+utilization target. Each bank is instead a narrow block, its five macros in a
+row along its south edge with their pin edges facing a few microns of free
+space, the logic above them, and its data pins on its north edge.
 
-The four banks stand in two rows of two, with the rename partition and the
-top's queues in a middle stripe between the rows:
+The four banks stand side by side in one row, ``u_bank0`` west to ``u_bank3``
+east, under a north strip that holds the top's wide registers and all port
+pins. The rename partition sits in a stripe south of the banks, with the
+request queues, the steering of the release reports and the counters beside
+it.
 
 .. list-table::
    :header-rows: 1
@@ -283,38 +286,34 @@ top's queues in a middle stripe between the rows:
      - height (um)
      - contents
    * - north strip
-     - about 40
-     - issue register, writeback input registers, read-return buffers, all
-       port pins
-   * - ``u_bank0`` (west), ``u_bank1`` (east)
-     - about 88
-     - bank partitions, with a 10 um channel between them
+     - see Sizes
+     - issue register, writeback input and steering registers, read-return
+       buffers, all port pins, and the buses that cross to their lanes
+   * - banks
+     - bank height
+     - ``u_bank0`` to ``u_bank3`` west to east, with 10 um channels between
    * - channel
      - 10
-     - repeaters, bank pins
-   * - middle
-     - about 46
-     - ``u_rename`` in the centre, request queues, steering and counters at
-       both sides
-   * - channel
-     - 10
-     - repeaters, rename and bank pins
-   * - ``u_bank2`` (west), ``u_bank3`` (east)
-     - about 88
-     - bank partitions, with a 10 um channel between them
+     - repeaters, request and release wires
+   * - south stripe
+     - rename height
+     - ``u_rename`` in the centre, request queues, response FIFO and counters
+       at both sides
    * - south strip
      - 12
      - clock, reset and scan pins
 
-The exact heights and widths follow from the first synthesis and the
-utilization targets (54% for a bank and 52% for the rename partition, macros
-included), and are given under Sizes.
+Each bank spans only a quarter of the die's width, while its lanes' pins span
+all of it. About three quarters of each bank's read return and write data
+therefore run east or west to their lanes. Nearly 2,000 such wires cross the
+centre line, and they are spread in the north strip on M2, M4 and M6, where
+no partition takes any layer. This crossing sets the north strip's height, and
+it is the main routing risk of the top. Because the banks touch the north
+strip, no data bus runs over a partition.
 
-Because each bank now spans only half of the die's width, half of each bank's
-read return and half of each bank's write data cross the centre line to reach
-their lanes' pins. The north banks' buses are spread horizontally in the north
-strip on M4 and M6, and the south banks' in the middle stripe, and both run
-north on M7 over the banks. This crossing is the main routing risk of the top.
+The requests and release reports run from the south stripe up the channels to
+the banks' control pins, and the issue register's outputs run south to the
+rename partition over the channels on M7.
 
 Timing budgets
 --------------
@@ -340,7 +339,15 @@ Deviations
 ----------
 
 The bank rule (a destination goes to a bank that none of its sources uses) is
-broken in one case: when no eligible bank has a free register, the register is
-taken from the source bank with the most free registers, and the event is
-counted in FALLBACK. Without it, every warp can wait for good on one full
-bank.
+broken in two cases. When no eligible bank has a free register, an unmapped
+destination takes a register from the source bank with the most free
+registers, and the event is counted in FALLBACK. Without it, every warp can
+wait for good on one full bank. A mapped destination in a source bank that
+finds no free register in an eligible bank keeps its register, uncounted.
+
+The operand latency bound of 12 holds for traffic in which no bank has more
+than one access to perform in a cycle, counted at the bank. A writeback
+reaches its bank four edges before a read issued at the same edge, so a burst
+of writebacks into a bank that is also being read fills the write buffer and
+delays the reads behind it by a few cycles, even when the accesses per cycle
+at the ports never exceed one a bank.

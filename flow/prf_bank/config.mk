@@ -1,0 +1,42 @@
+# Bank partition settings, read by ORFS synthesis and by the own stages
+export DESIGN_NAME = prf_bank
+export DESIGN_NICKNAME = prf_bank
+export PLATFORM = asap7
+
+FLOW_RTL ?= $(PRF_ROOT)/rtl
+FLOW_RTL_FILES ?= prf_pkg.sv prf_clock_gate.sv prf_bank_ram.sv prf_bank_encoder.sv \
+  prf_bank_corrector.sv prf_bank_write_buffer.sv prf_bank_read_pipeline.sv prf_bank.sv
+export VERILOG_FILES = $(addprefix $(FLOW_RTL)/,$(FLOW_RTL_FILES))
+export SDC_FILE = $(PRF_ROOT)/constraints/prf_bank.func.sdc
+
+export MACRO_NAMES = fakeram_256x128
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HDL_FRONTEND = slang
+
+# Floorplan: one of four banks side by side under the top's north strip.
+# Five macros of 16.72 um leave 4.4 um of free space for each pin edge in a
+# die 110 um wide, and the height follows from the utilization.
+export CORE_UTILIZATION = 54
+export CORE_MARGIN = 2
+export DIE_WIDTH = 110
+export MACRO_ORIENTATIONS = R0 MY R0 MY R0
+export MACRO_HALO = 2
+
+# Routing and grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PIN_LAYER = M5
+export SIDE_PIN_LAYER = M4
+export PDN_TOP_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PLACE_REPAIR_TIMING = 1

@@ -1,0 +1,41 @@
+# Rename partition settings, read by ORFS synthesis and by the own stages
+export DESIGN_NAME = prf_rename
+export DESIGN_NICKNAME = prf_rename
+export PLATFORM = asap7
+
+FLOW_RTL ?= $(PRF_ROOT)/rtl
+FLOW_RTL_FILES ?= prf_pkg.sv prf_clock_gate.sv prf_map_ram.sv prf_rename_update_match.sv \
+  prf_rename_map_select.sv prf_rename_warp_table.sv prf_rename_free_bank.sv \
+  prf_rename_allocate.sv prf_rename_map_write.sv prf_rename.sv
+export VERILOG_FILES = $(addprefix $(FLOW_RTL)/,$(FLOW_RTL_FILES))
+export SDC_FILE = $(PRF_ROOT)/constraints/prf_rename.func.sdc
+
+export MACRO_NAMES = fakeregfile_32x46
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HDL_FRONTEND = slang
+
+# Floorplan: a stripe 240 um wide south of the banks, with the macro row
+# along its north edge
+export CORE_UTILIZATION = 52
+export CORE_MARGIN = 2
+export DIE_WIDTH = 240
+export MACRO_HALO = 2
+
+# Routing and grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export PIN_LAYER = M5
+export SIDE_PIN_LAYER = M4
+export PDN_TOP_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export PLACE_REPAIR_TIMING = 1

@@ -1,0 +1,11 @@
+# Global placement of the top's cells between the partitions, then scan stitching
+set previous_stage pdn
+source $::env(FLOW_COMMON)/open.tcl
+source $platform/setRC.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_placement -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+source $::env(FLOW_LEVEL_DIR)/stitch.tcl
+
+write_db $out/global_place.odb

@@ -1,0 +1,108 @@
+# Port buffers, the scan enable tree, repeaters, legal placement and a first timing figure
+set previous_stage global_place
+source $::env(FLOW_COMMON)/open.tcl
+source $platform/setRC.tcl
+
+# The flow leaves scan_en free, so shift paths are timed in the same run.
+set ::flow_scan_enable_free 1
+read_sdc $::env(SDC_FILE)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Port buffers
+# They come after the stitching, which connects the top's chains to the
+# scan ports directly.
+buffer_ports -inputs -outputs
+
+# Scan enable tree
+# scan_en reaches every flop and clock gate of the top (about 10,000 pins).
+# repair_design stalled for more than 40 minutes on that one net, so it is
+# split here by location into groups of at most 40 pins, each behind a
+# buffer at its centre, and those buffers again into groups of 16.
+# repair_design then sees nets of a few dozen pins only.
+proc split_by_location {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+proc buffer_groups {source loads size master prefix} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach group [split_by_location $loads $size] {
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      lassign $load iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $load_x
+      incr y $load_y
+    }
+    set count [llength $group]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list [$buffer findITerm A] {*}[$buffer getLocation]]
+    incr index
+  }
+  return $inputs
+}
+
+# A partition's pin sits far from its instance's origin.
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+set scan_enable {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set scan_enable [[$inst findITerm SE] getNet]
+    break
+  }
+}
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads [list $iterm {*}[pin_location $iterm]]
+  }
+}
+set db [ord::get_db]
+set leaves [buffer_groups $scan_enable $loads 40 [$db findMaster BUFx4f_ASAP7_75t_$vt_tag] scan_enable_leaf]
+set branches [buffer_groups $scan_enable $leaves 16 [$db findMaster BUFx12f_ASAP7_75t_$vt_tag] scan_enable_branch]
+puts "scan enable: [llength $loads] pins behind [llength $leaves] leaf and [llength $branches] branch buffers"
+global_connect
+
+# Repeaters and sizing
+estimate_parasitics -placement
+repair_design -verbose
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $out/place.odb

@@ -1,0 +1,35 @@
+# Top level flow, pin table and floorplan check. The stages run in a make of
+# their own, so the top's ORFS settings stay apart from the partitions'.
+TOP_MAKE = $(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4
+TOP_STAGES := synth floorplan blocks pins pdn global_place place congestion picture check check-failure
+
+.PHONY: $(addprefix top-,$(TOP_STAGES)) top-pin-table top-pin-table-check top-placeholders top-rtl-snapshot
+
+$(addprefix top-,$(TOP_STAGES)):
+	$(TOP_MAKE) $(patsubst top-%,%,$@)
+
+# Pin table
+top-pin-table:
+	python3 flow/pins/make_pin_order.py -o flow/pins/prf_top.pins
+
+top-pin-table-check:
+	python3 flow/pins/make_pin_order.py | diff -q - flow/pins/prf_top.pins
+
+# Stand-in abstracts, for top work before the partitions are hardened:
+# make top-placeholders, then make top-place TOP_PLACEHOLDERS=1
+STANDIN_RTL = $(if $(filter 1,$(TOP_RTL_SNAPSHOT)),build/prf_top/rtl_snapshot,rtl)
+top-placeholders:
+	mkdir -p build/prf_top/placeholder
+	python3 flow/prf_top/placeholder_lef.py --module prf_bank --ports $(STANDIN_RTL)/prf_bank.sv \
+	  --width 110.0 --height 165.0 --north '^(rr|wr)_|^clk$$' \
+	  --obs-top M6 --supply-layer M6 -o build/prf_top/placeholder/prf_bank.lef
+	python3 flow/prf_top/placeholder_lef.py --module prf_rename --ports $(STANDIN_RTL)/prf_rename.sv \
+	  --width 240.0 --height 44.0 --north '^(in_|rel_)|^clk$$' \
+	  --obs-top M5 --supply-layer M5 -o build/prf_top/placeholder/prf_rename.lef
+
+# Frozen copy of the RTL for the top's synthesis, which reads the
+# partitions' sources too: make top-rtl-snapshot, then TOP_RTL_SNAPSHOT=1
+top-rtl-snapshot:
+	rm -rf build/prf_top/rtl_snapshot
+	mkdir -p build/prf_top/rtl_snapshot
+	cp rtl/*.sv build/prf_top/rtl_snapshot/

@@ -1,0 +1,14 @@
+run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells,note
+2026-12-21 bank sizing WB_DEPTH 3,uncommitted,prf_bank,synth,,,,,,2269,14344,WB_DEPTH 3 kept: 25% under the 19000-cell estimate; 3560 flops
+2026-12-21 bank sizing WB_DEPTH 2,uncommitted,prf_bank,synth,,,,,,1861,11532,one write-buffer entry is 634 flops and 410 um2
+2026-12-21 rename synthesis,uncommitted,prf_rename,synth,,,,,,3002,26747,34% over the 20000-cell estimate; 2649 of the cells are buffers
+2026-12-21 bank first placement,uncommitted,prf_bank,place,116.9,0,-11.8,0.0998,,2593,15343,core 184.03 x 96.12 um; SLVT 21.8%; worst path rr_ready to u_ram0 address
+2026-12-21 rename first placement,uncommitted,prf_rename,place,181.8,0,0.0,0.0985,,3135,25557,rerun after the first attempt stopped in repair; worst internal path is the rename loop into free_count; SLVT 9.8%
+2026-12-21 global-placement checks on the bank's place.odb,uncommitted,prf_bank,place,,,,,,,,3444 supply pins of placement buffers unconnected; global_connect added after global placement and repair
+2026-12-21 faults for the global-placement checks,uncommitted,prf_bank,global,,,,,,,,8 sessions: clean database passes in func and shift; turned and overlapping macros and a cut cell supply and VSS grid and an unmatched port and missing output delays each fail
+2026-12-21 clean build prf_bank,uncommitted,prf_bank,place,241.5,0,0.3,0.0989,,2570,15225,make partitions in an export of the working tree; current bank RTL (3700 flops); core 183.55 x 96.12 um; SLVT 19.8%; utilization 54.4%
+2026-12-21 clean build prf_rename,uncommitted,prf_rename,place,181.8,0,0.0,0.0985,,3135,25557,same run as the bank's; identical to the first placement; utilization 51.3%; second make did nothing and a comment edit in pins.tcl reran only that stage
+2026-12-21 make ci-bank-gpl,uncommitted,prf_bank,global,239.7,0,,0.0989,,,,synthesis to global placement and the checks in 5 min 54 s at 4 threads; 0 failures in func and shift; 3700 open SI pins left out
+2026-12-21 build in the working tree with newer rename RTL,uncommitted,prf_rename,place,211.9,0,0.3,0.0978,,3073,25142,rename RTL of 07:34; core 175.28 x 52.65 um; utilization 51.0%; worst internal path rename_same_warp to u_warp_table.quota with 14 gates; bank identical to the clean build
+2026-12-21 image rebuild under make -j2,uncommitted,prf_rename,synth (failed),,,,,,,,do-yosys started before do-yosys-canonicalize had written its output; the ORFS steps now run with -j1
+2026-12-21 build in the working tree with the latest rename RTL,uncommitted,prf_rename,place,207.5,0,-0.1,0.0999,,3052,24965,rename RTL of 07:47; core 174.20 x 52.65 um; SLVT 7.8%; utilization 51.1%; worst internal path recent_valid to previous_hold with 11 gates (236.9 ps); the image in doc/images is of this run

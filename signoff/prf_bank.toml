@@ -1,0 +1,47 @@
+include = "signoff/prf_bank.limits.toml"
+design = "designs/prf_bank.json"
+
+[files]
+synth = "build/flow/prf_bank/synth.v"
+odb = "build/flow/prf_bank/final.odb"
+gds = "build/flow/prf_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prf_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prf_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+# Simulated inside the top's bench only
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained in the layout"
+
+# Partition budgets, derived in doc/plan.rst from the top's wires
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,41 @@
+include = "signoff/prf_top.limits.toml"
+design = "designs/prf_top.json"
+
+[files]
+synth = "build/prf_top/synth.v"
+odb = "build/prf_top/final.odb"
+gds = "build/prf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prf_top.shift.sdc"]
+
+[[macro]]
+name = "prf_bank"
+lef = "build/flow/prf_bank/prf_bank.lef"
+gds = "build/flow/prf_bank/final.gds"
+lib = { slow = "build/flow/prf_bank/prf_bank_slow.lib", fast = "build/flow/prf_bank/prf_bank_fast.lib", typical = "build/flow/prf_bank/prf_bank_typical.lib" }
+
+[[macro]]
+name = "prf_rename"
+lef = "build/flow/prf_rename/prf_rename.lef"
+gds = "build/flow/prf_rename/final.gds"
+lib = { slow = "build/flow/prf_rename/prf_rename_slow.lib", fast = "build/flow/prf_rename/prf_rename_fast.lib", typical = "build/flow/prf_rename/prf_rename_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained in the layout"
