@@ -195,6 +195,14 @@ registered ready from the top, and a macro read is started only when a stage
 is free to catch its data, because the macro's output is not held after the
 next edge.
 
+Both readies that cross the bank's edge are flops, so the bank cannot know
+when it starts a read whether the top will take the previous one. A spare
+request register behind the head lets ``req_ready`` be a flop at one request
+a cycle, and a catch register behind the corrector takes the corrected data
+in a cycle in which ``rr_ready`` holds the read-return register. With these
+two, a bank reads in every cycle, where a single stage on each side would
+read only every second cycle.
+
 Writes arrive at most one a cycle and are always taken. They are encoded on
 the way into the write buffer. A read has priority over a drain, and the
 buffer drains on a cycle with no read to start, or takes the cycle when all
@@ -315,6 +323,118 @@ The requests and release reports run from the south stripe up the channels to
 the banks' control pins, and the issue register's outputs run south to the
 rename partition over the channels on M7.
 
+Sizes
+-----
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+A partition's core area is its standard-cell area at the floorplan, after the
+scan flops are swapped in, plus its macros, divided by the utilization target.
+The die's width is set by the stripe that the partition fills in the top's
+floorplan. The core is that width less a margin of eight rows (2.16 um) on
+each side, rounded down to whole sites (0.054 um), and its height is the core
+area over that width, rounded up to whole rows (0.27 um).
+
+A bank is 110 um wide. Its five ``fakeram_256x128`` take 83.6 um of the
+105.68 um of core, and the 22 um left give each macro's pin edge 4.4 um of
+free space. The macros stand in the order R0, MY, R0, MY, R0, so that
+``u_ram1`` and ``u_ram2`` face each other across a channel of 8.8 um, as do
+``u_ram3`` and ``u_ram4``, while ``u_ram0`` faces a channel of its own at the
+west edge. With 2,503 um2 of cells and 7,022 um2 of SRAM, 54% asks for
+17,640 um2 of core, which is 167.13 um tall. That leaves 81 um of logic rows
+above the macros and their 2 um halo.
+
+The rename partition fills the middle of the south stripe, 240 um wide, with
+its sixteen ``fakeregfile_32x46`` in a row along its north edge. Its
+3,159 um2 of cells and 1,634 um2 of macros at 52% give 9,218 um2, or 235.66
+by 39.15 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - cells (um2)
+     - macros (um2)
+     - target
+     - core (um)
+     - die (um)
+     - after placement
+   * - ``prf_bank``
+     - 2,503
+     - 7,022
+     - 54%
+     - 105.68 x 167.13
+     - 110.00 x 171.45
+     - 54.6%
+   * - ``prf_rename``
+     - 3,159
+     - 1,634
+     - 52%
+     - 235.66 x 39.15
+     - 239.98 x 43.47
+     - 51.3%
+
+Utilization after placement counts the cells after repair and the macros,
+without the taps. The outlines follow the RTL and are recomputed at every
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - edge
+     - layer
+     - pins
+   * - ``prf_bank``
+     - north
+     - M5
+     - ``wr_data`` and ``rr_data`` lane by lane, lane 0 west, the other
+       ``rr_*`` and ``wr_*`` pins and ``clk`` at the centre
+   * - ``prf_bank``
+     - west, from 3 um above the south edge
+     - M4
+     - ``req_*``, ``scan_en``, ``scan_in``
+   * - ``prf_bank``
+     - east, from 3 um above the south edge
+     - M4
+     - ``rel_*``, ``cor_event``, ``unc_event``, ``inj_*``, ``rst_n``,
+       ``scan_out``
+   * - ``prf_rename``
+     - north
+     - M5
+     - ``in_*`` around ``clk`` at the centre, ``rel_*`` of banks 0 and 1
+       west of them and of banks 2 and 3 east
+   * - ``prf_rename``
+     - west
+     - M4
+     - ``rsp_*``
+   * - ``prf_rename``
+     - east
+     - M4
+     - ``req_*``
+   * - ``prf_rename``
+     - south, centre
+     - M5
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Four banks and three 10 um channels make the bank row 470 um wide, so the
+rename partition leaves 115 um on each side of it in the south stripe for the
+request queues, the response FIFO and the counters. Below the north strip the
+die needs 171.45 um for the banks, 10 um for the channel, 43.47 um for the
+south stripe and 12 um for the south strip, 236.92 um in all.
+
+Cell counts
+~~~~~~~~~~~
+
+The counts at first synthesis are recorded in ``runs/``. The bank came to
+14,344 cells with ``WB_DEPTH`` at 3 and 11,532 at 2, against the estimate of
+19,000, so the depth stays at 3, the nearer of the two. The rename partition
+came to 26,747 cells against 20,000, and the top to 34,374 against 15,000
+(the read-return buffers, the writeback path and the request queues alone
+hold 9,400 flops). Both stay under the specification's limits of 1.5 times
+the planned size.
+
 Timing budgets
 --------------
 
@@ -324,6 +444,79 @@ read-return outputs must reach the pin 500 ps before the next edge. Signals that
 run against an interface's flow (the readies and the issue response) get the
 same share of the cycle on the outside. Clock, reset and scan ports get 625 ps
 in ``func``, and every port 5 ns in ``shift``. Minimum delays are 0.
+
+Port budgets of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between the top and a partition runs from a flop to a flop, with
+at most a few gates at the receiving end, so a port budget splits the cycle
+between a repeated wire outside and a flop with little logic inside. The
+longest such wire is a lane's bus from a bank at one end of the row to its
+lane's pins at the other, about 350 um along the north strip and some way
+across it. We measured a 450 um run at SS with LVT repeaters, the 5% late
+derates and the platform's wire values (``make wire-delay``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeater pitch
+     - layer
+     - clock to output (ps)
+     - arrival at the far flop (ps)
+     - setup (ps)
+   * - ``BUFx12f`` every 100 um
+     - M7
+     - 108.5
+     - 273.2
+     - 15.7
+   * - ``BUFx12f`` every 75 um
+     - M7
+     - 101.5
+     - 297.2
+     - 9.7
+   * - ``BUFx12f`` every 150 um
+     - M7
+     - 124.1
+     - 274.0
+     - 22.7
+   * - ``BUFx12f`` every 100 um
+     - M5
+     - 112.2
+     - 320.8
+     - 18.1
+   * - ``BUFx12f`` every 100 um
+     - M4
+     - 116.3
+     - 340.9
+     - 19.6
+
+The clock to output includes the load of the first wire segment. A pitch
+of 100 um is the best of those tried, and M4, which carries the horizontal
+runs in the strips, is the slowest layer, at 341 ps for the whole run.
+
+A partition input is driven from a flop of the top and gets 500 ps outside.
+The whole run on M4 takes 341 ps, detours add about a fifth of the wire
+(45 ps), and the skew that the top's tree may leave between its registers and
+a partition's is up to 30 ps. That is about 415 ps, and the rest is kept for
+routes that cannot take the straight line. The inside keeps
+1,250 - 35 - 500 = 715 ps for the port buffer, the few gates of qualification
+and the setup of the capturing flop.
+
+A partition output is driven by a flop and gets 700 ps outside, which leaves
+515 ps inside. After placement the outputs reach their pins 114 to 204 ps
+after the clock in a bank and 127 to 269 ps in the rename partition, so the
+inside needs about half of its share. Outside, the wire after the driving flop
+takes about 225 ps on M4, and with the detours, the skew and the setup about
+320 ps. The remaining 380 ps are for the top's logic in front of its
+registers, which sits on the partitions' outputs: the request queues take up
+to three writes a cycle steered by ``req_bank``, and the response FIFO is
+written from ``rsp_*``.
+
+The release reports run from a bank's flops straight to the rename
+partition's, with no register at the top. The two budgets do not add up for
+them, so the top times these wires flat. A bank's ``rel_*`` reach its pins
+195 ps after the clock and the rename partition needs them 94 ps before the
+edge, which leaves over 900 ps for a wire of at most about 250 um.
 
 Power
 -----

@@ -1,6 +1,6 @@
 # Partition flows: ORFS synthesis, then floorplan, macros, pins, grid and placement.
 #   make prf_bank-place        one partition, up to a stage (synth floorplan macros pins pdn global place
-#                              image views)
+#                              image views congestion)
 #   make partitions            both partitions side by side, four threads each
 #   make partition-views       abstracts and timing views of both for the top
 #   make bank-sizing           cell counts of the bank at WB_DEPTH 2 and 3

@@ -12,3 +12,8 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 build in the working tree with newer rename RTL,uncommitted,prf_rename,place,211.9,0,0.3,0.0978,,3073,25142,rename RTL of 07:34; core 175.28 x 52.65 um; utilization 51.0%; worst internal path rename_same_warp to u_warp_table.quota with 14 gates; bank identical to the clean build
 2026-12-21 image rebuild under make -j2,uncommitted,prf_rename,synth (failed),,,,,,,,do-yosys started before do-yosys-canonicalize had written its output; the ORFS steps now run with -j1
 2026-12-21 build in the working tree with the latest rename RTL,uncommitted,prf_rename,place,207.5,0,-0.1,0.0999,,3052,24965,rename RTL of 07:47; core 174.20 x 52.65 um; SLVT 7.8%; utilization 51.1%; worst internal path recent_valid to previous_hold with 11 gates (236.9 ps); the image in doc/images is of this run
+2026-12-21 bank reshaped for one row of banks,uncommitted,prf_bank,place,172.2,0,0.8,0.0980,,2618,15898,core 105.68 x 167.13 um (was 183.55 x 96.12); die 110.00 x 171.45 um; macros R0 MY R0 MY R0 along the south edge; utilization 54.6%; SLVT 18.9%; worst path rr_ready to u_read_pipeline.spare[1] through 8 gates
+2026-12-21 rename reshaped into the south stripe,uncommitted,prf_rename,place,181.9,0,-2.4,0.0998,,3097,25182,core 235.66 x 39.15 um (was 174.20 x 52.65); die 239.98 x 43.47 um; rename RTL of 08:03; utilization 51.3%; SLVT 6.3%; worst internal path rename_same_warp to g_free[0].u_free_bank.queue_row[0][7]
+2026-12-21 congestion of the reshaped partitions,uncommitted,prf_bank,place,,,,218,,,,make prf_bank-congestion: global route of place.odb at 0.25 adjustment; overflow 187 on M5 and 31 on M3 over the upper half of the macros; rename 6 (M3 3 and M4 3)
+2026-12-21 views of the reshaped partitions,uncommitted,prf_bank,place,,,,,,,,make partition-views: abstracts and timing views at slow typical and fast from place.odb in 1 min 5 s for both; ideal clock; a second make ran nothing
+2026-12-21 global-placement checks of the reshaped bank,uncommitted,prf_bank,global,,,,,,,,make prf_bank-check-global on the main build: 0 failures in func and shift; 3700 open SI pins left out

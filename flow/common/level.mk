@@ -24,7 +24,7 @@ export FLOW_LEVEL_DIR := $(PRF_ROOT)/flow/$(LEVEL)
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: synth floorplan macros pins pdn global place image views check-global FORCE
+.PHONY: synth floorplan macros pins pdn global place image views congestion check-global FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 macros: $(OUT)/macros.odb
@@ -127,6 +127,11 @@ $(OUT)/$(LEVEL)_%.lib: $(OUT)/view_%.hash
 	VIEW_CORNER=$* $(OPENROAD) -log $(OUT)/view_$*.log flow/common/views.tcl
 
 FORCE:
+
+# Global route of the placed level for its overflow. The routed database
+# is not written.
+congestion: $(OUT)/place.odb flow/common/congestion.tcl
+	$(OPENROAD) -log $(OUT)/congestion.log flow/common/congestion.tcl
 
 # Checks of the global placement: constraints of both modes, endpoints,
 # supplies and macros. Each mode is a session of its own.
