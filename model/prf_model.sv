@@ -125,7 +125,7 @@ package prf_model_pkg;
     int n_fallback, n_move, n_keep_in_source, n_dropped_release, n_duplicate_release;
     int n_unmapped_source, n_unmapped_release, n_release, n_alloc;
     int n_exact_policy, n_cfg_error, n_cfg, n_reads_checked, n_late_data;
-    int n_corrected_reads, n_uncorrectable_reads, n_free_exact, n_counter_skipped;
+    int n_corrected_reads, n_uncorrectable_reads, n_free_exact, n_counter_skipped, n_early_reads;
 
     function new();
       for (int p = 0; p < PHYS_REGS; p++) reg_gen[p] = 0;
@@ -692,6 +692,13 @@ package prf_model_pkg;
       n_reads_checked++;
       for (int i = 0; i < history[e.preg].size(); i++)
         if (history[e.preg][i].gen == e.gen && history[e.preg][i].stamp < e.issue_edge) base = i;
+      // A read issued before the first write of this allocation returns what the
+      // row held before, or that write if it lands in time.
+      if (base < 0) begin
+        for (int i = 0; i < history[e.preg].size(); i++)
+          if (history[e.preg][i].gen < e.gen && history[e.preg][i].stamp < e.issue_edge) base = i;
+        if (base >= 0) n_early_reads++;
+      end
       if (base < 0) begin
         fail($sformatf("bench: read of register %0d (tag %h) with no write before it", e.preg, e.tag));
       end else begin
@@ -767,8 +774,8 @@ package prf_model_pkg;
       $display("model: retry quota %0d free %0d either %0d held %0d, unmapped sources %0d (released %0d), exact policy %0d",
                n_retry_quota, n_retry_free, n_retry_either, n_retry_held, n_unmapped_source, n_unmapped_release, n_exact_policy);
       if (data_errors != 0) $display("model: %0d read returns with wrong data or error flag", data_errors);
-      $display("model: reads %0d late-data %0d corrected %0d uncorrectable %0d, config %0d errors %0d, exact FREE %0d, counters skipped %0d",
-               n_reads_checked, n_late_data, n_corrected_reads, n_uncorrectable_reads, n_cfg, n_cfg_error, n_free_exact, n_counter_skipped);
+      $display("model: reads %0d (before their write %0d) late-data %0d corrected %0d uncorrectable %0d, config %0d errors %0d, exact FREE %0d, counters skipped %0d",
+               n_reads_checked, n_early_reads, n_late_data, n_corrected_reads, n_uncorrectable_reads, n_cfg, n_cfg_error, n_free_exact, n_counter_skipped);
     endfunction
 
   endclass

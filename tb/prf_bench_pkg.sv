@@ -10,6 +10,7 @@ package prf_bench_pkg;
     packet_t pkt;
     bit      has_slot;
     int      reads;
+    bit      early;
   } item_t;
 
   typedef struct {
@@ -51,7 +52,10 @@ package prf_bench_pkg;
     longint  next_seq [WARPS];
     bit      replay_wait [WARPS];
     int      in_flight_warp [WARPS];
-    int      pick_mode;            // 0 random warp, 1 round robin, 2 lowest warp first
+    int      pick_mode;            // 0 random warp, 1 round robin, 2 lowest warp first, 3 push order
+    int      push_order [$];
+    int      early_pct;
+    bit      gen_warp [WARPS];
     int      rr_pointer;
     longint  issue_gap;
     longint  last_issue_edge;
@@ -93,6 +97,9 @@ package prf_bench_pkg;
     int       gen_regs;
     int       gen_release_pct;
     int       gen_unmapped_pct;
+    int       peak_next;
+    int       peak_warps;
+    int       peak_misses;
 
     // statistics
     longint   n_instr_issued, n_rr_transfers, n_wb_transfers, n_responses;
@@ -165,6 +172,9 @@ package prf_bench_pkg;
       issue_enable = 1;
       next_id = 1;
       pick_mode = 0;
+      push_order.delete();
+      early_pct = 0;
+      for (int w = 0; w < WARPS; w++) gen_warp[w] = 1;
       rr_pointer = 0;
       issue_gap = 0;
       last_issue_edge = 0;
@@ -194,6 +204,9 @@ package prf_bench_pkg;
       gen_regs = 24;
       gen_release_pct = 25;
       gen_unmapped_pct = 6;
+      peak_next = 0;
+      peak_warps = WARPS - 1;
+      peak_misses = 0;
       n_instr_issued = 0;
       n_rr_transfers = 0;
       n_wb_transfers = 0;
@@ -242,12 +255,14 @@ package prf_bench_pkg;
       it.pkt = p;
       it.has_slot = 0;
       it.reads = p.src_valid[0] + p.src_valid[1] + p.src_valid[2];
+      it.early = ($urandom % 100) < early_pct;
       if (p.cfg) begin
         it.seq = 0;
         cfg_queue.push_back(it);
       end else begin
         it.seq = next_seq[p.warp]++;
         prog[p.warp].push_back(it);
+        if (pick_mode == 3) push_order.push_back(p.warp);
       end
       return it.id;
     endfunction
@@ -291,10 +306,17 @@ package prf_bench_pkg;
     // ------------------------------------------------------------------
     // scheduler
 
+    // An early read may go before its register's writeback, which the
+    // specification allows, but a released register must be written first.
     function bit hazard_free(item_t it);
       packet_t p = it.pkt;
-      for (int n = 0; n < 3; n++)
-        if (p.src_valid[n] && wb_pending[p.warp][p.src_reg[n]] != 0) return 0;
+      for (int n = 0; n < 3; n++) begin
+        bit released = 0;
+        if (!p.src_valid[n] || wb_pending[p.warp][p.src_reg[n]] == 0) continue;
+        for (int m = 0; m < 3; m++)
+          if (p.src_valid[m] && p.src_reg[m] == p.src_reg[n] && p.src_release[m]) released = 1;
+        if (!it.early || released) return 0;
+      end
       if (p.dst_valid && wb_pending[p.warp][p.dst_reg] != 0) return 0;
       return 1;
     endfunction
@@ -330,7 +352,11 @@ package prf_bench_pkg;
         iss_busy = 1;
         return;
       end
-      for (int k = 0; k < WARPS; k++) order.push_back(pick_mode == 1 ? (rr_pointer + k) % WARPS : k);
+      if (pick_mode == 3) begin
+        if (push_order.size() == 0) return;
+        order.push_back(push_order[0]);
+      end else
+        for (int k = 0; k < WARPS; k++) order.push_back(pick_mode == 1 ? (rr_pointer + k) % WARPS : k);
       if (pick_mode == 0) begin
         order.shuffle();
         // a read of a register written at this edge goes first
@@ -343,7 +369,7 @@ package prf_bench_pkg;
           end
         end
       end
-      for (int k = 0; k < WARPS; k++) begin
+      foreach (order[k]) begin
         int w = order[k];
         if (!warp_can_issue(w)) continue;
         if (!prog[w][0].has_slot) begin
@@ -356,6 +382,7 @@ package prf_bench_pkg;
         iss_item = prog[w].pop_front();
         iss_busy = 1;
         rr_pointer = (w + 1) % WARPS;
+        if (pick_mode == 3) void'(push_order.pop_front());
         return;
       end
     endfunction
@@ -381,10 +408,10 @@ package prf_bench_pkg;
     // generators
 
     function void generate_for(int w);
-      if (gen_mode == 1 && gen_budget > 0) begin
+      if (gen_mode == 1 && gen_budget > 0 && gen_warp[w]) begin
         generate_random(w);
         gen_budget--;
-      end else if (gen_mode == 2) generate_workload(w);
+      end else if (gen_mode == 2) generate_peak(w);
     endfunction
 
     function void apply_to_view(packet_t p);
@@ -461,59 +488,50 @@ package prf_bench_pkg;
       void'(push_packet(p));
     endfunction
 
-    // Three sources in three banks and a new destination, so that only the
-    // fourth bank is eligible. Needs the warp's map to be settled.
-    function void generate_workload(int w);
+    // Peak stream. The destination bank steps 0, 1, 2, 3 from one instruction
+    // to the next, and the sources lie in the other three banks, so every bank
+    // has exactly one access per cycle. Each instruction takes a new register
+    // and releases one source in the bank where its warp holds the most. The
+    // stream uses 31 warps in turn: with 32, each warp would always write one
+    // bank and its registers would all drift into it.
+    function void generate_peak(int w);
       int avail [4][$];
       int own [4];
-      int dst_bank = -1;
-      int best = 1000;
-      int order [$];
-      int src [3];
-      int banks [3];
-      int k = 0;
-      int most = -1;
-      int rel = 0;
       int new_reg [$];
+      int dst_bank = peak_next % 4;
+      int release_bank = -1;
+      int k = 0;
       packet_t p = blank_packet(w);
-      if (in_flight_warp[w] != 0) return;
+      if (w >= peak_warps || in_flight_warp[w] != 0) return;
       for (int b = 0; b < 4; b++) own[b] = 0;
       for (int r = 0; r < ARCH_REGS; r++) begin
         if (!model.map_valid[w][r]) begin
           if (wb_pending[w][r] == 0) new_reg.push_back(r);
           continue;
         end
-        own[model.map_preg[w][r][9:8]]++;
-        if (wb_pending[w][r] == 0) avail[model.map_preg[w][r][9:8]].push_back(r);
+        own[bank_of(w, r)]++;
+        if (wb_pending[w][r] == 0) avail[bank_of(w, r)].push_back(r);
       end
-      if (new_reg.size() == 0) return;
-      for (int b = 0; b < 4; b++) order.push_back(b);
-      order.shuffle();
-      foreach (order[i]) begin
-        int d = order[i];
-        bit ok = 1;
-        for (int b = 0; b < 4; b++) if (b != d && avail[b].size() == 0) ok = 0;
-        if (ok && own[d] < best) begin
-          best = own[d];
-          dst_bank = d;
-        end
-      end
-      if (dst_bank < 0) return;
       for (int b = 0; b < 4; b++) begin
         if (b == dst_bank) continue;
-        banks[k] = b;
-        src[k] = avail[b][$urandom % avail[b].size()];
-        k++;
+        if (avail[b].size() == 0 || new_reg.size() == 0) begin
+          peak_misses++;
+          return;
+        end
+        if (release_bank < 0 || own[b] > own[release_bank]) release_bank = b;
       end
-      for (int i = 0; i < 3; i++) if (most < 0 || own[banks[i]] > own[banks[most]]) most = i;
-      for (int i = 0; i < 3; i++) begin
-        int n = (i + w) % 3;
+      for (int b = 0; b < 4; b++) begin
+        int n;
+        if (b == dst_bank) continue;
+        n = (k + w) % 3;
         p.src_valid[n] = 1;
-        p.src_reg[n] = src[i];
-        p.src_release[n] = i == most;
+        p.src_reg[n] = avail[b][0];
+        p.src_release[n] = b == release_bank && own[b] > 1;
+        k++;
       end
       p.dst_valid = 1;
       p.dst_reg = new_reg[$urandom % new_reg.size()];
+      peak_next++;
       void'(push_packet(p));
     endfunction
 
@@ -535,6 +553,25 @@ package prf_bench_pkg;
       end else x.port = -1;
       wb_queue.push_back(x);
     endfunction
+
+    // a writeback of no instruction, to give a register known contents
+    function void push_raw_writeback(bit [9:0] preg);
+      wb_item_t x;
+      x.preg = preg;
+      x.data = random_data();
+      x.due = cycle;
+      x.warp = 0;
+      x.areg = 0;
+      x.stale = 1;
+      x.gated = 0;
+      x.port = -1;
+      wb_queue.push_back(x);
+    endfunction
+
+    task write_all_registers();
+      for (int preg = 0; preg < PHYS_REGS; preg++) push_raw_writeback(preg);
+      quiesce(2);
+    endtask
 
     function void pick_writeback(int port);
       for (int i = 0; i < wb_queue.size(); i++) begin
@@ -677,6 +714,11 @@ package prf_bench_pkg;
       rsp_x = vif.iss_rsp_valid === 1'b1 && vif.iss_rsp_ready;
       wb_x = {vif.wb1_valid && vif.wb1_ready === 1'b1, vif.wb0_valid && vif.wb0_ready === 1'b1};
       for (int b = 0; b < 4; b++) rr_x[b] = rr_valid()[b] === 1'b1 && vif.rr_ready[b];
+      if (trace)
+        $display("port @%0d iss %b%b w%0d d%0d rsp %b%b rr_v %b rr_r %b wb0 %b%b b%0d wb1 %b%b b%0d", cycle,
+                 vif.iss_valid, vif.iss_ready, vif.iss_warp, vif.iss_dst_reg, vif.iss_rsp_valid, vif.iss_rsp_ready,
+                 rr_valid(), vif.rr_ready, vif.wb0_valid, vif.wb0_ready, vif.wb0_preg[9:8],
+                 vif.wb1_valid, vif.wb1_ready, vif.wb1_preg[9:8]);
 
       // valid/ready hold rules on the block's outputs
       if (prev_rsp_stall) begin
@@ -785,6 +827,7 @@ package prf_bench_pkg;
         // the warp resumes in order once every older attempt is answered
         replay_wait[it.pkt.warp] = in_flight_warp[it.pkt.warp] != 0;
         requeue(it);
+        if (pick_mode == 3) push_order.push_front(it.pkt.warp);
         return;
       end
       if (in_flight_warp[it.pkt.warp] == 0) replay_wait[it.pkt.warp] = 0;
@@ -899,6 +942,20 @@ package prf_bench_pkg;
       quiesce(4);
     endtask
 
+    // Every count at the end of a run. Without injection both error counts
+    // must still be zero, so a write that stored a wrong check bit shows up.
+    task read_all_registers();
+      quiesce(8);
+      for (int b = 0; b < 4; b++) begin
+        void'(push_cfg(CFG_FREE, b, 0));
+        void'(push_cfg(CFG_CORRECTED, b, 0));
+        void'(push_cfg(CFG_UNCORRECTABLE, b, 0));
+      end
+      for (int w = 0; w < WARPS; w++) void'(push_cfg(CFG_MAPPED, w, 0));
+      void'(push_cfg(CFG_FALLBACK, 0, 0));
+      quiesce(8);
+    endtask
+
     // registers r60 to r63 of each warp, one in each bank
     int anchor [WARPS][4];
 
@@ -939,7 +996,7 @@ package prf_bench_pkg;
       wb_delay_min = 2;
       wb_delay_max = 2;
       wb_port_mode = 1;
-      for (int w = 0; w < WARPS; w++)
+      for (int w = 0; w < peak_warps; w++)
         for (int r = 0; r < 8; r++) void'(push_instr(w, -1, -1, -1, r));
       pick_mode = 2;
       quiesce();
@@ -949,10 +1006,11 @@ package prf_bench_pkg;
       start_cycle = cycle;
       start_instr = n_instr_issued;
       start_access = n_rr_transfers + n_wb_transfers;
-      ticks(2000);
+      ticks(4000);
       renames = real'(n_instr_issued - start_instr) / real'(cycle - start_cycle);
       accesses = real'(n_rr_transfers + n_wb_transfers - start_access) / real'(cycle - start_cycle);
       gen_mode = 0;
+      if (peak_misses != 0) $display("bench: %0d peak instructions could not be formed", peak_misses);
       $display("FIGURE renames_per_cycle %0.3f", renames);
       $display("FIGURE bank_accesses_per_cycle %0.3f", accesses);
       quiesce();
@@ -1089,6 +1147,26 @@ package prf_bench_pkg;
       check_defaults();
       random_traffic(200);
       quiesce();
+
+      // one-cycle resets among released reads, some held at their ports
+      gen_release_pct = 60;
+      for (int round = 0; round < 4; round++) begin
+        sync_views();
+        gen_mode = 1;
+        gen_budget = 100000;
+        ticks(60 + $urandom % 40);
+        if (round % 2 == 1) rr_hold = 4'hf;
+        ticks(4 + 3 * round);
+        reset_block(1);
+        rr_hold = 0;
+        wait_ready_after_reset();
+        gen_mode = 0;
+        quiesce();
+        for (int b = 0; b < 4; b++) void'(push_cfg(CFG_FREE, b, 0));
+        for (int w = 0; w < WARPS; w += 5) void'(push_cfg(CFG_MAPPED, w, 0));
+        quiesce(4);
+      end
+      gen_release_pct = 25;
     endtask
 
     task test_ecc();
@@ -1097,23 +1175,19 @@ package prf_bench_pkg;
       // the four registers lie in four banks
       for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, k));
       quiesce();
-      for (int round = 0; round < 12; round++) begin
-        int reg_index = round % 4;
+      // every lane of every bank, single and double
+      for (int round = 0; round < 32; round++) begin
+        int reg_index = (round / 2) % 4;
         int b = bank_of(w, reg_index);
-        int lane = $urandom % 16;
-        bit dbl = round >= 4 && (round % 2 == 1 || round >= 10);
+        bit dbl = round % 2;
+        int lane = (round / 2 + 5 * dbl) % 16;
         int index = b + 4 * ($urandom % 8);
         // an earlier arming is replaced by the last write
         if (round % 3 == 2) cfg_write(CFG_INJECT, index, {1'b1, 4'(lane + 5)});
         cfg_write(CFG_INJECT, index, {dbl, 4'(lane)});
         void'(push_cfg(CFG_INJECT, b, 0));
         quiesce(2);
-        // rewrite the register, keeping its mapping
-        void'(push_instr(w, -1, -1, -1, reg_index));
-        quiesce(2);
-        void'(push_instr(w, reg_index, -1, reg_index, -1));
-        void'(push_instr(w, -1, reg_index, -1, -1));
-        quiesce();
+        ecc_rewrite_and_read(w, reg_index);
         void'(push_cfg(CFG_CORRECTED, b, 0));
         void'(push_cfg(CFG_UNCORRECTABLE, b, 0));
         void'(push_cfg(CFG_INJECT, b + 4, 0));
@@ -1127,6 +1201,30 @@ package prf_bench_pkg;
           quiesce(2);
         end
       end
+
+      // All four banks armed before any of them is written: each keeps its own lane.
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < 4; k++) cfg_write(CFG_INJECT, bank_of(w, k), {1'b1, 4'(4 * k + 3 * round + 1)});
+        for (int k = 0; k < 4; k++) ecc_rewrite_and_read(w, k);
+      end
+
+      // both counts of every bank are non-zero here; a write clears each one alone
+      for (int k = 0; k < 4; k++) begin
+        void'(push_cfg(CFG_CORRECTED, k, 0));
+        void'(push_cfg(CFG_UNCORRECTABLE, k, 0));
+      end
+      quiesce(2);
+      for (int k = 0; k < 4; k++) begin
+        cfg_write(CFG_UNCORRECTABLE, k, 0);
+        void'(push_cfg(CFG_CORRECTED, k, 0));
+        void'(push_cfg(CFG_UNCORRECTABLE, k, 0));
+        quiesce(2);
+        cfg_write(CFG_CORRECTED, k, 0);
+        void'(push_cfg(CFG_CORRECTED, k, 0));
+        void'(push_cfg(CFG_UNCORRECTABLE, k, 0));
+        quiesce(2);
+      end
+
       // a clean rewrite removes the stored error
       for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, k));
       quiesce();
@@ -1137,9 +1235,18 @@ package prf_bench_pkg;
         void'(push_cfg(CFG_UNCORRECTABLE, b, 0));
       end
       quiesce(2);
-      expect_count("corrected reads", model.n_corrected_reads, 6);
-      expect_count("uncorrectable reads", model.n_uncorrectable_reads, 6);
+      expect_count("corrected reads", model.n_corrected_reads, 20);
+      expect_count("uncorrectable reads", model.n_uncorrectable_reads, 20);
       test_config();
+    endtask
+
+    // rewrite a register, keeping its mapping, and read it twice
+    task ecc_rewrite_and_read(int w, int reg_index);
+      void'(push_instr(w, -1, -1, -1, reg_index));
+      quiesce(2);
+      void'(push_instr(w, reg_index, -1, reg_index, -1));
+      void'(push_instr(w, -1, reg_index, -1, -1));
+      quiesce();
     endtask
 
     task test_config();
@@ -1179,6 +1286,7 @@ package prf_bench_pkg;
 
     // policies, retry and replay, releases, moves and quotas
     task test_directed();
+      directed_bypass();
       make_anchors(8);
       directed_policy();
       directed_retry();
@@ -1189,6 +1297,103 @@ package prf_bench_pkg;
       directed_move_behind_reads();
       directed_quota_net();
     endtask
+
+    // Reads right behind the instruction that maps, moves or releases their
+    // register, at every distance the rename bypass covers, issued in push
+    // order. In between, warps that differ in one warp bit read the same
+    // register, which they never map. Every register is written first, so a
+    // read of the wrong row shows, and the quotas have bit 6 set.
+    task directed_bypass();
+      int active [5] = '{3, 12, 21, 26, 31};
+      int quotas [5] = '{100, 77, 127, 90, 113};
+      bit is_active [WARPS];
+      int early_before = model.n_early_reads;
+      int unmapped_before = model.n_unmapped_source;
+      int moves = model.n_move;
+      foreach (is_active[w]) is_active[w] = 0;
+      foreach (active[i]) is_active[active[i]] = 1;
+      write_all_registers();
+      for (int w = 8; w < WARPS; w++) if (!is_active[w]) void'(push_cfg(CFG_QUOTA, w, 1, 0));
+      foreach (active[i]) void'(push_cfg(CFG_QUOTA, active[i], 1, quotas[i]));
+      quiesce(2);
+
+      // about 100 registers in each bank, so that new rows have bit 6 set
+      for (int w = 0; w < 8; w++)
+        if (!is_active[w])
+          for (int r = 0; r < 31; r++) void'(push_instr(w, -1, -1, -1, r));
+      foreach (active[i])
+        for (int r = 0; r < 40; r++) void'(push_instr(active[i], -1, -1, -1, r));
+      quiesce();
+
+      early_pct = 100;
+      pick_mode = 3;
+      for (int g = 0; g < 5; g++) begin
+        // a new register
+        foreach (active[i]) begin
+          int a = active[i];
+          int r = 40 + (g + i) % 8;
+          void'(push_instr(a, -1, -1, -1, r));
+          bypass_fillers(a, i, g, r);
+          bypass_read(a, (g + i) % 3, r);
+        end
+        quiesce();
+        // a destination moved out of a source bank
+        foreach (active[i]) begin
+          int a = active[i];
+          int r = 40 + (g + i) % 8;
+          int s = -1;
+          for (int k = 0; k < 40; k++) if (bank_of(a, k) == bank_of(a, r)) s = k;
+          void'(push_instr(a, -1, s, -1, r));
+          bypass_fillers(a, i + 1, g, r);
+          bypass_read(a, (g + i + 1) % 3, r);
+        end
+        quiesce();
+        // released, read while unmapped, taken again and read
+        foreach (active[i]) begin
+          int a = active[i];
+          int r = 40 + (g + i) % 8;
+          void'(push_instr(a, r, -1, -1, -1, 3'b001));
+          bypass_fillers(a, i + 2, g, r);
+          bypass_read(a, (g + i + 2) % 3, r);
+          void'(push_instr(a, -1, -1, -1, r));
+          bypass_fillers(a, i + 3, g, r);
+          bypass_read(a, (g + i) % 3, r);
+        end
+        quiesce();
+        foreach (active[i]) void'(push_instr(active[i], 40 + (g + i) % 8, -1, -1, -1, 3'b001));
+        quiesce();
+      end
+      early_pct = 0;
+      pick_mode = 0;
+
+      for (int w = 0; w < WARPS; w++)
+        for (int r = 0; r < ARCH_REGS; r++)
+          if (model.map_valid[w][r]) void'(push_instr(w, r, -1, -1, -1, 3'b001));
+      quiesce();
+      for (int w = 0; w < WARPS; w++) void'(push_cfg(CFG_MAPPED, w, 0));
+      foreach (active[i]) void'(push_cfg(CFG_QUOTA, active[i], 1, 31));
+      for (int w = 8; w < WARPS; w++) if (!is_active[w]) void'(push_cfg(CFG_QUOTA, w, 1, 31));
+      quiesce(2);
+      expect_count("reads issued before their register's write", model.n_early_reads - early_before, 40);
+      expect_count("unmapped reads right behind a release", model.n_unmapped_source - unmapped_before, 50);
+      expect_count("moves before an early read", model.n_move - moves, 20);
+    endtask
+
+    // g instructions of warps one bit away from `a`, each reading r
+    function void bypass_fillers(int a, int i, int g, int r);
+      for (int k = 0; k < g; k++) begin
+        int s [3] = '{-1, -1, -1};
+        s[(k + i) % 3] = r;
+        void'(push_instr(a ^ (1 << ((k + i) % 5)), s[0], s[1], s[2], -1));
+      end
+    endfunction
+
+    // r at operand n, with two older registers of the warp beside it
+    function void bypass_read(int a, int n, int r);
+      int s [3] = '{0, 1, 2};
+      s[n] = r;
+      void'(push_instr(a, s[0], s[1], s[2], -1));
+    endfunction
 
     task directed_policy();
       int exact_before = model.n_exact_policy;
@@ -1492,6 +1697,70 @@ package prf_bench_pkg;
       for (int k = 0; k < 4; k++) void'(push_cfg(CFG_FREE, k, 0));
       random_traffic(1800);
       quiesce();
+
+      // every register given back, then every register taken again
+      rr_ready_pct = 100;
+      rsp_ready_pct = 100;
+      for (int round = 0; round < 2; round++) begin
+        release_everything();
+        for (int k = 0; k < 4; k++) void'(push_cfg(CFG_FREE, k, 0));
+        quiesce(4);
+        for (int w = 0; w < WARPS; w++)
+          for (int r = 0; r < model.quota[w]; r++) void'(push_instr(w, -1, -1, -1, r));
+        quiesce();
+        for (int k = 0; k < 4; k++) void'(push_cfg(CFG_FREE, k, 0));
+        quiesce(4);
+        model.promote(cycle);
+        if (model.free_total() != 1) fail($sformatf("bench: refill left %0d free", model.free_total()));
+        take_last_register();
+        if (round == 0) move_everything();
+      end
+      release_everything();
+    endtask
+
+    task release_everything();
+      for (int w = 0; w < WARPS; w++)
+        for (int r = 0; r < ARCH_REGS; r++)
+          if (model.map_valid[w][r]) void'(push_instr(w, r, -1, -1, -1, 3'b001));
+      quiesce();
+    endtask
+
+    // A quarter of the registers is released, and every other register is
+    // moved twice, so that each row is also given back by a move.
+    task move_everything();
+      int moves = model.n_move;
+      for (int w = 0; w < WARPS; w++)
+        for (int r = 0; r < ARCH_REGS; r += 4)
+          if (model.map_valid[w][r]) void'(push_instr(w, r, -1, -1, -1, 3'b001));
+      quiesce();
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int w = 0; w < WARPS; w++)
+          for (int r = 0; r < ARCH_REGS; r++)
+            if (model.map_valid[w][r]) void'(push_instr(w, r, -1, -1, r));
+        quiesce();
+      end
+      expect_count("moves of every register", model.n_move - moves, 1400);
+    endtask
+
+    // The one free register must be given out when its bank is the only
+    // eligible one; a warp at its quota releases a source to make room.
+    task take_last_register();
+      int z = -1;
+      int allocs = model.n_alloc;
+      model.promote(cycle);
+      for (int b = 0; b < 4; b++) if (model.free_count[b] != 0) z = b;
+      for (int w = 0; w < WARPS && z >= 0; w++) begin
+        int s [4] = '{-1, -1, -1, -1};
+        int d = -1;
+        for (int r = 0; r < ARCH_REGS; r++)
+          if (model.map_valid[w][r]) s[bank_of(w, r)] = r;
+          else d = r;
+        if (d < 0 || s[(z + 1) % 4] < 0 || s[(z + 2) % 4] < 0 || s[(z + 3) % 4] < 0) continue;
+        void'(push_instr(w, s[(z + 1) % 4], s[(z + 2) % 4], s[(z + 3) % 4], d, 3'b001));
+        quiesce();
+        break;
+      end
+      expect_count("last free register taken", model.n_alloc - allocs, 1);
     endtask
 
     // With every bank full, a moved destination's old register is the only
@@ -1582,7 +1851,14 @@ package prf_bench_pkg;
         end
         if (round != 0)
           foreach (regs[i]) void'(push_instr(warps[i], regs[i], -1, -1, -1));
-        while (wb_queue.size() < regs.size()) @(negedge vif.clk);
+        begin
+          int guard = 0;
+          while (wb_queue.size() < regs.size() && guard < 2000) begin
+            @(negedge vif.clk);
+            guard++;
+          end
+          if (wb_queue.size() < regs.size()) fail("bench: rewrites never answered");
+        end
         ticks(4);
         fair_bank = x;
         fair_window = 0;
@@ -1606,6 +1882,16 @@ package prf_bench_pkg;
 
     task test_random();
       int style = seed % 4;
+      int base = $urandom % WARPS;
+      int siblings [5] = '{0, 1, 8, 16, 24};
+      // reads may go before their writebacks, so every row gets known contents
+      write_all_registers();
+      early_pct = 30;
+      // few warps, one or two bits apart, so that one warp's instructions follow closely
+      if (style == 1) begin
+        foreach (gen_warp[w]) gen_warp[w] = 0;
+        foreach (siblings[i]) gen_warp[base ^ siblings[i]] = 1;
+      end
       rr_ready_pct = 50 + $urandom % 45;
       rsp_ready_pct = 50 + $urandom % 45;
       wb_delay_max = 2 + $urandom % 12;
@@ -1755,7 +2041,7 @@ package prf_bench_pkg;
         "random":    test_random();
         default:     fail($sformatf("unknown test %s", test_name));
       endcase
-      quiesce(8);
+      read_all_registers();
       finish_now();
     endtask
 
