@@ -5,7 +5,7 @@ SHELL := /bin/bash
 LEVELS := prf_bank prf_rename prf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-flow ci-bank ci-rename ci-top function lint clean
+.PHONY: all ci ci-function ci-bank ci-others ci-floorplan function clean
 
 all: function
 
@@ -32,15 +32,20 @@ ci-others:
 	$(MAKE) top-synth
 	signoff run signoff/prf_top.toml --early build/prf_top/synth.v --out $(SIGNOFF_OUT)/ci.prf_top.early
 
+# The floorplan check on the bank's and the rename partition's global
+# placement and on the top placed with stand-in abstracts of committed size
+CI_BANK_ODB := build/flow/prf_bank_ci/global.odb
+CI_RENAME_ODB := build/flow/prf_rename/global.odb
+ci-floorplan:
+	$(MAKE) prf_rename-global
+	$(MAKE) top-placeholders
+	$(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4 TOP_PLACEHOLDERS=1 \
+	  TOP_BANK_ODB=$(CI_BANK_ODB) TOP_RENAME_ODB=$(CI_RENAME_ODB) check check-failure
+
 function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
 	done
-
-lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module prf_top \
-	  $$(python3 scripts/design_files.py designs/prf_top.json) \
-	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 -include flow/partitions.mk
 -include flow/top.mk

@@ -223,6 +223,14 @@ requests in every queue when it is accepted, and the rename output returns
 what was not used. The queue depth is set so that a conflict-free stream of
 three-source instructions never drops ``iss_ready``.
 
+The response FIFO holds eight responses. Six lie in a store beside the rename
+partition, and two wait at the north edge, a head that drives ``iss_rsp_*``
+and a skid behind it, like the read-return buffers. ``iss_rsp_ready`` arrives
+680 ps into the cycle, so it acts only on those two entries, and the store
+sees a registered ready. The credit count takes a response's transfer one edge
+late from a register, which costs the eighth entry. A response that finds the
+store empty still goes straight to the head.
+
 Writeback
 ~~~~~~~~~
 

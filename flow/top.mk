@@ -3,7 +3,8 @@
 TOP_MAKE = $(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4
 TOP_STAGES := synth floorplan blocks pins pdn global_place place congestion picture check check-failure
 
-.PHONY: $(addprefix top-,$(TOP_STAGES)) top-pin-table top-pin-table-check top-placeholders top-rtl-snapshot
+.PHONY: $(addprefix top-,$(TOP_STAGES)) top-pin-table top-pin-table-check top-placeholders top-rtl-snapshot \
+  top-partition-views
 
 $(addprefix top-,$(TOP_STAGES)):
 	$(TOP_MAKE) $(patsubst top-%,%,$@)
@@ -17,6 +18,9 @@ top-pin-table-check:
 
 # Stand-in abstracts, for top work before the partitions are hardened:
 # make top-placeholders, then make top-place TOP_PLACEHOLDERS=1
+# A bank has its data pins on the north edge and its control pins low on
+# the side edges. The rename partition takes its inputs on the north edge
+# below the centre channel and gives its outputs on the side edges.
 STANDIN_RTL = $(if $(filter 1,$(TOP_RTL_SNAPSHOT)),build/prf_top/rtl_snapshot,rtl)
 top-placeholders:
 	mkdir -p build/prf_top/placeholder
@@ -24,7 +28,7 @@ top-placeholders:
 	  --width 110.0 --height 165.0 --north '^(rr|wr)_|^clk$$' \
 	  --obs-top M6 --supply-layer M6 -o build/prf_top/placeholder/prf_bank.lef
 	python3 flow/prf_top/placeholder_lef.py --module prf_rename --ports $(STANDIN_RTL)/prf_rename.sv \
-	  --width 240.0 --height 44.0 --north '^(in_|rel_)|^clk$$' \
+	  --width 240.0 --height 44.0 --north '^(in_|rel_)|^clk$$' --north-span 24 \
 	  --obs-top M5 --supply-layer M5 -o build/prf_top/placeholder/prf_rename.lef
 
 # Frozen copy of the RTL for the top's synthesis, which reads the
@@ -33,3 +37,11 @@ top-rtl-snapshot:
 	rm -rf build/prf_top/rtl_snapshot
 	mkdir -p build/prf_top/rtl_snapshot
 	cp rtl/*.sv build/prf_top/rtl_snapshot/
+
+# Copy of the partitions' abstracts and slow timing views, so that a top run
+# is not disturbed when the partitions write new ones: make
+# top-partition-views, then TOP_PARTITION_VIEWS=1
+top-partition-views:
+	mkdir -p build/prf_top/partitions
+	cp build/flow/prf_bank/prf_bank.lef build/flow/prf_bank/prf_bank_slow.lib \
+	  build/flow/prf_rename/prf_rename.lef build/flow/prf_rename/prf_rename_slow.lib build/prf_top/partitions/

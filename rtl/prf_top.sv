@@ -78,9 +78,10 @@ module prf_top (
   // queue write. Since iss_ready is registered, the check also counts the transfer at
   // the current edge and the one at the next, and the entry written last is still in
   // the queue. A stream of three-source packets therefore needs 3 x (4 + 1 + 1) + 1 = 19
-  // queue entries and 4 + 1 + 1 + 1 = 7 responses to run without a stall.
+  // queue entries. A response is counted until the edge after its transfer, one edge
+  // longer than a queue entry, so the FIFO needs 4 + 1 + 1 + 1 + 1 = 8 entries.
   localparam int QUEUE_DEPTH    = 19;
-  localparam int RESPONSE_DEPTH = 7;
+  localparam int RESPONSE_DEPTH = 8;
   localparam int TRACKER_DEPTH  = 4;
 
   // reset register

@@ -3,10 +3,12 @@
 // high and hands it to rename in the next cycle. Credits count, for every request queue
 // and for the response FIFO, the entries in use plus those reserved by packets still
 // inside rename. A packet reserves its number of valid sources in every queue and one
-// response, and gives back the unused part when its requests arrive.
+// response, and gives back the unused part when its requests arrive. A response leaves
+// the count one edge after its transfer, because iss_rsp_ready is too late to reach the
+// count in the same cycle.
 module prf_top_issue #(
   parameter int QUEUE_DEPTH    = 19,
-  parameter int RESPONSE_DEPTH = 7,
+  parameter int RESPONSE_DEPTH = 8,
   parameter int TRACKER_DEPTH  = 4
 ) (
   input  logic        clk,
@@ -146,23 +148,27 @@ module prf_top_issue #(
   end
 
   // response credits
+  logic                     response_popped;
   logic [RESPONSE_BITS-1:0] response_used;
-  logic [RESPONSE_BITS-1:0] response_held;
-  logic [RESPONSE_BITS-1:0] response_limit;
+  logic [RESPONSE_BITS-1:0] response_used_next;
   logic                     response_room;
 
-  assign response_held  = response_used + RESPONSE_BITS'(in_valid);
-  assign response_limit = iss_ready ? RESPONSE_LIMIT_BUSY : RESPONSE_LIMIT_IDLE;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_popped <= 1'b0;
+    end else begin
+      response_popped <= response_pop;
+    end
+  end
 
-  // response_pop follows iss_rsp_ready, a late input, so it selects between two
-  // comparisons made in advance.
-  assign response_room = response_pop ? (response_held <= response_limit + 1'b1) : (response_held <= response_limit);
+  assign response_used_next = response_used + RESPONSE_BITS'(in_valid) - RESPONSE_BITS'(response_popped);
+  assign response_room      = response_used_next <= (iss_ready ? RESPONSE_LIMIT_BUSY : RESPONSE_LIMIT_IDLE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_used <= '0;
     end else begin
-      response_used <= response_held - RESPONSE_BITS'(response_pop);
+      response_used <= response_used_next;
     end
   end
 

@@ -1,9 +1,11 @@
 // Issue response FIFO
-// One response a cycle is written and the head register drives iss_rsp_* directly.
-// Behind the head lies a circular store of DEPTH - 1 entries, and a response that finds
-// the head free and the store empty goes straight into the head.
+// One response a cycle is written into a circular store beside rename, and two entries
+// at the north edge (a head that drives iss_rsp_* and a skid behind it) take them from
+// there. iss_rsp_ready arrives late, so it acts only on the two entries next to its pin,
+// and the store sees a registered ready. A response that finds the store empty and the
+// ready high goes straight to the north entries.
 module prf_top_response #(
-  parameter int DEPTH = 7
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,8 +28,10 @@ module prf_top_response #(
   output logic [15:0] iss_rsp_data
 );
 
+  // The north entries are full whenever the store fills, except in the cycle after a
+  // transfer, which the credits still count. DEPTH - 2 entries are then enough here.
   localparam int ENTRY_BITS   = 34;
-  localparam int STORE_DEPTH  = DEPTH - 1;
+  localparam int STORE_DEPTH  = DEPTH - 2;
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS   = $clog2(STORE_DEPTH + 1);
 
@@ -40,41 +44,19 @@ module prf_top_response #(
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [COUNT_BITS-1:0]   store_count;
-  logic                    pop;
-  logic                    head_free;
+  logic                    stored;
+  logic                    north_ready;
+  logic                    send;
   logic                    refill;
-  logic                    bypass;
-  logic                    head_load;
   logic                    store_push;
-  logic                    head_clock;
+  logic [ENTRY_BITS-1:0]   sent;
 
   assign incoming   = {push_slot, push_status, push_preg, push_data};
-  assign pop        = iss_rsp_valid && iss_rsp_ready;
-  assign head_free  = !iss_rsp_valid || pop;
-  assign refill     = head_free && store_count != '0;
-  assign bypass     = head_free && store_count == '0 && push_valid;
-  assign head_load  = refill || bypass;
-  assign store_push = push_valid && !bypass;
-
-  // head
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      iss_rsp_valid <= 1'b0;
-    end else begin
-      iss_rsp_valid <= rst_n_port && (head_load || (iss_rsp_valid && !pop));
-    end
-  end
-
-  prf_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
-
-  always_ff @(posedge head_clock) begin
-    {iss_rsp_slot, iss_rsp_status, iss_rsp_preg, iss_rsp_data} <= refill ? store[read_pointer] : incoming;
-  end
+  assign stored     = store_count != '0;
+  assign send       = north_ready && (stored || push_valid);
+  assign refill     = north_ready && stored;
+  assign store_push = push_valid && (stored || !north_ready);
+  assign sent       = stored ? store[read_pointer] : incoming;
 
   // store
   for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : gen_store
@@ -95,7 +77,6 @@ module prf_top_response #(
     assign store[entry] = entry_data;
   end
 
-  // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer  <= '0;
@@ -107,5 +88,61 @@ module prf_top_response #(
       store_count   <= store_count + COUNT_BITS'(store_push) - COUNT_BITS'(refill);
     end
   end
+
+  // north entries
+  logic                  pop;
+  logic                  head_free;
+  logic                  skid_valid;
+  logic                  skid_valid_next;
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] skid;
+  logic                  head_clock;
+  logic                  skid_clock;
+
+  assign pop       = iss_rsp_valid && iss_rsp_ready;
+  assign head_free = !iss_rsp_valid || pop;
+
+  // The ready toward the store is low whenever the skid is occupied, so a response
+  // that is sent never meets a full skid.
+  assign skid_valid_next = skid_valid ? !head_free : send && !head_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      iss_rsp_valid <= 1'b0;
+      skid_valid    <= 1'b0;
+      north_ready   <= 1'b0;
+    end else begin
+      iss_rsp_valid <= rst_n_port && (skid_valid || send || !head_free);
+      skid_valid    <= skid_valid_next;
+      north_ready   <= !skid_valid_next;
+    end
+  end
+
+  // Both gates open on early signals only. Within an open cycle the pin picks between
+  // loading the head and holding it, and the skid takes every response sent, which
+  // counts only when the head does not take it.
+  prf_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (skid_valid || send),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= head_free ? (skid_valid ? skid : sent) : head;
+  end
+
+  prf_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid <= sent;
+  end
+
+  assign {iss_rsp_slot, iss_rsp_status, iss_rsp_preg, iss_rsp_data} = head;
 
 endmodule

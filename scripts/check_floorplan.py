@@ -197,7 +197,8 @@ def check_arrangement(report, block):
     if rename.getBBox().yMax() > min(bank.getBBox().yMin() for bank in banks):
         problems.append("u_rename not south of the banks")
     die = block.getDieArea()
-    offset = abs(rename.getBBox().xCenter() - die.xCenter()) / scale
+    box = rename.getBBox()
+    offset = abs((box.xMin() + box.xMax()) / 2 - (die.xMin() + die.xMax()) / 2) / scale
     if offset > 1.728:
         problems.append(f"u_rename {offset:.2f} um off the centre line")
     report.item(not problems, "arrangement",

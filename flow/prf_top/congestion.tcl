@@ -15,23 +15,56 @@ global_route -allow_congestion -verbose -congestion_iterations 5 \
   -congestion_report_file $report_file
 
 # Overflow by stripe, from the gcells of the congestion report
+# Overflow inside a partition's outline is counted apart, by direction.
+# Vertical overflow there is the layer assignment's: it keeps a wire on M3
+# or M5, which the block obstructs, instead of taking it up to M7, which is
+# free. Horizontal overflow there is real, since no layer of the top runs
+# east to west over a bank.
+set scale [$block getDbUnitsPerMicron]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partitions [list [[$inst getMaster] getName] {*}[lmap value \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($scale)}}]]
+  }
+}
 set stripes [[odb::dbStringProperty_find $block top_stripes] getValue]
-set overflow [dict create]
+set overflow [dict create Horizontal 0 Vertical 0]
+set inside_nets [dict create Horizontal {} Vertical {}]
 foreach {name span} $stripes {
   dict set overflow $name 0
 }
 set handle [open $report_file]
 set count 0
+set sources {}
+set direction Horizontal
 while {[gets $handle line] >= 0} {
+  regexp {violation type: (\w+)} $line -> direction
+  regexp {srcs: (.*)} $line -> sources
   if {[regexp {overflow:(\d+)} $line -> count]} {
     continue
   }
-  if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
-    set y [expr {($y0 + $y1) / 2}]
-    foreach {name span} $stripes {
-      if {$y >= [lindex $span 0] && $y < [lindex $span 1]} {
-        dict incr overflow $name $count
-      }
+  if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} {
+    continue
+  }
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  set within 0
+  foreach partition $partitions {
+    lassign $partition - px0 py0 px1 py1
+    if {$x > $px0 && $x < $px1 && $y > $py0 && $y < $py1} {
+      set within 1
+    }
+  }
+  if {$within} {
+    dict incr overflow $direction $count
+    dict set inside_nets $direction [lsort -unique [concat [dict get $inside_nets $direction] $sources]]
+    continue
+  }
+  foreach {name span} $stripes {
+    if {$y >= [lindex $span 0] && $y < [lindex $span 1]} {
+      dict incr overflow $name $count
     }
   }
 }
@@ -39,23 +72,19 @@ close $handle
 foreach {name span} $stripes {
   puts [format "congestion: %-13s %7.2f to %7.2f um, overflow %d" $name {*}$span [dict get $overflow $name]]
 }
+foreach direction {Horizontal Vertical} {
+  puts [format "congestion: inside partitions, %s overflow %d on %d nets" [string tolower $direction] \
+    [dict get $overflow $direction] [llength [dict get $inside_nets $direction]]]
+}
 
 # Crossings
 # Each route guide on a horizontal layer that spans a vertical line in the
 # north strip is one wire across it. The tracks are the layer's within the
 # strip; M2 has seven tracks a row, of which the rail takes one.
-set scale [$block getDbUnitsPerMicron]
 lassign [dict get $stripes north_strip] north_bottom north_top
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($scale)}]
 set lines [list [expr {$width / 4}] [expr {$width / 2}] [expr {3 * $width / 4}]]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
 set crossings [dict create]
 set over [dict create]
 foreach net [$block getNets] {
@@ -66,9 +95,10 @@ foreach net [$block getNets] {
     set layer [[$guide getLayer] getName]
     set box [$guide getBox]
     foreach partition $partitions {
-      lassign $partition x0 y0 x1 y1
-      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-        dict incr over $layer [expr {max([$box dx], [$box dy])}]
+      lassign $partition master x0 y0 x1 y1
+      if {[$box xMin] >= $x0 * $scale && [$box xMax] <= $x1 * $scale \
+          && [$box yMin] >= $y0 * $scale && [$box yMax] <= $y1 * $scale} {
+        dict incr over "$master $layer" [expr {max([$box dx], [$box dy])}]
       }
     }
     if {$layer ni {M2 M4 M6}} {

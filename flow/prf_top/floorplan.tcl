@@ -56,8 +56,9 @@ if {$north_height < 20} {
 }
 
 # Horizontal tracks that the crossing buses can take in the north strip.
-# M2 carries seven tracks a row; M4 and M6 follow the track pitches.
-set tracks_per_um [expr {7 / $row + 1 / 0.048 + 1 / 0.064}]
+# M2 has seven tracks a row, one of them under the rail; M4 and M6 follow
+# their pitches.
+set tracks_per_um [expr {6 / $row + 1 / 0.048 + 1 / 0.064}]
 set crossing $::env(TOP_CROSSING_WIRES)
 
 puts [format "floorplan: bank %.3f x %.3f um, rename %.3f x %.3f um" \

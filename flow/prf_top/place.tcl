@@ -14,6 +14,48 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # scan ports directly.
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves out the ports that are wired to a partition only (the
+# partitions' scan chains), and insert_buffer crashes on them, so these get
+# their buffer here, at the port. It is a strong one because the repair
+# does not reach a net whose far end is a partition without a timing view.
+set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
+set port_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt_tag]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set cells 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      incr cells
+    }
+  }
+  if {$cells > 0} {
+    continue
+  }
+  set name port_buffer_$buffered
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner [odb::dbNet_create $block $name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], 270)}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "port buffers: $buffered ports wired to a partition only"
+
 # Scan enable tree
 # scan_en reaches every flop and clock gate of the top (about 10,000 pins).
 # repair_design stalled for more than 40 minutes on that one net, so it is
@@ -68,7 +110,6 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 set scan_enable {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -93,16 +134,114 @@ estimate_parasitics -placement
 repair_design -verbose
 global_connect
 
+# Repeaters inside a partition
+# repair_design puts repeaters on the straight line between pins, also
+# across a bank, and legalising would move each to the nearest edge, so
+# that two neighbours of one chain can end up on either side of a bank.
+# No layer of the top crosses a bank from east to west. Each such cell is
+# moved to the long side of the partition that keeps its nets shortest,
+# after every repair. A repeater moved to a short end would leave the whole
+# length of the partition unbuffered, and the next repair would put a new
+# one into the partition again.
+proc net_span {net inst x y} {
+  set x0 $x
+  set x1 $x
+  set y0 $y
+  set y1 $y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+proc place_shortest {inst places} {
+  set best {}
+  foreach place $places {
+    set length 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        incr length [net_span $net $inst {*}$place]
+      }
+    }
+    if {$best eq {} || $length < [lindex $best 0]} {
+      set best [list $length {*}$place]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+}
+
+proc move_out_of_partitions {block} {
+  set clearance [expr {round(($::env(TOP_BLOCK_HALO) + 0.5) * [$block getDbUnitsPerMicron])}]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach partition $partitions {
+      lassign $partition x0 y0 x1 y1
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      if {$y1 - $y0 > $x1 - $x0} {
+        set places [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y]]
+      } else {
+        set places [list [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]]
+      }
+      place_shortest $inst $places
+      incr moved
+    }
+  }
+  puts "repeaters: $moved moved out of the partitions"
+}
+
+move_out_of_partitions $block
+
 # Legal placement
+# Legalising moves the buffers that landed in a partition's halo, and a
+# second repair mends the slews that this leaves. The cells that the second
+# repair puts into a partition are moved out again, which lengthens their
+# nets, so a third repair mends those.
 detailed_placement
+foreach pass {second third} {
+  estimate_parasitics -placement
+  repair_design
+  global_connect
+  move_out_of_partitions $block
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Slack with scan_en free, as the flow repairs, and held low, as in the
+# functional mode that sign-off times
+puts "slack with scan_en free"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set_case_analysis 0 [get_ports scan_en]
+puts "slack with scan_en low"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+unset_case_analysis [get_ports scan_en]
 
 write_db $out/place.odb

@@ -79,6 +79,7 @@ def main():
     parser.add_argument("--width", type=float, required=True)
     parser.add_argument("--height", type=float, required=True)
     parser.add_argument("--north", required=True, help="regular expression of the ports on the north edge")
+    parser.add_argument("--north-span", type=float, help="width of the north pin row, centred (default: all)")
     parser.add_argument("--side-from", type=float, default=2.0, help="lowest side pin, um above the south edge")
     parser.add_argument("--side-pitch", type=float, default=0.288)
     parser.add_argument("--obs-top", default="M6", help="highest layer the partition routes on")
@@ -103,11 +104,13 @@ def main():
     ]
 
     # North edge, M5
-    tracks = int((width - 4.0) / TRACKS["M5"][0])
+    span = min(args.north_span or width, width) - 4.0
+    tracks = int(span / TRACKS["M5"][0])
     step = max(2, tracks // (len(north) + 1))
     first = (tracks - step * (len(north) - 1)) // 2
+    left = (width - span) / 2
     for index, (name, direction) in enumerate(north):
-        x = on_track(2.0 + (first + index * step) * TRACKS["M5"][0], "M5")
+        x = on_track(left + (first + index * step) * TRACKS["M5"][0], "M5")
         out += pin_lines(name, direction, "M5", (x - PIN_WIDTH / 2, height - PIN_DEPTH, x + PIN_WIDTH / 2, height))
 
     # West and east edges, M4, from the south end up, the ports dealt alternately

@@ -16,6 +16,15 @@ PRF_RENAME_LEF := $(PRF_ROOT)/build/prf_top/placeholder/prf_rename.lef
 OUT ?= build/prf_top/placeholder_flow
 endif
 
+# The copied partition views give the slow corner's timing to both corners,
+# so the fast corner's figures at the partitions' pins mean nothing.
+ifeq ($(TOP_PARTITION_VIEWS),1)
+PRF_BANK_LEF := $(PRF_ROOT)/build/prf_top/partitions/prf_bank.lef
+PRF_RENAME_LEF := $(PRF_ROOT)/build/prf_top/partitions/prf_rename.lef
+PRF_BANK_LIB := $(PRF_ROOT)/build/prf_top/partitions/prf_bank_slow.lib
+PRF_RENAME_LIB := $(PRF_ROOT)/build/prf_top/partitions/prf_rename_slow.lib
+endif
+
 ifeq ($(TOP_RTL_SNAPSHOT),1)
 TOP_RTL := $(PRF_ROOT)/build/prf_top/rtl_snapshot
 endif
@@ -107,7 +116,7 @@ picture: $(OUT)/place.odb
 	chmod 700 $(OUT)/xdg
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(OUT))/xdg FLOW_IMAGE=$(OUT)/placed.png \
 	  $(OPENROAD) -log $(OUT)/picture.log flow/prf_top/picture.tcl
-	convert $(OUT)/placed.png -resize 800x -colors 32 png8:doc/images/prf_top_placed.png
+	convert $(OUT)/placed.png -strip -resize 800x -colors 32 png8:doc/images/prf_top_placed.png
 
 # Floorplan check of the placed top and the partitions' placed databases
 TOP_BANK_ODB ?= build/flow/prf_bank/place.odb
