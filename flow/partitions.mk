@@ -1,13 +1,15 @@
-# Partition flows: ORFS synthesis, then floorplan, macros, pins, grid and placement.
+# Partition flows: ORFS synthesis, then floorplan, macros, pins, grid, placement,
+# scan chains, clock tree, routing and GDS.
 #   make prf_bank-place        one partition, up to a stage (synth floorplan macros pins pdn global place
-#                              image views congestion)
-#   make partitions            both partitions side by side, four threads each
-#   make partition-views       abstracts and timing views of both for the top
+#                              scan cts groute route final gds image views congestion)
+#   make partitions            both partitions placed side by side, four threads each
+#   make partitions-gds        both partitions routed and streamed, side by side
+#   make partition-views       abstracts and timing views of both routed partitions for the top
 #   make bank-sizing           cell counts of the bank at WB_DEPTH 2 and 3
 #   make ci-bank-gpl           the bank through global placement, with its checks
 PARTITION_MAKE = $(MAKE) -f flow/common/level.mk NUM_CORES=4
 
-.PHONY: partitions partition-views partitions-synth bank-sizing ci-bank-gpl
+.PHONY: partitions partitions-gds partition-views partitions-synth bank-sizing ci-bank-gpl
 
 prf_bank-%:
 	$(PARTITION_MAKE) LEVEL=prf_bank $*
@@ -17,6 +19,9 @@ prf_rename-%:
 
 partitions:
 	$(MAKE) -j2 prf_bank-image prf_rename-image
+
+partitions-gds:
+	$(MAKE) -j2 prf_bank-gds prf_rename-gds
 
 partition-views:
 	$(MAKE) -j2 prf_bank-views prf_rename-views

@@ -17,3 +17,15 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 congestion of the reshaped partitions,uncommitted,prf_bank,place,,,,218,,,,make prf_bank-congestion: global route of place.odb at 0.25 adjustment; overflow 187 on M5 and 31 on M3 over the upper half of the macros; rename 6 (M3 3 and M4 3)
 2026-12-21 views of the reshaped partitions,uncommitted,prf_bank,place,,,,,,,,make partition-views: abstracts and timing views at slow typical and fast from place.odb in 1 min 5 s for both; ideal clock; a second make ran nothing
 2026-12-21 global-placement checks of the reshaped bank,uncommitted,prf_bank,global,,,,,,,,make prf_bank-check-global on the main build: 0 failures in func and shift; 3700 open SI pins left out
+2026-12-21 bank scan chains,uncommitted,prf_bank,scan,169.4,0,1.0,,,,,make prf_bank-scan: 3700 flops in 8 chains of 462 or 463 stitched by location; scan ports buffered; 25 repair buffers
+2026-12-21 bank clock tree and repair,uncommitted,prf_bank,cts,42.8,0,7.2,,,,,BUFx12 tree with SRAM clocks hung on free leaf nets; 6370 hold buffers (first attempt stopped at RSZ-0060 after 3971); fast hold 7.2 ps and slow 21.2 ps
+2026-12-21 bank global route,uncommitted,prf_bank,groute,28.6,0,-1.2,0,,,25329,adjustment 0.15; no overflow; 2228 more hold buffers in incremental repair
+2026-12-21 bank detailed route and GDS,uncommitted,prf_bank,final,64.3,0,-49.8,0,0,3384,25329,extracted: fast setup 337.9 and hold -33.5 ps; six scan_in ports miss hold into the first flop of their chain and every other endpoint has 3.6 ps or more; 0 router markers after 4 optimization iterations in 65 min; 0 antenna violations; 237253 um of wire; GDS streamed with fakeram empty
+2026-12-21 rename scan chains,uncommitted,prf_rename,scan,157.5,0,0.4,,,,,make prf_rename-scan: 2731 flops in 8 chains of 341 or 342; 7 repair buffers
+2026-12-21 rename clock tree and repair,uncommitted,prf_rename,cts,103.8,0,3.9,,,,26026,219 clock buffers; map macros' wclk and rclk on free leaf nets; 447 hold buffers; fast hold 3.9 ps and slow 19.6 ps
+2026-12-21 rename global route,uncommitted,prf_rename,groute,-37.3,-38,2.0,0,,,26217,adjustment 0.25; no overflow; one path lookup_source[12] to rename_entry[30] misses setup; 31 hold buffers
+2026-12-21 top one-row placement,uncommitted,prf_top,place,-177.5,-4591,10.7,0,,6686,36973,partition views of 09:16 and RTL snapshot of 07:52; SS with scan_en low; hold at FF through the slow partition views; all 47 failing endpoints start at iss_rsp_ready (pin 260 um north of its logic); 172 slew violators (worst -311.8 ps)
+2026-12-21 top response next state for both ready values,uncommitted,prf_top,place,-132.3,-3158,7.2,,,6751,37574,credit count from a registered pop closed iss_ready; head registers still placed beside the store; third repair moved its 29 buffers out of the banks again; congestion not run
+2026-12-21 top response FIFO split at the north edge,uncommitted,prf_top,place,-3.3,-3.3,11.8,3,,6717,37184,head and skid at the pins and 6-entry store beside rename; worst path rst_q reset tree to u_response.north_ready; iss_rsp_ready worst +66.0 ps; repeaters moved to long sides only: 144 slew violators (worst -35.5 ps); 3 nets cross u_bank2 east to west (576 overflow inside it); top-check pass
+2026-12-21 rename detailed route and GDS,uncommitted,prf_rename,final,-88.1,-137,-36.1,0,0,3214,26217,extracted: fast setup 323.9 and hold -30.0 ps; setup misses on three paths into rename_entry (lookup_source[12] to rename_entry[30] worst); hold misses on scan_in[0] [1] and [7] into the first flop of their chain; 0 router markers after 86 min; 0 antenna violations; 223904 um of wire; GDS streamed with fakeregfile empty
+2026-12-21 bank sign-off (partial),uncommitted,prf_bank,final,,,-44.8,,,,,signoff run -j 4 into build/flow/so_bank_full still running at the time box; so far fail parasitics (32 nets) and slack (hold on 4 or 5 scan_in paths) and clocks (2 clock pins at 60.7 ps at TT) and error power and ir (bracketed buffer names in the SPEF); pass lock placement grid size structure design equiv lvs crossings macros routing electrical corners bench coverage constrained sdc exceptions rtl gatesim; drc still running

@@ -1,8 +1,8 @@
-# Abstract of a placed level for the top: signal pins, supply straps, and
+# Abstract of a routed level for the top: signal pins, supply straps, and
 # obstructions over the whole outline on the level's own layers
 set out $::env(FLOW_OUT)
 set level $::env(LEVEL)
-read_db $out/place.odb
+read_db $out/final.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set scale [$block getDbUnitsPerMicron]

@@ -24,7 +24,8 @@ export FLOW_LEVEL_DIR := $(PRF_ROOT)/flow/$(LEVEL)
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: synth floorplan macros pins pdn global place image views congestion check-global FORCE
+.PHONY: synth floorplan macros pins pdn global place scan cts groute route final gds image views congestion \
+  check-global FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 macros: $(OUT)/macros.odb
@@ -32,6 +33,12 @@ pins: $(OUT)/pins.odb
 pdn: $(OUT)/pdn.odb
 global: $(OUT)/global.odb
 place: $(OUT)/place.odb
+scan: $(OUT)/scan.odb
+cts: $(OUT)/cts.odb
+groute: $(OUT)/groute.odb
+route: $(OUT)/route.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
 image: doc/images/$(LEVEL)_placed.png
 VIEW_CORNERS := slow typical fast
 views: $(OUT)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib)
@@ -73,10 +80,15 @@ STAGE_INPUTS_pdn := $(OUT)/pins.odb flow/common/pdn.tcl
 STAGE_INPUTS_global := $(OUT)/pdn.odb flow/common/global.tcl flow/common/place_setup.tcl $(SDC_FILE)
 STAGE_INPUTS_place := $(OUT)/global.odb flow/common/place.tcl flow/common/place_setup.tcl \
   flow/common/report.tcl $(SDC_FILE)
+STAGE_INPUTS_scan := $(OUT)/place.odb flow/common/scan_chains.tcl flow/common/place_setup.tcl $(SDC_FILE)
+STAGE_INPUTS_cts := $(OUT)/scan.odb flow/common/cts.tcl flow/common/place_setup.tcl $(SDC_FILE)
+STAGE_INPUTS_groute := $(OUT)/cts.odb flow/common/groute.tcl flow/common/place_setup.tcl $(SDC_FILE)
+STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
+STAGE_INPUTS_final := $(OUT)/route.odb flow/common/final.tcl $(SDC_FILE)
 STAGE_INPUTS_image := $(OUT)/place.odb flow/common/image.tcl
-STAGE_INPUTS_abstract := $(OUT)/place.odb flow/common/abstract.tcl
-$(foreach corner,$(VIEW_CORNERS),$(eval STAGE_INPUTS_view_$(corner) := $(OUT)/place.odb \
-  flow/common/views.tcl flow/common/place_setup.tcl $(SDC_FILE)))
+STAGE_INPUTS_abstract := $(OUT)/final.odb flow/common/abstract.tcl
+$(foreach corner,$(VIEW_CORNERS),$(eval STAGE_INPUTS_view_$(corner) := $(OUT)/final.odb \
+  flow/common/views.tcl $(SDC_FILE)))
 
 $(OUT)/%.hash: FORCE
 	$(call hash_inputs,$(STAGE_INPUTS_$*) $(COMMON_TCL))
@@ -87,8 +99,13 @@ $(OUT)/pins.hash: $(OUT)/macros.odb
 $(OUT)/pdn.hash: $(OUT)/pins.odb
 $(OUT)/global.hash: $(OUT)/pdn.odb
 $(OUT)/place.hash: $(OUT)/global.odb
+$(OUT)/scan.hash: $(OUT)/place.odb
+$(OUT)/cts.hash: $(OUT)/scan.odb
+$(OUT)/groute.hash: $(OUT)/cts.odb
+$(OUT)/route.hash: $(OUT)/groute.odb
+$(OUT)/final.hash: $(OUT)/route.odb
 $(OUT)/image.hash: $(OUT)/place.odb
-$(OUT)/abstract.hash $(foreach corner,$(VIEW_CORNERS),$(OUT)/view_$(corner).hash): $(OUT)/place.odb
+$(OUT)/abstract.hash $(foreach corner,$(VIEW_CORNERS),$(OUT)/view_$(corner).hash): $(OUT)/final.odb
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.hash
 	$(OPENROAD) -log $(OUT)/floorplan.log flow/common/floorplan.tcl
@@ -107,6 +124,40 @@ $(OUT)/global.odb: $(OUT)/global.hash
 
 $(OUT)/place.odb: $(OUT)/place.hash
 	$(OPENROAD) -log $(OUT)/place.log flow/common/place.tcl
+
+$(OUT)/scan.odb: $(OUT)/scan.hash
+	$(OPENROAD) -log $(OUT)/scan.log flow/common/scan_chains.tcl
+
+$(OUT)/cts.odb: $(OUT)/cts.hash
+	$(OPENROAD) -log $(OUT)/cts.log flow/common/cts.tcl
+
+$(OUT)/groute.odb: $(OUT)/groute.hash
+	$(OPENROAD) -log $(OUT)/groute.log flow/common/groute.tcl
+
+$(OUT)/route.odb: $(OUT)/route.hash
+	$(OPENROAD) -log $(OUT)/route.log flow/common/route.tcl
+
+$(OUT)/final.odb: $(OUT)/final.hash
+	$(OPENROAD) -log $(OUT)/final.log flow/common/final.tcl
+
+# GDS, streamed by the platform's layer map from the DEF that final.tcl
+# writes beside the database. KLayout also reads every LEF in the DEF's
+# folder, where the level's own abstract lies, so the DEF is streamed from a
+# folder of its own. The technology file names its LEFs relative to that
+# folder. The SRAM macros have no layout.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(ADDITIONAL_LEFS)
+KIT_GDS := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(OUT)/final.gds: $(OUT)/final.odb
+	rm -rf $(OUT)/stream
+	mkdir -p $(OUT)/stream
+	cp $(OUT)/final.def $(OUT)/stream/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OUT)/stream/klayout.lyt --reference-dir $(OUT)/stream --lef-files $(KIT_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/stream/final.def \
+	  -rd in_files='$(KIT_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/stream/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/gds.log 2>&1 || { tail $(OUT)/gds.log; false; }
 
 # Picture of the placed level for the documents, drawn large so that the
 # cells show, then reduced to a small palette image. The metadata (dates)

@@ -1,15 +1,17 @@
-# Timing view of a placed level at one corner. A session holds one corner
+# Timing view of a routed level at one corner. A session holds one corner
 # only: with more, every view gets the slow clock-to-output.
 set view $::env(VIEW_CORNER)
 set corners [list $view [dict get {slow SS typical TT fast FF} $view]]
-set previous_stage place
+set previous_stage final
 source $::env(FLOW_COMMON)/open.tcl
+read_spef $out/final.spef
 
-# Placement's constraints and wire values, less the input driver
+# The level's constraints on the built tree, less the input driver
+set ::flow_scan_enable_free 1
 set ::flow_timing_view 1
-source $::env(FLOW_COMMON)/place_setup.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set file $out/${level}_$view.lib
 write_timing_model -library_name ${level}_$view -cell_name $level $file
@@ -20,7 +22,6 @@ set text [read $channel]
 close $channel
 set channel [open $file w]
 puts $channel "/* $level at the $view corner ([dict get $corners $view]), written by flow/common/views.tcl"
-puts $channel "   from the placed database: ideal clock, placement parasitics, no clock tree"
-puts $channel "   or routing yet, so the clock latency is zero and the arcs are estimates. */"
+puts $channel "   from the routed database with its extracted parasitics and propagated clock. */"
 puts -nonewline $channel $text
 close $channel

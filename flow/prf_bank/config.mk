@@ -35,6 +35,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYER = M5
 export SIDE_PIN_LAYER = M4
+# Global route at a small adjustment: at 0.25 the nets that climb from the
+# SRAM pins overflowed M5 over the macros by one track a gcell.
+export ROUTE_ADJUSTMENT = 0.15
 export PDN_TOP_LAYER = M6
 
 # Placement

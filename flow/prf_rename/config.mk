@@ -34,6 +34,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export PIN_LAYER = M5
 export SIDE_PIN_LAYER = M4
+export ROUTE_ADJUSTMENT = 0.25
 export PDN_TOP_LAYER = M5
 
 # Placement
