@@ -40,7 +40,7 @@ First review
      - high
      - After reset the rename partition writes all 32 rows empty with
        ``iss_ready`` low. Shift returns to functional mode through a reset.
-     - bench ``test=reset``, four-state simulation
+     - bench ``test=reset`` (the four-state simulation is not written yet)
    * - R3
      - A released source that is also the destination (r1 = r1 + r2, release
        on r1) is cleared and kept at once, so its register is freed while
@@ -57,7 +57,7 @@ First review
      - Releases are netted against the allocation. The quota sum is capped.
        With no eligible free row, the source bank with the most free rows is
        used and counted.
-     - bench ``test=directed``, ``test=quota``
+     - bench ``test=directed`` (netted quota), ``test=full`` (fallback, full quotas)
    * - R5
      - The readies cannot fall in the cycle in which reset is asserted, so a
        packet and a writeback are accepted at the edge that resets the logic
@@ -72,7 +72,7 @@ First review
      - high
      - The ports take turns on a collision, and the interface states that a
        read issued one edge after a writeback's transfer sees the data.
-     - bench ``test=directed``: both ports on one bank with dependent reads
+     - bench ``test=writeback``: both ports on one bank with dependent reads
    * - R7
      - An instruction that names one register twice, both with release, frees
        it twice and the row is handed to two destinations.
@@ -131,7 +131,7 @@ Second review
      - The quota sum is capped at 1,023 and a quota below the warp's mapped
        count is refused, so one register is always free or about to be freed
        by a pending read, and a net-zero instruction can complete.
-     - bench ``test=quota``: all warps at quota with the sum at 1,023
+     - bench ``test=full``: all warps at quota with the sum at 1,023
    * - S2
      - Warp 0 releases r5 (register 300), which is then given to warp 1.
        Warp 0 names r5 with release again. Sent as a read with its stale
@@ -210,13 +210,14 @@ Review of the revised plan
        moved destination has already given back to another warp.
      - medium
      - The interface states the write-after-write rule for the scheduler.
-     - bench scheduler keeps the rule
+     - the bench's scheduler holds an instruction whose destination still
+       has a writeback pending
    * - T6
      - With every quota at 31, a warp that needs 32 registers retries for
        good, so "cannot deadlock" needs a precondition.
      - medium
      - The interface states the precondition and the outcome.
-     - bench ``test=quota``
+     - bench ``test=full``
    * - T7
      - Whether a register released by a read is free for a later instruction
        depends on when the bank performed the read, which the ports do not

@@ -272,6 +272,16 @@ returns to functional mode through a reset. Clock gates sit on the
 write-buffer entries, the request queues and the wide pipeline registers, with
 their test enable on ``scan_en``.
 
+Each partition's eight chains are stitched by location after placement. The
+flops are dealt into eight columns west to east, and each column is walked in
+bands of eight rows. Every scan port has its own buffer. The clock tree is
+built from ``clk`` with the SRAMs' clock pins taken off. Each SRAM is then hung
+on a net of the free register tree, one with no clock gate above it, that
+arrives with the flops driving the SRAM's inputs. Setup and hold are then
+repaired at the slow and fast corners together. The SRAMs need 50 ps of hold
+at every corner, and in a bank this and scan shift across the clock gates'
+branches cost about 8,600 hold buffers.
+
 Floorplan
 ---------
 

@@ -237,8 +237,11 @@ flow's own extraction. Two clock pins at 60.7 ps against the limit of 60 ps
 at the typical corner need a slightly stronger leaf. The sign-off of the
 rename partition was not started.
 
-Not done or not checked: the rest of the bank's sign-off (drc was
-running, and the report will be in ``build/flow/so_bank_full/report.json``),
-the whole sign-off of the
-rename partition, a fix for the rename loop's setup miss, and the scan
+The run then passed drc (12,160 markers in 13 rules that stock blocks
+break too, on 40 of the die's 198 windows) and was stopped before mutants,
+goals, levels, faults and record, so it wrote no report.json. The misses
+stand in ``signoff/pending``.
+
+Not done or not checked: the last checks of the bank's sign-off, the whole
+sign-off of the rename partition, a fix for the rename loop's setup miss, and the scan
 chains themselves, which no check traces (no flush was simulated).
