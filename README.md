@@ -102,7 +102,7 @@ The test command, which `.ci/run` calls:
 It runs the lock, design, bench and mutant checks of every level, the bank
 through global placement with its constraint, supply and macro checks, the
 early sign-off of every level, and the floorplan check (`scripts/check_floorplan.py`)
-with its failure demonstration. It takes about 45 minutes.
+with its failure demonstration. It takes about 35 minutes on this machine.
 
 Other targets: `make partitions` (both partitions to placement),
 `make partition-views` (their LEF and Liberty for the top), `make top-place`,
