@@ -128,8 +128,13 @@ Map row read
 ~~~~~~~~~~~~
 
 The input register addresses the warp's row in all sixteen macros at once. The
-row comes back after edge 3, and the three sources are selected from it by
-64-to-1 multiplexers of 11 bits. A write changes at most four entries (the
+row comes back after edge 3, and the three sources and the destination are
+selected from it by 64-to-1 multiplexers of 11 bits. Their selects are decoded
+to one-hot in the input stage and registered with the packet, so each select
+bit runs only to the macro that holds its entry, and each macro's share is
+OR-ed into the result. With binary selects, each select bit fanned out to all
+sixteen macros across 240 um, and the routed partition missed setup by 88 ps on
+that path. A write changes at most four entries (the
 destination and up to three releases), and because the macros have a bit mask
 it writes only those entries, with no read-modify-write. The write lands one
 edge after the allocation.
@@ -275,10 +280,16 @@ their test enable on ``scan_en``.
 Each partition's eight chains are stitched by location after placement. The
 flops are dealt into eight columns west to east, and each column is walked in
 bands of eight rows. Every scan port has its own buffer. The clock tree is
-built from ``clk`` with the SRAMs' clock pins taken off. Each SRAM is then hung
-on a net of the free register tree, one with no clock gate above it, that
-arrives with the flops driving the SRAM's inputs. Setup and hold are then
-repaired at the slow and fast corners together. The SRAMs need 50 ps of hold
+built from ``clk`` with the SRAMs' clock pins taken off. Each SRAM then gets
+a buffer of its own beside its clock pins, fed from the same net as a leaf
+buffer of the free register tree (one with no clock gate above it) whose flops
+are clocked with the flops that drive the SRAM's inputs. Hung on the leaf net
+itself, an SRAM 100 um from the leaf's flops broke the clock slew limit there.
+Setup and hold are then repaired at the slow and fast corners together, with
+the hold of the scan inputs repaired against an arrival 50 ps early, because
+their paths hold no logic and the routed tree clocked the chains' first flops
+later than global routing estimated. A routed level that still misses timing
+on its extracted parasitics is repaired once more and routed again. The SRAMs need 50 ps of hold
 at every corner, and in a bank this and scan shift across the clock gates'
 branches cost about 8,600 hold buffers.
 

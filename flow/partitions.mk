@@ -1,13 +1,17 @@
 # Partition flows: ORFS synthesis, then floorplan, macros, pins, grid, placement,
 # scan chains, clock tree, routing and GDS.
 #   make prf_bank-place        one partition, up to a stage (synth floorplan macros pins pdn global place
-#                              scan cts groute route final gds image views congestion)
+#                              scan cts groute route repair final gds image views congestion)
 #   make partitions            both partitions placed side by side, four threads each
 #   make partitions-gds        both partitions routed and streamed, side by side
 #   make partition-views       abstracts and timing views of both routed partitions for the top
 #   make bank-sizing           cell counts of the bank at WB_DEPTH 2 and 3
 #   make ci-bank-gpl           the bank through global placement, with its checks
+# The rename partition takes longest to route and runs at eight threads, the
+# bank at four. Each level keeps its own count, since the tools' results
+# repeat exactly only at a fixed thread count.
 PARTITION_MAKE = $(MAKE) -f flow/common/level.mk NUM_CORES=4
+RENAME_MAKE = $(MAKE) -f flow/common/level.mk NUM_CORES=8
 
 .PHONY: partitions partitions-gds partition-views partitions-synth bank-sizing ci-bank-gpl
 
@@ -15,7 +19,7 @@ prf_bank-%:
 	$(PARTITION_MAKE) LEVEL=prf_bank $*
 
 prf_rename-%:
-	$(PARTITION_MAKE) LEVEL=prf_rename $*
+	$(RENAME_MAKE) LEVEL=prf_rename $*
 
 partitions:
 	$(MAKE) -j2 prf_bank-image prf_rename-image

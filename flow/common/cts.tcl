@@ -74,11 +74,22 @@ foreach net [$block getNets] {
 puts "cts: [llength $tree] nets in the free register tree"
 set macro_pins {}
 
-foreach iterm $macro_clocks {
-  set name [[$iterm getInst] getName]
+# Each macro gets a buffer of its own beside its clock pins, fed from the
+# same net as the chosen leaf's buffer. Hung on the leaf net itself, a
+# macro 100 um from the leaf's flops broke the clock slew limit there and
+# slowed the leaf's flops by 25 ps.
+set macro_count 0
+foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
+  set name [$inst getName]
+  set clock_iterms {}
+  foreach iterm $macro_clocks {
+    if {[$iterm getInst] eq $inst} {
+      lappend clock_iterms $iterm
+    }
+  }
   set inputs {}
   foreach pin [get_pins $name/*] {
-    if {[get_property $pin direction] eq "input" && [sta::sta_to_db_pin $pin] ne $iterm} {
+    if {[get_property $pin direction] eq "input" && [sta::sta_to_db_pin $pin] ni $clock_iterms} {
       lappend inputs $pin
     }
   }
@@ -91,9 +102,9 @@ foreach iterm $macro_clocks {
   }
   set target [expr {[llength $launches] ? [tcl::mathop::+ {*}$launches] / [llength $launches] : 0}]
 
-  # Of the nets within 15 ps of that, the nearest takes the pin, and no net
-  # takes more than two.
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  # Of the leaves within 15 ps of that, the nearest is taken, and no leaf
+  # serves more than two macros.
+  lassign [[lindex $clock_iterms 0] getAvgXY] found pin_x pin_y
   set choices {}
   foreach entry $tree {
     lassign $entry net time x y
@@ -104,11 +115,26 @@ foreach iterm $macro_clocks {
     lappend choices [list $net [expr {$late > 15 ? $late : 0}] [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $late]
   }
   lassign [lindex [lsort -real -index 1 [lsort -integer -index 2 $choices]] 0] net apart distance late
-  $iterm connect $net
   dict incr macro_pins $net
-  puts [format "cts: %s/%s on %s, launches at %.1f ps, %.1f ps apart, driver %.1f um away" $name \
-    [[$iterm getMTerm] getName] [$net getName] $target $late [expr {$distance / 1e3}]]
+
+  set leaf_buffer [[driver_of $net] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_count]
+  set output [odb::dbNet_create $block clknet_macro_$macro_count]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach iterm $clock_iterms {
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  incr macro_count
+  puts [format "cts: %s beside %s, fed like %s, launches at %.1f ps, %.1f ps apart, leaf %.1f um away" \
+    [$buffer getName] $name [$net getName] $target $late [expr {$distance / 1e3}]]
 }
+detailed_placement
+global_connect
 
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
@@ -119,6 +145,12 @@ report_clock_latency -digits 1 > $reports/cts_latency.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Scan inputs
+# Their hold is repaired against an arrival 50 ps early. Those paths hold
+# no logic, and on the routed bank the chains' first flops were clocked up
+# to 65 ps later, against the mean arrival, than global routing estimated.
+set_input_delay {*}[at_mean_arrival clk] -min -50 [get_ports scan_in*]
 estimate_parasitics -placement
 
 # Repair

@@ -24,7 +24,7 @@ export FLOW_LEVEL_DIR := $(PRF_ROOT)/flow/$(LEVEL)
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: synth floorplan macros pins pdn global place scan cts groute route final gds image views congestion \
+.PHONY: synth floorplan macros pins pdn global place scan cts groute route repair final gds image views congestion \
   check-global FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
@@ -37,6 +37,7 @@ scan: $(OUT)/scan.odb
 cts: $(OUT)/cts.odb
 groute: $(OUT)/groute.odb
 route: $(OUT)/route.odb
+repair: $(OUT)/repair.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: doc/images/$(LEVEL)_placed.png
@@ -84,7 +85,8 @@ STAGE_INPUTS_scan := $(OUT)/place.odb flow/common/scan_chains.tcl flow/common/pl
 STAGE_INPUTS_cts := $(OUT)/scan.odb flow/common/cts.tcl flow/common/place_setup.tcl $(SDC_FILE)
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/common/groute.tcl flow/common/place_setup.tcl $(SDC_FILE)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
-STAGE_INPUTS_final := $(OUT)/route.odb flow/common/final.tcl $(SDC_FILE)
+STAGE_INPUTS_repair := $(OUT)/route.odb flow/common/repair.tcl $(SDC_FILE)
+STAGE_INPUTS_final := $(OUT)/repair.odb flow/common/final.tcl $(SDC_FILE)
 STAGE_INPUTS_image := $(OUT)/place.odb flow/common/image.tcl
 STAGE_INPUTS_abstract := $(OUT)/final.odb flow/common/abstract.tcl
 $(foreach corner,$(VIEW_CORNERS),$(eval STAGE_INPUTS_view_$(corner) := $(OUT)/final.odb \
@@ -103,7 +105,8 @@ $(OUT)/scan.hash: $(OUT)/place.odb
 $(OUT)/cts.hash: $(OUT)/scan.odb
 $(OUT)/groute.hash: $(OUT)/cts.odb
 $(OUT)/route.hash: $(OUT)/groute.odb
-$(OUT)/final.hash: $(OUT)/route.odb
+$(OUT)/repair.hash: $(OUT)/route.odb
+$(OUT)/final.hash: $(OUT)/repair.odb
 $(OUT)/image.hash: $(OUT)/place.odb
 $(OUT)/abstract.hash $(foreach corner,$(VIEW_CORNERS),$(OUT)/view_$(corner).hash): $(OUT)/final.odb
 
@@ -136,6 +139,9 @@ $(OUT)/groute.odb: $(OUT)/groute.hash
 
 $(OUT)/route.odb: $(OUT)/route.hash
 	$(OPENROAD) -log $(OUT)/route.log flow/common/route.tcl
+
+$(OUT)/repair.odb: $(OUT)/repair.hash
+	$(OPENROAD) -log $(OUT)/repair.log flow/common/repair.tcl
 
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(OPENROAD) -log $(OUT)/final.log flow/common/final.tcl

@@ -145,8 +145,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set port_side [$bterm getNet]
-  set inner [odb::dbNet_create $block "${name}_buffered"]
-  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  # Plain names (scan_in_4_buffer), since the extracted SPEF drops names
+  # that carry a bus index in brackets.
+  set plain [string map {"\[" _ "\]" ""} $name]
+  set inner [odb::dbNet_create $block "${plain}_buffered"]
+  set buffer [odb::dbInst_create $block $buffer_master "${plain}_buffer"]
   foreach iterm [$port_side getITerms] {
     set pin [$iterm getMTerm]
     set inst [$iterm getInst]

@@ -35,6 +35,9 @@ export MAX_ROUTING_LAYER = M5
 export PIN_LAYER = M5
 export SIDE_PIN_LAYER = M4
 export ROUTE_ADJUSTMENT = 0.25
+# The map row's select nets span the partition, and its routed setup came
+# out 50 ps below the global-route estimate.
+export GROUTE_SETUP_MARGIN = 60
 export PDN_TOP_LAYER = M5
 
 # Placement

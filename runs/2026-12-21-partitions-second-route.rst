@@ -1,0 +1,116 @@
+Partitions routed a second time
+===============================
+
+Both partitions were taken again from their scan chains through routing, to
+clear the misses of the first routed pass and of the bank's first sign-off
+run. The RTL is that of commit ``1fd8758``. Every figure below rests on the
+SRAMs' typical-only views and is an estimate.
+
+Causes found in the first pass
+------------------------------
+
+The 32 scan-port buffers carried names with the port's bus index
+(``scan_out[4]_buffer``), which the extracted SPEF does not keep, so 32 nets
+had no parasitics and the power and IR checks stopped. The buffers are now
+named ``scan_out_4_buffer``.
+
+The two clock pins over the TT slew limit (60.7 ps against 60) sat on a leaf
+net that also carried two SRAM clock pins 100 um away, at the south edge of
+the bank::
+
+    net clknet_leaf_4_clk_regs sinks 11 driver clkbuf_leaf_4_clk_regs BUFx12_ASAP7_75t_L
+      u_ram1.u_macro fakeram_256x128 23274 2160
+      u_ram2.u_macro fakeram_256x128 48762 2160
+      u_read_pipeline.g_lane\[7\].hit\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L 45522 97470
+
+The same hanging slowed the rename partition's leaf of ``lookup_source`` by
+about 25 ps, and that launch was 58 ps later than the capture at
+``rename_entry`` on the worst routed path. Each SRAM now gets a buffer of its
+own beside its clock pins, fed from the same net as the chosen leaf's buffer.
+
+The scan-input hold misses (bank -44.8 ps, rename -36.1 ps) were all on
+``scan_in`` to the first flop of a chain, paths without logic. At global route
+the same paths had passed, and after extraction the first flops were clocked
+up to 65 ps later against the mean arrival. Their hold is now repaired against
+an arrival 50 ps early, in the clock-tree and global-route stages.
+
+Rename select path
+------------------
+
+The rename partition's routed miss is on the 64-to-1 selection of the map row.
+The worst path spends 285 ps in the buffer tree of one select bit, which
+reaches all sixteen macros across 240 um, and lost 51 ps between global and
+detailed routing::
+
+    lookup_source[12]$_DFFE_PP_/QN   117.4  358.5
+    place4442/Y (BUFx5)               60.4  418.9
+    place4441/Y (BUFx3)              127.5  546.4
+    place4440/Y (BUFx3)               96.8  643.2
+    ...
+    rename_entry[30]$_DFFE_PP_/D           1474.3      slack -88.1
+
+Two RTL changes were tried at global route and given up:
+
+- A one-hot select for all 64 entries, registered in the input stage. It
+  synthesized to 24,145 cells (26,747 before), but the placer gathered the 256
+  select flops and the AND-OR terms at x = 160 to 178 um, pulling all 736 row
+  bits there. Global route of the placement overflowed by 10,762 (M2 5,580,
+  M4 4,414), and the stage did not finish in 25 minutes.
+- The low two bits binary within each macro and a one-hot macro select. It
+  placed at +140.9 ps (against +181.9 ps) and its global route stalled in the
+  same way.
+
+Global route with ``-resistance_aware`` and 10% critical nets read +3.4 ps
+before repair, against +8.1 ps without, and was not taken either. The RTL was
+kept. The rename partition's global route now repairs to 60 ps of setup
+margin (``GROUTE_SETUP_MARGIN``), since its routed setup comes out about 50 ps
+below the estimate. Repair stopped at +33.3 ps there, on the same path.
+
+Repair on the routed database
+-----------------------------
+
+A new stage (``flow/common/repair.tcl``) extracts the routed level, and when
+it misses setup or hold at either corner, repairs with margins of 10 ps
+(setup) and 12 ps (hold), legalizes, takes the wires off every net at a new,
+moved or resized cell and routes again. A trial on the first pass's rename
+database predicted +17.5 ps after 21 threshold swaps and 234 hold buffers, but
+the router then started from its first pass over the whole partition
+(1,167,798 markers at the end of it), so the stage costs a whole detailed
+route. A level that meets timing as routed passes through unchanged.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - bank setup SS
+     - bank hold FF
+     - rename setup SS
+     - rename hold FF
+   * - first pass, routed (``c2b5cf0``)
+     - +64.3
+     - -33.5 (SS -49.8)
+     - -88.1
+     - -30.0 (SS -36.1)
+   * - clock tree
+     - +43.4
+     - +7.0
+     - +130.5 (first pass +103.8)
+     - +8.9
+   * - global route
+     - +0.4
+     - -4.9
+     - +25.4
+     - +3.0
+   * - detailed route, extracted
+     - +48.9
+     - -1.8
+     - -7.5
+     - +2.9
+
+Times in ps. The bank took 5,141 hold buffers at the clock tree and 2,404 at
+global route, and routed with 0 markers in 65 minutes at four threads. The
+rename partition routed with 0 markers in 39 minutes at eight threads. Both
+misses went to the repair stage.
