@@ -14,10 +14,10 @@ ci:
 	$(MAKE) -j3 ci-function ci-bank ci-others
 	$(MAKE) ci-floorplan
 
-# lock, design.json, bench and mutants of every level, one level at a time
+# lock, design.json, bench, mutants and coverage of every level, one level at a time
 ci-function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci.$$level.function; \
+	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci.$$level.function; \
 	done
 
 # the bank through global placement, then its constraints and taps
@@ -42,6 +42,30 @@ ci-floorplan:
 	$(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4 TOP_PLACEHOLDERS=1 \
 	  TOP_BANK_ODB=$(CI_BANK_ODB) TOP_RENAME_ODB=$(CI_RENAME_ODB) check check-failure
 
+# Sign-off from a clean checkout: every level to GDS with the partitions'
+# views, the command at every level (the top's after the partitions', whose
+# reports its levels check reads), then the own checks and flat timing. It
+# takes hours and runs outside CI. Every part runs even when one fails.
+.PHONY: signoff signoff-build signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
+signoff:
+	$(MAKE) signoff-build
+	status=0; \
+	$(MAKE) -j2 -k signoff-prf_bank signoff-prf_rename || status=1; \
+	$(MAKE) signoff-prf_top || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-build:
+	$(MAKE) partitions-gds
+	$(MAKE) partition-views
+	$(MAKE) top-partition-views
+	$(MAKE) top-gds TOP_PARTITION_VIEWS=1
+
+signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
+	signoff run signoff/$*.toml -j 4
+
+signoff-scripts: checks flat
+
 function:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
@@ -49,6 +73,8 @@ function:
 
 -include flow/partitions.mk
 -include flow/top.mk
+-include flow/checks.mk
+-include flow/flat.mk
 
 clean:
 	rm -rf build/*

@@ -223,6 +223,7 @@ def check_channels(report, block, limit):
     detail = ", ".join(f"{a}-{b} {width:.2f}" for a, b, width in channels)
     report.item(len(channels) == 4 and not bad, "channels",
                 f"at most {limit:g} um: {detail}" if channels else "no channel found between partitions")
+    return channels
 
 
 def check_outline(report, block, target, tolerance):
@@ -231,6 +232,7 @@ def check_outline(report, block, target, tolerance):
     ratio = width / height
     report.item(width > height and abs(ratio - target) <= tolerance, "outline",
                 f"{width:.2f} x {height:.2f} um, {ratio:.2f}:1, target {target:g}:1 +-{tolerance:g}, long side north")
+    return width, height
 
 
 def check_pins(report, block, table):

@@ -1,0 +1,343 @@
+Cheonan-PRF own checks
+======================
+
+Cheonan-PRF is built as a top level (``prf_top``) around four bank partitions
+(``u_bank0`` to ``u_bank3``) and one rename partition (``u_rename``). Sign-off
+judges each level's function, timing and layout, but a few properties of this
+design lie outside what it measures: whether the scan chains shift, whether
+the control outputs come out of reset with known values, some floorplan
+figures of the specification, and the clock insertion delay of each
+partition, which the top's tree has to match. We check these with four
+scripts of our own. Each prints PASS or FAIL for every item, writes its
+figures as ``key value`` lines to a report under ``build/checks/``, and exits
+non-zero on a miss. A check that cannot run (a missing tool or file, a tool
+that stops, an unread line, a time-out) fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - make target
+     - failure case
+   * - scan shift
+     - ``scripts/check_scan_shift.py``
+     - ``check-scan``
+     - ``check-scan-failure``
+   * - four-state reset
+     - ``scripts/check_reset_xprop.py``
+     - ``check-xprop``
+     - ``check-xprop-failure``
+   * - physical figures
+     - ``scripts/check_physical.py``
+     - ``check-physical``
+     - ``check-physical-failure``
+   * - clock trees
+     - ``scripts/check_clock_tree.tcl``
+     - ``check-clocks``
+     - ``check-clocks-failure``
+
+The targets live in ``flow/checks.mk`` and run from the repository root, for
+example ``make -f flow/checks.mk checks checks-failure``. By default they read
+``build/flow/prf_bank/final.odb``, ``build/flow/prf_rename/final.odb`` and the
+top's latest database (``final``, ``route`` or ``cts``, else ``place``), and
+``CHECK_BANK_ODB``, ``CHECK_RENAME_ODB`` and ``CHECK_TOP_ODB`` name others.
+Netlists are written from the databases without taps, fill and decaps by
+``flow/flat/netlist.tcl``.
+
+Scan shift
+----------
+
+ASAP7's scan flop ``SDFHx1`` has only a ``QN`` output, so a chain inverts at
+every flop. Each partition has 8 chains, and the top has 56: chains 0 to 31
+run through the banks (8 each, in bank order), 32 to 39 through the rename
+partition, and 40 to 55 through the top's own flops.
+
+The check simulates a level's gate netlist in Icarus with the kit's cell
+models in shift mode: ``scan_en`` high, every other input low, and the clock
+at 10 ns. Every cycle, each chain gets a bit of its own random sequence. A
+chain of L flops then gives at its ``scan_out``, after the edge of cycle t,
+the bit shifted in at cycle t - L + 1, inverted when L is odd. The check finds
+the L for which this holds in every cycle from the first bit out to the end,
+at least 200 cycles. A chain flushes when such an L exists, and the lengths
+found for a partition or for the top's own flops must add up to the scan flops
+of that netlist, so that every flop is passed exactly once. Any flop without
+scan fails the check. The top is simulated with its own netlist and the
+netlists of the partitions, which gives all 56 chains.
+
+The kit has Verilog models for its RVT cells only, and the check uses them
+for LVT and SLVT cells under their names. Cells have no delay, except that a
+flop's output changes 10 ps after its clock edge, so that the clock tree's
+buffers do not race the data in the simulator. The check therefore shows the
+connections and the polarity of each chain, not its hold timing in shift
+mode, which sign-off measures. A chain is searched up to 1.5 times the mean
+length of its group, because the flow deals the flops evenly.
+
+Icarus, like the Verilog standard, gives instances and nets one name space.
+An instance named like a net of its module fails the check, and so does a net
+that both a cell and an ``assign`` drive. The simulator then gets a copy of
+the netlist with such instances renamed and such cell outputs left open, so
+that the shift can still be reported as the database connects it.
+
+Four-state reset
+----------------
+
+The check simulates the RTL of ``prf_top`` with the macro models in Icarus,
+where every register starts unknown. The clock runs at 1.25 ns, ``rst_n`` is
+held low for 8 cycles and then released, and every input stays idle (no
+valid, every ready high, ``scan_en`` low). From the end of the map clearing
+(48 cycles after the release, the interface's bound for ``iss_ready``) for 64
+cycles, no handshake output may be X or Z: ``iss_ready``, ``iss_rsp_valid``,
+``rr0_valid`` to ``rr3_valid``, ``wb0_ready`` and ``wb1_ready``. The status
+(``iss_rsp_status``) and the error flags (``rr0_err`` to ``rr3_err``) are
+qualified by their valid, like the data, so the report gives the cycles in
+which they were unknown without judging them. It also gives the cycles after
+the release at which the readies rose, and which payload fields were still
+unknown at the end.
+
+Icarus does not read two constructs of the RTL (a named pattern for a packed
+struct and a variable index into a packed array of vectors), so the check
+elaborates the RTL with Yosys's slang front end, as synthesis does, and
+simulates the plain Verilog that it writes. The clock gates stay kit cells
+with the kit's model. In that Verilog an ``if`` has become a multiplexer,
+which gives X when its select is unknown and its inputs differ, where an RTL
+simulator would take the ``else`` branch. The check can therefore report an
+X that RTL simulation would hide. It sees only the idle traffic above.
+
+Physical figures
+----------------
+
+The check reads the partitions' routed databases and the top's latest one in
+OpenROAD, and takes its limits from ``flow/prf_top/config.mk`` and the make
+fragment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - level
+     - limit
+     - counted
+   * - SLVT share
+     - every level, and the whole design
+     - at most 28%
+     - SLVT cells over standard cells, without taps, fill and decaps. Each
+       bank counts four times in the whole design.
+   * - utilization
+     - ``prf_bank``, ``prf_rename``
+     - 54% and 52%, within 2 points
+     - cells without taps, fill and decaps, plus macros, over the core, on
+       the placed database. The target sizes the floorplan, and the routed
+       figure, with the clock tree and hold buffers, is reported beside it.
+   * - channels
+     - ``prf_top``
+     - at most 12 um
+     - between neighbouring banks and between the bank row and ``u_rename``
+   * - outline
+     - ``prf_top``
+     - 1.5:1 within 0.1, long side north
+     - die width over height
+
+The SLVT share is judged on cell counts, and the report gives the share of
+cell area as well. The channel and outline measurements are those of
+``scripts/check_floorplan.py``, which this check calls.
+
+Clock trees
+-----------
+
+The check loads one corner (SS or FF) of the kit's Liberty in a session of
+its own, reads the level with its SPEF and its functional constraints, and
+propagates the clock. The insertion delay of a register is the late arrival
+of the rising clock at its clock pin, and the flops' skew is the spread of
+those arrivals. The report gives these for the flops, for the macros and for
+the clock gates, together with the setup and hold skew of
+``report_clock_skew``, which is taken over timed paths and includes the clock
+gates' enable checks. The check passes when every clock pin of a flop or
+macro has an arrival of ``clk``. ``CLOCK_MAX_SKEW_PS`` adds a limit on the
+flops' skew, which the levels do not set.
+
+A database is read in OpenROAD. The same script runs in OpenSTA on netlists
+(``CLOCK_NETLISTS`` and ``CLOCK_TOP`` in place of ``CLOCK_ODB``), with each
+partition's SPEF given as ``INSTANCE=FILE``, for flat timing of the whole
+design. On the bank's netlist and SPEF it gave the same figures as on its
+database.
+
+Failure cases
+-------------
+
+Each ``-failure`` target builds a faulty input from ``tests/cases/`` and
+asserts that the check fails for the fault that was put in. A second run on
+a missing file must fail as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - faulty input
+     - line asserted
+   * - ``check-scan-failure``
+     - the bank with the SI pin of the 100th flop of chain 3 tied to
+       ``scan_en`` (``scan_cut.tcl``)
+     - ``FAIL flush prf_bank: chain 3 not flushed``
+   * - ``check-xprop-failure``
+     - a copy of the RTL whose ``prf_top_return`` has lost the reset of its
+       skid register (``reset_removed.sed``)
+     - ``FAIL known rr_valid: X or Z``
+   * - ``check-physical-failure``
+     - the bank with every LVT and RVT buffer and inverter swapped to SLVT
+       (``slvt_swap.tcl``), and the top with the floorplan check's faults
+       (``floorplan_bad.tcl``)
+     - ``FAIL slvt prf_bank``, ``FAIL channels: ... u_bank2-u_bank3 16.96``
+   * - ``check-clocks-failure``
+     - the bank with one flop's clock pin taken off the tree
+       (``clock_cut.tcl``)
+     - ``FAIL sinks prf_bank_ss: 1 of 3705 clock pins without a clock arrival``
+
+Last results
+------------
+
+The results below were taken on 2026-12-21 from the routed partitions
+(``build/flow/prf_bank/final.odb`` of 10:30 and
+``build/flow/prf_rename/final.odb`` of 10:51), from the placed top
+(``build/prf_top/place.odb`` of 13:09 for the scan shift and of 13:30 for the
+physical figures), and from the RTL of the working tree.
+
+Scan shift at 10 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chains flushed
+     - chain lengths
+     - cycles simulated
+     - result
+   * - ``prf_bank``
+     - 3,700
+     - 8 of 8
+     - 462 to 463
+     - 894
+     - PASS
+   * - ``prf_rename``
+     - 2,731
+     - 8 of 8
+     - 341 to 342
+     - 713
+     - PASS
+   * - ``prf_top`` with its partitions
+     - 27,481
+     - 56 of 56, in the corrected copy
+     - 341 to 622 (the top's own 621 to 622)
+     - 1,133
+     - FAIL
+
+The top's netlist fails on two faults that OpenROAD's Verilog writer brings
+out. 282 of its instances have the names of the nets they drive: the scan
+enable buffers (``scan_enable_branch_0`` to ``_15`` and ``scan_enable_leaf_0``
+to ``_255``) and ten repeaters (``around_0`` to ``around_9``). And
+the ports ``scan_out[40]`` to ``scan_out[55]`` have two drivers in the
+netlist: the chain's port buffer, and a buffer behind the tie cell of the
+RTL's constant, which stitching left in place on a net named after the port.
+In the database that net has no port, so the second driver appears only in
+the written netlist. With the instances renamed and the second drivers left
+open in the simulator's copy, all 56 chains flush and every one of the 27,481
+flops is passed once, so the chains are right in the database. The top's
+simulation took 14 minutes.
+
+Four-state reset of the RTL, with ``rst_n`` released at cycle 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - known from cycle
+     - result
+   * - ``iss_ready``, ``iss_rsp_valid``, ``rr0_valid`` to ``rr3_valid``,
+       ``wb0_ready``, ``wb1_ready``
+     - 8
+     - PASS
+   * - ``iss_rsp_status``
+     - never in 120 cycles
+     - FAIL
+   * - ``rr0_err`` to ``rr3_err``
+     - never in 120 cycles
+     - FAIL
+
+``wb0_ready`` and ``wb1_ready`` rose 1 cycle after the release and
+``iss_ready`` 33 cycles after it. ``iss_rsp_status`` is part of the response
+FIFO's head entry and ``rrB_err`` part of the read-return register, and
+neither register has a reset, so both stay unknown until the first response
+or read return. With the valids low this breaks no transfer, but a consumer
+that looks at the status without its valid sees X.
+
+Physical figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SLVT share
+     - utilization
+     - other
+   * - ``prf_bank``
+     - 12.5% (3,172 of 25,329 cells)
+     - 58.9%, FAIL against 54 +-2
+     -
+   * - ``prf_rename``
+     - 6.4% (1,678 of 26,217 cells)
+     - 52.5%
+     -
+   * - ``prf_top``
+     - 12.6% (4,686 of 37,219 cells)
+     -
+     - channels 10.96 um between banks, 10.26 um to ``u_rename``, die
+       483.84 x 322.65 um (1.50:1)
+   * - whole design
+     - 11.6% (19,052 of 164,752 cells)
+     -
+     -
+
+The routed bank holds 8,598 hold buffers, and its cells take 3,384 um2
+against 2,503 um2 at the floorplan. This takes its utilization from 54.6%
+after placement to 58.9%, while the target is the floorplan's.
+
+Clock trees, insertion delay of the flops and macros in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - flops, min to max (mean)
+     - flops' skew
+     - macros
+     - path skew, setup and hold
+   * - ``prf_bank``
+     - SS
+     - 227.8 to 290.8 (251.9)
+     - 63.0
+     - 275.1 to 310.9
+     - 221.6, -144.1
+   * - ``prf_bank``
+     - FF
+     - 130.8 to 181.4 (143.2)
+     - 50.7
+     - 171.7 to 200.5
+     - 159.8, -107.0
+   * - ``prf_rename``
+     - SS
+     - 202.1 to 258.4 (219.0)
+     - 56.3
+     - 243.0 to 284.6
+     - 121.4, -131.6
+   * - ``prf_rename``
+     - FF
+     - 116.3 to 166.2 (130.8)
+     - 50.0
+     - 142.3 to 190.8
+     - 108.1, -101.6
+
+Every clock pin of a flop or macro had an arrival in all four runs (3,705 in
+the bank, 2,747 in the rename partition). The top has no clock tree yet and
+was not measured.

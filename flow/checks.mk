@@ -1,0 +1,166 @@
+# The project's own checks beside sign-off, with their failure cases.
+# Run from the repository root: make -f flow/checks.mk checks checks-failure
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+CHECK_OUT := build/checks
+CHECK_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
+
+# Databases: the routed partitions and the top's latest stage
+CHECK_BANK_ODB ?= build/flow/prf_bank/final.odb
+CHECK_RENAME_ODB ?= build/flow/prf_rename/final.odb
+CHECK_BANK_PLACE_ODB ?= build/flow/prf_bank/place.odb
+CHECK_RENAME_PLACE_ODB ?= build/flow/prf_rename/place.odb
+CHECK_TOP_ODB ?= $(firstword $(wildcard build/prf_top/final.odb build/prf_top/route.odb build/prf_top/cts.odb) \
+  build/prf_top/place.odb)
+
+.PHONY: checks checks-failure check-scan check-scan-failure check-xprop check-xprop-failure \
+  check-physical check-physical-failure check-clocks check-clocks-failure
+
+checks: check-scan check-xprop check-physical check-clocks
+checks-failure: check-scan-failure check-xprop-failure check-physical-failure check-clocks-failure
+
+# Netlists without the physical-only cells
+define write_netlist
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(CHECK_OPENROAD) flow/flat/netlist.tcl > $@.log
+endef
+
+$(CHECK_OUT)/netlists/prf_bank.v: $(CHECK_BANK_ODB)
+	$(write_netlist)
+
+$(CHECK_OUT)/netlists/prf_rename.v: $(CHECK_RENAME_ODB)
+	$(write_netlist)
+
+$(CHECK_OUT)/netlists/prf_top.v: $(CHECK_TOP_ODB)
+	$(write_netlist)
+
+# Scan shift
+CHECK_SCAN = python3 scripts/check_scan_shift.py --models $(CHECK_PLATFORM)/verilog/stdcell
+CHECK_MACROS := macros/fakeram_256x128.v macros/fakeregfile_32x46.v
+
+.PHONY: check-scan-prf_bank check-scan-prf_rename check-scan-prf_top
+check-scan: check-scan-prf_bank check-scan-prf_rename check-scan-prf_top
+
+check-scan-prf_bank check-scan-prf_rename: check-scan-%: $(CHECK_OUT)/netlists/%.v
+	mkdir -p $(CHECK_OUT)/scan
+	$(CHECK_SCAN) --level $* --netlist $< --macros $(CHECK_MACROS) --work $(CHECK_OUT)/scan/$* \
+	  --report $(CHECK_OUT)/scan/$*.rpt 2>&1 | tee $(CHECK_OUT)/scan/$*.log
+
+# The top with every partition's netlist, so that all 56 chains are shifted
+check-scan-prf_top: $(CHECK_OUT)/netlists/prf_top.v $(CHECK_OUT)/netlists/prf_bank.v $(CHECK_OUT)/netlists/prf_rename.v
+	mkdir -p $(CHECK_OUT)/scan
+	$(CHECK_SCAN) --level prf_top --netlist $^ --macros $(CHECK_MACROS) --work $(CHECK_OUT)/scan/prf_top \
+	  --report $(CHECK_OUT)/scan/prf_top.rpt 2>&1 | tee $(CHECK_OUT)/scan/prf_top.log
+
+$(CHECK_OUT)/cases/scan_cut.odb: $(CHECK_BANK_ODB) tests/cases/scan_cut.tcl
+	mkdir -p $(@D)
+	CASE_INPUT=$< CASE_OUTPUT=$@ $(CHECK_OPENROAD) tests/cases/scan_cut.tcl > $@.log
+
+$(CHECK_OUT)/cases/scan_cut.v: $(CHECK_OUT)/cases/scan_cut.odb
+	$(write_netlist)
+
+check-scan-failure: $(CHECK_OUT)/cases/scan_cut.v
+	! $(CHECK_SCAN) --level prf_bank --netlist $< --macros $(CHECK_MACROS) --work $(CHECK_OUT)/cases/scan_cut \
+	  --report $(CHECK_OUT)/cases/scan_cut.rpt > $(CHECK_OUT)/cases/scan_cut.log 2>&1
+	grep -q '^FAIL flush prf_bank: chain 3 not flushed, the others at [0-9]' $(CHECK_OUT)/cases/scan_cut.log
+	grep -q '^prf_bank_scan_chains_flushed 7$$' $(CHECK_OUT)/cases/scan_cut.rpt
+	! $(CHECK_SCAN) --level prf_bank --netlist $(CHECK_OUT)/cases/missing.v --work $(CHECK_OUT)/cases/scan_missing \
+	  --report $(CHECK_OUT)/cases/scan_missing.rpt > $(CHECK_OUT)/cases/scan_missing.log 2>&1
+	grep -q '^FAIL check: FileNotFoundError' $(CHECK_OUT)/cases/scan_missing.log
+	@cat $(CHECK_OUT)/cases/scan_cut.log
+	@echo "check-scan-failure: the check failed as expected"
+
+# Four-state reset
+CHECK_XPROP = python3 scripts/check_reset_xprop.py --design designs/prf_top.json --macros $(CHECK_MACROS) \
+  --liberty $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  --cell-models $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --bench scripts/check_reset_bench.sv
+
+check-xprop:
+	mkdir -p $(CHECK_OUT)/xprop
+	$(CHECK_XPROP) --work $(CHECK_OUT)/xprop/prf_top --report $(CHECK_OUT)/xprop/prf_top.rpt 2>&1 \
+	  | tee $(CHECK_OUT)/xprop/prf_top.log
+
+check-xprop-failure:
+	rm -rf $(CHECK_OUT)/cases/rtl_reset_removed
+	mkdir -p $(CHECK_OUT)/cases
+	cp -r rtl $(CHECK_OUT)/cases/rtl_reset_removed
+	sed -i -f tests/cases/reset_removed.sed $(CHECK_OUT)/cases/rtl_reset_removed/prf_top_return.sv
+	! cmp -s rtl/prf_top_return.sv $(CHECK_OUT)/cases/rtl_reset_removed/prf_top_return.sv
+	! $(CHECK_XPROP) --rtl-dir $(CHECK_OUT)/cases/rtl_reset_removed --work $(CHECK_OUT)/cases/xprop_reset_removed \
+	  --report $(CHECK_OUT)/cases/xprop_reset_removed.rpt > $(CHECK_OUT)/cases/xprop_reset_removed.log 2>&1
+	grep -q '^FAIL known rr_valid: X or Z' $(CHECK_OUT)/cases/xprop_reset_removed.log
+	! $(CHECK_XPROP) --rtl-dir $(CHECK_OUT)/cases/missing --work $(CHECK_OUT)/cases/xprop_missing \
+	  --report $(CHECK_OUT)/cases/xprop_missing.rpt > $(CHECK_OUT)/cases/xprop_missing.log 2>&1
+	grep -q '^FAIL inputs: missing' $(CHECK_OUT)/cases/xprop_missing.log
+	@cat $(CHECK_OUT)/cases/xprop_reset_removed.log
+	@echo "check-xprop-failure: the check failed as expected"
+
+# Physical figures
+# The SLVT limit is the specification's, in percent of the standard cells.
+CHECK_MAX_SLVT := 28
+CHECK_PHYSICAL = openroad -no_init -no_splash -python -exit scripts/check_physical.py --config flow/prf_top/config.mk \
+  --max-slvt $(CHECK_MAX_SLVT) --bank-place-odb $(CHECK_BANK_PLACE_ODB) --rename-place-odb $(CHECK_RENAME_PLACE_ODB)
+
+check-physical:
+	mkdir -p $(CHECK_OUT)/physical
+	$(CHECK_PHYSICAL) --bank-odb $(CHECK_BANK_ODB) --rename-odb $(CHECK_RENAME_ODB) --top-odb $(CHECK_TOP_ODB) \
+	  --report $(CHECK_OUT)/physical/physical.rpt 2>&1 | tee $(CHECK_OUT)/physical/physical.log
+
+# The top's faults are those of the floorplan check's case.
+check-physical-failure: $(CHECK_BANK_ODB) $(CHECK_TOP_ODB)
+	mkdir -p $(CHECK_OUT)/cases
+	CASE_INPUT=$(CHECK_BANK_ODB) CASE_OUTPUT=$(CHECK_OUT)/cases/slvt_swap.odb \
+	  $(CHECK_OPENROAD) tests/cases/slvt_swap.tcl > $(CHECK_OUT)/cases/slvt_swap.odb.log
+	CASE_INPUT=$(CHECK_TOP_ODB) CASE_OUTPUT=$(CHECK_OUT)/cases/floorplan_bad.odb \
+	  $(CHECK_OPENROAD) tests/cases/floorplan_bad.tcl > $(CHECK_OUT)/cases/floorplan_bad.odb.log
+	! $(CHECK_PHYSICAL) --bank-odb $(CHECK_OUT)/cases/slvt_swap.odb --rename-odb $(CHECK_RENAME_ODB) \
+	  --top-odb $(CHECK_OUT)/cases/floorplan_bad.odb --report $(CHECK_OUT)/cases/physical_bad.rpt \
+	  > $(CHECK_OUT)/cases/physical_bad.log 2>&1
+	grep -q '^FAIL slvt prf_bank: ' $(CHECK_OUT)/cases/physical_bad.log
+	grep -q '^FAIL channels: .*u_bank2-u_bank3 16' $(CHECK_OUT)/cases/physical_bad.log
+	grep -q '^PASS slvt prf_rename: ' $(CHECK_OUT)/cases/physical_bad.log
+	! $(CHECK_PHYSICAL) --bank-odb $(CHECK_OUT)/cases/missing.odb --rename-odb $(CHECK_RENAME_ODB) \
+	  --top-odb $(CHECK_TOP_ODB) --report $(CHECK_OUT)/cases/physical_missing.rpt \
+	  > $(CHECK_OUT)/cases/physical_missing.log 2>&1
+	grep -q '^FAIL check: FileNotFoundError' $(CHECK_OUT)/cases/physical_missing.log
+	@cat $(CHECK_OUT)/cases/physical_bad.log
+	@echo "check-physical-failure: the check failed as expected"
+
+# Clock trees, one session a corner
+CHECK_CORNERS := SS FF
+CHECK_CLOCKS = PRF_ROOT=$(CURDIR) PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl
+CHECK_CLOCK_LEVELS := prf_bank prf_rename
+CHECK_CLOCK_RUNS := $(foreach level,$(CHECK_CLOCK_LEVELS),$(foreach corner,$(CHECK_CORNERS),check-clocks-$(level)-$(corner)))
+
+.PHONY: $(CHECK_CLOCK_RUNS)
+check-clocks: $(CHECK_CLOCK_RUNS)
+
+CHECK_ODB_prf_bank = $(CHECK_BANK_ODB)
+CHECK_ODB_prf_rename = $(CHECK_RENAME_ODB)
+
+# check-clocks-LEVEL-CORNER, with the SPEF that the level's final stage wrote
+$(CHECK_CLOCK_RUNS): check-clocks-%:
+	mkdir -p $(CHECK_OUT)/clocks
+	CLOCK_LEVEL=$(firstword $(subst -, ,$*)) CLOCK_CORNER=$(lastword $(subst -, ,$*)) \
+	  CLOCK_ODB=$(CHECK_ODB_$(firstword $(subst -, ,$*))) CLOCK_SPEF=$(CHECK_ODB_$(firstword $(subst -, ,$*)):.odb=.spef) \
+	  CLOCK_SDC=constraints/$(firstword $(subst -, ,$*)).func.sdc CLOCK_REPORT=$(CHECK_OUT)/clocks/$*.rpt \
+	  $(CHECK_CLOCKS) > $(CHECK_OUT)/clocks/$*.log 2>&1 || { grep -E '^(PASS|FAIL|CLOCK)' $(CHECK_OUT)/clocks/$*.log; false; }
+	grep -E '^(PASS|FAIL|flops|macros|CLOCK)' $(CHECK_OUT)/clocks/$*.log
+
+check-clocks-failure: $(CHECK_BANK_ODB)
+	mkdir -p $(CHECK_OUT)/cases
+	CASE_INPUT=$(CHECK_BANK_ODB) CASE_OUTPUT=$(CHECK_OUT)/cases/clock_cut.odb \
+	  $(CHECK_OPENROAD) tests/cases/clock_cut.tcl > $(CHECK_OUT)/cases/clock_cut.odb.log
+	! CLOCK_LEVEL=prf_bank CLOCK_CORNER=SS CLOCK_ODB=$(CHECK_OUT)/cases/clock_cut.odb \
+	  CLOCK_SPEF=$(CHECK_BANK_ODB:.odb=.spef) CLOCK_SDC=constraints/prf_bank.func.sdc \
+	  CLOCK_REPORT=$(CHECK_OUT)/cases/clock_cut.rpt $(CHECK_CLOCKS) > $(CHECK_OUT)/cases/clock_cut.log 2>&1
+	grep -q '^FAIL sinks prf_bank_ss: 1 of [0-9]* clock pins without a clock arrival' $(CHECK_OUT)/cases/clock_cut.log
+	! CLOCK_LEVEL=prf_bank CLOCK_CORNER=SS CLOCK_ODB=$(CHECK_BANK_ODB) CLOCK_SPEF=$(CHECK_OUT)/cases/missing.spef \
+	  CLOCK_SDC=constraints/prf_bank.func.sdc CLOCK_REPORT=$(CHECK_OUT)/cases/clock_missing.rpt \
+	  $(CHECK_CLOCKS) > $(CHECK_OUT)/cases/clock_missing.log 2>&1
+	grep -q '^FAIL check: ' $(CHECK_OUT)/cases/clock_missing.log
+	@grep -E '^(PASS|FAIL|CLOCK)' $(CHECK_OUT)/cases/clock_cut.log
+	@echo "check-clocks-failure: the check failed as expected"

@@ -1,0 +1,80 @@
+# Flat timing across the levels, and the hand-off views
+#   make flat             routed top and partitions, func and shift at slow and fast, each partition alone
+#   make flat-dev         placed top with estimated parasitics and an ideal top clock, never a pass
+#   make flat-failure     the check on a missing SPEF and on a tightened clock, both must fail
+#   make handoff          views of every level into build/handoff/<level>/
+#   make handoff-collect  the same from what the flows left, without running them
+FLAT_TOP_ODB ?= build/prf_top/final.odb
+FLAT_TOP_SPEF ?= build/prf_top/final.spef
+FLAT_BANK_ODB ?= build/flow/prf_bank/final.odb
+FLAT_BANK_SPEF ?= build/flow/prf_bank/final.spef
+FLAT_RENAME_ODB ?= build/flow/prf_rename/final.odb
+FLAT_RENAME_SPEF ?= build/flow/prf_rename/final.spef
+FLAT_FUNC_SDC ?= constraints/prf_top.func.sdc
+FLAT_SHIFT_SDC ?= constraints/prf_top.shift.sdc
+FLAT_DEV_TOP_ODB ?= build/prf_top/place.odb
+FLAT_ESTIMATE_SPEF := build/flat/estimate/prf_top.spef
+
+FLAT_ENV = NUM_CORES=4 FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
+  FLAT_TOP_ODB=$(FLAT_TOP_ODB) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_BANK_ODB=$(FLAT_BANK_ODB) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+  FLAT_RENAME_ODB=$(FLAT_RENAME_ODB) FLAT_RENAME_SPEF=$(FLAT_RENAME_SPEF) \
+  FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) FLAT_SHIFT_SDC=$(FLAT_SHIFT_SDC)
+
+# The development inputs: the placed top and its placement estimate. The
+# estimate names its nodes net:index, which sta takes for a pin where an
+# instance has the net's name (the scan enable tree), so about 300 drivers
+# of the placed top read partly annotated.
+FLAT_DEV_ENV = $(FLAT_ENV) FLAT_TOP_ODB=$(FLAT_DEV_TOP_ODB) FLAT_TOP_SPEF=$(FLAT_ESTIMATE_SPEF) \
+  FLAT_IDEAL_TOP_CLOCK=1 FLAT_UNANNOTATED_LIMIT=400
+
+.PHONY: flat flat-dev flat-failure handoff handoff-collect
+
+flat:
+	$(FLAT_ENV) FLAT_RUN=build/flat/routed bash flow/flat/run.sh
+
+flat-dev: $(FLAT_ESTIMATE_SPEF)
+	$(FLAT_DEV_ENV) FLAT_DEVELOPMENT=1 FLAT_RUN=build/flat/dev bash flow/flat/run.sh
+
+$(FLAT_ESTIMATE_SPEF): $(FLAT_DEV_TOP_ODB) flow/flat/estimate.tcl flow/flat/liberty.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7 ESTIMATE_ODB=$< ESTIMATE_SPEF=$@ \
+	  openroad -threads 4 -no_init -exit flow/flat/estimate.tcl > $(@D)/estimate.log 2>&1 \
+	  || { tail $(@D)/estimate.log; rm -f $@; false; }
+
+# Both cases run on the development inputs, one functional session at the
+# slow corner, so that they do not wait for the routed top. The tightened
+# clock must take the worst setup slack below -300 ps, as 350 ps of the
+# period are gone.
+FLAT_CASES := build/flat/cases
+flat-failure: $(FLAT_ESTIMATE_SPEF)
+	mkdir -p $(FLAT_CASES)
+	! $(FLAT_DEV_ENV) FLAT_SESSIONS=func:slow FLAT_ALONE= FLAT_BANK_SPEF=$(FLAT_CASES)/missing.spef \
+	  FLAT_RUN=$(FLAT_CASES)/missing_spef bash flow/flat/run.sh > $(FLAT_CASES)/missing_spef.log 2>&1
+	grep -q '^FAIL input bank_spef: .*missing.spef does not exist' $(FLAT_CASES)/missing_spef/flat.rpt
+	grep -q '^FAIL flat_func_slow: session exited with 1: parasitics .*missing.spef on u_bank0' \
+	  $(FLAT_CASES)/missing_spef/flat.rpt
+	grep -q '^FLAT TIMING FAIL' $(FLAT_CASES)/missing_spef/flat.rpt
+	! $(FLAT_DEV_ENV) FLAT_SESSIONS=func:slow FLAT_ALONE= FLAT_FUNC_SDC=tests/cases/prf_top.func.tight.sdc \
+	  FLAT_RUN=$(FLAT_CASES)/tight_clock bash flow/flat/run.sh > $(FLAT_CASES)/tight_clock.log 2>&1
+	grep -q '^flat_func_slow_period_ps 900.0' $(FLAT_CASES)/tight_clock/flat.rpt
+	awk '$$1 == "FAIL" && $$2 == "flat_func_slow_setup_wns_ps" && $$3 < -300 {found = 1} END {exit !found}' \
+	  $(FLAT_CASES)/tight_clock/flat.rpt
+	grep -q '^FLAT TIMING FAIL' $(FLAT_CASES)/tight_clock/flat.rpt
+	@grep -h '^FAIL\|^FLAT' $(FLAT_CASES)/missing_spef/flat.rpt $(FLAT_CASES)/tight_clock/flat.rpt
+	@echo "flat-failure: flat timing failed on both cases as expected"
+
+# Hand-off views
+# The top has no abstract or timing views yet. Once its flow writes them
+# beside final.odb, HANDOFF_TOP=1 adds it, and collection fails until then.
+HANDOFF_LEVELS := prf_bank prf_rename $(if $(filter 1,$(HANDOFF_TOP)),prf_top)
+HANDOFF_SOURCE = $(if $(filter prf_top,$(1)),build/prf_top,build/flow/$(1))
+HANDOFF_TARGETS := $(foreach level,prf_bank prf_rename,$(level)-final $(level)-gds $(level)-views) \
+  $(if $(filter 1,$(HANDOFF_TOP)),top-final top-gds)
+
+handoff:
+	$(MAKE) $(HANDOFF_TARGETS)
+	$(MAKE) handoff-collect
+
+handoff-collect:
+	$(foreach level,$(HANDOFF_LEVELS),bash flow/flat/handoff.sh $(level) $(call HANDOFF_SOURCE,$(level)) &&) true
