@@ -1,7 +1,8 @@
 # Top level flow, pin table and floorplan check. The stages run in a make of
 # their own, so the top's ORFS settings stay apart from the partitions'.
 TOP_MAKE = $(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4
-TOP_STAGES := synth floorplan blocks pins pdn global_place place congestion picture check check-failure
+TOP_STAGES := synth floorplan blocks pins pdn global_place place congestion picture check check-failure \
+  cts groute route final gds image
 
 .PHONY: $(addprefix top-,$(TOP_STAGES)) top-pin-table top-pin-table-check top-placeholders top-rtl-snapshot \
   top-partition-views
@@ -38,10 +39,14 @@ top-rtl-snapshot:
 	mkdir -p build/prf_top/rtl_snapshot
 	cp rtl/*.sv build/prf_top/rtl_snapshot/
 
-# Copy of the partitions' abstracts and slow timing views, so that a top run
-# is not disturbed when the partitions write new ones: make
+# Copy of the partitions' abstracts, layouts and timing views, so that a top
+# run is not disturbed when the partitions write new ones: make
 # top-partition-views, then TOP_PARTITION_VIEWS=1
+TOP_VIEW_CORNERS := slow fast
 top-partition-views:
 	mkdir -p build/prf_top/partitions
-	cp build/flow/prf_bank/prf_bank.lef build/flow/prf_bank/prf_bank_slow.lib \
-	  build/flow/prf_rename/prf_rename.lef build/flow/prf_rename/prf_rename_slow.lib build/prf_top/partitions/
+	for level in prf_bank prf_rename; do \
+	  cp build/flow/$$level/$$level.lef $(foreach corner,$(TOP_VIEW_CORNERS),build/flow/$$level/$${level}_$(corner).lib) \
+	    build/prf_top/partitions/; \
+	  cp build/flow/$$level/final.gds build/prf_top/partitions/$$level.gds; \
+	done

@@ -29,3 +29,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 top response FIFO split at the north edge,uncommitted,prf_top,place,-3.3,-3.3,11.8,3,,6717,37184,head and skid at the pins and 6-entry store beside rename; worst path rst_q reset tree to u_response.north_ready; iss_rsp_ready worst +66.0 ps; repeaters moved to long sides only: 144 slew violators (worst -35.5 ps); 3 nets cross u_bank2 east to west (576 overflow inside it); top-check pass
 2026-12-21 rename detailed route and GDS,uncommitted,prf_rename,final,-88.1,-137,-36.1,0,0,3214,26217,extracted: fast setup 323.9 and hold -30.0 ps; setup misses on three paths into rename_entry (lookup_source[12] to rename_entry[30] worst); hold misses on scan_in[0] [1] and [7] into the first flop of their chain; 0 router markers after 86 min; 0 antenna violations; 223904 um of wire; GDS streamed with fakeregfile empty
 2026-12-21 bank sign-off (partial),uncommitted,prf_bank,final,,,-44.8,,,,,signoff run -j 4 into build/flow/so_bank_full still running at the time box; so far fail parasitics (32 nets) and slack (hold on 4 or 5 scan_in paths) and clocks (2 clock pins at 60.7 ps at TT) and error power and ir (bracketed buffer names in the SPEF); pass lock placement grid size structure design equiv lvs crossings macros routing electrical corners bench coverage constrained sdc exceptions rtl gatesim; drc still running
+2026-12-21 top place on routed views by corner,uncommitted,prf_top,place,-69.9,-194,,1,,6727,37219,views of 10:32 (bank) and 10:55 (rename) with each corner its own; SS with scan_en low and ideal clock; chains inside a partition moved to one side and nets across a bank led round its end: congestion estimate 1 net across u_bank2 (was 3)
+2026-12-21 top clock tree,uncommitted,prf_top,cts,4.7,0,-10.6,,,8035,52264,trunk up the centre channel and partition branches by script; insertion 570.0 ps SS and 346.7 ps FF; skew 104.4 ps SS and 92.6 ps FF; bank pins with latency -20.9 ps SS and +9.8 ps FF from the registers' mean; 14 clock gates hung earlier; 13120 hold buffers; hold is FF
+2026-12-21 top global route,uncommitted,prf_top,groute,1.2,,-66.7,0,,,,overflow 0 before repair; before repair SS -123.6 ps and FF hold -87.9 ps on 3546 endpoints; hold repair re-routes the grid at every buffer and is capped at 400 iterations; still running at the time of the record; route not started

@@ -1,6 +1,7 @@
 # Port buffers, the scan enable tree, repeaters, legal placement and a first timing figure
 set previous_stage global_place
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
 source $platform/setRC.tcl
 
 # The flow leaves scan_en free, so shift paths are timed in the same run.
@@ -134,82 +135,7 @@ estimate_parasitics -placement
 repair_design -verbose
 global_connect
 
-# Repeaters inside a partition
-# repair_design puts repeaters on the straight line between pins, also
-# across a bank, and legalising would move each to the nearest edge, so
-# that two neighbours of one chain can end up on either side of a bank.
-# No layer of the top crosses a bank from east to west. Each such cell is
-# moved to the long side of the partition that keeps its nets shortest,
-# after every repair. A repeater moved to a short end would leave the whole
-# length of the partition unbuffered, and the next repair would put a new
-# one into the partition again.
-proc net_span {net inst x y} {
-  set x0 $x
-  set x1 $x
-  set y0 $y
-  set y1 $y
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $inst} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  return [expr {$x1 - $x0 + $y1 - $y0}]
-}
-
-proc place_shortest {inst places} {
-  set best {}
-  foreach place $places {
-    set length 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        incr length [net_span $net $inst {*}$place]
-      }
-    }
-    if {$best eq {} || $length < [lindex $best 0]} {
-      set best [list $length {*}$place]
-    }
-  }
-  $inst setLocation [lindex $best 1] [lindex $best 2]
-}
-
-proc move_out_of_partitions {block} {
-  set clearance [expr {round(($::env(TOP_BLOCK_HALO) + 0.5) * [$block getDbUnitsPerMicron])}]
-  set partitions {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach partition $partitions {
-      lassign $partition x0 y0 x1 y1
-      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-        continue
-      }
-      if {$y1 - $y0 > $x1 - $x0} {
-        set places [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y]]
-      } else {
-        set places [list [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]]
-      }
-      place_shortest $inst $places
-      incr moved
-    }
-  }
-  puts "repeaters: $moved moved out of the partitions"
-}
-
+source $::env(FLOW_LEVEL_DIR)/move_out.tcl
 move_out_of_partitions $block
 
 # Legal placement

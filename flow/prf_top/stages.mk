@@ -16,14 +16,19 @@ PRF_RENAME_LEF := $(PRF_ROOT)/build/prf_top/placeholder/prf_rename.lef
 OUT ?= build/prf_top/placeholder_flow
 endif
 
-# The copied partition views give the slow corner's timing to both corners,
-# so the fast corner's figures at the partitions' pins mean nothing.
+# Copied partition views. open.tcl reads ADDITIONAL_LIBS into every corner,
+# so the timing views stay out of it and partition_views.tcl reads each
+# corner's own.
 ifeq ($(TOP_PARTITION_VIEWS),1)
-PRF_BANK_LEF := $(PRF_ROOT)/build/prf_top/partitions/prf_bank.lef
-PRF_RENAME_LEF := $(PRF_ROOT)/build/prf_top/partitions/prf_rename.lef
-PRF_BANK_LIB := $(PRF_ROOT)/build/prf_top/partitions/prf_bank_slow.lib
-PRF_RENAME_LIB := $(PRF_ROOT)/build/prf_top/partitions/prf_rename_slow.lib
+TOP_VIEW_DIR := $(PRF_ROOT)/build/prf_top/partitions
+PRF_BANK_LEF := $(TOP_VIEW_DIR)/prf_bank.lef
+PRF_RENAME_LEF := $(TOP_VIEW_DIR)/prf_rename.lef
+TOP_SLOW_VIEWS := $(TOP_VIEW_DIR)/prf_bank_slow.lib $(TOP_VIEW_DIR)/prf_rename_slow.lib
+TOP_FAST_VIEWS := $(TOP_VIEW_DIR)/prf_bank_fast.lib $(TOP_VIEW_DIR)/prf_rename_fast.lib
+TOP_PARTITION_GDS := $(TOP_VIEW_DIR)/prf_bank.gds $(TOP_VIEW_DIR)/prf_rename.gds
 endif
+TOP_PARTITION_GDS ?= $(PRF_ROOT)/build/flow/prf_bank/final.gds $(PRF_ROOT)/build/flow/prf_rename/final.gds
+export TOP_SLOW_VIEWS TOP_FAST_VIEWS
 
 ifeq ($(TOP_RTL_SNAPSHOT),1)
 TOP_RTL := $(PRF_ROOT)/build/prf_top/rtl_snapshot
@@ -46,7 +51,8 @@ export FLOW_LEVEL_DIR := $(PRF_ROOT)/flow/prf_top
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: synth floorplan blocks pins pdn global_place place congestion picture check check-failure FORCE
+.PHONY: synth floorplan blocks pins pdn global_place place congestion picture check check-failure \
+  cts groute route final gds image FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 blocks: $(OUT)/blocks.odb
@@ -55,6 +61,18 @@ pdn: $(OUT)/pdn.odb
 global_place: $(OUT)/global_place.odb
 place: $(OUT)/place.odb
 congestion: $(OUT)/congestion_place.rpt
+cts: $(OUT)/cts.odb
+groute: $(OUT)/groute.odb
+route: $(OUT)/route.odb
+final: $(OUT)/final.odb
+gds: $(OUT)/final.gds
+image: doc/images/prf_top_routed.png
+
+# A stage that stops half way leaves no database behind.
+.DELETE_ON_ERROR:
+
+# Routing
+export TOP_ROUTE_ADJUSTMENT ?= 0.25
 
 # Content hashes: a stage runs again only when the content of one of its
 # inputs or settings changed, never for a new date alone.
@@ -89,8 +107,19 @@ STAGE_INPUTS_blocks := $(OUT)/floorplan.odb flow/prf_top/blocks.tcl
 STAGE_INPUTS_pins := $(OUT)/blocks.odb flow/prf_top/pins.tcl $(TOP_PIN_TABLE)
 STAGE_INPUTS_pdn := $(OUT)/pins.odb flow/prf_top/pdn.tcl
 STAGE_INPUTS_global_place := $(OUT)/pdn.odb flow/prf_top/global_place.tcl flow/prf_top/stitch.tcl
-STAGE_INPUTS_place := $(OUT)/global_place.odb flow/prf_top/place.tcl $(SDC_FILE)
+VIEW_INPUTS := flow/prf_top/partition_views.tcl $(TOP_SLOW_VIEWS) $(TOP_FAST_VIEWS)
+STAGE_INPUTS_place := $(OUT)/global_place.odb flow/prf_top/place.tcl flow/prf_top/move_out.tcl $(SDC_FILE) \
+  $(VIEW_INPUTS)
 STAGE_INPUTS_congestion := $(OUT)/place.odb flow/prf_top/congestion.tcl
+REPAIR_INPUTS := flow/prf_top/move_out.tcl flow/prf_top/repair.tcl flow/common/place_setup.tcl $(SDC_FILE) \
+  $(VIEW_INPUTS)
+STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_report.tcl $(REPAIR_INPUTS)
+STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
+STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
+STAGE_INPUTS_final := $(OUT)/route.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
+  flow/prf_top/repair.tcl $(SDC_FILE) $(VIEW_INPUTS)
+STAGE_INPUTS_gds := $(OUT)/final.odb $(TOP_PARTITION_GDS) $(ADDITIONAL_LEFS)
+STAGE_INPUTS_image := $(OUT)/final.odb flow/prf_top/picture.tcl
 
 $(OUT)/%.hash: FORCE
 	$(call hash_inputs,$(STAGE_INPUTS_$*) $(OPEN_TCL),$(STAGE_SETTINGS))
@@ -102,12 +131,49 @@ $(OUT)/pdn.hash: $(OUT)/pins.odb
 $(OUT)/global_place.hash: $(OUT)/pdn.odb
 $(OUT)/place.hash: $(OUT)/global_place.odb
 $(OUT)/congestion.hash: $(OUT)/place.odb
+$(OUT)/cts.hash: $(OUT)/place.odb
+$(OUT)/groute.hash: $(OUT)/cts.odb
+$(OUT)/route.hash: $(OUT)/groute.odb
+$(OUT)/final.hash: $(OUT)/route.odb
+$(OUT)/gds.hash $(OUT)/image.hash: $(OUT)/final.odb
 
 $(OUT)/%.odb: $(OUT)/%.hash
 	$(OPENROAD) -log $(OUT)/$*.log flow/prf_top/$*.tcl
 
 $(OUT)/congestion_place.rpt: $(OUT)/congestion.hash
 	$(OPENROAD) -log $(OUT)/congestion.log flow/prf_top/congestion.tcl
+
+# Fill and detailed route as in the partitions
+$(OUT)/route.odb: $(OUT)/route.hash
+	$(OPENROAD) -log $(OUT)/route.log flow/common/route.tcl
+
+# GDS, streamed from the final DEF by the platform's layer map, with the
+# partitions' layouts merged. KLayout reads every LEF in the DEF's folder,
+# and the technology file names its LEFs relative to that folder, so the
+# DEF is streamed from a folder of its own. The SRAM macros have no layout.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(ADDITIONAL_LEFS)
+KIT_GDS := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+
+$(OUT)/final.gds: $(OUT)/gds.hash
+	rm -rf $(OUT)/stream
+	mkdir -p $(OUT)/stream
+	cp $(OUT)/final.def $(OUT)/stream/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OUT)/stream/klayout.lyt --reference-dir $(OUT)/stream --lef-files $(KIT_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/stream/final.def \
+	  -rd in_files='$(KIT_GDS) $(TOP_PARTITION_GDS)' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(OUT)/stream/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(OUT)/gds.log 2>&1 || { tail $(OUT)/gds.log; false; }
+
+# Picture of the routed top, without the power grid, reduced to a small
+# palette image with the metadata (dates) stripped
+doc/images/prf_top_routed.png: $(OUT)/image.hash
+	mkdir -p $(@D) $(OUT)/xdg
+	chmod 700 $(OUT)/xdg
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(OUT))/xdg TOP_PICTURE_STAGE=final \
+	  FLOW_IMAGE=$(OUT)/routed.png $(OPENROAD) -log $(OUT)/image.log flow/prf_top/picture.tcl
+	convert $(OUT)/routed.png -strip -resize 800x -colors 32 png8:$@
 
 # Picture of the placed top for the plan, drawn large so that the cells
 # show, then reduced to a small palette image

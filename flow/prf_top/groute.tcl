@@ -1,0 +1,47 @@
+# Global route, with setup and hold repair on the routed estimate
+set previous_stage cts
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
+source $::env(FLOW_COMMON)/place_setup.tcl
+source $::env(FLOW_LEVEL_DIR)/move_out.tcl
+source $::env(FLOW_LEVEL_DIR)/repair.tcl
+set reports $out/reports
+file mkdir $reports
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The tree stays on M4 and above, as the platform has it.
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/groute_congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+timing_summary $reports/groute_before_repair.rpt
+
+# Repair
+# Every hold buffer routes the whole grid again (updateDirtyRoutes), at
+# about a second each, and 45 minutes did not see the 3,546 endpoints
+# through. Hold repair here therefore stops after 400 iterations, which
+# takes the worst endpoints first. Setup is repaired with scan_en low, hold
+# with it free.
+if {[needs_repair]} {
+  global_route -start_incremental
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -max_buffer_percent 50
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -max_iterations 400 -verbose
+  move_out_of_partitions $block
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+  global_connect
+  estimate_parasitics -global_routing
+}
+
+stage_reports $reports groute
+
+write_db $out/groute.odb
