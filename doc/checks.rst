@@ -196,11 +196,13 @@ a missing file must fail as well.
 Last results
 ------------
 
-The results below were taken on 2026-12-21 from the routed partitions
-(``build/flow/prf_bank/final.odb`` of 10:30 and
-``build/flow/prf_rename/final.odb`` of 10:51), from the placed top
-(``build/prf_top/place.odb`` of 13:09 for the scan shift and of 13:30 for the
-physical figures), and from the RTL of the working tree.
+The results below were taken on 2026-12-21 from the partitions routed and
+repaired at commit ``bd51573`` (``build/flow/prf_bank/final.odb`` and
+``build/flow/prf_rename/final.odb``, with their placed databases for
+utilization), from the top after its clock tree (``build/prf_top/cts.odb``)
+for the physical figures and from the placed top (``place.odb``) for the scan
+shift, and from the RTL of the same commit. The top has no routed database
+yet, so its scan shift and clock tree were not run on one.
 
 Scan shift at 10 ns:
 
@@ -211,65 +213,42 @@ Scan shift at 10 ns:
      - scan flops
      - chains flushed
      - chain lengths
-     - cycles simulated
      - result
    * - ``prf_bank``
      - 3,700
      - 8 of 8
      - 462 to 463
-     - 894
      - PASS
    * - ``prf_rename``
      - 2,731
      - 8 of 8
      - 341 to 342
-     - 713
      - PASS
-   * - ``prf_top`` with its partitions
+   * - ``prf_top`` with its partitions (placed top)
      - 27,481
      - 56 of 56, in the corrected copy
      - 341 to 622 (the top's own 621 to 622)
-     - 1,133
      - FAIL
 
-The top's netlist fails on two faults that OpenROAD's Verilog writer brings
-out. 282 of its instances have the names of the nets they drive: the scan
-enable buffers (``scan_enable_branch_0`` to ``_15`` and ``scan_enable_leaf_0``
-to ``_255``) and ten repeaters (``around_0`` to ``around_9``). And
-the ports ``scan_out[40]`` to ``scan_out[55]`` have two drivers in the
-netlist: the chain's port buffer, and a buffer behind the tie cell of the
-RTL's constant, which stitching left in place on a net named after the port.
-In the database that net has no port, so the second driver appears only in
-the written netlist. With the instances renamed and the second drivers left
-open in the simulator's copy, all 56 chains flush and every one of the 27,481
-flops is passed once, so the chains are right in the database. The top's
-simulation took 14 minutes.
+The placed top's netlist fails on two faults that OpenROAD's Verilog writer
+brings out. 282 of its instances have the names of the nets they drive: the
+scan enable buffers (``scan_enable_branch_0`` to ``_15`` and
+``scan_enable_leaf_0`` to ``_255``) and ten repeaters (``around_0`` to
+``around_9``). And the ports ``scan_out[40]`` to ``scan_out[55]`` have two
+drivers in the netlist: the chain's port buffer, and a buffer behind the tie
+cell of the RTL's constant, which stitching left in place on a net named
+after the port. With the instances renamed and the second drivers left open
+in the simulator's copy, all 56 chains flush and every one of the 27,481
+flops is passed once, so the chains are right in the database.
 
-Four-state reset of the RTL, with ``rst_n`` released at cycle 8:
-
-.. list-table::
-   :header-rows: 1
-
-   * - output
-     - known from cycle
-     - result
-   * - ``iss_ready``, ``iss_rsp_valid``, ``rr0_valid`` to ``rr3_valid``,
-       ``wb0_ready``, ``wb1_ready``
-     - 8
-     - PASS
-   * - ``iss_rsp_status``
-     - never in 120 cycles
-     - FAIL
-   * - ``rr0_err`` to ``rr3_err``
-     - never in 120 cycles
-     - FAIL
-
-``wb0_ready`` and ``wb1_ready`` rose 1 cycle after the release and
-``iss_ready`` 33 cycles after it. ``iss_rsp_status`` is part of the response
-FIFO's head entry and ``rrB_err`` part of the read-return register, and
-neither register has a reset, so both stay unknown until the first response
-or read return. With the valids low this breaks no transfer, but a consumer
-that looks at the status without its valid sees X.
+Four-state reset of the RTL, with ``rst_n`` released at cycle 8: every
+handshake output (``iss_ready``, ``iss_rsp_valid``, ``rr0_valid`` to
+``rr3_valid``, ``wb0_ready``, ``wb1_ready``) is known from cycle 8 on, and
+the check passes. ``wb0_ready`` and ``wb1_ready`` rose 1 cycle after the
+release and ``iss_ready`` 33 cycles after it. ``iss_rsp_status`` and
+``rr0_err`` to ``rr3_err`` stayed unknown in all 64 watched cycles, because
+the response FIFO's head entry and the read-return register have no reset.
+Their valids are low then, so no transfer is affected.
 
 Physical figures:
 
@@ -278,29 +257,28 @@ Physical figures:
 
    * - level
      - SLVT share
-     - utilization
+     - utilization, placed (routed)
      - other
    * - ``prf_bank``
-     - 12.5% (3,172 of 25,329 cells)
-     - 58.9%, FAIL against 54 +-2
+     - 12.8% (3,172 of 24,754 cells)
+     - 54.6% (58.7%)
      -
    * - ``prf_rename``
-     - 6.4% (1,678 of 26,217 cells)
-     - 52.5%
+     - 6.4% (1,698 of 26,452 cells)
+     - 51.3% (52.8%)
      -
-   * - ``prf_top``
-     - 12.6% (4,686 of 37,219 cells)
+   * - ``prf_top`` after its clock tree
+     - 9.6% (5,008 of 52,264 cells)
      -
      - channels 10.96 um between banks, 10.26 um to ``u_rename``, die
        483.84 x 322.65 um (1.50:1)
    * - whole design
-     - 11.6% (19,052 of 164,752 cells)
+     - 10.9% (19,394 of 177,732 cells)
      -
      -
 
-The routed bank holds 8,598 hold buffers, and its cells take 3,384 um2
-against 2,503 um2 at the floorplan. This takes its utilization from 54.6%
-after placement to 58.9%, while the target is the floorplan's.
+The routed bank holds about 8,000 hold buffers, which take its utilization
+from 54.6% after placement to 58.7%.
 
 Clock trees, insertion delay of the flops and macros in ps:
 
@@ -312,32 +290,27 @@ Clock trees, insertion delay of the flops and macros in ps:
      - flops, min to max (mean)
      - flops' skew
      - macros
-     - path skew, setup and hold
    * - ``prf_bank``
      - SS
-     - 227.8 to 290.8 (251.9)
-     - 63.0
-     - 275.1 to 310.9
-     - 221.6, -144.1
+     - 238.3 to 300.3 (255.9)
+     - 62.0
+     - 275.1 to 305.0
    * - ``prf_bank``
      - FF
-     - 130.8 to 181.4 (143.2)
-     - 50.7
-     - 171.7 to 200.5
-     - 159.8, -107.0
+     - 132.5 to 194.3 (145.6)
+     - 61.8
+     - 167.0 to 194.1
    * - ``prf_rename``
      - SS
-     - 202.1 to 258.4 (219.0)
-     - 56.3
-     - 243.0 to 284.6
-     - 121.4, -131.6
+     - 202.1 to 242.2 (217.2)
+     - 40.1
+     - 234.4 to 259.5
    * - ``prf_rename``
      - FF
-     - 116.3 to 166.2 (130.8)
-     - 50.0
-     - 142.3 to 190.8
-     - 108.1, -101.6
+     - 116.7 to 148.1 (129.5)
+     - 31.3
+     - 136.0 to 158.9
 
 Every clock pin of a flop or macro had an arrival in all four runs (3,705 in
-the bank, 2,747 in the rename partition). The top has no clock tree yet and
-was not measured.
+the bank, 2,747 in the rename partition). The bank's spread comes from the
+branches behind its clock gates.

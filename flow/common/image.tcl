@@ -1,6 +1,6 @@
-# Picture of the placed level, without the power grid
+# Picture of the placed or routed level, without the power grid
 set out $::env(FLOW_OUT)
-read_db $out/place.odb
+read_db $out/$::env(IMAGE_STAGE).odb
 set block [ord::get_db_block]
 
 # The grid is dropped in this session only, so that the cells show.

@@ -24,8 +24,8 @@ export FLOW_LEVEL_DIR := $(PRF_ROOT)/flow/$(LEVEL)
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: synth floorplan macros pins pdn global place scan cts groute route repair final gds image views congestion \
-  check-global FORCE
+.PHONY: synth floorplan macros pins pdn global place scan cts groute route repair final gds image routed-image views \
+  congestion check-global FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 macros: $(OUT)/macros.odb
@@ -41,6 +41,7 @@ repair: $(OUT)/repair.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: doc/images/$(LEVEL)_placed.png
+routed-image: doc/images/$(LEVEL)_routed.png
 VIEW_CORNERS := slow typical fast
 views: $(OUT)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib)
 
@@ -88,6 +89,7 @@ STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
 STAGE_INPUTS_repair := $(OUT)/route.odb flow/common/repair.tcl $(SDC_FILE)
 STAGE_INPUTS_final := $(OUT)/repair.odb flow/common/final.tcl $(SDC_FILE)
 STAGE_INPUTS_image := $(OUT)/place.odb flow/common/image.tcl
+STAGE_INPUTS_routed_image := $(OUT)/final.odb flow/common/image.tcl
 STAGE_INPUTS_abstract := $(OUT)/final.odb flow/common/abstract.tcl
 $(foreach corner,$(VIEW_CORNERS),$(eval STAGE_INPUTS_view_$(corner) := $(OUT)/final.odb \
   flow/common/views.tcl $(SDC_FILE)))
@@ -108,6 +110,7 @@ $(OUT)/route.hash: $(OUT)/groute.odb
 $(OUT)/repair.hash: $(OUT)/route.odb
 $(OUT)/final.hash: $(OUT)/repair.odb
 $(OUT)/image.hash: $(OUT)/place.odb
+$(OUT)/routed_image.hash: $(OUT)/final.odb
 $(OUT)/abstract.hash $(foreach corner,$(VIEW_CORNERS),$(OUT)/view_$(corner).hash): $(OUT)/final.odb
 
 $(OUT)/floorplan.odb: $(OUT)/floorplan.hash
@@ -171,9 +174,16 @@ $(OUT)/final.gds: $(OUT)/final.odb
 doc/images/$(LEVEL)_placed.png: $(OUT)/image.hash
 	mkdir -p $(@D) $(OUT)/xdg
 	chmod 700 $(OUT)/xdg
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(OUT))/xdg FLOW_IMAGE=$(OUT)/placed.png \
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(OUT))/xdg FLOW_IMAGE=$(OUT)/placed.png IMAGE_STAGE=place \
 	  $(OPENROAD) -log $(OUT)/image.log flow/common/image.tcl
 	convert $(OUT)/placed.png -strip -resize 700x -colors 32 png8:$@
+
+doc/images/$(LEVEL)_routed.png: $(OUT)/routed_image.hash
+	mkdir -p $(@D) $(OUT)/xdg
+	chmod 700 $(OUT)/xdg
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(OUT))/xdg FLOW_IMAGE=$(OUT)/routed.png IMAGE_STAGE=final \
+	  $(OPENROAD) -log $(OUT)/routed_image.log flow/common/image.tcl
+	convert $(OUT)/routed.png -strip -resize 500x -colors 16 png8:$@
 
 # Views for the top: the abstract, and a timing view for each corner in a
 # session of its own

@@ -120,10 +120,11 @@ set_propagated_clock [all_clocks]
 # Balance
 # A branch that is early is padded with clock buffers in front of its
 # driver, one at first to learn the step and then as many as the rest
-# needs. The registers' taps are brought to one mean, early registers to
-# that mean, and then each partition's pin to the mean less the partition's
-# latency. A pin that is already late moves both taps later first.
-# Balanced at the slow corner.
+# needs. The registers' taps are brought to one mean. Clock gates that come
+# late against the registers' median are hung on an earlier net, early
+# leaves are padded to that median, and then each partition's pin is padded
+# to the registers' mean less the partition's latency. A pin that is already
+# late moves both taps later first. Balanced at the slow corner.
 set pad_step 20.0
 proc pad_branch {driver target} {
   set block [ord::get_db_block]
