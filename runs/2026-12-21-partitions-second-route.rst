@@ -109,8 +109,48 @@ Results
      - -1.8
      - -7.5
      - +2.9
+   * - repaired and routed again (``final``)
+     - +45.4
+     - +10.3 (SS +21.4)
+     - +12.4
+     - +6.7 (SS +29.7)
 
 Times in ps. The bank took 5,141 hold buffers at the clock tree and 2,404 at
 global route, and routed with 0 markers in 65 minutes at four threads. The
 rename partition routed with 0 markers in 39 minutes at eight threads. Both
-misses went to the repair stage.
+misses went to the repair stage. There the bank took 424 hold buffers and the
+rename partition 192 hold buffers, 18 slew buffers and 3 threshold swaps.
+
+The repair stage's first version kept the wires of unchanged nets. On the
+bank the router then stopped on a net whose wires no longer reached their
+pins, and crashed::
+
+    Error: checkConnectivity break, net wr_data[466]
+    make[1]: *** [flow/common/level.mk:144: build/flow/prf_bank/repair.odb] Segmentation fault
+
+The stage now takes the wires off every signal net and routes from the
+guides. Both partitions then routed with 0 markers and 0 antenna violations,
+the bank with 24,754 cells (3,343 um2) and the rename partition with 26,452
+(3,234 um2). The pictures are ``doc/images/prf_bank_routed.png`` and
+``doc/images/prf_rename_routed.png``.
+
+Sign-off
+--------
+
+Both partitions then had a whole sign-off run (``signoff run ... -j 4
+--record``, figures in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS prf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF OPEN prf_rename (not signed off): 24 passed; open: grid, ir, electrical; ...
+
+In sign-off the bank has +98.2 ps of setup at SS, +11.0 ps of hold, 0.36% of
+VDD drop and 0.48% of VSS drop. The rename partition has +12.4 ps of setup
+and +10.3 ps of hold, and three open items:
+
+- ``grid``: 1,106 VDD pins and rail shapes in the 4.6 um gap between two map
+  macros at x = 73.5 to 78.1 um are cut off, because the M5 straps at 5.4 um
+  pitch put only a VSS strap into that gap. The first pass had the same grid.
+- ``ir``: VDD stops with the grid, and VSS drops 1.74% against 1% at
+  ``g_map[10]``.
+- ``electrical``: 21 pins over the 320 ps slew limit at SS (worst 353.7 ps),
+  left by the repair stage's reroute, which its own repair did not see.

@@ -32,3 +32,11 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 top place on routed views by corner,uncommitted,prf_top,place,-69.9,-194,,1,,6727,37219,views of 10:32 (bank) and 10:55 (rename) with each corner its own; SS with scan_en low and ideal clock; chains inside a partition moved to one side and nets across a bank led round its end: congestion estimate 1 net across u_bank2 (was 3)
 2026-12-21 top clock tree,uncommitted,prf_top,cts,4.7,0,-10.6,,,8035,52264,trunk up the centre channel and partition branches by script; insertion 570.0 ps SS and 346.7 ps FF; skew 104.4 ps SS and 92.6 ps FF; bank pins with latency -20.9 ps SS and +9.8 ps FF from the registers' mean; 14 clock gates hung earlier; 13120 hold buffers; hold is FF
 2026-12-21 top global route,uncommitted,prf_top,groute,1.2,,-66.7,0,,,,overflow 0 before repair; before repair SS -123.6 ps and FF hold -87.9 ps on 3546 endpoints; hold repair re-routes the grid at every buffer and is capped at 400 iterations; still running at the time of the record; route not started
+2026-12-21 bank second pass to routing,bd51573,prf_bank,route,48.9,0,-1.8,0,0,,,SRAM clocks on own buffers and scan_in hold against 50 ps early arrival; CTS +43.4 and 5141 hold buffers; global route +0.4 and 2404 hold buffers; extracted slow hold +21.3
+2026-12-21 bank repair stage,bd51573,prf_bank,final,45.4,0,10.3,0,0,3343,24754,424 hold buffers at 12 ps margin then every signal net routed again from its guides (stage about 85 min at 4 threads); first version kept unchanged wires and crashed (checkConnectivity break)
+2026-12-21 rename one-hot row select,uncommitted,prf_rename,place,,,,10762,,,24145,trial RTL with 256 registered one-hot selects; placer gathered selects and AND-OR at x 160 to 178 um and pulled all 736 row bits there; global route stalled in extra iterations; reverted
+2026-12-21 rename macro-local select,uncommitted,prf_rename,groute,,,,,,,25661,trial RTL with binary low bits per macro and a one-hot macro select; placed +140.9 ps; global route stalled in extra iterations; reverted
+2026-12-21 rename second pass to routing,bd51573,prf_rename,route,-7.5,-7,2.9,0,0,,,CTS +130.5 (first pass +103.8) with SRAM clocks on own buffers; global route repaired to a 60 ps margin reached +25.4; detailed route 39 min at 8 threads
+2026-12-21 rename repair stage,bd51573,prf_rename,final,12.4,0,6.7,0,0,3234,26452,3 threshold swaps and 192 hold buffers then routed again from guides; 21 pins over the slew limit at SS left
+2026-12-21 bank sign-off,bd51573,prf_bank,final,98.2,0,11.0,0,0,3343,24754,signoff run -j 4 --record: SIGNOFF PASS with 27 checks passed; IR 0.36% VDD and 0.48% VSS; mutants 26 of 30 and 19 of 20
+2026-12-21 rename sign-off,bd51573,prf_rename,final,12.4,0,10.3,0,0,3234,26452,signoff run -j 4 --record: SIGNOFF OPEN with 24 passed; open grid (VDD cut off in one macro gap) and ir (VSS 1.74%) and electrical (21 slew pins at SS)

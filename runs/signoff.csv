@@ -1,0 +1,33 @@
+name,figure,value
+prf_bank,bench_bank_accesses_per_cycle,4
+prf_bank,bench_cycles,4729
+prf_bank,bench_operand_latency_max,10
+prf_bank,bench_renames_per_cycle,1
+prf_bank,cell_area_um2,3342.67
+prf_bank,core_area_um2,17662
+prf_bank,die_area_um2,18859.2
+prf_bank,excepted_endpoints,0
+prf_bank,exceptions,2
+prf_bank,hold_slack_ns,0.010953
+prf_bank,period_ns,1.25
+prf_bank,power_mw,39.0785
+prf_bank,setup_slack_ns,0.09823
+prf_bank,synth_cells,14338
+prf_bank,timed_endpoints,17262
+prf_bank,wire_length_um,237155
+prf_rename,bench_bank_accesses_per_cycle,4
+prf_rename,bench_cycles,4729
+prf_rename,bench_operand_latency_max,10
+prf_rename,bench_renames_per_cycle,1
+prf_rename,cell_area_um2,3233.8
+prf_rename,core_area_um2,9225.93
+prf_rename,die_area_um2,10431.8
+prf_rename,excepted_endpoints,0
+prf_rename,exceptions,2
+prf_rename,hold_slack_ns,0.010282
+prf_rename,period_ns,1.25
+prf_rename,power_mw,97.1073
+prf_rename,setup_slack_ns,0.012398
+prf_rename,synth_cells,26371
+prf_rename,timed_endpoints,14458
+prf_rename,wire_length_um,224103

@@ -10,36 +10,42 @@ five `fakeram_256x128` each).
 
 ![placed top level](doc/images/prf_top_placed.png)
 
-**Status: trial netlist, not signed off.** Every level is synthesized and
-placed on its floorplan at 1.25 ns. Both partitions are also scanned,
-clock-tree built and routed with a GDS; the top is placed only.
+**Status: first full pass under way, not signed off.** The bank partition
+is signed off (SIGNOFF PASS). The rename partition is routed with GDS and its
+whole sign-off run is OPEN on three listed items. The top is through its
+clock tree, and its global route stopped in hold repair. The RTL is
+frozen at commit `81752ab`: later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures come from the tree of commit `c2b5cf0`, through the runs named; each
-run record gives its own commit. Placement figures are at SS with ideal
-clocks, and every timing figure rests on the SRAMs' typical-only views, so
-they are estimates.
+Partition figures come from the tree of commit `bd51573` (sign-off runs in
+`runs/signoff.csv`), top figures from commit `9bbd01d`, through the runs
+named; each run record gives its own commit. Every timing and power figure
+rests on the SRAMs' typical-only views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | renames per cycle | at least 0.99 | 1.000 | bench `test=workload` |
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
-| setup at SS, bank partition | 1.25 ns | WNS +172.2 ps placed, +64.3 ps routed | `runs/2026-12-21-partitions-scan-cts-route.rst` |
-| setup at SS, rename partition | 1.25 ns | WNS +181.9 ps placed, -88.1 ps routed | `runs/2026-12-21-partitions-scan-cts-route.rst` |
-| setup at SS, top | 1.25 ns | WNS -3.3 ps, TNS -3.3 ps (placed, partitions as placed views) | `runs/2026-12-21-prf_top-placement.rst` |
-| hold at SS and FF | no violation | routed partitions: only the scan-input paths miss, bank -44.8 ps, rename -36.1 ps; top not measured | `runs/2026-12-21-partitions-scan-cts-route.rst` |
-| SLVT share | at most 28% | bank 18.9%, rename 6.3% (placed); top not measured | placement |
-| utilization | bank 54%, rename 52% | 54.6%, 51.3% | placement |
-| plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | top floorplan |
-| outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | top floorplan |
-| cells, bank (estimate 19,000) | limit 38,000 | 14,344 at synthesis, 15,898 placed | `runs/2026-12-21-prf_bank-sizing.rst` |
-| cells, rename (estimate 20,000) | limit 40,000 | 26,747 at first synthesis, 25,182 placed | `runs/runs.csv` |
-| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 37,184 placed | `runs/2026-12-21-prf_top-placement.rst` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | not measured | |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30/30, 19/20; bank 27/29, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
+| setup at SS, bank partition | 1.25 ns | +98.2 ps in sign-off (+45.4 ps in the flow's own report) | `signoff run signoff/prf_bank.toml` |
+| setup at SS, rename partition | 1.25 ns | +12.4 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
+| setup at SS, top | 1.25 ns | WNS +1.2 ps at global route (estimate), not routed | `runs/2026-12-21-prf_top-route.rst` |
+| hold at SS and FF | no violation | bank +11.0 ps, rename +10.3 ps in sign-off; top -66.7 ps at FF at global route | sign-off runs, `runs/2026-12-21-prf_top-route.rst` |
+| SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
+| utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
+| plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
+| outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
+| cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,754 routed (about 8,000 hold buffers) | `runs/runs.csv` |
+| cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,452 routed | `runs/runs.csv` |
+| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 52,264 after its clock tree (13,120 hold buffers) | `runs/2026-12-21-prf_top-route.rst` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.36% VDD and 0.48% VSS; rename VSS 1.74% (VDD cut off in one macro gap); top not measured | sign-off runs |
+| mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
+| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; top 56 of 56 only in a corrected copy of its placed netlist | `make check-scan` |
+| no unknown handshake output after reset | none | none | `make check-xprop` |
+| flat timing | every target under the budgets | not run: the top is not routed | `make flat` |
 
 The write-buffer depth `WB_DEPTH` is 3, which comes nearer the bank's
 estimate than 2 (11,532 cells).
@@ -47,27 +53,30 @@ estimate than 2 (11,532 cells).
 ## Closed and open
 
 Closed in this state: the specification (`doc/interface.rst`, `doc/plan.rst`),
-the review table (`doc/design_review.rst`, findings R1 to R11, S1 to S4 and
-T1 to T14), the RTL of every level at full size, the testbench and reference
-model with every run passing, mutants and coverage over their bars at every
-level, synthesis and placement of every level on its floorplan, and CI.
+the review table (`doc/design_review.rst`), the RTL of every level at full
+size and its freeze, the testbench and reference model with every run
+passing, mutants and coverage over their bars at every level, both partitions
+routed with GDS and timing views, the project's own checks with their failure
+demonstrations (`doc/checks.rst`), flat timing and hand-off collection
+scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- The misses of the bank's first whole sign-off run and the rename
-  partition's routed setup stand in `signoff/pending` with their figures and
-  causes. The rename partition has not had a whole sign-off run.
-- The top has no clock tree, routing or GDS yet, and three repeater nets
-  still cross `u_bank2` at global route (overflow 3).
-- The project's own checks that sign-off does not make (flat timing across
-  the levels, the scan flush, the four-state simulation, the SLVT share, IR
-  drop by level) are not written yet.
+- The rename partition's grid leaves the VDD rails of one 4.6 um gap between
+  two map macros unconnected, its VSS drop is 1.74% against 1%, and 21 pins
+  are over the 320 ps slew limit at SS.
+- The top's global route stopped in hold repair at -66.7 ps at FF, with
+  13,120 hold buffers mostly on scan hops between clock-gate branches. The
+  top has no routing, GDS, sign-off run or flat timing yet, and its written
+  netlist has instance names that clash with net names and two drivers on 16
+  scan outputs.
 - The rename partition has no clock gates on its wide registers.
 - The operand latency bound holds for traffic with at most one access per
   bank per cycle counted at the bank. A burst of writebacks into a bank that
   is also being read can delay its reads past 12 cycles (review finding T2,
   listed in the plan's Deviations).
-- The RTL is not frozen.
+- The issue response's status and the read returns' error flags are unknown
+  after reset until the first transfer (their valids are low).
 
 ## Repository
 
@@ -99,11 +108,15 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of every level, the bank
-through global placement with its constraint, supply and macro checks, the
-early sign-off of every level, and the floorplan check (`scripts/check_floorplan.py`)
-with its failure demonstration. It takes about 35 minutes on this machine.
+It runs the lock, design, bench, mutant and coverage checks of every level,
+the bank through global placement with its constraint, supply and macro
+checks, the early sign-off of every level, and the floorplan check
+(`scripts/check_floorplan.py`) with its failure demonstration. It took 35 minutes on this machine from a
+fresh clone, and 46 minutes with flow runs beside it.
 
-Other targets: `make partitions` (both partitions to placement),
-`make partition-views` (their LEF and Liberty for the top), `make top-place`,
-`make top-check`.
+`make signoff` rebuilds every level to GDS from a clean checkout, runs the
+`signoff` command at every level and then the project's own checks
+(`make checks`) and flat timing (`make flat`). It takes hours and runs outside
+CI. Other targets: `make partitions-gds`, `make partition-views`,
+`make top-partition-views`, `make top-groute TOP_PARTITION_VIEWS=1`,
+`make checks-failure`, `make flat-failure`, `make handoff`.
