@@ -20,6 +20,12 @@ if {![info exists ::flow_timing_view]} {
 }
 set_load 4 [all_outputs]
 
+# The repair stage routes the whole partition again, and that took 21 pins
+# past the 320 ps slew limit. The flow's own stages repair to 280 ps.
+if {[info exists ::env(FLOW_OUT)]} {
+  set_max_transition 280 [current_design]
+}
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

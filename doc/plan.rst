@@ -551,7 +551,12 @@ Power
 -----
 
 The top's grid is a mesh on M8 and M9 fed from bumps on a regular pitch, which
-sign-off is given as its power sources. The bank grid runs rails on M1 and M2
+sign-off is given as its power sources. Each rail has a bump every 40 um in
+both directions, and the VSS bumps sit half a pitch off the VDD ones, so the
+two form a checkerboard 28 um apart. A bump's 16 um pad lands on the M9 strap
+of its rail (1.6 um wide, every 20 um), so sign-off gets nine feed points
+along the strap under each pad (``signoff/prf_top.bumps.toml``, written by
+``make top-bumps`` from the grid). The bank grid runs rails on M1 and M2
 and straps on M5 and M6, with its pins on M6, and the rename grid ends on M5.
 The specification's static-drop limit of 3% per rail is shared out as 2% for
 the top and 1% for each partition, since the drops of the levels add. Each

@@ -14,6 +14,18 @@ $(addprefix top-,$(TOP_STAGES)):
 top-pin-table:
 	python3 flow/pins/make_pin_order.py -o flow/pins/prf_top.pins
 
+# Bump feed points for sign-off, from the top's grid; the file is committed
+.PHONY: top-bumps top-bumps-check
+top-bumps: top-pdn
+	BUMPS_ODB=build/prf_top/pdn.odb BUMPS_TOML=signoff/prf_top.bumps.toml \
+	  openroad -no_init -exit flow/prf_top/bumps.tcl > build/prf_top/bumps.log 2>&1 || { tail build/prf_top/bumps.log; false; }
+	grep '^bumps:' build/prf_top/bumps.log
+
+top-bumps-check: top-pdn
+	BUMPS_ODB=build/prf_top/pdn.odb BUMPS_TOML=build/prf_top/bumps.toml \
+	  openroad -no_init -exit flow/prf_top/bumps.tcl > build/prf_top/bumps.log 2>&1 || { tail build/prf_top/bumps.log; false; }
+	diff -q build/prf_top/bumps.toml signoff/prf_top.bumps.toml
+
 top-pin-table-check:
 	python3 flow/pins/make_pin_order.py | diff -q - flow/pins/prf_top.pins
 

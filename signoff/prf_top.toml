@@ -1,4 +1,4 @@
-include = "signoff/prf_top.limits.toml"
+include = ["signoff/prf_top.limits.toml", "signoff/prf_top.bumps.toml"]
 design = "designs/prf_top.json"
 
 [files]

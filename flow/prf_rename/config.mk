@@ -39,6 +39,7 @@ export ROUTE_ADJUSTMENT = 0.25
 # out 50 ps below the global-route estimate.
 export GROUTE_SETUP_MARGIN = 60
 export PDN_TOP_LAYER = M5
+export PDN_STRAPS_ON_MACROS = 1
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -56,7 +56,7 @@ puts "cts: [llength $north_sinks] north and [llength $south_sinks] south sinks, 
 proc add_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_buffer] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

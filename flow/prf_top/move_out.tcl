@@ -219,7 +219,7 @@ proc route_around_partitions {block} {
           incr index
         }
         set buffer [odb::dbInst_create $block $master around_$index]
-        set around [odb::dbNet_create $block around_$index]
+        set around [odb::dbNet_create $block around_${index}_net]
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $around
         $buffer setLocation $x $y

@@ -38,7 +38,7 @@ foreach bterm [$block getBTerms] {
   }
   set name port_buffer_$buffered
   set buffer [odb::dbInst_create $block $port_buffer $name]
-  set inner [odb::dbNet_create $block $name]
+  set inner [odb::dbNet_create $block ${name}_net]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -84,7 +84,7 @@ proc buffer_groups {source loads size master prefix} {
   foreach group [split_by_location $loads $size] {
     set name ${prefix}_$index
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     set x 0
