@@ -75,6 +75,7 @@ function:
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/eco.mk
 
 clean:
 	rm -rf build/*
