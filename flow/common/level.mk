@@ -149,24 +149,11 @@ $(OUT)/repair.odb: $(OUT)/repair.hash
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(OPENROAD) -log $(OUT)/final.log flow/common/final.tcl
 
-# GDS, streamed by the platform's layer map from the DEF that final.tcl
-# writes beside the database. KLayout also reads every LEF in the DEF's
-# folder, where the level's own abstract lies, so the DEF is streamed from a
-# folder of its own. The technology file names its LEFs relative to that
-# folder. The SRAM macros have no layout.
-KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(ADDITIONAL_LEFS)
-KIT_GDS := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+# GDS
+include flow/common/gds.mk
 
 $(OUT)/final.gds: $(OUT)/final.odb
-	rm -rf $(OUT)/stream
-	mkdir -p $(OUT)/stream
-	cp $(OUT)/final.def $(OUT)/stream/final.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(OUT)/stream/klayout.lyt --reference-dir $(OUT)/stream --lef-files $(KIT_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/stream/final.def \
-	  -rd in_files='$(KIT_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/stream/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/gds.log 2>&1 || { tail $(OUT)/gds.log; false; }
+	$(call stream_gds)
 
 # Picture of the placed level for the documents, drawn large so that the
 # cells show, then reduced to a small palette image. The metadata (dates)

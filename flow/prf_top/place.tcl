@@ -3,6 +3,7 @@ set previous_stage global_place
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
 source $platform/setRC.tcl
+source $::env(FLOW_LEVEL_DIR)/groups.tcl
 
 # The flow leaves scan_en free, so shift paths are timed in the same run.
 set ::flow_scan_enable_free 1
@@ -63,20 +64,6 @@ puts "port buffers: $buffered ports wired to a partition only"
 # split here by location into groups of at most 40 pins, each behind a
 # buffer at its centre, and those buffers again into groups of 16.
 # repair_design then sees nets of a few dozen pins only.
-proc split_by_location {loads size} {
-  if {[llength $loads] <= $size} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_by_location [lrange $sorted $half end] $size]]
-}
-
 proc buffer_groups {source loads size master prefix} {
   set block [ord::get_db_block]
   set inputs {}

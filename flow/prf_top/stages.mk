@@ -106,9 +106,10 @@ STAGE_INPUTS_floorplan := $(OUT)/synth.v flow/prf_top/floorplan.tcl flow/common/
 STAGE_INPUTS_blocks := $(OUT)/floorplan.odb flow/prf_top/blocks.tcl
 STAGE_INPUTS_pins := $(OUT)/blocks.odb flow/prf_top/pins.tcl $(TOP_PIN_TABLE)
 STAGE_INPUTS_pdn := $(OUT)/pins.odb flow/prf_top/pdn.tcl
-STAGE_INPUTS_global_place := $(OUT)/pdn.odb flow/prf_top/global_place.tcl flow/prf_top/stitch.tcl
+STAGE_INPUTS_global_place := $(OUT)/pdn.odb flow/prf_top/global_place.tcl flow/prf_top/groups.tcl \
+  flow/prf_top/clone_gates.tcl flow/prf_top/stitch.tcl
 VIEW_INPUTS := flow/prf_top/partition_views.tcl $(TOP_SLOW_VIEWS) $(TOP_FAST_VIEWS)
-STAGE_INPUTS_place := $(OUT)/global_place.odb flow/prf_top/place.tcl flow/prf_top/move_out.tcl $(SDC_FILE) \
+STAGE_INPUTS_place := $(OUT)/global_place.odb flow/prf_top/place.tcl flow/prf_top/groups.tcl flow/prf_top/move_out.tcl $(SDC_FILE) \
   $(VIEW_INPUTS)
 STAGE_INPUTS_congestion := $(OUT)/place.odb flow/prf_top/congestion.tcl
 REPAIR_INPUTS := flow/prf_top/move_out.tcl flow/prf_top/repair.tcl flow/common/place_setup.tcl $(SDC_FILE) \
@@ -147,24 +148,11 @@ $(OUT)/congestion_place.rpt: $(OUT)/congestion.hash
 $(OUT)/route.odb: $(OUT)/route.hash
 	$(OPENROAD) -log $(OUT)/route.log flow/common/route.tcl
 
-# GDS, streamed from the final DEF by the platform's layer map, with the
-# partitions' layouts merged. KLayout reads every LEF in the DEF's folder,
-# and the technology file names its LEFs relative to that folder, so the
-# DEF is streamed from a folder of its own. The SRAM macros have no layout.
-KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) $(ADDITIONAL_LEFS)
-KIT_GDS := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+# GDS, with the partitions' layouts merged
+include flow/common/gds.mk
 
 $(OUT)/final.gds: $(OUT)/gds.hash
-	rm -rf $(OUT)/stream
-	mkdir -p $(OUT)/stream
-	cp $(OUT)/final.def $(OUT)/stream/final.def
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(OUT)/stream/klayout.lyt --reference-dir $(OUT)/stream --lef-files $(KIT_LEFS)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/stream/final.def \
-	  -rd in_files='$(KIT_GDS) $(TOP_PARTITION_GDS)' -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(OUT)/stream/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > $(OUT)/gds.log 2>&1 || { tail $(OUT)/gds.log; false; }
+	$(call stream_gds,$(TOP_PARTITION_GDS))
 
 # Picture of the routed top, without the power grid, reduced to a small
 # palette image with the metadata (dates) stripped
