@@ -33,13 +33,18 @@ proc summary {file} {
 }
 summary $reports/repair_before.rpt
 
-# A level that meets timing as routed passes through unchanged, since the
-# router would route it all again.
+# A level that meets timing and its slew target as routed passes through
+# unchanged, since the router would route it all again. The routed database
+# is copied as it is: extraction drops the router's patches from the one in
+# memory, and a rename partition written from it broke corner spacing at
+# 13,984 places.
 set worst_setup [expr {min([sta::worst_slack_scene slow max], [sta::worst_slack_scene fast max])}]
 set worst_hold [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
+set slew_violations [sta::max_slew_violation_count]
+puts "repair: $slew_violations pins over their slew limit"
+if {$worst_setup >= 0 && $worst_hold >= 0 && $slew_violations == 0} {
   puts "repair: timing met as routed, nothing to repair"
-  write_db $out/repair.odb
+  file copy -force $out/route.odb $out/repair.odb
   exit
 }
 
