@@ -40,3 +40,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 rename repair stage,bd51573,prf_rename,final,12.4,0,6.7,0,0,3234,26452,3 threshold swaps and 192 hold buffers then routed again from guides; 21 pins over the slew limit at SS left
 2026-12-21 bank sign-off,bd51573,prf_bank,final,98.2,0,11.0,0,0,3343,24754,signoff run -j 4 --record: SIGNOFF PASS with 27 checks passed; IR 0.36% VDD and 0.48% VSS; mutants 26 of 30 and 19 of 20
 2026-12-21 rename sign-off,bd51573,prf_rename,final,12.4,0,10.3,0,0,3234,26452,signoff run -j 4 --record: SIGNOFF OPEN with 24 passed; open grid (VDD cut off in one macro gap) and ir (VSS 1.74%) and electrical (21 slew pins at SS)
+2026-12-21 rename straps on macro pitch,922b1d2,prf_rename,final,3.9,0,5.0,0,0,3242,26517,M5 straps at 3.682 um; met as routed so the repair stage wrote the database after extraction and lost the router's patches (13984 corner-spacing markers in sign-off); 71 pins over the 280 ps flow target
+2026-12-21 rename repaired for slew,fb13dd7,prf_rename,final,12.8,0,10.8,0,0,3251,26637,repair stage on slew and routed again; sign-off grid and ir pass (IR 0.60% on both rails); 5 pins over 320 ps at SS left (worst 342.0 ps)

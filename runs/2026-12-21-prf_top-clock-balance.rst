@@ -1,0 +1,93 @@
+Top clock tree and hold, third pass
+===================================
+
+The first pass of the top (``runs/2026-12-21-prf_top-route.rst``) stopped in
+hold repair at global route with -66.7 ps at FF and 13,120 hold buffers. This
+record covers the runs that found the causes, from commit ``922b1d2`` on,
+all at four threads with the partitions' routed views copied at 18:27.
+
+Scan stitched by clock branch
+-----------------------------
+
+The top's chains were cut into columns by location, so a chain stepped
+between the registers of different clock gates at almost every flop, and
+each step was a hold miss in shift across two branches of the tree.
+``stitch.tcl`` now takes the flops one clock branch at a time (the gate that
+drives them, or the port), the branches west to east by the centre of their
+registers, each branch walked in 20 um bands. The chains have 98 steps
+between branches (196 with the gate clones below). The same commit removes
+the tie buffer left driving each of ``scan_out[40]`` to ``[55]`` and gives
+the nets of the flow's own buffers names of their own.
+
+.. list-table:: After the tree, placement estimate
+   :header-rows: 1
+
+   * - run
+     - hold endpoints before repair
+     - hold buffers
+     - hold FF after repair (ps)
+     - setup SS, scan_en low (ps)
+   * - first pass (``1fd8758`` tree)
+     - 5,741
+     - 13,120
+     - -10.6
+     - +4.7
+   * - stitched by branch
+     - 3,075
+     - 6,944
+     - -6.6
+     - -1.5
+   * - and gates cloned
+     - 1,749
+     - 5,830
+     - -7.0
+     - +4.3
+
+The misses that remain after the tree are functional paths between
+registers of different branches with little logic between them (request
+queue entries, the writeback port registers into the bank registers).
+
+Clock nets at global route
+--------------------------
+
+Global route moved hold at FF from -6.6 to -58.0 ps (stitched run) and from
+-7.0 to -72.5 ps (with clones). A probe (the tree's database, registers'
+clock arrivals averaged for each branch on the placement estimate and again
+after ``global_route``) showed where:
+
+.. code-block:: text
+
+   fast corner, mean clock arrival (ps)   placement  global route  change  registers
+   gen_queue[0] entry gate                    348.6        361.3     +12.7        27
+   free registers (clk)                       350.6        372.1     +21.5       334
+   u_return1 head gate                        326.9        410.1     +83.2       521
+   u_writeback.gen_port[1] gate               347.4        453.0    +105.6       522
+
+The 14 large gates each clock about 520 registers over up to 450 um. They
+were cloned (``clone_gates.tcl``: one copy for each group of at most 80
+registers by location, 98 copies), which the sign-off equivalence check
+accepted on a test database (``equiv`` 6 of 6). The clones' registers still
+moved by 80 to 104 ps, so the size of the trees was not the cause. Tracing
+one register of ``u_return0`` stage by stage:
+
+.. code-block:: text
+
+   pin                                   placement  global route (ps, FF)
+   clock_trunk_north/A                        93.2     94.2
+   clock_tap_north/A                         125.4    150.4
+   clkbuf_1_0_1_clock_tap_north_net/A        187.2    245.2
+   clkbuf_leaf_1_clock_tap_north_net/A       235.2    314.2
+   u_return0.u_skid_gate.u_cell/CLK          309.4    409.3
+   u_return0.skid_data[50]/CLK               365.8    471.7
+
+The trunk up the centre channel and the whole south tree read within a few
+picoseconds of the placement estimate. Every net of the tree north of the
+banks reads slower on the router's estimate, by 8 to 30 ps a stage, where
+the north strip's 3,200 pins and the return and writeback buses crowd
+M4 to M6.
+
+The tree is therefore balanced again inside the global route stage, on the
+router's own estimate, with the incremental router updating the nets that
+the new buffers touch (``balance.tcl``, shared with the tree stage, which
+also runs the balance twice, since a second pass on the tree's own
+estimate still found 24 gates 26 to 76 ps late).
