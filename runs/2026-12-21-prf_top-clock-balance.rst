@@ -91,3 +91,67 @@ router's own estimate, with the incremental router updating the nets that
 the new buffers touch (``balance.tcl``, shared with the tree stage, which
 also runs the balance twice, since a second pass on the tree's own
 estimate still found 24 gates 26 to 76 ps late).
+
+That second balance did not hold. Run inside the global route stage, it
+padded the south tap, the rename branch and 103 leaves and hung 61 gates
+earlier, but hold at FF only went from -50.1 to -46.6 ps, because the banks'
+clock pins, fed from the spines in the channel north of ``u_bank1``, read
+28 to 51 ps late against the registers at FF while the balance aims at SS.
+Its repair then stopped on inconsistent parasitics (EST-0104), and a
+second try, with the incremental route closed after the balance, came out at
+-118 ps and stopped the same way. The stage was put back to repair alone,
+which is what the figures below come from.
+
+.. list-table:: Tree of ``fb13dd7`` with the global route stage without the second balance
+   :header-rows: 1
+
+   * - stage
+     - setup SS, scan_en low (ps)
+     - hold FF (ps)
+     - skew SS (ps)
+     - hold buffers
+     - cells
+   * - clock tree, balanced twice
+     - +2.9
+     - -7.0
+     - 78.1
+     - 4,325
+     - 
+   * - global route, before repair
+     - -84.7
+     - -50.1
+     - 
+     - 
+     - 
+   * - global route, repaired
+     - -48.3
+     - -8.6
+     - 
+     - 1,112 more
+     - 46,219
+
+Detailed route
+--------------
+
+Detailed routing stopped in pin access:
+
+.. code-block:: text
+
+   [WARNING DRT-0418] Term u_bank0/inj_double has no pins on routing grid
+   [ERROR DRT-0073] No access point for u_bank0/cor_event (prf_bank).
+   [ERROR DRT-0073] No access point for u_rename/req_bank[0] (prf_rename).
+
+The partitions' side pins are on M4 and lay half a track off the top's M4
+tracks: the blocks stood on rows (0.27 um) in y, and the M4 tracks of the
+top run at 0.012 + 0.048 k um. Moving the blocks by 0.192 um in x did not
+help, and disconnecting the two pins only moved the failure to the next
+pin. The floorplan now puts the blocks on a grid of eight rows (2.16 um),
+which the M4 tracks share, and the top runs again from its floorplan. The
+rename stripe's channel grows from 10.26 to 10.53 um.
+
+Not checked
+-----------
+
+No top database has been detail-routed from this tree, so the top still
+has no GDS, sign-off run or flat timing. The FF figures of the balance at
+global route rest on the router's estimate, not on extracted parasitics.

@@ -42,3 +42,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 rename sign-off,bd51573,prf_rename,final,12.4,0,10.3,0,0,3234,26452,signoff run -j 4 --record: SIGNOFF OPEN with 24 passed; open grid (VDD cut off in one macro gap) and ir (VSS 1.74%) and electrical (21 slew pins at SS)
 2026-12-21 rename straps on macro pitch,922b1d2,prf_rename,final,3.9,0,5.0,0,0,3242,26517,M5 straps at 3.682 um; met as routed so the repair stage wrote the database after extraction and lost the router's patches (13984 corner-spacing markers in sign-off); 71 pins over the 280 ps flow target
 2026-12-21 rename repaired for slew,fb13dd7,prf_rename,final,12.8,0,10.8,0,0,3251,26637,repair stage on slew and routed again; sign-off grid and ir pass (IR 0.60% on both rails); 5 pins over 320 ps at SS left (worst 342.0 ps)
+2026-12-21 top stitched by clock branch,922b1d2,prf_top,groute,-185.9,-2070,-58.0,0,,,46147,tree: 6944 hold buffers and hold -6.6 FF; global route before repair hold -58.0 FF; stopped to probe the clock nets
+2026-12-21 top gate clones and balance twice,fb13dd7,prf_top,groute,-48.3,-149,-8.6,0,,,46219,98 gate clones; tree skew 78.1 ps SS and 4325 hold buffers; global route repaired with 1112 hold buffers; detailed route stopped in pin access (DRT-0073 on side pins half a track off)

@@ -1,14 +1,13 @@
-# Clock tree balance, on the placement estimate after the tree is built and
-# again on the global route's estimate, which read the north strip's clock
-# nets up to 100 ps slower. A branch that is early is padded with clock
-# buffers in front of its driver, one at first to learn the step and then as
-# many as the rest needs. The registers' taps are brought to one mean. Clock
-# gates that come late against the registers' median are hung on an earlier
-# net, early leaves are padded to that median, and then each partition's pin
-# is padded to the registers' mean less the partition's latency. A pin that
-# is already late moves both taps later first. Balanced at the slow corner.
-# ::balance_estimate names the estimate, and ::balance_tag keeps the names of
-# a second pass apart from the first's.
+# Clock tree balance, at the slow corner on the placement estimate after
+# the tree is built. A branch that is early is padded with clock buffers in
+# front of its driver, one at first to learn the step and then as many as
+# the rest needs. The registers' taps are brought to one mean. Clock gates
+# that come late against the registers' median are hung on an earlier net,
+# early leaves are padded to that median, and then each partition's pin is
+# padded to the registers' mean less the partition's latency. A pin that is
+# already late moves both taps later first. ::balance_estimate names the
+# estimate, and ::balance_tag keeps the names of a second pass apart from
+# the first's.
 set balance_estimate -placement
 set balance_tag ""
 

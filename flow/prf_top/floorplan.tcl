@@ -28,13 +28,17 @@ lassign [block_size prf_rename] rename_width rename_height
 
 # Stripes, south to north
 # Block corners sit on a 1.728 um grid in x, common to the sites and the M4
-# to M7 tracks, so that the partitions' pins stay on the top's tracks.
-# In y they sit on rows.
+# to M7 tracks, so that the partitions' pins stay on the top's tracks. In y
+# they sit on a grid of eight rows (2.16 um), which the M4 tracks share, so
+# that the side pins on M4 stay on tracks too. On rows alone the side pins
+# lay half a track off, and the detailed router found no access to one pin
+# of each partition (DRT-0073).
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 set x_grid 1.728
 set row 0.27
+set y_grid 2.16
 set channel $::env(TOP_CHANNEL)
 set margin $::env(TOP_SIDE_MARGIN)
 
@@ -44,8 +48,8 @@ set die_width [snap_up [expr {max($row_width, $rename_width) + 2 * $margin}] $x_
 set west_x [expr {floor(($die_width - $row_width) / 2 / $x_grid) * $x_grid}]
 set rename_x [expr {floor(($die_width - $rename_width) / 2 / $x_grid) * $x_grid}]
 
-set south_y [snap_up $::env(TOP_SOUTH_STRIP) $row]
-set bank_y [snap_up [expr {$south_y + $rename_height + $channel}] $row]
+set south_y [snap_up $::env(TOP_SOUTH_STRIP) $y_grid]
+set bank_y [snap_up [expr {$south_y + $rename_height + $channel}] $y_grid]
 set bank_top [expr {$bank_y + $bank_height}]
 
 # The north strip takes what the aspect ratio leaves.

@@ -116,8 +116,7 @@ REPAIR_INPUTS := flow/prf_top/move_out.tcl flow/prf_top/repair.tcl flow/common/p
   $(VIEW_INPUTS)
 STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_report.tcl flow/prf_top/balance.tcl \
   $(REPAIR_INPUTS)
-STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl flow/prf_top/clock_report.tcl flow/prf_top/balance.tcl \
-  $(REPAIR_INPUTS)
+STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
 STAGE_INPUTS_final := $(OUT)/route.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl $(SDC_FILE) $(VIEW_INPUTS)
