@@ -11,16 +11,20 @@ five `fakeram_256x128` each).
 ![placed top level](doc/images/prf_top_placed.png)
 
 **Status: first full pass under way, not signed off.** The bank partition
-is signed off (SIGNOFF PASS). The rename partition is routed with GDS and its
-whole sign-off run is OPEN on three listed items. The top is through its
-clock tree, and its global route stopped in hold repair. The RTL is
-frozen at commit `81752ab`: later RTL changes need a reason from a report, a
-review or a failing test.
+is signed off (SIGNOFF PASS). The rename partition's whole sign-off run is
+OPEN on one listed item (5 pins over the slew limit). The top has been taken
+through global route; its first detailed route stopped in pin access, the
+floorplan has been corrected for it, and the top has no routed database,
+GDS or sign-off run yet. The scrub-on-read ECO has its RTL and bench patches
+and passes the bench on a patched copy; its layout script is not landed.
+The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
-Partition figures come from the tree of commit `bd51573` (sign-off runs in
-`runs/signoff.csv`), top figures from commit `9bbd01d`, through the runs
+Bank figures come from the tree of commit `bd51573`, rename figures from
+commit `fb13dd7` (sign-off runs in `runs/signoff.csv`), top figures from
+commit `fb13dd7` with the global route stage of `f33b8d9`, through the runs
 named; each run record gives its own commit. Every timing and power figure
 rests on the SRAMs' typical-only views, so they are estimates.
 
@@ -30,20 +34,20 @@ rests on the SRAMs' typical-only views, so they are estimates.
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +98.2 ps in sign-off (+45.4 ps in the flow's own report) | `signoff run signoff/prf_bank.toml` |
-| setup at SS, rename partition | 1.25 ns | +12.4 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | WNS +1.2 ps at global route (estimate), not routed | `runs/2026-12-21-prf_top-route.rst` |
-| hold at SS and FF | no violation | bank +11.0 ps, rename +10.3 ps in sign-off; top -66.7 ps at FF at global route | sign-off runs, `runs/2026-12-21-prf_top-route.rst` |
+| setup at SS, rename partition | 1.25 ns | +12.8 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
+| setup at SS, top | 1.25 ns | -48.3 ps at global route after repair (estimate), not routed | `runs/2026-12-21-prf_top-clock-balance.rst` |
+| hold at SS and FF | no violation | bank +11.0 ps, rename +10.8 ps in sign-off; top -8.6 ps at FF at global route | sign-off runs, `runs/2026-12-21-prf_top-clock-balance.rst` |
 | SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
 | plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
 | outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
 | cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,754 routed (about 8,000 hold buffers) | `runs/runs.csv` |
-| cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,452 routed | `runs/runs.csv` |
-| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 52,264 after its clock tree (13,120 hold buffers) | `runs/2026-12-21-prf_top-route.rst` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.36% VDD and 0.48% VSS; rename VSS 1.74% (VDD cut off in one macro gap); top not measured | sign-off runs |
+| cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,637 routed | `runs/runs.csv` |
+| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 46,219 at global route (5,437 hold buffers) | `runs/2026-12-21-prf_top-clock-balance.rst` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.36% VDD and 0.48% VSS; rename 0.60% on both rails; top not measured | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
-| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; top 56 of 56 only in a corrected copy of its placed netlist | `make check-scan` |
+| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's globally routed netlist | `make check-scan` |
 | no unknown handshake output after reset | none | none | `make check-xprop` |
 | flat timing | every target under the budgets | not run: the top is not routed | `make flat` |
 
@@ -56,20 +60,25 @@ Closed in this state: the specification (`doc/interface.rst`, `doc/plan.rst`),
 the review table (`doc/design_review.rst`), the RTL of every level at full
 size and its freeze, the testbench and reference model with every run
 passing, mutants and coverage over their bars at every level, both partitions
-routed with GDS and timing views, the project's own checks with their failure
+routed with GDS and timing views (the rename partition's grid and static
+drop now pass), the project's own checks with their failure
 demonstrations (`doc/checks.rst`), flat timing and hand-off collection
 scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
 Open, each with its figure in `signoff/pending`:
 
-- The rename partition's grid leaves the VDD rails of one 4.6 um gap between
-  two map macros unconnected, its VSS drop is 1.74% against 1%, and 21 pins
-  are over the 320 ps slew limit at SS.
-- The top's global route stopped in hold repair at -66.7 ps at FF, with
-  13,120 hold buffers mostly on scan hops between clock-gate branches. The
-  top has no routing, GDS, sign-off run or flat timing yet, and its written
-  netlist has instance names that clash with net names and two drivers on 16
-  scan outputs.
+- The rename partition has 5 pins over the 320 ps slew limit at SS (worst
+  342.0 ps), on a map write-data net driven from 118 um away.
+- The top has no detail-routed database, GDS, sign-off run or flat timing.
+  Its first detailed route found no access to one M4 side pin of each
+  partition (the blocks stood half a track off the top's M4 tracks), and the
+  floorplan now puts them on the tracks. At global route it was at -48.3 ps
+  setup and -8.6 ps hold (FF) after repair, with 78 ps of clock skew after
+  the tree, and the north strip's clock nets read up to 100 ps slower on
+  the router's estimate than on the placement's.
+- The scrub-on-read ECO (`doc/eco.rst`) has no layout yet: its sign-off
+  configuration (`signoff/prf_bank_eco.toml`) passes lock, design, bench,
+  mutants and coverage on the patched copy (`make eco-function`).
 - The rename partition has no clock gates on its wide registers.
 - The operand latency bound holds for traffic with at most one access per
   bank per cycle counted at the bank. A burst of writebacks into a bank that
@@ -91,6 +100,7 @@ Open, each with its figure in `signoff/pending`:
 | `signoff/` | sign-off configurations and the specification's limits |
 | `designs/` | the sources of each level for sign-off |
 | `doc/` | plan, interface, review table |
+| `eco/` | the scrub-on-read change as RTL and bench patches to a copy |
 | `runs/` | run table (`runs.csv`) and run records |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | inputs written by the project for its own checks |
@@ -119,4 +129,6 @@ fresh clone, and 46 minutes with flow runs beside it.
 (`make checks`) and flat timing (`make flat`). It takes hours and runs outside
 CI. Other targets: `make partitions-gds`, `make partition-views`,
 `make top-partition-views`, `make top-groute TOP_PARTITION_VIEWS=1`,
-`make checks-failure`, `make flat-failure`, `make handoff`.
+`make checks-failure`, `make flat-failure`, `make handoff`, `make top-bumps`
+(the top's bump feed points for sign-off), `make eco-source` and
+`make eco-function` (the ECO's patched copy and its function checks).
