@@ -340,6 +340,11 @@ it.
      - 12
      - clock, reset and scan pins
 
+The blocks' corners stand on a grid of 1.728 um in x and 2.16 um (eight
+rows) in y, which the M4 to M7 tracks share, so that the partitions' pins lie
+on the top's tracks. The heights above are therefore rounded up: the channel
+under the banks is 10.53 um and the south strip 12.96 um.
+
 Each bank spans only a quarter of the die's width, while its lanes' pins span
 all of it. About three quarters of each bank's read return and write data
 therefore run east or west to their lanes. Nearly 2,000 such wires cross the
