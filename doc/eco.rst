@@ -350,3 +350,86 @@ buffer, which costs some clock and data power. The 520 new multiplexer
 outputs feed flops that are already in the scan chains, and no flop is
 added. Sign-off's ``[frozen]`` has no entry for macros alone, so that the
 macros stay in place is not checked by this configuration.
+
+Layout
+------
+
+The ECO is built by ``make eco-gds`` and judged by ``make eco-signoff``.
+``make eco-synth`` synthesizes the patched copy with the bank's own settings
+into ``build/flow/prf_bank_eco/synth.v``. This netlist is ``files.synth`` of
+the ECO, so the equivalence check proves the patched database against it.
+The layout stages (``flow/eco/layout.mk``) work on a copy of the signed-off
+database in ``build/eco/prf_bank/`` and rerun when the content of an input
+changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - what it does
+   * - ``patch``
+     - finds the changed cones (``flow/eco/cones.py``), adds them to the
+       database, removes the gates that no longer drive anything and places
+       the new cells beside their loads with every other cell held
+       (``flow/eco/patch.tcl``)
+   * - ``route``
+     - repairs slew, capacitance, setup and hold with the margins of the
+       bank's own repair stage, then routes the nets whose pins changed or
+       moved (``flow/eco/route.tcl``)
+   * - ``final``
+     - writes ``final.odb`` and ``final.def``, extracts ``final.spef`` and
+       reports timing (``flow/eco/final.tcl``)
+   * - ``gds``
+     - streams ``final.gds`` with the bank's recipe
+
+Finding the cones
+~~~~~~~~~~~~~~~~~
+
+Gate and net names of the new netlist have nothing to do with the
+database's, but register and macro names match. ``cones.py`` therefore
+compares functions, not names. Both netlists are dumped through OpenROAD
+(``flow/eco/dump.tcl``) so that their names are escaped alike, and every net
+of both is simulated on 16,384 patterns of the same leaves (ports, register
+outputs and macro outputs). A net of the new netlist with the same values as
+a database net needs no new logic. Each block of 64 patterns has its own
+share of ones at every leaf, from 2% to 98%. With even shares only, the
+scrub condition (no uncorrectable lane in 16) never occurred, so the load
+of buffer entry 0 looked unchanged.
+
+A register, clock-gate or macro input whose function differs is a changed
+endpoint. The script copies its cone from the new netlist down to nets that
+the database already has. Among equal nets it takes the one nearest the
+endpoint's old cone, so that the hold buffers there keep their work, and
+otherwise the one nearest its root behind the port buffer. An AND2 that only
+feeds an AO21 is merged into an AO22, which halves the multiplexer in front
+of the input register. Run against the frozen netlist, the script finds no
+changed endpoint, which is how we checked the matching itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - changed endpoints
+     - count
+   * - ``write_data`` and ``write_row`` (input register)
+     - 520
+   * - entry code bits with the injection
+     - 96
+   * - ``g_drain[*].select``
+     - 16
+   * - ``entry_valid[0]``, enables of ``u_write_gate`` and entry 0's gate
+     - 3
+
+The patch adds 620 cells (513 AO22) and removes 76.
+
+Status
+~~~~~~
+
+The patched database, before routing, passed sign-off's ``equiv`` and
+``frozen``. The routed ECO is not finished. The first route left the 615 new
+nets unrouted, because an incremental global route makes guides only for
+nets changed in its own session, and the second stopped on DRT-1231. It also
+misses the 320 ps slew limit at SS by 8.7 ps on the ``write_valid``
+register's output net, whose signed-off SPEF entry hid the new loads from
+the repair. ``runs/2026-12-21-prf_bank-eco.rst`` has the figures.

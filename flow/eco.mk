@@ -1,11 +1,12 @@
-# Scrub-on-read ECO of the bank partition: the patched sources and their function checks
+# Scrub-on-read ECO of the bank partition: the patched sources, their function
+# checks, the patched bank's synthesis and the ECO on the signed-off database
 
 ECO_SOURCE := build/eco/src
 ECO_PATCHES := eco/scrub_on_read.patch eco/scrub_on_read_bench.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv doc/*.rst)) $(ECO_PATCHES) flow/eco.mk
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: eco-source eco-function
+.PHONY: eco-source eco-function eco-synth eco-gds eco-signoff
 
 # The copy is rebuilt when the hash of its inputs changes. Every patch is tried
 # with --dry-run first, so a patch that does not apply leaves no half-patched copy.
@@ -28,3 +29,17 @@ eco-source:
 
 eco-function: eco-source
 	signoff run signoff/prf_bank_eco.toml -j 4 --only lock,design,bench --out $(SIGNOFF_OUT)/eco.prf_bank.function
+
+# The patched RTL through the bank's own synthesis settings, into
+# build/flow/prf_bank_eco/synth.v
+eco-synth: eco-source
+	$(MAKE) -f flow/common/level.mk LEVEL=prf_bank VARIANT=eco NUM_CORES=4 FLOW_RTL=$(CURDIR)/$(ECO_SOURCE)/rtl synth
+
+# The ECO starts from the bank's database as it stands. make signoff builds
+# that first (prf_bank-gds), and a checkout without it gets it here.
+eco-gds: eco-synth
+	test -f build/flow/prf_bank/final.odb || $(MAKE) prf_bank-final
+	$(MAKE) -f flow/eco/layout.mk NUM_CORES=4 gds
+
+eco-signoff:
+	signoff run signoff/prf_bank_eco.toml -j 4

@@ -51,10 +51,20 @@ The first route ran ``global_route -start_incremental`` and
 The router reported no violation after 54 minutes, but sign-off then found
 615 nets open, every one of them a net of the patch. The incremental global
 route had made guides only for nets changed inside its own session, and the
-router leaves a net without guides alone. The script now routes every net
-globally after the repair, and the router keeps the wires that are left.
-The first route's extraction missed those 615 nets, so its slack does not
-count.
+router leaves a net without guides alone. That run's flow report
+(setup +43.5 ps at SS, hold +10.3 ps at FF) left those nets without
+parasitics and does not count.
+
+The second route ran a global route of every net after the repair
+(``-allow_congestion``, no overflow report written) and kept the other
+wires. Repair gave the same moves (21 buffers, 2 resized cells, 18 hold
+buffers). The router stopped 58 minutes in, in its third pass with 206
+violations, on DRT-1231::
+
+   [ERROR DRT-1231] Pin u_write_buffer.g_entry\[2\].code\[196\]$_DFF_P_/SE does not have access point
+
+``route.tcl`` now takes the wires off the nets that DRT-1231 names and runs
+the router again, but that retry has not run yet.
 
 Results
 -------
@@ -65,27 +75,51 @@ Results
 
    * - figure
      - signed-off bank
-     - after the ECO
-   * - setup WNS at SS, flow report
+     - ECO, after repair (estimate)
+   * - setup WNS at SS
      - +45.4 ps
-     - RESULT
-   * - hold WNS at SS and FF, flow report
+     - +45.4 ps
+   * - hold WNS at SS and FF
      - +21.4 ps, +10.3 ps
-     - RESULT
-   * - router violations
-     - 0
-     - RESULT
-   * - cells added, removed, moved
+     - +21.4 ps, +12.0 ps
+   * - cells added and removed
      - 
-     - RESULT
-   * - unmoved share
+     - 659 and 76 (620 of the patch, 21 repair and 18 hold buffers)
+   * - existing cells moved
      - 
-     - RESULT
-   * - signal wire
-     - 237,150 um
-     - RESULT
+     - none in legalization, 2 resized
 
-Failed or not checked
----------------------
+Before the repair, the estimate read -1,290 ps at SS. With none of the start's
+cells moved and 76 removed, the unmoved share would be 1 - 76 / 24,754 =
+0.997, if the router moves none.
 
-RESULT
+Sign-off of the first route
+---------------------------
+
+``make eco-signoff`` ran on the first route and was stopped after 8 minutes,
+once the opens were clear. Passed: lock, placement, grid, size (14,756 of
+38,000 cells), structure, frozen (ports, pins, pin order, outline), design,
+macros, slack and corners. Failed:
+
+- ``lvs`` and ``routing``: 615 nets open, all new (for example ``eco_3_Y``).
+- ``parasitics``: the same 615 nets without parasitics at SS, TT and FF.
+- ``electrical``: 12 pins over the 320 ps slew limit at SS in both modes,
+  all on the ``write_valid`` register's output net, which the patch loads
+  with 12 pins. The worst is ``_12652_/B`` at 328.7 ps. The placement
+  estimate reads that net at 318 ps, but the repair reads it from the
+  signed-off SPEF, whose entry lacks the new pins (162 ps), so
+  ``repair_design -slew_margin 5`` did not reach it. The second route has
+  the same repair.
+
+Not run: drc, gatesim, equiv and rtl on the routed database, power, ir,
+crossings, clocks, sdc, constrained, exceptions, bench, coverage, mutants,
+goals and record. ``equiv`` and ``frozen`` passed on the patched database
+before routing.
+
+Next steps
+----------
+
+The nets whose pins changed must be dropped from the SPEF read before repair
+(or re-estimated), so that repair sees the ``write_valid`` net's slew. The
+route then needs the DRT-1231 retry, about an hour at four threads, and a
+whole sign-off run.

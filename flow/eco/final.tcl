@@ -1,0 +1,34 @@
+# Final database and DEF of the ECO, then timing on extracted parasitics
+set previous_stage route
+source $::env(FLOW_COMMON)/open.tcl
+set reports $out/reports
+file mkdir $reports
+
+global_connect
+write_db $out/final.odb
+write_def $out/final.def
+
+set ::flow_scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/final_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/final_hold_fast.rpt
+report_checks -path_delay min -scenes slow -group_path_count 10 -digits 1 > $reports/final_hold_slow.rpt
+set channel [open $reports/final_summary.rpt w]
+foreach corner {slow fast} {
+  puts $channel [format "%s: setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+}
+close $channel
+puts [exec cat $reports/final_summary.rpt]
