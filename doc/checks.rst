@@ -224,22 +224,22 @@ Scan shift at 10 ns:
      - 8 of 8
      - 341 to 342
      - PASS
-   * - ``prf_top`` with its partitions (placed top)
+   * - ``prf_top`` with its partitions (globally routed top)
      - 27,481
-     - 56 of 56, in the corrected copy
+     - 56 of 56
      - 341 to 622 (the top's own 621 to 622)
-     - FAIL
+     - PASS
 
-The placed top's netlist fails on two faults that OpenROAD's Verilog writer
-brings out. 282 of its instances have the names of the nets they drive: the
-scan enable buffers (``scan_enable_branch_0`` to ``_15`` and
-``scan_enable_leaf_0`` to ``_255``) and ten repeaters (``around_0`` to
-``around_9``). And the ports ``scan_out[40]`` to ``scan_out[55]`` have two
-drivers in the netlist: the chain's port buffer, and a buffer behind the tie
-cell of the RTL's constant, which stitching left in place on a net named
-after the port. With the instances renamed and the second drivers left open
-in the simulator's copy, all 56 chains flush and every one of the 27,481
-flops is passed once, so the chains are right in the database.
+The top was checked on its globally routed database of commit ``fb13dd7``
+(``make check-scan-prf_top CHECK_TOP_ODB=build/prf_top/groute.odb``), since
+it has no detail-routed one yet. The placed top of the first pass failed
+this check on two faults that OpenROAD's Verilog writer brought out: 282
+instances had the names of the nets they drove, and ``scan_out[40]`` to
+``scan_out[55]`` had a second driver, a buffer behind the RTL's tie cell
+that stitching had left on a net named after the port. The flow's buffers
+now drive nets of their own names, and stitching removes the cells that
+drove only the old scan output net. The names and drivers checks pass, and
+every one of the 27,481 flops is passed once.
 
 Four-state reset of the RTL, with ``rst_n`` released at cycle 8: every
 handshake output (``iss_ready``, ``iss_rsp_valid``, ``rr0_valid`` to
