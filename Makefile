@@ -44,7 +44,8 @@ ci-floorplan:
 
 # Sign-off from a clean checkout: every level to GDS with the partitions'
 # views, the command at every level (the top's after the partitions', whose
-# reports its levels check reads), then the own checks and flat timing. It
+# reports its levels check reads), the scrub-on-read ECO on the bank's
+# database and its own sign-off, then the own checks and flat timing. It
 # takes hours and runs outside CI. Every part runs even when one fails.
 .PHONY: signoff signoff-build signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
 signoff:
@@ -52,6 +53,7 @@ signoff:
 	status=0; \
 	$(MAKE) -j2 -k signoff-prf_bank signoff-prf_rename || status=1; \
 	$(MAKE) signoff-prf_top || status=1; \
+	{ $(MAKE) eco-gds && $(MAKE) eco-signoff; } || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 

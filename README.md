@@ -16,7 +16,7 @@ OPEN on one listed item (5 pins over the slew limit). The top has been taken
 through global route; its first detailed route stopped in pin access, the
 floorplan has been corrected for it, and the top has no routed database,
 GDS or sign-off run yet. The scrub-on-read ECO has its RTL and bench patches
-and passes the bench on a patched copy; its layout script is not landed.
+and passes the bench on a patched copy; its layout is not finished.
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -25,8 +25,10 @@ a report, a review or a failing test.
 Bank figures come from the tree of commit `bd51573`, rename figures from
 commit `fb13dd7` (sign-off runs in `runs/signoff.csv`), top figures from
 commit `fb13dd7` with the global route stage of `f33b8d9`, through the runs
-named; each run record gives its own commit. Every timing and power figure
-rests on the SRAMs' typical-only views, so they are estimates.
+named; each run record gives its own commit. The bank's repair stage, run
+again with the repair script of `fb13dd7`, gave a database identical byte
+for byte to the signed-off one. Every timing and power figure rests on the
+SRAMs' typical-only views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,9 +78,12 @@ Open, each with its figure in `signoff/pending`:
   setup and -8.6 ps hold (FF) after repair, with 78 ps of clock skew after
   the tree, and the north strip's clock nets read up to 100 ps slower on
   the router's estimate than on the placement's.
-- The scrub-on-read ECO (`doc/eco.rst`) has no layout yet: its sign-off
+- The scrub-on-read ECO (`doc/eco.rst`) has no finished layout. Its sign-off
   configuration (`signoff/prf_bank_eco.toml`) passes lock, design, bench,
-  mutants and coverage on the patched copy (`make eco-function`).
+  mutants and coverage on the patched copy (`make eco-function`), and the
+  patched database passes `equiv` and `frozen` before routing. Its layout
+  scripts (`flow/eco/`, `make eco-gds`) have not yet given a routed
+  database without opens (`runs/2026-12-21-prf_bank-eco.rst`).
 - The rename partition has no clock gates on its wide registers.
 - The operand latency bound holds for traffic with at most one access per
   bank per cycle counted at the bank. A burst of writebacks into a bank that
@@ -125,7 +130,8 @@ checks, the early sign-off of every level, and the floorplan check
 fresh clone, and 46 minutes with flow runs beside it.
 
 `make signoff` rebuilds every level to GDS from a clean checkout, runs the
-`signoff` command at every level and then the project's own checks
+`signoff` command at every level, builds and signs off the scrub-on-read ECO,
+and then runs the project's own checks
 (`make checks`) and flat timing (`make flat`). It takes hours and runs outside
 CI. Other targets: `make partitions-gds`, `make partition-views`,
 `make top-partition-views`, `make top-groute TOP_PARTITION_VIEWS=1`,
