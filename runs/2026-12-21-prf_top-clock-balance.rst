@@ -155,3 +155,43 @@ Not checked
 No top database has been detail-routed from this tree, so the top still
 has no GDS, sign-off run or flat timing. The FF figures of the balance at
 global route rest on the router's estimate, not on extracted parasitics.
+
+Run from the corrected floorplan
+--------------------------------
+
+The top ran again from its floorplan on the tree of ``c4b0a67`` (stages at
+four threads). Pin access now found every partition pin, with no pin off the
+routing grid. The clock tree came out worse than in the run before it: 175
+ps of skew at SS, from a tail of about a hundred south registers up to 694
+ps, which the second balance pass left, while setup after the tree was
+-22.5 ps with ``scan_en`` low. At global route the repair reached -5.1 ps of
+hold inside its incremental route, but the stage's own report after the
+route closed gave -47.7 ps at FF and -128.9 ps of setup at SS (four
+endpoints, the partitions' ``scan_in`` pins fed from the south strip's
+ports).
+
+.. list-table:: Tree of ``c4b0a67``
+   :header-rows: 1
+
+   * - stage
+     - setup SS, scan_en low (ps)
+     - hold FF (ps)
+     - skew SS (ps)
+   * - clock tree
+     - -22.5
+     - -2.7
+     - 175.1
+   * - global route, before repair
+     - -101.7
+     - -48.2
+     - 
+   * - global route, after repair (767 hold buffers)
+     - -128.9
+     - -47.7
+     - 
+
+Detailed routing started at 23:33 and was still running after more than 80
+minutes at four threads when this record was written. The global route
+stage's figures after repair disagree with the repair's own last iteration,
+which the next pass has to explain before the top is repaired on its routed
+database.

@@ -73,11 +73,13 @@ Open, each with its figure in `signoff/pending`:
   342.0 ps), on a map write-data net driven from 118 um away.
 - The top has no detail-routed database, GDS, sign-off run or flat timing.
   Its first detailed route found no access to one M4 side pin of each
-  partition (the blocks stood half a track off the top's M4 tracks), and the
-  floorplan now puts them on the tracks. At global route it was at -48.3 ps
-  setup and -8.6 ps hold (FF) after repair, with 78 ps of clock skew after
-  the tree, and the north strip's clock nets read up to 100 ps slower on
-  the router's estimate than on the placement's.
+  partition (the blocks stood half a track off the top's M4 tracks). With
+  the floorplan corrected, pin access passed and detailed routing was still
+  running at the end of the session. At global route it was at -48.3 ps
+  setup and -8.6 ps hold (FF) after repair in the run before the correction
+  and -128.9 ps and -47.7 ps in the run after it, with 78 and 175 ps of
+  clock skew after the tree. The north strip's clock nets read up to 100 ps
+  slower on the router's estimate than on the placement's.
 - The scrub-on-read ECO (`doc/eco.rst`) has no finished layout. Its sign-off
   configuration (`signoff/prf_bank_eco.toml`) passes lock, design, bench,
   mutants and coverage on the patched copy (`make eco-function`), and the
