@@ -375,8 +375,9 @@ changes:
        (``flow/eco/patch.tcl``)
    * - ``route``
      - repairs slew, capacitance, setup and hold with the margins of the
-       bank's own repair stage, then routes the nets whose pins changed or
-       moved (``flow/eco/route.tcl``)
+       bank's own repair stage, with the nets whose pins changed timed on
+       the placement estimate, then routes every signal net again on new
+       guides (``flow/eco/route.tcl``)
    * - ``final``
      - writes ``final.odb`` and ``final.def``, extracts ``final.spef`` and
        reports timing (``flow/eco/final.tcl``)
@@ -426,10 +427,13 @@ The patch adds 620 cells (513 AO22) and removes 76.
 Status
 ~~~~~~
 
-The patched database, before routing, passed sign-off's ``equiv`` and
-``frozen``. The routed ECO is not finished. The first route left the 615 new
-nets unrouted, because an incremental global route makes guides only for
-nets changed in its own session, and the second stopped on DRT-1231. It also
-misses the 320 ps slew limit at SS by 8.7 ps on the ``write_valid``
-register's output net, whose signed-off SPEF entry hid the new loads from
-the repair. ``runs/2026-12-21-prf_bank-eco.rst`` has the figures.
+The ECO is routed but not signed off. The third route, with the changed
+nets timed on the placement estimate and every signal net routed again,
+finished with no router violation and no antenna violation, and sign-off
+ended in ``SIGNOFF FAIL``. Its one miss is slew at SS: four pins on the
+net from the ``head_valid`` register's ``QN`` to its new load ``eco_93``,
+about 110 um away, read up to 385.9 ps against 320 ps. Repair did not reach
+that net on its placement estimate. The flow report gives setup +28.4 ps at
+SS and hold +2.8 ps at FF. The other failed check is ``record``, because no
+run with ``--record`` has been made. ``runs/2026-12-21-prf_bank-eco.rst`` has the
+figures and the earlier attempts.

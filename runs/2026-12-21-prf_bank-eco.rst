@@ -108,17 +108,24 @@ Sign-off of the third route
 ---------------------------
 
 ``make eco-signoff`` (``signoff run signoff/prf_bank_eco.toml -j 4``,
-into ``build/signoff/prf_bank_eco``) ended in SIGNOFF_VERDICT.
+into ``build/signoff/prf_bank_eco``) ended in ``SIGNOFF FAIL`` after 32
+minutes, with 28 checks passed, among them frozen, lvs, routing, drc, equiv,
+rtl, gatesim, slack, ir and goals. The
+goal gives an unmoved share of 0.99685, and sign-off's timing reads setup
++97.4 ps and hold +2.8 ps. Two checks failed:
 
-SIGNOFF_DETAILS
+- ``electrical``: 4 pins over the 320 ps slew limit at SS, in both modes,
+  worst ``eco_93/A2`` at 385.9 ps.
+- ``record``: ``runs/signoff.csv`` has no row for ``prf_bank_eco``, because
+  that row comes only from a run with ``--record``, which was not made.
 
 The ``write_valid`` net is no longer among the misses. The four pins over
 the limit are all on one net, ``_00029_``, driven by the ``QN`` of
 ``u_read_pipeline.head_valid`` (an SDFHx1 at 45, 31 um). The patch gave it a
-new load, ``eco_93/A2``, placed beside the write buffer at 52, 137 um, so the
-net now spans about 110 um. Repair did not buffer it, so its placement estimate
-stayed under the 304 ps target of the 5% margin, but extraction reads it at 350 ps at the driver and
-386 ps at ``eco_93/A2``::
+new load, ``eco_93/A2``, placed at 52, 137 um, so the net now spans about
+110 um. Repair did not buffer it, so its placement estimate was under the
+304 ps target of the 5% margin, but extraction reads it at 350 ps at the
+driver and 386 ps at ``eco_93/A2``::
 
    eco_93/A2                               0.320000    0.385918   -0.065918 (VIOLATED)
    place2713/A                             0.320000    0.369136   -0.049136 (VIOLATED)

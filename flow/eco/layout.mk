@@ -59,7 +59,7 @@ $(OUT)/patch.odb: $(OUT)/patch.hash
 	$(OPENROAD) -log $(OUT)/patch.log flow/eco/patch.tcl
 
 $(OUT)/route.odb: $(OUT)/route.hash
-	ECO_ROUTE_LOG=$(OUT)/route.log $(OPENROAD) -log $(OUT)/route.log flow/eco/route.tcl
+	$(OPENROAD) -log $(OUT)/route.log flow/eco/route.tcl
 
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(OPENROAD) -log $(OUT)/final.log flow/eco/final.tcl

@@ -25,12 +25,48 @@ proc summary {file} {
   puts [exec cat $file]
 }
 
+# Nets whose pins changed or moved since the start
+set start_keys [dict create]
+set channel [open $out/start_nets.tsv]
+while {[gets $channel line] >= 0} {
+  lassign [split $line "\t"] name key
+  dict set start_keys $name $key
+}
+close $channel
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_keys $name] || [dict get $start_keys $name] ne [net_pins_key $net]} {
+    lappend changed $name
+  }
+}
+
 # Parasitics: the signed-off extraction, and a placement estimate for the
-# new nets
+# changed nets
+# The start's SPEF entry of a changed net lacks its new pins (the write_valid
+# net read 162 ps there, 318 ps on the estimate), so those nets go back to the
+# estimate after the SPEF is read.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/start.spef
 }
+set missing 0
+foreach name $changed {
+  set net [sta::find_net $name]
+  if {$net eq "NULL"} {
+    incr missing
+    continue
+  }
+  est::estimate_parasitic_net $net
+}
+if {$missing > 0} {
+  error "eco: $missing changed nets not found in timing"
+}
+puts "eco: [llength $changed] changed nets on the placement estimate"
+report_check_types -max_slew -max_capacitance -violators
 summary $reports/eco_before.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $reports/eco_before_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/eco_before_hold.rpt
@@ -41,10 +77,8 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# The placement estimate read the new write_valid net at 318 ps at SS, and
-# extraction at 329 ps against the limit of 320, hence the margin. Note that
-# a net whose pins changed keeps its signed-off SPEF entry, which lacks the
-# new pins and read that net at 162 ps, so the margin does not reach it yet.
+# Extraction read the write_valid net 3.5% above its placement estimate
+# (329 ps for 318), so the margin keeps such nets under 320 ps once routed.
 repair_design -slew_margin 5
 repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 10 \
   -skip_buffer_removal -skip_gate_cloning -verbose
@@ -76,26 +110,19 @@ check_placement -verbose
 puts "eco: $resized cells resized in repair"
 summary $reports/eco_repaired.rpt
 
-# Wires of the nets whose pins changed or moved since the start
-set start_keys [dict create]
-set channel [open $out/start_nets.tsv]
-while {[gets $channel line] >= 0} {
-  lassign [split $line "\t"] name key
-  dict set start_keys $name $key
-}
-close $channel
-set rerouted 0
+# Wires
+# Every signal net loses its wires and is routed on the new guides. Kept wires
+# saved no time here (the router's first pass took 21 minutes with them, 23 on
+# the empty bank), and a pin of a net with kept wires can lack an access
+# point when the router rips that net up (DRT-1231).
+set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $start_keys $name] || [dict get $start_keys $name] ne [net_pins_key $net]} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr unrouted
   }
 }
-puts "eco: $rerouted routed nets lose their wires"
+puts "eco: $unrouted routed nets lose their wires"
 
 # Guides for every net. The incremental global route covers only the nets
 # changed in its own session, and the router leaves a net without guides
@@ -116,23 +143,36 @@ filler_placement $fill_cells
 check_placement
 global_connect
 
-# The router stopped once on DRT-1231, a pin without an access point, on the
-# scan enable of an entry flop that the ECO did not touch. The nets of the
-# pins that it names lose their wires too, and it runs again.
+# Router
+# On DRT-1231 the nets of the named pins lose their wires and the router runs
+# again. The pins are read from the router's own output, because the Tcl
+# error carries only the message id and the log file is not flushed yet.
 set tries 0
-while {[catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} {
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   if {![string match *DRT-1231* $message] || [incr tries] > 3} {
     error $message
   }
-  set channel [open $::env(ECO_ROUTE_LOG)]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\w+) does not have} [read $channel]]
-  close $channel
-  foreach {- inst_name pin} $pins {
-    set net [[[$block findInst $inst_name] findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
+  set cleared 0
+  foreach {- inst_name pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\w+) does not have} $output] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $inst_name/$pin, which is not in the database"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
       puts "eco: [$net getName] loses its wires after DRT-1231"
     }
+  }
+  if {$cleared == 0} {
+    error "eco: DRT-1231 on pins whose nets have no wires, so a retry would stop the same way"
   }
 }
 check_antennas -report_file $reports/eco_antenna.rpt
