@@ -15,8 +15,8 @@ is signed off (SIGNOFF PASS). The rename partition's whole sign-off run is
 OPEN on one listed item (5 pins over the slew limit). The top has been taken
 through global route; its first detailed route stopped in pin access, the
 floorplan has been corrected for it, and the top has no routed database,
-GDS or sign-off run yet. The scrub-on-read ECO has its RTL and bench patches
-and passes the bench on a patched copy; its layout is not finished.
+GDS or sign-off run yet. The scrub-on-read ECO is routed on the signed-off bank, and its own
+sign-off run is open on 4 slew pins.
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -80,12 +80,14 @@ Open, each with its figure in `signoff/pending`:
   and -128.9 ps and -47.7 ps in the run after it, with 78 and 175 ps of
   clock skew after the tree. The north strip's clock nets read up to 100 ps
   slower on the router's estimate than on the placement's.
-- The scrub-on-read ECO (`doc/eco.rst`) has no finished layout. Its sign-off
-  configuration (`signoff/prf_bank_eco.toml`) passes lock, design, bench,
-  mutants and coverage on the patched copy (`make eco-function`), and the
-  patched database passes `equiv` and `frozen` before routing. Its layout
-  scripts (`flow/eco/`, `make eco-gds`) have not yet given a routed
-  database without opens (`runs/2026-12-21-prf_bank-eco.rst`).
+- The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) is routed on the
+  signed-off bank with 620 cells added, 76 removed and 99.7% of instances
+  unmoved. Its own sign-off run (`signoff/prf_bank_eco.toml`) passes 28
+  checks, equivalence, frozen placement, routing, DRC, LVS and drop among
+  them, with +97.4 ps setup and +2.8 ps hold. It is open on 4 pins over the
+  slew limit at SS (worst 385.9 ps), on a net to which the patch added a
+  load 110 um away (`runs/2026-12-21-prf_bank-eco.rst`). Flat timing with
+  the ECO bank has not been run.
 - The rename partition has no clock gates on its wide registers.
 - The operand latency bound holds for traffic with at most one access per
   bank per cycle counted at the bank. A burst of writebacks into a bank that
