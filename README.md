@@ -16,7 +16,7 @@ OPEN on one listed item (5 pins over the slew limit). The top has been taken
 through global route; its first detailed route stopped in pin access, the
 floorplan has been corrected for it, and the top has no routed database,
 GDS or sign-off run yet. The scrub-on-read ECO is routed on the
-signed-off bank, and its own sign-off run is open on 4 slew pins. The RTL
+signed-off bank, and its own whole sign-off run is OPEN on 4 slew pins. The RTL
 is frozen at commit `81752ab`: later RTL changes need a reason from a
 report, a review or a failing test.
 
