@@ -14,6 +14,15 @@ set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 set clock_buffer BUFx12_ASAP7_75t_$vt_tag
 set scale [$block getDbUnitsPerMicron]
 
+# Clock wire estimate
+# The global router reads the top's clock nets slower than the M5 estimate:
+# 18% more wire capacitance, with pin access on M2 and M3. On the tree of the
+# run before, registers came out 41 ps later at SS on its estimate. M5 with
+# 1.3 times its resistance and 1.1 times its capacitance came nearest over
+# the 9,950 registers (-3.9 ps mean, 22.8 ps rms), so the tree is built and
+# balanced on that.
+set_wire_rc -clock -resistance [expr {1.3 * 1.93005E-02}] -capacitance [expr {1.1 * 1.71593E-01}]
+
 # Floorplan by query
 proc box_of {name} {
   set box [[[ord::get_db_block] findInst $name] getBBox]
@@ -31,6 +40,34 @@ proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# Clock gates at their registers
+# A gate that placement left away from its registers drives a long first
+# wire of its own tree: gen_queue[1]'s head gate reached its first buffer
+# 169 ps after its clock pin. Each gate goes to the centre of its registers.
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "cts: $moved clock gates at the centre of their registers"
 
 # Clock sinks
 # Every sink comes off clk. Register and clock-gate pins north of the banks
@@ -112,6 +149,37 @@ balance_tree
 set balance_tag second_
 balance_tree
 
+
+# Clock nets by type
+# The builder leaves its nets typed as signals, and the repair's moves led
+# one leaf net round a bank through two data buffers (82 ps each).
+set queue [list $clock_net]
+set typed 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+    incr typed
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set output [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$output ne "NULL"} {
+      lappend queue $output
+    }
+  }
+}
+puts "cts: $typed clock nets typed as clock"
 
 # Legal placement of the tree
 move_out_of_partitions $block

@@ -30,7 +30,7 @@ timing_summary $reports/groute_before_repair.rpt
 # routed database. Setup is repaired with scan_en low, hold with it free.
 if {[needs_repair]} {
   global_route -start_incremental
-  repair_design
+  repair_design -max_wire_length $::max_wire
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -max_buffer_percent 50
   unset_case_analysis [get_ports scan_en]

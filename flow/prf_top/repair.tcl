@@ -1,11 +1,18 @@
 # Repair passes and the timing reports of a stage
+
+# Repeaters on long nets, in um. The scan inputs run 300 um from the south
+# strip to the banks' north edges, and unrepeated they took 248 ps at SS of
+# the 590 ps that the functional budget leaves them. Repeated every 100 um,
+# a wire on M7 takes about 37 ps per 100 um (make wire-delay).
+set max_wire 100
+
 # Inside an incremental global route the estimate is left to the router.
 proc repair_pass {{estimate -placement}} {
   set block [ord::get_db_block]
   if {$estimate ne ""} {
     estimate_parasitics $estimate
   }
-  repair_design
+  repair_design -max_wire_length $::max_wire
   if {$estimate ne ""} {
     estimate_parasitics $estimate
   }

@@ -52,7 +52,7 @@ export FLOW_LEVEL_DIR := $(PRF_ROOT)/flow/prf_top
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
 .PHONY: synth floorplan blocks pins pdn global_place place congestion picture check check-failure \
-  cts groute route final gds image FORCE
+  cts groute route eco final gds image FORCE
 synth: $(OUT)/synth.v
 floorplan: $(OUT)/floorplan.odb
 blocks: $(OUT)/blocks.odb
@@ -64,6 +64,7 @@ congestion: $(OUT)/congestion_place.rpt
 cts: $(OUT)/cts.odb
 groute: $(OUT)/groute.odb
 route: $(OUT)/route.odb
+eco: $(OUT)/eco.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 image: doc/images/prf_top_routed.png
@@ -118,6 +119,7 @@ STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_rep
   $(REPAIR_INPUTS)
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
+STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/route.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl $(SDC_FILE) $(VIEW_INPUTS)
 STAGE_INPUTS_gds := $(OUT)/final.odb $(TOP_PARTITION_GDS) $(ADDITIONAL_LEFS)
@@ -136,6 +138,7 @@ $(OUT)/congestion.hash: $(OUT)/place.odb
 $(OUT)/cts.hash: $(OUT)/place.odb
 $(OUT)/groute.hash: $(OUT)/cts.odb
 $(OUT)/route.hash: $(OUT)/groute.odb
+$(OUT)/eco.hash: $(OUT)/route.odb
 $(OUT)/final.hash: $(OUT)/route.odb
 $(OUT)/gds.hash $(OUT)/image.hash: $(OUT)/final.odb
 
