@@ -66,7 +66,7 @@ signoff-build:
 signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
 	signoff run signoff/$*.toml -j 4
 
-signoff-scripts: checks flat
+signoff-scripts: checks flat flat-eco
 
 function:
 	for level in $(LEVELS); do \

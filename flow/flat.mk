@@ -1,5 +1,6 @@
 # Flat timing across the levels, and the hand-off views
 #   make flat             routed top and partitions, func and shift at slow and fast, each partition alone
+#   make flat-eco         the same with the scrub-on-read bank in all four placements
 #   make flat-dev         placed top with estimated parasitics and an ideal top clock, never a pass
 #   make flat-failure     the check on a missing SPEF and on a tightened clock, both must fail
 #   make handoff          views of every level into build/handoff/<level>/
@@ -28,10 +29,14 @@ FLAT_ENV = NUM_CORES=4 FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
 FLAT_DEV_ENV = $(FLAT_ENV) FLAT_TOP_ODB=$(FLAT_DEV_TOP_ODB) FLAT_TOP_SPEF=$(FLAT_ESTIMATE_SPEF) \
   FLAT_IDEAL_TOP_CLOCK=1 FLAT_UNANNOTATED_LIMIT=400
 
-.PHONY: flat flat-dev flat-failure handoff handoff-collect
+.PHONY: flat flat-eco flat-dev flat-failure handoff handoff-collect
 
 flat:
 	$(FLAT_ENV) FLAT_RUN=build/flat/routed bash flow/flat/run.sh
+
+flat-eco:
+	$(FLAT_ENV) FLAT_BANK_ODB=build/eco/prf_bank/final.odb FLAT_BANK_SPEF=build/eco/prf_bank/final.spef \
+	  FLAT_RUN=build/flat/eco bash flow/flat/run.sh
 
 flat-dev: $(FLAT_ESTIMATE_SPEF)
 	$(FLAT_DEV_ENV) FLAT_DEVELOPMENT=1 FLAT_RUN=build/flat/dev bash flow/flat/run.sh

@@ -46,3 +46,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 top gate clones and balance twice,fb13dd7,prf_top,groute,-48.3,-149,-8.6,0,,,46219,98 gate clones; tree skew 78.1 ps SS and 4325 hold buffers; global route repaired with 1112 hold buffers; detailed route stopped in pin access (DRT-0073 on side pins half a track off)
 2026-12-21 bank scrub-on-read ECO,uncommitted,prf_bank,final,28.4,0,2.8,,0,3423,,every signal net routed again after repair with changed nets on the placement estimate; SIGNOFF FAIL with 28 passed: electrical (4 pins at SS on the head_valid QN net to eco_93; worst 385.9 ps) and record; unmoved share 0.99685; sign-off setup +97.4 ps
 2026-12-21 ECO sign-off,1d54b2a,prf_bank_eco,final,97.4,0,2.8,0,0,,,signoff run -j 6 --record: SIGNOFF OPEN with 28 passed; open electrical (4 pins over 320 ps at SS, worst 385.9 ps); unmoved share 0.997
+2026-12-22 top clock estimate and long nets,2ae8ba2,prf_top,groute,-20.3,-53,-14.4,0,,,,tree on the router's clock estimate (M5 at 1.3 R and 1.1 C); skew 199.0 ps SS after the tree; 1653 repeaters and 2473 hold buffers at global route; detailed route started at eight threads (28104 violations after its first pass)
+2026-12-22 ECO repeaters on changed nets,2ae8ba2,prf_bank_eco,final,109.6,0,-6.3,0,0,3425,,SIGNOFF FAIL with 27 passed: slack (hold -6.3 ps FF at macro data pins) and electrical (19 pins at 327.9 ps on a scan enable leaf); head_valid net fixed; change taken back

@@ -83,19 +83,6 @@ repair_design -slew_margin 5
 repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 10 \
   -skip_buffer_removal -skip_gate_cloning -verbose
 
-# Changed nets, repeated
-# Extraction read the head_valid net 27% over its estimate (385.9 ps at a load
-# 110 um from its driver, where the estimate stayed under 304 ps), so every
-# changed net longer than 60 um gets repeaters whatever its estimated slew.
-set before [llength [$block getInsts]]
-foreach name $changed {
-  set net [sta::find_net $name]
-  if {$net ne "NULL"} {
-    rsz::repair_net_cmd $net [sta::distance_ui_sta 60] 0 0
-  }
-}
-puts "eco: [expr {[llength [$block getInsts]] - $before}] repeaters on changed nets"
-
 # Unchanged cells are held in legalization, so only new and resized ones move.
 set held {}
 set resized 0
