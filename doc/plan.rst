@@ -263,6 +263,13 @@ centre line with a branch to each partition's clock pin at the centre of its
 north edge. Each partition builds its own tree, and the top balances its own
 registers against the partitions' latencies from their timing views.
 
+The top's tree is built and balanced on a clock wire estimate that matches
+its global route. The router reads the top's clock nets with about 18% more
+capacitance than a plain M5 wire, since each one reaches its pins through M2
+and M3, so the tree is timed with 1.3 times M5's resistance and 1.1 times its
+capacitance. Each clock gate is placed at the centre of its registers before
+the tree is built, and every net longer than 100 um gets repeaters.
+
 ``rst_n`` is registered once in the top, and every partition is reset from
 that register. The readies of the issue and writeback ports sample ``rst_n``
 directly, so they fall at the edge that captures the reset and rise only once
