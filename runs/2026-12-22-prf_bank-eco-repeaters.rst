@@ -52,3 +52,9 @@ The change was taken back, so that the ECO returns to the database of
 follows must not route unchanged nets again (the router has to keep the
 unchanged wires, which stopped on ``DRT-1231`` in the first ECO run), or
 must repair after the route on the ECO's own extraction.
+
+With the change taken back (commit ``add4638``), ``make eco-gds`` rebuilt the
+ECO database and ``signoff run signoff/prf_bank_eco.toml -j 4 --record``
+gave SIGNOFF OPEN again, 28 passed and electrical open, with every figure
+in ``runs/signoff.csv`` the same as before (hold +2.8 ps, setup +97.4 ps,
+unmoved share 0.99685).

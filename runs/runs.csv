@@ -48,3 +48,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-21 ECO sign-off,1d54b2a,prf_bank_eco,final,97.4,0,2.8,0,0,,,signoff run -j 6 --record: SIGNOFF OPEN with 28 passed; open electrical (4 pins over 320 ps at SS, worst 385.9 ps); unmoved share 0.997
 2026-12-22 top clock estimate and long nets,2ae8ba2,prf_top,groute,-20.3,-53,-14.4,0,,,,tree on the router's clock estimate (M5 at 1.3 R and 1.1 C); skew 199.0 ps SS after the tree; 1653 repeaters and 2473 hold buffers at global route; detailed route started at eight threads (28104 violations after its first pass)
 2026-12-22 ECO repeaters on changed nets,2ae8ba2,prf_bank_eco,final,109.6,0,-6.3,0,0,3425,,SIGNOFF FAIL with 27 passed: slack (hold -6.3 ps FF at macro data pins) and electrical (19 pins at 327.9 ps on a scan enable leaf); head_valid net fixed; change taken back
+2026-12-22 ECO rebuilt without the repeaters,add4638,prf_bank_eco,final,97.4,0,2.8,0,0,3423,,signoff run -j 4 --record: SIGNOFF OPEN with 28 passed; open electrical (4 pins over 320 ps at SS, worst 385.9 ps); figures as before
