@@ -87,5 +87,24 @@ the placement stage puts in to lead a data net round a bank, on clock nets:
 at 691 ps in the run before) and ``around_16`` and ``around_17`` behind
 ``gen_queue[1]``'s head gate. The placement stage ran them on the clock
 port's net and a gate's output before the tree existed, when those nets
-were still typed as signals. The fix (no clock net led round a bank) needs
-the top to run again from placement.
+were still typed as signals. ``move_out.tcl`` now leaves every net with a
+clock-pin load alone. Run on the global placement's database, the step led
+10 nets round a bank instead of 12, none of them a clock net. The top has
+not run again from placement with it.
+
+Detailed route
+--------------
+
+The detailed route (``flow/common/route.tcl``, eight threads) started at
+04:08 and was stopped by the end of the session in its third pass:
+
+.. code-block:: text
+
+   pass   violations at its end   time
+   0      28,104                  67 min
+   1       4,140                  88 min
+   2       3,640 at 40%           35 min so far
+
+The global route had no overflow (21% of the tracks used), so the
+violations are local. Their places were not seen, since the router writes
+its report only at the end.

@@ -150,6 +150,18 @@ proc pin_centre_um {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Before the tree, the clock port's net and the gates' outputs are still
+# typed as signals. Led round a bank, they kept two data buffers inside the
+# tree (12 registers 100 ps late).
+proc clock_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc route_around_partitions {block} {
   set scale [$block getDbUnitsPerMicron]
   set clearance [expr {round(($::env(TOP_BLOCK_HALO) + 0.5) * $scale)}]
@@ -165,7 +177,7 @@ proc route_around_partitions {block} {
   }
   set added 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ne "SIGNAL" || [clock_load $net]} {
       continue
     }
     set pins {}

@@ -15,9 +15,8 @@ is signed off (SIGNOFF PASS). The rename partition's whole sign-off run is
 OPEN on one listed item (5 pins over the slew limit). The top has been
 built again with its clock tree timed on the global router's clock wire
 estimate and its long nets repeated, and it reached global route at -20.3
-ps setup and -14.4 ps hold (FF). Its detailed route was still in its second
-pass at this commit, so the top has no routed database, GDS or sign-off run
-yet. The scrub-on-read ECO is routed on the signed-off bank, and its own
+ps setup and -14.4 ps hold (FF). Its detailed route did not finish within
+the session, so the top has no routed database, GDS or sign-off run yet. The scrub-on-read ECO is routed on the signed-off bank, and its own
 whole sign-off run is OPEN on 4 slew pins. The RTL is frozen at commit
 `81752ab`: later RTL changes need a reason from a report, a review or a
 failing test.
@@ -80,10 +79,12 @@ Open, each with its figure in `signoff/pending`:
   -14.4 ps hold (FF), where the run before was at -128.9 and -47.7 ps. The
   tree has 199 ps of skew at SS, from a tail of south registers, and two
   pairs of data buffers that the placement stage put on clock nets before
-  the tree existed. The detailed route, at eight threads, had 28,104
-  violations after its first pass (67 minutes) and was still running at
-  this commit. `make top-eco` repairs slew, setup and hold on the routed top
-  and routes it again, and has not been run.
+  the tree existed (fixed in the flow after that run, which has not been
+  repeated). The detailed route, at eight threads, went from 28,104
+  violations after its first pass to 4,140 after its second and was
+  stopped in its third by the end of the session. `make top-eco` repairs
+  slew, setup and hold on the routed top and routes it again, and has not
+  been run.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) is routed on the
   signed-off bank with 620 cells added, 76 removed and 99.7% of instances
   unmoved. Its own sign-off run (`signoff/prf_bank_eco.toml`) passes 28
