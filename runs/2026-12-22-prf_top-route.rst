@@ -96,15 +96,20 @@ Detailed route
 --------------
 
 The detailed route (``flow/common/route.tcl``, eight threads) started at
-04:08 and was stopped by the end of the session in its third pass:
+04:08 and was still running at the end of the session, with 13 violations
+left:
 
 .. code-block:: text
 
-   pass   violations at its end   time
-   0      28,104                  67 min
-   1       4,140                  88 min
-   2       3,640 at 40%           35 min so far
+   pass   violations at its end
+   0      28,104 (67 min)
+   1       4,140 (88 min)
+   2       3,302
+   3         117
+   4          22
+   5 to 8  16, 14, 13, 13
 
-The global route had no overflow (21% of the tracks used), so the
-violations are local. Their places were not seen, since the router writes
-its report only at the end.
+The global route had no overflow (21% of the tracks used). The places of
+the last violations were not seen, since the router writes its report only
+at the end. This database was built before the clock-net fix above, so the
+top runs again from placement in any case.

@@ -81,8 +81,8 @@ Open, each with its figure in `signoff/pending`:
   pairs of data buffers that the placement stage put on clock nets before
   the tree existed (fixed in the flow after that run, which has not been
   repeated). The detailed route, at eight threads, went from 28,104
-  violations after its first pass to 4,140 after its second and was
-  stopped in its third by the end of the session. `make top-eco` repairs
+  violations after its first pass to 13 after its ninth, more than five
+  hours in, and was stopped by the end of the session. `make top-eco` repairs
   slew, setup and hold on the routed top and routes it again, and has not
   been run.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) is routed on the
