@@ -31,40 +31,7 @@ if {![needs_repair] && $slew_violations == 0} {
   exit
 }
 
-# Nets over the slew limit as extracted, read from the report, whose pin
-# names carry no escapes. Clock nets are the tree's and stay as built.
-proc slew_nets {file} {
-  report_check_types -max_slew -violators > $file
-  set block [ord::get_db_block]
-  set insts [dict create]
-  foreach inst [$block getInsts] {
-    dict set insts [string map {\\ ""} [$inst getName]] $inst
-  }
-  set nets [dict create]
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
-      continue
-    }
-    if {[regexp {^(.+)/(\w+)$} $pin -> name term]} {
-      if {![dict exists $insts $name]} {
-        error "eco: no instance $name for slew violation at $pin"
-      }
-      set net [[[dict get $insts $name] findITerm $term] getNet]
-    } else {
-      set bterm [$block findBTerm $pin]
-      if {$bterm eq "NULL"} {
-        error "eco: no port $pin for slew violation"
-      }
-      set net [$bterm getNet]
-    }
-    if {[$net getSigType] ne "CLOCK"} {
-      dict set nets [$net getName] 1
-    }
-  }
-  close $channel
-  return [dict keys $nets]
-}
+source $::env(FLOW_COMMON)/slew_nets.tcl
 set long_nets [slew_nets $reports/eco_slew.rpt]
 
 # Repair

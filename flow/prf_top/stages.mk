@@ -119,7 +119,7 @@ STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_rep
   $(REPAIR_INPUTS)
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
-STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl $(REPAIR_INPUTS)
+STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/common/slew_nets.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/route.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl $(SDC_FILE) $(VIEW_INPUTS)
 STAGE_INPUTS_gds := $(OUT)/final.odb $(TOP_PARTITION_GDS) $(ADDITIONAL_LEFS)
