@@ -49,3 +49,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-22 top clock estimate and long nets,2ae8ba2,prf_top,groute,-20.3,-53,-14.4,0,,,,tree on the router's clock estimate (M5 at 1.3 R and 1.1 C); skew 199.0 ps SS after the tree; 1653 repeaters and 2473 hold buffers at global route; detailed route started at eight threads (28104 violations after its first pass)
 2026-12-22 ECO repeaters on changed nets,2ae8ba2,prf_bank_eco,final,109.6,0,-6.3,0,0,3425,,SIGNOFF FAIL with 27 passed: slack (hold -6.3 ps FF at macro data pins) and electrical (19 pins at 327.9 ps on a scan enable leaf); head_valid net fixed; change taken back
 2026-12-22 ECO rebuilt without the repeaters,add4638,prf_bank_eco,final,97.4,0,2.8,0,0,3423,,signoff run -j 4 --record: SIGNOFF OPEN with 28 passed; open electrical (4 pins over 320 ps at SS, worst 385.9 ps); figures as before
+2026-12-22 bank rebuilt on a new machine,255fa31,prf_bank,final,63.0,0,11.2,0,0,3359,,signoff run -j 4 --record: SIGNOFF PASS with 27 passed; repair stage of 255fa31 gave identical files
+2026-12-22 rename repeaters on extracted slew nets,255fa31,prf_rename,final,26.7,0,11.1,0,0,3252,26648,26 nets and 11 repeaters; SIGNOFF OPEN with 27 passed: electrical (4 pins at SS on net5665; worst 471.0 ps)
+2026-12-22 top from placement on rebuilt views,255fa31,prf_top,groute,-12.8,-44,-37.1,0,,,53848,skew 196.9 ps SS after the tree; 3138 hold buffers at global route; 148 slew pins at SS in the flow report (clock pins of gen_queue[1] at 600 ps); detailed route started

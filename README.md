@@ -10,24 +10,28 @@ five `fakeram_256x128` each).
 
 ![placed top level](doc/images/prf_top_placed.png)
 
-**Status: first full pass under way, not signed off.** The bank partition
-is signed off (SIGNOFF PASS). The rename partition's whole sign-off run is
-OPEN on one listed item (5 pins over the slew limit). The top has been
-built again with its clock tree timed on the global router's clock wire
-estimate and its long nets repeated, and it reached global route at -20.3
-ps setup and -14.4 ps hold (FF). Its detailed route did not finish within
-the session, so the top has no routed database, GDS or sign-off run yet. The scrub-on-read ECO is routed on the signed-off bank, and its own
-whole sign-off run is OPEN on 4 slew pins. The RTL is frozen at commit
-`81752ab`: later RTL changes need a reason from a report, a review or a
-failing test.
+**Status: first full pass under way, not signed off.** Every level was
+built again from the committed files on commit `255fa31`
+(`runs/2026-12-22-rebuild-and-rename-slew.rst`). The bank partition is
+signed off (SIGNOFF PASS). The rename partition's whole sign-off run is
+OPEN on one listed item (4 pins over the slew limit, worst 471.0 ps). The
+top reached global route at -12.8 ps setup and -37.1 ps hold (FF), with 148
+pins over the slew limit in the flow's report; its detailed route did not
+finish within the session, so the top has no routed database, GDS or
+sign-off run yet. The scrub-on-read ECO's last routed state was on the
+bank of `bd51573`, and its own whole sign-off run was OPEN on 4 slew pins.
+The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Targets and results
 
-Bank figures come from the tree of commit `bd51573`, rename figures from
-commit `fb13dd7` (sign-off runs in `runs/signoff.csv`), top figures from
-commit `2ae8ba2` through global route (`runs/2026-12-22-prf_top-route.rst`); each run record gives its own commit. The bank's repair stage, run
-again with the repair script of `fb13dd7`, gave a database identical byte
-for byte to the signed-off one. Every timing and power figure rests on the
+Bank, rename and top figures come from the tree of commit `255fa31`, built
+from an empty build area (sign-off runs in `runs/signoff.csv`, top through
+global route in `runs/2026-12-22-rebuild-and-rename-slew.rst`); the ECO's
+from commit `1d54b2a` on the bank of `bd51573`. Each run record gives its
+own commit. The rebuilt bank is not identical to the one of `bd51573`
+(setup +63.0 ps in sign-off, was +98.2 ps); the cause was not looked for.
+Every timing and power figure rests on the
 SRAMs' typical-only views, so they are estimates.
 
 | target | specification | measured | run |
@@ -35,18 +39,18 @@ SRAMs' typical-only views, so they are estimates.
 | renames per cycle | at least 0.99 | 1.000 | bench `test=workload` |
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
-| setup at SS, bank partition | 1.25 ns | +98.2 ps in sign-off (+45.4 ps in the flow's own report) | `signoff run signoff/prf_bank.toml` |
-| setup at SS, rename partition | 1.25 ns | +12.8 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | -20.3 ps at global route after repair (estimate), not routed | `runs/2026-12-22-prf_top-route.rst` |
-| hold at SS and FF | no violation | bank +11.0 ps, rename +10.8 ps in sign-off; top -14.4 ps at FF at global route | sign-off runs, `runs/2026-12-22-prf_top-route.rst` |
+| setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
+| setup at SS, rename partition | 1.25 ns | +26.7 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
+| setup at SS, top | 1.25 ns | -12.8 ps at global route after repair (estimate), not routed | `runs/2026-12-22-rebuild-and-rename-slew.rst` |
+| hold at SS and FF | no violation | bank +11.2 ps, rename +11.1 ps in sign-off; top -37.1 ps at FF at global route | sign-off runs, `runs/2026-12-22-rebuild-and-rename-slew.rst` |
 | SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
 | plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
 | outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
-| cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,754 routed (about 8,000 hold buffers) | `runs/runs.csv` |
-| cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,637 routed | `runs/runs.csv` |
-| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 53,038 at global route (8,256 hold buffers) | `runs/2026-12-22-prf_top-route.rst` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.36% VDD and 0.48% VSS; rename 0.60% on both rails; top not measured | sign-off runs |
+| cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,978 routed (about 8,000 hold buffers) | `runs/runs.csv` |
+| cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,648 routed | `runs/runs.csv` |
+| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 53,848 at global route | `runs/2026-12-22-rebuild-and-rename-slew.rst` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top not measured | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
 | scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's globally routed netlist | `make check-scan` |
@@ -69,22 +73,23 @@ scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
 Open, each with its figure in `signoff/pending`:
 
-- The rename partition has 5 pins over the 320 ps slew limit at SS (worst
-  342.0 ps), on a map write-data net driven from 118 um away.
+- The rename partition has 4 pins over the 320 ps slew limit at SS (worst
+  471.0 ps), all on one map write-data net that a buffer drives over about
+  104 um. The repair stage's repeater pass on nets over the limit as
+  extracted reported that net and inserted nothing on it.
+- The top's global route leaves 148 pins over the slew limit in the flow's
+  report, the worst four clock pins of `gen_queue[1]`'s request registers
+  at 600 ps, which the ECO stage (data nets only) does not repair.
 - The top has no detail-routed database, GDS, sign-off run or flat timing.
-  Its clock tree is now built on a clock wire estimate calibrated against
-  the global router (the router had read the north strip's clock nets up to
-  100 ps slower than the placement estimate), and its long nets are
-  repeated every 100 um. Global route after repair is at -20.3 ps setup and
-  -14.4 ps hold (FF), where the run before was at -128.9 and -47.7 ps. The
-  tree has 199 ps of skew at SS, from a tail of south registers, and two
-  pairs of data buffers that the placement stage put on clock nets before
-  the tree existed (fixed in the flow after that run, which has not been
-  repeated). The detailed route, at eight threads, went from 28,104
-  violations after its first pass to 13 after its ninth, more than five
-  hours in, and was stopped by the end of the session. `make top-eco` repairs
-  slew, setup and hold on the routed top and routes it again, and has not
-  been run.
+  Rebuilt from placement on commit `255fa31` with no clock net led round a
+  bank, its tree has 196.9 ps of skew at SS (a tail of south registers to
+  735 ps) and its global route after repair is at -12.8 ps setup and -37.1
+  ps hold (FF), with no overflow. The run before (commit `2ae8ba2`) routed
+  in detail to 13 violations after nine passes and more than five hours at
+  eight threads (`runs/2026-12-22-prf_top-route.rst`). This run's detailed
+  route was started and did not finish within the session. `make top-eco`
+  repairs slew, setup and hold on the routed top and routes it again, and
+  has not been run.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) is routed on the
   signed-off bank with 620 cells added, 76 removed and 99.7% of instances
   unmoved. Its own sign-off run (`signoff/prf_bank_eco.toml`) passes 28
