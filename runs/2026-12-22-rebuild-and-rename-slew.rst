@@ -43,7 +43,10 @@ both modes, worst 471.0 ps at ``place3911/A``. All four are on ``net5665``,
 which ``wire5682`` (BUFx4f) drives over about 104 um, from x = 133.7 um to
 x = 29.4 um, to five buffers and a map macro's write-data pin. The
 repeater pass reported a slew violation on that net and inserted nothing,
-so the pass does not yet cover this case. Setup +26.7 ps, hold +11.1 ps,
+so the pass does not yet cover this case. The loads lie along one row at
+most 31 um apart, so no one wire of the net reaches the 50 um at which the
+pass inserts repeaters by length; that reading of the placement was not
+tested. A stronger driver or a split of the net is the next change to try. Setup +26.7 ps, hold +11.1 ps,
 drop 0.60%, DRC clean.
 
 Top
