@@ -18,8 +18,10 @@ OPEN on one listed item (4 pins over the slew limit, worst 471.0 ps). The
 top reached global route at -12.8 ps setup and -37.1 ps hold (FF), with 148
 pins over the slew limit in the flow's report; its detailed route did not
 finish within the session, so the top has no routed database, GDS or
-sign-off run yet. The scrub-on-read ECO's last routed state was on the
-bank of `bd51573`, and its own whole sign-off run was OPEN on 4 slew pins.
+sign-off run yet. The scrub-on-read ECO, rebuilt on the bank of `255fa31`, fails its own
+sign-off run: hold -7.7 ps at FF (44 macro data inputs), port skew 63.4 ps
+against 62.5, and 4 slew pins (worst 438 ps); on the bank of `bd51573` it
+had been OPEN on 4 slew pins only.
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -90,8 +92,10 @@ Open, each with its figure in `signoff/pending`:
   route was started and did not finish within the session. `make top-eco`
   repairs slew, setup and hold on the routed top and routes it again, and
   has not been run.
-- The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) is routed on the
-  signed-off bank with 620 cells added, 76 removed and 99.7% of instances
+- The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`), rebuilt on the
+  bank of `255fa31`, fails its sign-off run (hold -7.7 ps at FF on 44 macro
+  data inputs, port skew 63.4 ps against 62.5 ps, 4 slew pins at up to 438
+  ps; `runs/runs.csv`). On the bank of `bd51573` it was routed with 620 cells added, 76 removed and 99.7% of instances
   unmoved. Its own sign-off run (`signoff/prf_bank_eco.toml`) passes 28
   checks, equivalence, frozen placement, routing, DRC, LVS and drop among
   them, with +97.4 ps setup and +2.8 ps hold. It is open on 4 pins over the
