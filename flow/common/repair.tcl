@@ -50,12 +50,14 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $slew_violations == 0} {
 
 # Nets over the slew limit as extracted. repair_design works on its own
 # view of the wires and left a few of them over the limit (a rename map
-# write-data net driven from 118 um away reached 342 ps at SS), so each
-# gets repeaters every 50 um with a slew margin of 20% after it.
+# write-data net driven from 118 um away reached 342 ps at SS), so the net
+# that each such pin is on after repair_design gets repeaters every 50 um
+# with a slew margin of 20%. A net that this pass leaves as it was gets a
+# buffer for its far loads (split_far_loads in slew_nets.tcl).
 source $::env(FLOW_COMMON)/slew_nets.tcl
-set long_nets {}
+set slew_pins {}
 if {$slew_violations > 0} {
-  set long_nets [slew_nets $reports/repair_slew.rpt]
+  set slew_pins [slew_nets $reports/repair_slew.rpt]
 }
 
 # Repair
@@ -68,11 +70,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_l
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
 repair_design
-set before [llength [$block getInsts]]
-foreach name $long_nets {
-  rsz::repair_net_cmd [sta::find_net $name] [sta::distance_ui_sta 50] 20 0
-}
-puts "repair: [llength $long_nets] nets over the slew limit as extracted, [expr {[llength [$block getInsts]] - $before}] repeaters added"
+repeat_long_nets $slew_pins
 repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose

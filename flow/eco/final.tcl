@@ -1,5 +1,5 @@
 # Final database and DEF of the ECO, then timing on extracted parasitics
-set previous_stage route
+set previous_stage repair
 source $::env(FLOW_COMMON)/open.tcl
 set reports $out/reports
 file mkdir $reports

@@ -19,9 +19,10 @@ export FLOW_COMMON := $(PRF_ROOT)/flow/common
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: patch route final gds FORCE
+.PHONY: patch route repair final gds FORCE
 patch: $(OUT)/patch.odb
 route: $(OUT)/route.odb
+repair: $(OUT)/repair.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
 
@@ -36,15 +37,17 @@ endef
 
 COMMON_TCL := flow/common/open.tcl flow/$(LEVEL)/config.mk
 STAGE_INPUTS_patch := $(START)/final.odb $(START)/final.spef $(SYNTH) flow/eco/cones.py flow/eco/dump.tcl flow/eco/patch.tcl \
-  flow/eco/nets.tcl
-STAGE_INPUTS_route := $(OUT)/patch.odb flow/eco/route.tcl flow/eco/nets.tcl $(SDC_FILE)
-STAGE_INPUTS_final := $(OUT)/route.odb flow/eco/final.tcl $(SDC_FILE)
+  flow/common/eco_nets.tcl
+STAGE_INPUTS_route := $(OUT)/patch.odb flow/eco/route.tcl flow/common/eco_nets.tcl $(SDC_FILE)
+STAGE_INPUTS_repair := $(OUT)/route.odb flow/eco/repair.tcl flow/common/eco_nets.tcl flow/common/slew_nets.tcl $(SDC_FILE)
+STAGE_INPUTS_final := $(OUT)/repair.odb flow/eco/final.tcl $(SDC_FILE)
 
 $(OUT)/%.hash: FORCE
 	$(call hash_inputs,$(STAGE_INPUTS_$*) $(COMMON_TCL))
 
 $(OUT)/route.hash: $(OUT)/patch.odb
-$(OUT)/final.hash: $(OUT)/route.odb
+$(OUT)/repair.hash: $(OUT)/route.odb
+$(OUT)/final.hash: $(OUT)/repair.odb
 
 # The cones come from both netlists' connectivity as OpenROAD reads it, so
 # that names are escaped alike.
@@ -60,6 +63,9 @@ $(OUT)/patch.odb: $(OUT)/patch.hash
 
 $(OUT)/route.odb: $(OUT)/route.hash
 	$(OPENROAD) -log $(OUT)/route.log flow/eco/route.tcl
+
+$(OUT)/repair.odb: $(OUT)/repair.hash
+	$(OPENROAD) -log $(OUT)/repair.log flow/eco/repair.tcl
 
 $(OUT)/final.odb: $(OUT)/final.hash
 	$(OPENROAD) -log $(OUT)/final.log flow/eco/final.tcl

@@ -5,7 +5,7 @@ set corners {slow SS}
 source $::env(FLOW_COMMON)/open.tcl
 set db [ord::get_db]
 
-source $::env(PRF_ROOT)/flow/eco/nets.tcl
+source $::env(FLOW_COMMON)/eco_nets.tcl
 
 # Routed nets of the start, to find those whose pins change
 set channel [open $out/start_nets.tsv w]

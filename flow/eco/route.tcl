@@ -1,7 +1,7 @@
 # Timing repair and routing of the patched bank
 set previous_stage patch
 source $::env(FLOW_COMMON)/open.tcl
-source $::env(PRF_ROOT)/flow/eco/nets.tcl
+source $::env(FLOW_COMMON)/eco_nets.tcl
 set reports $out/reports
 file mkdir $reports
 set top_layer $::env(MAX_ROUTING_LAYER)
@@ -12,18 +12,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*}
 source $platform/setRC.tcl
-
-proc summary {file} {
-  set channel [open $file w]
-  foreach corner {slow fast} {
-    puts $channel [format "%s: setup WNS %.1f ps, TNS %.0f ps, hold WNS %.1f ps" $corner \
-      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
-  }
-  close $channel
-  puts [exec cat $file]
-}
 
 # Nets whose pins changed or moved since the start
 set start_keys [dict create]
@@ -73,41 +61,14 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $repo
 
 # Repair
 # Buffers of the signed-off level stay, so that its cells keep their places.
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 # Extraction read the write_valid net 3.5% above its placement estimate
 # (329 ps for 318), so the margin keeps such nets under 320 ps once routed.
 repair_design -slew_margin 5
 repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 10 \
   -skip_buffer_removal -skip_gate_cloning -verbose
 
-# Unchanged cells are held in legalization, so only new and resized ones move.
-set held {}
-set resized 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set name [$inst getName]
-  if {[dict exists $masters $name]} {
-    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
-      continue
-    }
-    if {![string match eco_* $name]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-puts "eco: $resized cells resized in repair"
+legalize_changed $masters eco_*
 summary $reports/eco_repaired.rpt
 
 # Wires
@@ -132,49 +93,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
 
 # Fill again, then the router
-set fill_cells {}
-foreach vt $::env(ASAP7_USE_VT) {
-  set tag [string map {VT ""} $vt]
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_cells
+filler_placement [fill_cells]
 check_placement
 global_connect
 
 # Router
-# On DRT-1231 the nets of the named pins lose their wires and the router runs
-# again. The pins are read from the router's own output, because the Tcl
-# error carries only the message id and the log file is not flushed yet.
-set tries 0
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || [incr tries] > 3} {
-    error $message
-  }
-  set cleared 0
-  foreach {- inst_name pin} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\w+) does not have} $output] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $inst_name/$pin, which is not in the database"
-    }
-    set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-      puts "eco: [$net getName] loses its wires after DRT-1231"
-    }
-  }
-  if {$cleared == 0} {
-    error "eco: DRT-1231 on pins whose nets have no wires, so a retry would stop the same way"
-  }
-}
+route_with_retry $reports/eco_drc.rpt
 check_antennas -report_file $reports/eco_antenna.rpt
 
 write_db $out/route.odb

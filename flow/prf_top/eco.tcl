@@ -1,11 +1,12 @@
 # Setup, hold and slew repair on the routed top, timed on extracted
-# parasitics, then the whole top routed again
+# parasitics; only the nets whose pins changed or moved are routed again
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
 source $::env(FLOW_COMMON)/place_setup.tcl
 source $::env(FLOW_LEVEL_DIR)/move_out.tcl
 source $::env(FLOW_LEVEL_DIR)/repair.tcl
+source $::env(FLOW_COMMON)/eco_nets.tcl
 set reports $out/reports
 file mkdir $reports
 
@@ -32,60 +33,64 @@ if {![needs_repair] && $slew_violations == 0} {
 }
 
 source $::env(FLOW_COMMON)/slew_nets.tcl
-set long_nets [slew_nets $reports/eco_slew.rpt]
+set slew_pins [slew_nets $reports/eco_slew.rpt]
+
+# What each routed net was routed to, and each cell's master
+set keys [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set keys [$net getName] [net_pins_key $net]
+  }
+}
+set masters [cell_masters]
 
 # Repair
 # Fill comes out first: the repair's own estimate then stands for the nets
 # that it changes (with the fill in, it stopped on EST-0104), and the
 # extracted wires for every other net. The nets over the slew limit are
 # repaired one by one on that estimate, which had them under the limit, so
-# each gets repeaters every 50 um and a slew margin of 20%.
+# each gets repeaters every 50 um and a slew margin of 20%, or a buffer
+# for its far loads where that pass leaves it as it was.
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco_input.spef
 }
-set before [llength [$block getInsts]]
-foreach name $long_nets {
-  rsz::repair_net_cmd [sta::find_net $name] [sta::distance_ui_sta 50] 20 0
-}
-puts "eco: [llength $long_nets] nets over the slew limit, [expr {[llength [$block getInsts]] - $before}] cells added"
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
+global_route -start_incremental
+repeat_long_nets $slew_pins
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -max_buffer_percent 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 20
-move_out_of_partitions $block
-detailed_placement
-check_placement -verbose
+legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 timing_summary $reports/eco_repaired.rpt
 
-# Every signal net loses its wires and is routed again, since the router
-# does not take a routed design with changed nets.
-set rerouted 0
+# Only the nets whose pins changed or moved lose their wires; the router
+# keeps the others as routed.
+set changed 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
   }
 }
-puts "eco: $rerouted nets lose their wires"
-set top_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed nets changed in repair are routed again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Fill again, then the router
-set fill_cells {}
-foreach vt $::env(ASAP7_USE_VT) {
-  set tag [string map {VT ""} $vt]
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fill_cells
+filler_placement [fill_cells]
 check_placement
 global_connect
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+route_with_retry $reports/eco_drc.rpt
 check_antennas -report_file $reports/eco_antenna.rpt
 
 write_db $out/eco.odb

@@ -1,5 +1,5 @@
 # Final database and DEF, then timing and the clock tree on extracted parasitics
-set previous_stage route
+set previous_stage eco
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
 source $::env(FLOW_LEVEL_DIR)/clock_report.tcl

@@ -119,8 +119,8 @@ STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_rep
   $(REPAIR_INPUTS)
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
-STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/common/slew_nets.tcl $(REPAIR_INPUTS)
-STAGE_INPUTS_final := $(OUT)/route.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
+STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/common/slew_nets.tcl flow/common/eco_nets.tcl $(REPAIR_INPUTS)
+STAGE_INPUTS_final := $(OUT)/eco.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl $(SDC_FILE) $(VIEW_INPUTS)
 STAGE_INPUTS_gds := $(OUT)/final.odb $(TOP_PARTITION_GDS) $(ADDITIONAL_LEFS)
 STAGE_INPUTS_image := $(OUT)/final.odb flow/prf_top/picture.tcl
@@ -139,7 +139,7 @@ $(OUT)/cts.hash: $(OUT)/place.odb
 $(OUT)/groute.hash: $(OUT)/cts.odb
 $(OUT)/route.hash: $(OUT)/groute.odb
 $(OUT)/eco.hash: $(OUT)/route.odb
-$(OUT)/final.hash: $(OUT)/route.odb
+$(OUT)/final.hash: $(OUT)/eco.odb
 $(OUT)/gds.hash $(OUT)/image.hash: $(OUT)/final.odb
 
 $(OUT)/%.odb: $(OUT)/%.hash
