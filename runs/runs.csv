@@ -53,3 +53,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-22 rename repeaters on extracted slew nets,255fa31,prf_rename,final,26.7,0,11.1,0,0,3252,26648,26 nets and 11 repeaters; SIGNOFF OPEN with 27 passed: electrical (4 pins at SS on net5665; worst 471.0 ps)
 2026-12-22 top from placement on rebuilt views,255fa31,prf_top,groute,-12.8,-44,-37.1,0,,,53848,skew 196.9 ps SS after the tree; 3138 hold buffers at global route; 148 slew pins at SS in the flow report (clock pins of gen_queue[1] at 600 ps); detailed route started
 2026-12-22 ECO rebuilt on the rebuilt bank,255fa31,prf_bank_eco,final,,,-7.7,0,0,3440,,signoff run -j 6 --record: SIGNOFF FAIL with 26 passed: slack (hold -7.7 ps FF at u_ram2 wd_in; 44 endpoints) and clocks (port skew 63.4 ps SS against 62.5) fail; electrical open (4 pins at SS; worst 438 ps at eco_93/A2)
+2026-12-22 rename slew repair by pin,5d88bce,prf_rename,final,14.3,0,10.8,0,0,3256,26682,SIGNOFF OPEN with 27 passed: electrical (2 pins at SS on net _22700_; worst 321.7 ps); the 471.0 ps net of 255fa31 repaired; 34 nets and 46 cells in the repeater pass
+2026-12-22 bank rebuilt again,5d88bce,prf_bank,final,63.0,0,11.2,0,0,3359,24978,SIGNOFF PASS with 28 passed; figures as recorded on 255fa31; route read -2.9 ps hold at FF before the repair stage this time

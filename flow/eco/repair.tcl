@@ -3,7 +3,7 @@
 # the routed bank of commit 255fa31 then missed hold by 7.7 ps at FF on 44
 # macro data inputs and read 438 ps of slew on a net that the patch gave a
 # load 110 um away. This stage times the routed wires as extracted, repairs
-# what they miss, and routes again only the nets whose pins changed or moved.
+# what they miss, and routes the bank again on an incremental global route.
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/eco_nets.tcl
@@ -61,21 +61,26 @@ repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 
   -skip_buffer_removal -skip_gate_cloning -verbose
 legalize_changed $masters ""
 
-# Only the nets whose pins changed or moved lose their wires
+# Every signal net loses its wires and is routed again on the guides of
+# the incremental global route. With only the changed nets unrouted, the
+# router stopped on a broken net that the repair had not touched
+# (checkConnectivity on wr_data[489], then a crash) in the bank's ECO.
 set changed 0
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr changed
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
 }
-puts "eco: $changed nets changed in repair are routed again"
+puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
 
 filler_placement [fill_cells]

@@ -1,5 +1,6 @@
 # Setup, hold and slew repair on the routed top, timed on extracted
-# parasitics; only the nets whose pins changed or moved are routed again
+# parasitics, then the whole top routed again on an incremental global
+# route
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
@@ -68,22 +69,26 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 timing_summary $reports/eco_repaired.rpt
 
-# Only the nets whose pins changed or moved lose their wires; the router
-# keeps the others as routed.
+# Every signal net loses its wires and is routed again on the guides of
+# the incremental global route. With only the changed nets unrouted, the
+# router stopped on a broken net that the repair had not touched
+# (checkConnectivity on wr_data[489], then a crash) in the bank's ECO.
 set changed 0
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     incr changed
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
 }
-puts "eco: $changed nets changed in repair are routed again"
+puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # Fill again, then the router
