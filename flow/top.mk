@@ -1,6 +1,6 @@
 # Top level flow, pin table and floorplan check. The stages run in a make of
 # their own, so the top's ORFS settings stay apart from the partitions'.
-TOP_MAKE = $(MAKE) -f flow/prf_top/stages.mk NUM_CORES=8
+TOP_MAKE = $(MAKE) -f flow/prf_top/stages.mk NUM_CORES=12
 TOP_STAGES := synth floorplan blocks pins pdn global_place place congestion picture check check-failure \
   cts groute route eco final gds image
 

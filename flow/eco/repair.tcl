@@ -62,7 +62,8 @@ repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 
 legalize_changed $masters ""
 
 # Every signal net loses its wires and is routed again on the guides of
-# the incremental global route. With only the changed nets unrouted, the
+# the incremental global route, except clock nets whose pins are as they
+# were (as in the route stage). With only the changed nets unrouted, the
 # router stopped on a broken net that the repair had not touched
 # (checkConnectivity on wr_data[489], then a crash) in the bank's ECO.
 set changed 0
@@ -72,10 +73,11 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
+  set moved [expr {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]}]
+  if {$moved} {
     incr changed
   }
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && ($moved || [$net getSigType] ne "CLOCK")} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }

@@ -72,17 +72,27 @@ legalize_changed $masters eco_*
 summary $reports/eco_repaired.rpt
 
 # Wires
-# Every signal net loses its wires and is routed on the new guides. Kept wires
-# saved no time here (the router's first pass took 21 minutes with them, 23 on
-# the empty bank), and a pin of a net with kept wires can lack an access
-# point when the router rips that net up (DRT-1231).
+# Every signal net loses its wires and is routed on the new guides, except
+# the clock nets whose pins are as they were. Kept data wires saved no time
+# here (the router's first pass took 21 minutes with them, 23 on the empty
+# bank), and a pin of a net with kept wires can lack an access point when
+# the router rips that net up (DRT-1231). The clock nets keep the signed-off
+# tree's wires: routed again, they brought one port register 20 ps later at
+# SS and the port skew to 63.0 ps against 62.5 (it is 47.6 ps on the bank).
 set unrouted 0
+set kept 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $changed [$net getName]] < 0} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
+puts "eco: $kept clock nets keep their wires"
 puts "eco: $unrouted routed nets lose their wires"
 
 # Guides for every net. The incremental global route covers only the nets

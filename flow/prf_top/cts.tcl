@@ -8,6 +8,7 @@ source $::env(FLOW_LEVEL_DIR)/move_out.tcl
 source $::env(FLOW_LEVEL_DIR)/clock_report.tcl
 source $::env(FLOW_LEVEL_DIR)/repair.tcl
 source $::env(FLOW_LEVEL_DIR)/balance.tcl
+source $::env(FLOW_LEVEL_DIR)/split_clock.tcl
 set reports $out/reports
 file mkdir $reports
 set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
@@ -143,11 +144,14 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $clock_buffer -bu
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# Balance
-# A second pass takes up the gates that the first pass's padding left late.
+# Sinks far apart on one net (split_clock.tcl), then the balance. A second
+# pass takes up the gates that the first pass's padding left late, and the
+# leaves that the padding made are cut again.
+split_wide_clock_nets 80 ""
 balance_tree
 set balance_tag second_
 balance_tree
+split_wide_clock_nets 80 last_
 
 
 # Clock nets by type

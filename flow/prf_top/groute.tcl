@@ -12,6 +12,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The tree's non-default rules come off (double spacing on the gates' and
+# taps' root nets): with them, the repair's incremental route stopped on an
+# edge whose usage had wrapped below zero (GRT-0228, usage 65534 against
+# 3,300) once the tree stage cut wide clock nets.
+set plain 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr plain
+  }
+}
+puts "groute: $plain nets lose their non-default rule"
+
 # The tree stays on M4 and above, as the platform has it.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
