@@ -55,4 +55,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-22 ECO rebuilt on the rebuilt bank,255fa31,prf_bank_eco,final,,,-7.7,0,0,3440,,signoff run -j 6 --record: SIGNOFF FAIL with 26 passed: slack (hold -7.7 ps FF at u_ram2 wd_in; 44 endpoints) and clocks (port skew 63.4 ps SS against 62.5) fail; electrical open (4 pins at SS; worst 438 ps at eco_93/A2)
 2026-12-22 rename slew repair by pin,5d88bce,prf_rename,final,14.3,0,10.8,0,0,3256,26682,SIGNOFF OPEN with 27 passed: electrical (2 pins at SS on net _22700_; worst 321.7 ps); the 471.0 ps net of 255fa31 repaired; 34 nets and 46 cells in the repeater pass
 2026-12-22 bank rebuilt again,5d88bce,prf_bank,final,63.0,0,11.2,0,0,3359,24978,SIGNOFF PASS with 28 passed; figures as recorded on 255fa31; route read -2.9 ps hold at FF before the repair stage this time
-2026-12-22 ECO with the repair stage and the tree's wires kept,5d88bce+,prf_bank_eco,final,66.8,0,10.8,0,0,3440,25581,route stage keeps 457 unchanged clock nets' wires; repair stage found timing met as routed; signoff run -j 4: 29 passed; only fail the pending row to remove; port skew 45.8 ps; 679 cells added 76 removed 99.7% unmoved
+2026-12-22 ECO with the repair stage and the tree's wires kept,3416636,prf_bank_eco,final,66.8,0,10.8,0,0,3440,25581,route stage keeps 457 unchanged clock nets' wires; repair stage found timing met as routed; signoff run -j 4: 29 passed; only fail the pending row to remove; port skew 45.8 ps; 679 cells added 76 removed 99.7% unmoved
