@@ -11,28 +11,27 @@ five `fakeram_256x128` each).
 ![placed top level](doc/images/prf_top_placed.png)
 
 **Status: first full pass under way, not signed off.** Every level was
-built again from the committed files on commit `255fa31`
-(`runs/2026-12-22-rebuild-and-rename-slew.rst`). The bank partition is
-signed off (SIGNOFF PASS). The rename partition's whole sign-off run is
-OPEN on one listed item (4 pins over the slew limit, worst 471.0 ps). The
-top reached global route at -12.8 ps setup and -37.1 ps hold (FF), with 148
-pins over the slew limit in the flow's report; its detailed route did not
-finish within the session, so the top has no routed database, GDS or
-sign-off run yet. The scrub-on-read ECO, rebuilt on the bank of `255fa31`, fails its own
-sign-off run: hold -7.7 ps at FF (44 macro data inputs), port skew 63.4 ps
-against 62.5, and 4 slew pins (worst 438 ps); on the bank of `bd51573` it
-had been OPEN on 4 slew pins only.
+built again from the committed files in the session of commits `5d88bce`
+to `3416636` (`runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The bank
+partition is signed off (SIGNOFF PASS). The rename partition's whole
+sign-off run is OPEN on one listed item (2 pins over the slew limit, worst
+321.7 ps). The scrub-on-read ECO passes every sign-off check but a pending
+row that no longer failed, which was removed (setup +66.8 ps, hold +10.8
+ps, port skew 45.8 ps). The top reached global route with the tree stage's
+new cut of wide clock nets: no clock pin over the slew limit (was four at
+600 ps), -45.1 ps setup and -5.4 ps hold (FF) after repair, no overflow;
+it has no routed database, GDS or sign-off run yet.
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
 ## Targets and results
 
-Bank, rename and top figures come from the tree of commit `255fa31`, built
-from an empty build area (sign-off runs in `runs/signoff.csv`, top through
-global route in `runs/2026-12-22-rebuild-and-rename-slew.rst`); the ECO's
-from commit `1d54b2a` on the bank of `bd51573`. Each run record gives its
-own commit. The rebuilt bank is not identical to the one of `bd51573`
-(setup +63.0 ps in sign-off, was +98.2 ps); the cause was not looked for.
+Bank and rename figures come from commit `5d88bce`, the ECO's and the
+top's from `3416636`, each built from an empty build area (sign-off runs in
+`runs/signoff.csv` and `runs/runs.csv`, the rest in
+`runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The rebuilt bank has
+the figures recorded on `255fa31`; the bank of `bd51573` read +98.2 ps of
+setup, and the cause of the difference was not looked for.
 Every timing and power figure rests on the
 SRAMs' typical-only views, so they are estimates.
 
@@ -42,16 +41,16 @@ SRAMs' typical-only views, so they are estimates.
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
-| setup at SS, rename partition | 1.25 ns | +26.7 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | -12.8 ps at global route after repair (estimate), not routed | `runs/2026-12-22-rebuild-and-rename-slew.rst` |
-| hold at SS and FF | no violation | bank +11.2 ps, rename +11.1 ps in sign-off; top -37.1 ps at FF at global route | sign-off runs, `runs/2026-12-22-rebuild-and-rename-slew.rst` |
+| setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
+| setup at SS, top | 1.25 ns | -45.1 ps at global route after repair (estimate), not routed | `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
+| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -5.4 ps at FF at global route | sign-off runs, `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
 | SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
 | plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
 | outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
 | cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,978 routed (about 8,000 hold buffers) | `runs/runs.csv` |
-| cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,648 routed | `runs/runs.csv` |
-| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 53,848 at global route | `runs/2026-12-22-rebuild-and-rename-slew.rst` |
+| cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,682 routed | `runs/runs.csv` |
+| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 51,107 at global route (taps and fill not counted) | `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top not measured | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
@@ -75,36 +74,34 @@ scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
 Open, each with its figure in `signoff/pending`:
 
-- The rename partition has 4 pins over the 320 ps slew limit at SS (worst
-  471.0 ps), all on one map write-data net that a buffer drives over about
-  104 um. The repair stage's repeater pass on nets over the limit as
-  extracted reported that net and inserted nothing on it.
-- The top's global route leaves 148 pins over the slew limit in the flow's
-  report, the worst four clock pins of `gen_queue[1]`'s request registers
-  at 600 ps, which the ECO stage (data nets only) does not repair.
+- The rename partition has 2 pins over the 320 ps slew limit at SS (worst
+  321.7 ps), on one net that an AO32x1 drives over about 28 um. It was
+  under the flow's 280 ps target before the repair stage and went over
+  when the stage routed the partition again. The 471.0 ps net of the build
+  before is repaired: the stage now follows the pins over the limit to the
+  nets that they are on after `repair_design`.
 - The top has no detail-routed database, GDS, sign-off run or flat timing.
-  Rebuilt from placement on commit `255fa31` with no clock net led round a
-  bank, its tree has 196.9 ps of skew at SS (a tail of south registers to
-  735 ps) and its global route after repair is at -12.8 ps setup and -37.1
-  ps hold (FF), with no overflow. The run before (commit `2ae8ba2`) routed
-  in detail to 13 violations after nine passes and more than five hours at
-  eight threads (`runs/2026-12-22-prf_top-route.rst`). This run's detailed
-  route was started and did not finish within the session. `make top-eco`
-  repairs slew, setup and hold on the routed top and routes it again, and
-  has not been run.
-- The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`), rebuilt on the
-  bank of `255fa31`, fails its sign-off run (hold -7.7 ps at FF on 44 macro
-  data inputs, port skew 63.4 ps against 62.5 ps, 4 slew pins at up to 438
-  ps; `runs/runs.csv`). On the bank of `bd51573` it was routed with 620 cells added, 76 removed and 99.7% of instances
-  unmoved. Its own sign-off run (`signoff/prf_bank_eco.toml`) passes 28
-  checks, equivalence, frozen placement, routing, DRC, LVS and drop among
-  them, with +97.4 ps setup and +2.8 ps hold. It is open on 4 pins over the
-  slew limit at SS (worst 385.9 ps), on a net to which the patch added a
-  load 110 um away (`runs/2026-12-21-prf_bank-eco.rst`). Repeaters on the
-  changed nets fixed that net, but the stage's full reroute then put 19
-  other pins over the limit and 14 macro inputs under their hold time
-  (`runs/2026-12-22-prf_bank-eco-repeaters.rst`), so the change was taken
-  back. Flat timing with the ECO bank (`make flat-eco`) has not been run.
+  Its tree stage now cuts clock nets whose sinks span more than 80 um
+  (`flow/prf_top/split_clock.tcl`): the global route has no clock pin over
+  the slew limit (the build before had four at 600 ps) and 146 data pins
+  over it (worst 378.8 ps), which the ECO stage is for. The tree has 241.1
+  ps of skew at SS (a south tail to 783.6 ps; was 196.9 ps), and the global
+  route after repair is at -45.1 ps setup (scan inputs into `u_bank1`) and
+  -5.4 ps hold (FF), with no overflow. The tree's non-default rules now come
+  off before the global route, which stopped on GRT-0228 with them. A
+  detailed route at twelve threads was started on this global route; the
+  run before (commit `2ae8ba2`, eight threads, older machine) reached 13
+  violations after more than five hours. The ECO stage (`make top-eco`)
+  repairs on the routed top and routes it again, and has not been run.
+- The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
+  `5d88bce` passes all 29 checks of its sign-off run apart from the
+  pending row for its slew pins, which no longer fail and was removed
+  (setup +66.8 ps, hold +10.8 ps, port skew 45.8 ps, 679 cells added, 76
+  removed, 99.7% unmoved). Two stage changes did it: a repair stage on
+  extracted parasitics after the route stage, and the clock nets keeping
+  the signed-off tree's wires (routed again, one port register came 20 ps
+  later and the port skew read 63.0 ps against 62.5). Flat timing with the
+  ECO bank (`make flat-eco`) has not been run.
 - The rename partition has no clock gates on its wide registers.
 - The operand latency bound holds for traffic with at most one access per
   bank per cycle counted at the bank. A burst of writebacks into a bank that
