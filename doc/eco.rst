@@ -377,7 +377,15 @@ changes:
      - repairs slew, capacitance, setup and hold with the margins of the
        bank's own repair stage, with the nets whose pins changed timed on
        the placement estimate, then routes every signal net again on new
-       guides (``flow/eco/route.tcl``)
+       guides, except the clock nets whose pins are unchanged, which keep
+       the signed-off tree's wires (``flow/eco/route.tcl``)
+   * - ``repair``
+     - extracts the routed wires and repairs what they miss: nets over the
+       slew limit get repeaters, or a buffer for their far loads, and
+       setup and hold are repaired with the route stage's margins; the
+       bank is then routed again on an incremental global route, clock
+       wires kept as above. A bank that meets timing and its slew limit
+       as routed passes through unchanged (``flow/eco/repair.tcl``)
    * - ``final``
      - writes ``final.odb`` and ``final.def``, extracts ``final.spef`` and
        reports timing (``flow/eco/final.tcl``)
@@ -427,13 +435,13 @@ The patch adds 620 cells (513 AO22) and removes 76.
 Status
 ~~~~~~
 
-The ECO is routed but not signed off. The third route, with the changed
-nets timed on the placement estimate and every signal net routed again,
-finished with no router violation and no antenna violation, and sign-off
-ended in ``SIGNOFF FAIL``. Its one miss is slew at SS: four pins on the
-net from the ``head_valid`` register's ``QN`` to its new load ``eco_93``,
-about 110 um away, read up to 385.9 ps against 320 ps. Repair did not reach
-that net on its placement estimate. The flow report gives setup +28.4 ps at
-SS and hold +2.8 ps at FF. The other failed check is ``record``, because no
-run with ``--record`` has been made. ``runs/2026-12-21-prf_bank-eco.rst`` has the
-figures and the earlier attempts.
+The ECO is signed off on the bank of commit ``5d88bce``: ``signoff run
+signoff/prf_bank_eco.toml -j 4 --record`` on commit ``3416636`` gives
+``SIGNOFF PASS`` with 29 checks passed, setup +66.8 ps at SS, hold +10.8 ps
+at FF, port skew 45.8 ps, 679 cells added, 76 removed and 99.7% of the
+start's instances unmoved. The repair stage found timing and slew met as
+routed and passed the database through. Before the clock nets kept their
+wires, the routed-again tree put one port register 20 ps later and the
+port skew at 63.0 ps against 62.5. ``runs/2026-12-21-prf_bank-eco.rst``
+and ``runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`` have the figures
+and the earlier attempts.

@@ -65,7 +65,7 @@ Sign-off (``signoff run signoff/prf_bank_eco.toml -j 4``): 29 passed; the
 only failure was the pending row for the slew pins, which no longer fail,
 so the row was removed. Setup +66.8 ps, hold +10.8 ps, port skew 45.8 ps,
 679 cells added, 76 removed, 2 moved (99.7% unmoved), 0.48% drop. The run
-with ``--record`` is in ``runs/signoff.csv`` where it landed.
+with ``--record`` then gave SIGNOFF PASS, 29 passed (``runs/signoff.csv``).
 
 Top: wide clock nets (commit ``3416636``)
 -----------------------------------------

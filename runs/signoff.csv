@@ -24,14 +24,14 @@ prf_bank_eco,core_area_um2,17662
 prf_bank_eco,die_area_um2,18859.2
 prf_bank_eco,excepted_endpoints,0
 prf_bank_eco,exceptions,2
-prf_bank_eco,hold_slack_ns,-0.007712
+prf_bank_eco,hold_slack_ns,0.010848
 prf_bank_eco,period_ns,1.25
-prf_bank_eco,power_mw,39.5979
-prf_bank_eco,setup_slack_ns,0.07573
+prf_bank_eco,power_mw,39.5891
+prf_bank_eco,setup_slack_ns,0.066789
 prf_bank_eco,synth_cells,15532
 prf_bank_eco,timed_endpoints,17262
 prf_bank_eco,unmoved_share,0.996877
-prf_bank_eco,wire_length_um,246805
+prf_bank_eco,wire_length_um,246383
 prf_rename,bench_bank_accesses_per_cycle,4
 prf_rename,bench_cycles,4729
 prf_rename,bench_operand_latency_max,10

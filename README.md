@@ -15,9 +15,8 @@ built again from the committed files in the session of commits `5d88bce`
 to `3416636` (`runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The bank
 partition is signed off (SIGNOFF PASS). The rename partition's whole
 sign-off run is OPEN on one listed item (2 pins over the slew limit, worst
-321.7 ps). The scrub-on-read ECO passes every sign-off check but a pending
-row that no longer failed, which was removed (setup +66.8 ps, hold +10.8
-ps, port skew 45.8 ps). The top reached global route with the tree stage's
+321.7 ps). The scrub-on-read ECO is signed off (SIGNOFF PASS, recorded; setup +66.8
+ps, hold +10.8 ps, port skew 45.8 ps). The top reached global route with the tree stage's
 new cut of wide clock nets: no clock pin over the slew limit (was four at
 600 ps), -45.1 ps setup and -5.4 ps hold (FF) after repair, no overflow;
 it has no routed database, GDS or sign-off run yet.
@@ -94,9 +93,9 @@ Open, each with its figure in `signoff/pending`:
   violations after more than five hours. The ECO stage (`make top-eco`)
   repairs on the routed top and routes it again, and has not been run.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
-  `5d88bce` passes all 29 checks of its sign-off run apart from the
-  pending row for its slew pins, which no longer fail and was removed
-  (setup +66.8 ps, hold +10.8 ps, port skew 45.8 ps, 679 cells added, 76
+  `5d88bce` is signed off: its sign-off run (`signoff run
+  signoff/prf_bank_eco.toml -j 4 --record`, commit `3416636`) gives
+  SIGNOFF PASS with 29 checks passed (setup +66.8 ps, hold +10.8 ps, port skew 45.8 ps, 679 cells added, 76
   removed, 99.7% unmoved). Two stage changes did it: a repair stage on
   extracted parasitics after the route stage, and the clock nets keeping
   the signed-off tree's wires (routed again, one port register came 20 ps
