@@ -5,8 +5,12 @@
 # than on the placement estimate, so hold missed across thousands of
 # paths. Each gate with more than 80 registers is therefore cloned, one
 # copy for each group of at most 80 registers by location, at the group's
-# centre, with the clock, enable and test enable of the original.
+# centre, with the clock, enable and test enable of the original. A gate
+# whose registers span more than 100 um in half-perimeter is cloned too:
+# gen_queue[1]'s head gate clocked registers 190 um apart, which the tree
+# reached 250 ps after the registers' mean.
 set clone_size 80
+set clone_span [expr {100 * [$block getDbUnitsPerMicron]}]
 set cloned 0
 set clones 0
 foreach gate [$block getInsts] {
@@ -21,11 +25,12 @@ foreach gate [$block getInsts] {
       lappend loads [list $iterm $x $y]
     }
   }
-  if {[llength $loads] <= $clone_size} {
+  set groups [split_by_location $loads $clone_size $clone_span]
+  if {[llength $groups] < 2} {
     continue
   }
   set index 0
-  foreach group [split_by_location $loads $clone_size] {
+  foreach group $groups {
     if {$index == 0} {
       set copy $gate
     } else {
@@ -57,4 +62,4 @@ foreach gate [$block getInsts] {
   incr cloned
 }
 global_connect
-puts "clock gates: $cloned cloned into $clones copies of at most $clone_size registers each"
+puts "clock gates: $cloned cloned into $clones copies of at most $clone_size registers and 100 um each"

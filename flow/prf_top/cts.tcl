@@ -8,6 +8,7 @@ source $::env(FLOW_LEVEL_DIR)/move_out.tcl
 source $::env(FLOW_LEVEL_DIR)/clock_report.tcl
 source $::env(FLOW_LEVEL_DIR)/repair.tcl
 source $::env(FLOW_LEVEL_DIR)/balance.tcl
+source $::env(FLOW_LEVEL_DIR)/groups.tcl
 source $::env(FLOW_LEVEL_DIR)/split_clock.tcl
 set reports $out/reports
 file mkdir $reports

@@ -6,22 +6,8 @@
 # A clock net whose sinks (pins other than clock buffers' inputs) span
 # more than the limit in half-perimeter is cut in halves along the longer
 # side until each part is within it, and each part gets a clock buffer at
-# its centre, driven from the net. add_buffer is balance.tcl's.
-proc sink_groups {sinks limit} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $limit || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]]
-}
-
+# its centre, driven from the net. add_buffer is balance.tcl's and
+# split_by_location groups.tcl's.
 proc split_wide_clock_nets {limit_um tag} {
   set block [ord::get_db_block]
   set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
@@ -49,7 +35,7 @@ proc split_wide_clock_nets {limit_um tag} {
     if {[llength $sinks] < 2} {
       continue
     }
-    set groups [sink_groups $sinks $limit]
+    set groups [split_by_location $sinks [llength $sinks] $limit]
     if {[llength $groups] < 2} {
       continue
     }

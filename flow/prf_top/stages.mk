@@ -116,7 +116,7 @@ STAGE_INPUTS_congestion := $(OUT)/place.odb flow/prf_top/congestion.tcl
 REPAIR_INPUTS := flow/prf_top/move_out.tcl flow/prf_top/repair.tcl flow/common/place_setup.tcl $(SDC_FILE) \
   $(VIEW_INPUTS)
 STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_report.tcl flow/prf_top/balance.tcl \
-  flow/prf_top/split_clock.tcl \
+  flow/prf_top/groups.tcl flow/prf_top/split_clock.tcl \
   $(REPAIR_INPUTS)
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
