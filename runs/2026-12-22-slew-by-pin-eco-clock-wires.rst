@@ -110,3 +110,20 @@ at the global placement stage.
 
 The detailed route was started on this global route at twelve threads; its
 state at landing is in the README.
+
+Top: clock gates cloned by span (commit ``baafbd9``)
+----------------------------------------------------
+``clone_gates.tcl`` now clones a gate whose registers span more than 100 um
+in half-perimeter as well as one with more than 80 registers
+(``split_by_location`` in ``groups.tcl`` takes the span, and the tree
+stage's cut of wide clock nets uses it too). A trial from the global
+placement in a folder of its own (``make -f flow/prf_top/stages.mk
+OUT=build/prf_top_try TOP_PARTITION_VIEWS=1 NUM_CORES=3 cts``): 16 gates
+cloned into 116 copies (214 gates at the tree, was 196); the tree stage
+then cut 9 nets with 22 buffers before the balance and 2 with 5 after it.
+
+After the tree, at SS: skew 128.6 ps (north 79.8, south 108.9; was 241.1
+with the cut alone and 196.9 before it), insertion 580.5 ps mean and 668.5
+ps latest; the setup skew report gives 356.7 ps (``gen_queue[3]``'s
+``req_free_row[3]`` at 659.8 ps against ``u_bank3/clk`` at 327.6 ps; was
+528.0). Setup -9.3 ps with scan_en low, hold +8.2 ps at FF.
