@@ -15,7 +15,9 @@ set_propagated_clock [all_clocks]
 # The tree's non-default rules come off (double spacing on the gates' and
 # taps' root nets): with them, the repair's incremental route stopped on an
 # edge whose usage had wrapped below zero (GRT-0228, usage 65534 against
-# 3,300) once the tree stage cut wide clock nets.
+# 3,300) once the tree stage cut wide clock nets. Without them it passed
+# on that tree, and stopped the same way on the tree with gates cloned by
+# span (GRT-0229), so the rules were not the whole cause (see the repair).
 set plain 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -41,9 +43,19 @@ timing_summary $reports/groute_before_repair.rpt
 # than 45 minutes. Hold repair here therefore stops after 100 iterations,
 # which takes the worst endpoints first, and the rest is left to the
 # routed database. Setup is repaired with scan_en low, hold with it free.
+# The design repair's buffers are legalized, out of the partitions, and
+# routed in an incremental session of their own: with them still in place
+# as inserted, the timing repair's first reroute stopped twice on an edge
+# whose usage had wrapped below zero (GRT-0228, GRT-0229, usage 65534 and
+# 65535), after 1,150 to 1,651 buffers.
 if {[needs_repair]} {
   global_route -start_incremental
   repair_design -max_wire_length $::max_wire
+  move_out_of_partitions $block
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -max_buffer_percent 50
   unset_case_analysis [get_ports scan_en]
