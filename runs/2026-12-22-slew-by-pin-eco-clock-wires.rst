@@ -108,8 +108,13 @@ and the gate is not cloned, since ``clone_gates.tcl`` clones by count
 (over 80 registers). Cloning by span as well is the next change; it starts
 at the global placement stage.
 
-The detailed route was started on this global route at twelve threads; its
-state at landing is in the README.
+Detailed route of commit ``3416636`` at twelve threads: 40 minutes (peak
+36 GB), 3,428 violations after the first pass and none after the last, no
+antenna violation. The ECO stage's extraction of it reads -10.2 ps of setup
+at SS with scan_en low, -4.9 ps of hold at FF and 486 pins over the 320 ps
+slew limit at SS (worst 448.3 ps at ``_39204_/B2``; no clock pin among
+them). The ECO stage was started on it; its state at landing is in the
+README.
 
 Top: clock gates cloned by span (commit ``baafbd9``)
 ----------------------------------------------------
@@ -127,3 +132,10 @@ with the cut alone and 196.9 before it), insertion 580.5 ps mean and 668.5
 ps latest; the setup skew report gives 356.7 ps (``gen_queue[3]``'s
 ``req_free_row[3]`` at 659.8 ps against ``u_bank3/clk`` at 327.6 ps; was
 528.0). Setup -9.3 ps with scan_en low, hold +8.2 ps at FF.
+
+The trial's global route stopped in the setup repair's first reroute with
+GRT-0229 (usage 65535 against 3,400), after ``repair_design`` had added
+1,150 buffers, though the non-default rules were off. The stage now
+legalizes the design repair's buffers, moves them out of the partitions
+and routes them in an incremental session of their own before the timing
+repair; the trial's global route was started again with that change.
