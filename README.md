@@ -8,7 +8,13 @@ the SS corner as a top level (`prf_top`) with one rename partition
 (`prf_rename`, 16 `fakeregfile_32x46`) and four bank partitions (`prf_bank`,
 five `fakeram_256x128` each).
 
-![placed top level](doc/images/prf_top_placed.png)
+![routed top level](doc/images/prf_top_routed.png)
+
+The top routed in detail on commit `3416636`, before its ECO stage, power
+grid left out (`flow/prf_top/picture.tcl` with `TOP_PICTURE_STAGE=route`,
+reduced as the `image` target of `flow/prf_top/stages.mk` reduces it): the
+four banks in a row, the rename partition below them, the top's logic in
+the north strip and round the rename partition.
 
 **Status: first full pass under way, not signed off.** Every level was
 built again from the committed files in the session of commits `5d88bce`
@@ -19,7 +25,9 @@ sign-off run is OPEN on one listed item (2 pins over the slew limit, worst
 ps, hold +10.8 ps, port skew 45.8 ps). The top reached global route with the tree stage's
 new cut of wide clock nets: no clock pin over the slew limit (was four at
 600 ps), -45.1 ps setup and -5.4 ps hold (FF) after repair, no overflow;
-it has no routed database, GDS or sign-off run yet.
+routed in detail, it has no router or antenna violation, -10.2 ps setup
+and -4.9 ps hold (FF) as extracted, and 486 pins over the slew limit that
+its ECO stage is for; it has no GDS or sign-off run yet.
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -87,11 +95,19 @@ Open, each with its figure in `signoff/pending`:
   ps of skew at SS (a south tail to 783.6 ps; was 196.9 ps), and the global
   route after repair is at -45.1 ps setup (scan inputs into `u_bank1`) and
   -5.4 ps hold (FF), with no overflow. The tree's non-default rules now come
-  off before the global route, which stopped on GRT-0228 with them. A
-  detailed route at twelve threads was started on this global route; the
-  run before (commit `2ae8ba2`, eight threads, older machine) reached 13
-  violations after more than five hours. The ECO stage (`make top-eco`)
-  repairs on the routed top and routes it again, and has not been run.
+  off before the global route, which stopped on GRT-0228 with them. The
+  detailed route at twelve threads took 40 minutes and ended with no
+  router or antenna violation; as extracted it reads -10.2 ps setup at SS
+  (scan_en low), -4.9 ps hold at FF and 486 pins over the 320 ps slew
+  limit (worst 448.3 ps, no clock pin). The ECO stage (`make top-eco`),
+  which repairs on the routed top and routes it again, was started on it
+  and did not finish before landing.
+- The next top build starts at the global placement: clock gates whose
+  registers span more than 100 um are now cloned (commit `baafbd9`). In a
+  trial to the tree the skew at SS fell to 128.6 ps and the setup skew
+  report to 356.7 ps; the trial's global route stopped on GRT-0229, and
+  the stage now routes the design repair's buffers in an incremental
+  session of their own. That global route was running at landing.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
   `5d88bce` is signed off: its sign-off run (`signoff run
   signoff/prf_bank_eco.toml -j 4 --record`, commit `3416636`) gives
