@@ -61,7 +61,7 @@ SRAMs' typical-only views, so they are estimates.
 | static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top not measured | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
-| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's globally routed netlist (commit `255fa31`) | `make check-scan` |
+| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's detail-routed netlist (commit `3416636`) | `make check-scan` |
 | no unknown handshake output after reset | none | none | `make check-xprop` |
 | flat timing | every target under the budgets | not run: the top is not routed | `make flat` |
 
