@@ -1,6 +1,5 @@
 # Setup, hold and slew repair on the routed top, timed on extracted
-# parasitics, then the whole top routed again on an incremental global
-# route
+# parasitics, then the top routed again, clock wires kept
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
@@ -60,7 +59,6 @@ foreach corner {slow fast} {
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
-global_route -start_incremental
 repeat_long_nets $slew_pins
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -max_buffer_percent 20
@@ -69,27 +67,35 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 timing_summary $reports/eco_repaired.rpt
 
-# Every signal net loses its wires and is routed again on the guides of
-# the incremental global route. With only the changed nets unrouted, the
-# router stopped on a broken net that the repair had not touched
-# (checkConnectivity on wr_data[489], then a crash) in the bank's ECO.
+# Every signal net loses its wires and gets new guides from a global route
+# of the whole top, except the clock nets whose pins are unchanged, which
+# keep the tree's wires as the bank's ECO does. An incremental global route
+# around the repair stopped on GRT-0703 (no segment at a pin) on the top
+# routed on commit 3416636.
 set changed 0
 set unrouted 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
+  set moved [expr {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]}]
+  if {$moved} {
     incr changed
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  if {[$net getWire] eq "NULL"} {
+    continue
   }
+  if {!$moved && [$net getSigType] eq "CLOCK"} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr unrouted
 }
-puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed nets changed in repair, $unrouted nets lose their wires, $kept clock nets keep theirs"
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
 
 # Fill again, then the router
 filler_placement [fill_cells]
