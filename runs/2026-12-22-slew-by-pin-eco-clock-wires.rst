@@ -139,3 +139,19 @@ GRT-0229 (usage 65535 against 3,400), after ``repair_design`` had added
 legalizes the design repair's buffers, moves them out of the partitions
 and routes them in an incremental session of their own before the timing
 repair; the trial's global route was started again with that change.
+
+That global route (trial of commit ``09c0014``) ran through: before repair -145.4 ps setup at
+SS with scan_en low and -39.3 ps hold at FF; after repair +2.9 ps setup and
+-1.6 ps hold, no overflow (20.8% of the tracks), 1,441 hold buffers,
+50,284 cells without taps and fill. The flow's electrical report lists 156
+pins over 320 ps at SS, none of them a clock pin (worst 399.0 ps at
+``_35919_/A1``).
+
+The top's ECO stage on the detail-routed top of ``3416636`` stopped in its
+setup repair on GRT-0703 (no routing segment at a pin) inside the
+incremental global route that this session had put round the repair. The
+stage now repairs without it and takes guides from a global route of the
+whole top, the unchanged clock nets keeping their wires as in the bank's
+ECO. That version has not been run to its end: ``make top-eco`` then
+rebuilt the top from the global placement, as the cloning change asks, and
+was still running at landing.

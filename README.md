@@ -100,14 +100,20 @@ Open, each with its figure in `signoff/pending`:
   router or antenna violation; as extracted it reads -10.2 ps setup at SS
   (scan_en low), -4.9 ps hold at FF and 486 pins over the 320 ps slew
   limit (worst 448.3 ps, no clock pin). The ECO stage (`make top-eco`),
-  which repairs on the routed top and routes it again, was started on it
-  and did not finish before landing.
+  which repairs on the routed top and routes it again, stopped on it with
+  GRT-0703 inside an incremental global route; it now takes guides from a
+  global route of the whole top with the clock wires kept, and that
+  version has not been run to its end.
 - The next top build starts at the global placement: clock gates whose
   registers span more than 100 um are now cloned (commit `baafbd9`). In a
   trial to the tree the skew at SS fell to 128.6 ps and the setup skew
   report to 356.7 ps; the trial's global route stopped on GRT-0229, and
   the stage now routes the design repair's buffers in an incremental
-  session of their own. That global route was running at landing.
+  session of their own (commit `09c0014`). With that, the trial's global
+  route after repair is at +2.9 ps setup and -1.6 ps hold (FF), with no
+  overflow and no clock pin over the slew limit (156 data pins, worst 399.0
+  ps). `make top-gds TOP_PARTITION_VIEWS=1` was rebuilding the top from
+  the global placement at landing.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
   `5d88bce` is signed off: its sign-off run (`signoff run
   signoff/prf_bank_eco.toml -j 4 --record`, commit `3416636`) gives
