@@ -18,7 +18,8 @@ the north strip and round the rename partition.
 
 **Status: first full pass under way, not signed off.** Every level was
 built again from the committed files in the session of commits `5d88bce`
-to `3416636` (`runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The bank
+to `3416636`, with a trial of the top's next build on `09c0014`
+(`runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The bank
 partition is signed off (SIGNOFF PASS). The rename partition's whole
 sign-off run is OPEN on one listed item (2 pins over the slew limit, worst
 321.7 ps). The scrub-on-read ECO is signed off (SIGNOFF PASS, recorded; setup +66.8
@@ -49,8 +50,8 @@ SRAMs' typical-only views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
 | setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | -45.1 ps at global route after repair (estimate), not routed | `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
-| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -5.4 ps at FF at global route | sign-off runs, `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
+| setup at SS, top | 1.25 ns | -10.2 ps as extracted after the detailed route (commit `3416636`), before the ECO stage; +2.9 ps at global route in the trial of `09c0014` | `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
+| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -4.9 ps at FF as extracted after the detailed route | sign-off runs, `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
 | SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
 | plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
