@@ -113,7 +113,7 @@ Open, each with its figure in `signoff/pending`:
   session of their own (commit `09c0014`). With that, the trial's global
   route after repair is at +2.9 ps setup and -1.6 ps hold (FF), with no
   overflow and no clock pin over the slew limit (156 data pins, worst 399.0
-  ps). `make top-gds TOP_PARTITION_VIEWS=1` was rebuilding the top from
+  ps). `make top-eco TOP_PARTITION_VIEWS=1` was rebuilding the top from
   the global placement at landing.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
   `5d88bce` is signed off: its sign-off run (`signoff run
@@ -166,8 +166,10 @@ The test command, which `.ci/run` calls:
 It runs the lock, design, bench, mutant and coverage checks of every level,
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
-(`scripts/check_floorplan.py`) with its failure demonstration. It took 35 minutes on this machine from a
-fresh clone, and 46 minutes with flow runs beside it.
+(`scripts/check_floorplan.py`) with its failure demonstration. From a
+fresh clone of commit `8fd5e0f` it took about 18 minutes on the machine of
+the session of 2026-12-22 (evening), with a top global route beside it;
+the aim is 20 minutes.
 
 `make signoff` rebuilds every level to GDS from a clean checkout, runs the
 `signoff` command at every level, builds and signs off the scrub-on-read ECO,
