@@ -155,3 +155,9 @@ whole top, the unchanged clock nets keeping their wires as in the bank's
 ECO. That version has not been run to its end: ``make top-eco`` then
 rebuilt the top from the global placement, as the cloning change asks, and
 was still running at landing.
+
+The rebuild by ``make top-eco`` (twelve threads, same flow files as
+``09c0014``) reached global route before landing: 128.6 ps of skew at SS
+after the tree, and after repair +4.2 ps setup at SS with scan_en low,
+-6.9 ps hold at FF, no overflow, 132 pins over 320 ps at SS and no clock
+pin among them. Its detailed route had just started at landing.

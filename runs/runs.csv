@@ -59,3 +59,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-22 top with wide clock nets cut,3416636,prf_top,groute,-45.1,-316,-5.4,0,,,51107,18 clock nets cut by 47 buffers in the tree stage; skew 241.1 ps SS after the tree; no clock pin over the slew limit at global route (146 data pins; worst 378.8 ps); non-default rules off after GRT-0228; detailed route started at 12 threads
 2026-12-22 top detailed route,3416636,prf_top,route,-10.2,-36,-4.9,0,0,,,12 threads 40 min (peak 36 GB); 0 router and 0 antenna violations; as extracted in the ECO stage: setup -10.2 ps SS with scan_en low; hold -4.9 ps FF; 486 pins over 320 ps (worst 448.3 ps; no clock pin)
 2026-12-22 top trial with gates cloned by span,09c0014,prf_top,groute,2.9,0,-1.6,0,,,50284,trial folder from the global placement at 3 threads; skew 128.6 ps SS after the tree; no clock pin over the slew limit (156 data pins; worst 399.0 ps); design repair buffers routed in their own incremental session (GRT-0229 without it)
+2026-12-22 top rebuilt from the global placement,bc83fc2,prf_top,groute,4.2,0,-6.9,0,,,,12 threads; gates cloned by span; skew 128.6 ps SS after the tree; 132 data pins over 320 ps at global route and no clock pin; detailed route started at landing

@@ -113,8 +113,11 @@ Open, each with its figure in `signoff/pending`:
   session of their own (commit `09c0014`). With that, the trial's global
   route after repair is at +2.9 ps setup and -1.6 ps hold (FF), with no
   overflow and no clock pin over the slew limit (156 data pins, worst 399.0
-  ps). `make top-eco TOP_PARTITION_VIEWS=1` was rebuilding the top from
-  the global placement at landing.
+  ps). `make top-eco TOP_PARTITION_VIEWS=1` then rebuilt the top from
+  the global placement at twelve threads on the same flow: after the tree
+  128.6 ps of skew at SS, and at global route after repair +4.2 ps setup,
+  -6.9 ps hold (FF), no overflow and 132 data pins over the slew limit (no
+  clock pin). Its detailed route had just started at landing.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
   `5d88bce` is signed off: its sign-off run (`signoff run
   signoff/prf_bank_eco.toml -j 4 --record`, commit `3416636`) gives
