@@ -60,7 +60,7 @@ How the bank does it
 --------------------
 
 The scrub uses the write buffer's own input register and encoders, and adds
-no register. We count from the edge at which the macros are read (the
+no register. Cycles count from the edge at which the macros are read (the
 access):
 
 .. list-table::
@@ -327,7 +327,7 @@ register only by ``scrub``. The five survivors are in the reset of
      - 100%, 100%
      - 100%, 100%
 
-The new test fails on the frozen RTL. For this we ran sign-off's bench
+The new test fails on the frozen RTL. This was shown by sign-off's bench
 check on a copy of ``designs/prf_bank_eco.json`` whose RTL files point back
 to ``rtl/`` and whose only run is ``+test=scrub``, with the patched bench and
 model (``signoff run build/eco/try/prf_bank_unpatched.toml -j 4 --only bench
@@ -413,7 +413,7 @@ endpoint's old cone, so that the hold buffers there keep their work, and
 otherwise the one nearest its root behind the port buffer. An AND2 that only
 feeds an AO21 is merged into an AO22, which halves the multiplexer in front
 of the input register. Run against the frozen netlist, the script finds no
-changed endpoint, which is how we checked the matching itself.
+changed endpoint, which is the check of the matching itself.
 
 .. list-table::
    :header-rows: 1
