@@ -1,9 +1,13 @@
 # Final database and DEF, then timing on extracted parasitics
 set previous_stage repair
 source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_COMMON)/vt_swap.tcl
 set reports $out/reports
 file mkdir $reports
 
+# Faster flavors for the drivers of nets that the repair stage's routing
+# took over the slew limit (table from swap.tcl)
+apply_vt_swaps $out/vt_swaps.tsv
 global_connect
 write_db $out/final.odb
 write_def $out/final.def

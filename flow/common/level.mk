@@ -87,7 +87,8 @@ STAGE_INPUTS_cts := $(OUT)/scan.odb flow/common/cts.tcl flow/common/place_setup.
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/common/groute.tcl flow/common/place_setup.tcl $(SDC_FILE)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
 STAGE_INPUTS_repair := $(OUT)/route.odb flow/common/repair.tcl flow/common/slew_nets.tcl $(SDC_FILE)
-STAGE_INPUTS_final := $(OUT)/repair.odb flow/common/final.tcl $(SDC_FILE)
+STAGE_INPUTS_final := $(OUT)/repair.odb flow/common/final.tcl flow/common/swap.tcl flow/common/vt_swap.tcl \
+  flow/common/slew_nets.tcl $(SDC_FILE)
 STAGE_INPUTS_image := $(OUT)/place.odb flow/common/image.tcl
 STAGE_INPUTS_routed_image := $(OUT)/final.odb flow/common/image.tcl
 STAGE_INPUTS_abstract := $(OUT)/final.odb flow/common/abstract.tcl
@@ -147,6 +148,8 @@ $(OUT)/repair.odb: $(OUT)/repair.hash
 	$(OPENROAD) -log $(OUT)/repair.log flow/common/repair.tcl
 
 $(OUT)/final.odb: $(OUT)/final.hash
+	rm -f $(OUT)/vt_swaps.tsv
+	$(OPENROAD) -log $(OUT)/swap.log flow/common/swap.tcl
 	$(OPENROAD) -log $(OUT)/final.log flow/common/final.tcl
 
 # GDS

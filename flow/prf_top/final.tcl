@@ -4,9 +4,13 @@ source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
 source $::env(FLOW_LEVEL_DIR)/clock_report.tcl
 source $::env(FLOW_LEVEL_DIR)/repair.tcl
+source $::env(FLOW_COMMON)/vt_swap.tcl
 set reports $out/reports
 file mkdir $reports
 
+# Faster flavors for the drivers of nets over the slew limit as routed
+# (table from swap.tcl)
+apply_vt_swaps $out/vt_swaps.tsv
 global_connect
 write_db $out/final.odb
 write_def $out/final.def

@@ -122,7 +122,8 @@ STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
 STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/common/slew_nets.tcl flow/common/eco_nets.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/eco.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
-  flow/prf_top/repair.tcl $(SDC_FILE) $(VIEW_INPUTS)
+  flow/prf_top/repair.tcl flow/prf_top/swap.tcl flow/common/vt_swap.tcl flow/common/slew_nets.tcl \
+  $(SDC_FILE) $(VIEW_INPUTS)
 STAGE_INPUTS_gds := $(OUT)/final.odb $(TOP_PARTITION_GDS) $(ADDITIONAL_LEFS)
 STAGE_INPUTS_image := $(OUT)/final.odb flow/prf_top/picture.tcl
 
@@ -145,6 +146,13 @@ $(OUT)/gds.hash $(OUT)/image.hash: $(OUT)/final.odb
 
 $(OUT)/%.odb: $(OUT)/%.hash
 	$(OPENROAD) -log $(OUT)/$*.log flow/prf_top/$*.tcl
+
+# The final stage applies the threshold-voltage swaps that a session of
+# its own finds on extracted parasitics
+$(OUT)/final.odb: $(OUT)/final.hash
+	rm -f $(OUT)/vt_swaps.tsv
+	$(OPENROAD) -log $(OUT)/swap.log flow/prf_top/swap.tcl
+	$(OPENROAD) -log $(OUT)/final.log flow/prf_top/final.tcl
 
 $(OUT)/congestion_place.rpt: $(OUT)/congestion.hash
 	$(OPENROAD) -log $(OUT)/congestion.log flow/prf_top/congestion.tcl

@@ -1,0 +1,147 @@
+# Slew repair on a routed database by threshold-voltage swap. The repair
+# stages route the whole level again, and the router's new wires can take a
+# net past the limit that it met before: the rename net _22700_ (an AO32x1
+# driving two gates 28 um away) read 189.7 ps at SS as extracted before the
+# repair stage and 321.7 ps after, its wire resistance up from 1.9 to
+# 4.3 kOhm. A cell's RVT, LVT and SLVT layouts differ only in the implant
+# layer, so the driver of such a net can be swapped to a faster flavor
+# without touching a wire.
+#
+# The decision needs extracted parasitics, and extraction changes the
+# database in memory (see repair.tcl), so one session finds the swaps and
+# writes them to a table, and the final stage applies the table to the
+# routed database as read.
+
+# The next faster flavor of a kit cell, or "" for an SLVT cell or a cell
+# that is not the kit's
+proc vt_faster {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL ""} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  return $stem$next
+}
+
+# The driving instance of the net that a pin from slew_nets is on, or "" for
+# a clock net, a net driven from a port or a net driven by a hardened block
+proc vt_pin_driver {pin} {
+  set block [ord::get_db_block]
+  lassign $pin inst_name term
+  if {$inst_name eq ""} {
+    set net [[$block findBTerm $term] getNet]
+  } else {
+    set net [[[$block findInst $inst_name] findITerm $term] getNet]
+  }
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return ""
+      }
+      return [list $inst [$iterm getMTerm]]
+    }
+  }
+  return ""
+}
+
+# Hold slack through a pin, in seconds, over all corners
+proc vt_pin_hold {inst mterm} {
+  set pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
+  return [get_property $pin slack_min]
+}
+
+# Swaps the drivers of the nets over the slew limit (the constraints'
+# target) to faster flavors, one step a round, and writes what it kept to
+# table: instance, old master, new master. A swap is taken back if the hold
+# slack through the driver's output falls below both its value before and
+# hold_floor (seconds). Reports go to prefix_*.rpt.
+proc find_vt_swaps {prefix table {rounds 2} {hold_floor 10e-12}} {
+  set db [ord::get_db]
+  set swaps [dict create]
+  set reverted 0
+  set no_flavor 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set over [sta::max_slew_violation_count]
+    puts "vt_swap: round $round, $over pins over the slew limit"
+    if {$over == 0} {
+      break
+    }
+    set drivers [dict create]
+    foreach pin [slew_nets ${prefix}_slew_$round.rpt] {
+      set driver [vt_pin_driver $pin]
+      if {$driver ne ""} {
+        dict set drivers [[lindex $driver 0] getName] $driver
+      }
+    }
+    set swapped 0
+    dict for {name driver} $drivers {
+      lassign $driver inst mterm
+      set old [[$inst getMaster] getName]
+      set new [vt_faster $old]
+      if {$new eq "" || [$db findMaster $new] eq "NULL"} {
+        incr no_flavor
+        continue
+      }
+      set hold_before [vt_pin_hold $inst $mterm]
+      $inst swapMaster [$db findMaster $new]
+      set hold_after [vt_pin_hold $inst $mterm]
+      if {$hold_after < min($hold_before, $hold_floor)} {
+        $inst swapMaster [$db findMaster $old]
+        incr reverted
+        puts [format "vt_swap: %s stays %s (hold %.1f ps as %s)" $name $old [expr {$hold_after * 1e12}] $new]
+        continue
+      }
+      if {[dict exists $swaps $name]} {
+        dict set swaps $name [list [lindex [dict get $swaps $name] 0] $new]
+      } else {
+        dict set swaps $name [list $old $new]
+      }
+      incr swapped
+    }
+    puts "vt_swap: round $round, [dict size $drivers] drivers, $swapped swapped"
+    if {$swapped == 0} {
+      break
+    }
+  }
+  report_check_types -max_slew -violators > ${prefix}_slew_after.rpt
+  set channel [open $table w]
+  dict for {name pair} $swaps {
+    puts $channel [join [list $name {*}$pair] "\t"]
+  }
+  close $channel
+  set after [sta::max_slew_violation_count]
+  puts "vt_swap: [dict size $swaps] cells swapped, $reverted swaps taken back for hold,\
+    $no_flavor drivers without a faster flavor, $after pins over the slew limit after"
+}
+
+# Applies a table from find_vt_swaps to the database as read
+proc apply_vt_swaps {table} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  set channel [open $table]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line "\t"] name old new
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "apply_vt_swaps: no instance $name"
+    }
+    if {[[$inst getMaster] getName] ne $old} {
+      error "apply_vt_swaps: $name is [[$inst getMaster] getName], the table says $old"
+    }
+    set master [$db findMaster $new]
+    if {$master eq "NULL"} {
+      error "apply_vt_swaps: no master $new"
+    }
+    $inst swapMaster $master
+    incr count
+  }
+  close $channel
+  puts "vt_swap: $count cells swapped to a faster flavor"
+}

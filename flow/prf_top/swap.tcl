@@ -1,0 +1,23 @@
+# The threshold-voltage swaps for the final stage (flow/common/vt_swap.tcl),
+# found on the top's extracted parasitics after its ECO stage. The database
+# is not written.
+set previous_stage eco
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
+source $::env(FLOW_COMMON)/slew_nets.tcl
+source $::env(FLOW_COMMON)/vt_swap.tcl
+set reports $out/reports
+file mkdir $reports
+
+set ::flow_scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/swap_input.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/swap_input.spef
+}
+find_vt_swaps $reports/swap $out/vt_swaps.tsv
