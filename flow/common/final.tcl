@@ -23,6 +23,11 @@ write_spef $out/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }
+# The SDC again, now that the wires are extracted: its port budgets take
+# as reference the register whose clock arrival is nearest the mean when
+# it is read, and before extraction that register is another one.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 1 > $reports/final_setup_slow.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/final_hold_fast.rpt

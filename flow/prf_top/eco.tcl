@@ -21,6 +21,11 @@ write_spef $out/eco_input.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco_input.spef
 }
+# The SDC again, now that the wires are extracted: its port budgets take
+# as reference the register whose clock arrival is nearest the mean when
+# it is read, and before extraction that register is another one.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 timing_summary $reports/eco_before.rpt
 set slew_violations [sta::max_slew_violation_count]
 puts "eco: $slew_violations pins over their slew limit"

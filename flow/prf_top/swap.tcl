@@ -20,4 +20,9 @@ write_spef $out/swap_input.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/swap_input.spef
 }
+# The SDC again, now that the wires are extracted: its port budgets take
+# as reference the register whose clock arrival is nearest the mean when
+# it is read, and before extraction that register is another one.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 find_vt_swaps $reports/swap $out/vt_swaps.tsv
