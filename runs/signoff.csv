@@ -36,15 +36,15 @@ prf_rename,bench_bank_accesses_per_cycle,4
 prf_rename,bench_cycles,4729
 prf_rename,bench_operand_latency_max,10
 prf_rename,bench_renames_per_cycle,1
-prf_rename,cell_area_um2,3250.73
+prf_rename,cell_area_um2,3255.99
 prf_rename,core_area_um2,9225.93
 prf_rename,die_area_um2,10431.8
 prf_rename,excepted_endpoints,0
 prf_rename,exceptions,2
-prf_rename,hold_slack_ns,0.01083
+prf_rename,hold_slack_ns,0.010816
 prf_rename,period_ns,1.25
-prf_rename,power_mw,97.1395
-prf_rename,setup_slack_ns,0.012834
+prf_rename,power_mw,97.1506
+prf_rename,setup_slack_ns,0.014266
 prf_rename,synth_cells,26371
 prf_rename,timed_endpoints,14458
-prf_rename,wire_length_um,222585
+prf_rename,wire_length_um,223137
