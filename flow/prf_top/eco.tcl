@@ -1,5 +1,5 @@
 # Setup, hold and slew repair on the routed top, timed on extracted
-# parasitics, then the top routed again, clock wires kept
+# parasitics, then the top routed again
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
@@ -72,35 +72,31 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 20
 legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 timing_summary $reports/eco_repaired.rpt
 
-# Every signal net loses its wires and gets new guides from a global route
-# of the whole top, except the clock nets whose pins are unchanged, which
-# keep the tree's wires as the bank's ECO does. An incremental global route
-# around the repair stopped on GRT-0703 (no segment at a pin) on the top
-# routed on commit 3416636.
+# Every net loses its wires and gets new guides from a global route of the
+# whole top. An incremental global route around the repair stopped on
+# GRT-0703 (no segment at a pin) on the top routed on commit 3416636. With
+# the wires of the unchanged clock nets kept, as the bank's ECO keeps them,
+# the router's first pass on the top of commit bc83fc2 ended with 182,780
+# violations (18,874 in the route stage) and then stopped on a broken clock
+# net (DRT-0206 on clock_leaf_second_pad_61_net).
 set changed 0
 set unrouted 0
-set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  set moved [expr {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]}]
-  if {$moved} {
+  if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
     incr changed
   }
-  if {[$net getWire] eq "NULL"} {
-    continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
   }
-  if {!$moved && [$net getSigType] eq "CLOCK"} {
-    incr kept
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr unrouted
 }
-puts "eco: $changed nets changed in repair, $unrouted nets lose their wires, $kept clock nets keep theirs"
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+  -congestion_report_file $reports/eco_congestion.rpt
 
 # Fill again, then the router
 filler_placement [fill_cells]
