@@ -60,3 +60,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-22 top detailed route,3416636,prf_top,route,-10.2,-36,-4.9,0,0,,,12 threads 40 min (peak 36 GB); 0 router and 0 antenna violations; as extracted in the ECO stage: setup -10.2 ps SS with scan_en low; hold -4.9 ps FF; 486 pins over 320 ps (worst 448.3 ps; no clock pin)
 2026-12-22 top trial with gates cloned by span,09c0014,prf_top,groute,2.9,0,-1.6,0,,,50284,trial folder from the global placement at 3 threads; skew 128.6 ps SS after the tree; no clock pin over the slew limit (156 data pins; worst 399.0 ps); design repair buffers routed in their own incremental session (GRT-0229 without it)
 2026-12-22 top rebuilt from the global placement,bc83fc2,prf_top,groute,4.2,0,-6.9,0,,,,12 threads; gates cloned by span; skew 128.6 ps SS after the tree; 132 data pins over 320 ps at global route and no clock pin; detailed route started at landing
+2026-12-23 rename with drivers swapped to faster flavors,bb6898a,prf_rename,final,14.3,0,10.8,0,0,3256,26682,final stage swaps 6 drivers (40 pins over the 280 ps target as extracted; worst 294.2 ps after); signoff run -j 3 --record: SIGNOFF PASS 27 passed; worst slew 291.1 ps at SS; drop 0.60%
+2026-12-23 top detailed route,bc83fc2,prf_top,route,0.9,0,-2.8,0,0,,,12 threads 45 min (peak 25.6 GB); 0 router and 0 antenna violations; as extracted with the SDC read after the SPEF: setup +0.9 ps SS scan_en low; hold -2.8 ps FF; 460 pins over 320 ps (worst 464.1 ps)
+2026-12-23 top ECO stage with clock wires kept,79b191f,prf_top,eco (stopped),5.5,0,5.1,,182780,,,repair on the estimate: 149 slew nets (331 cells added) and 48 cells resized; 1920 clock nets kept their wires; router's first pass 182780 violations (18874 in the route stage) then DRT-0206 on clock_leaf_second_pad_61_net
