@@ -20,9 +20,9 @@ the north strip and round the rename partition.
 built again from the committed files in the session of commits `5d88bce`
 to `3416636`, with a trial of the top's next build on `09c0014`
 (`runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The bank
-partition is signed off (SIGNOFF PASS). The rename partition's whole
-sign-off run is OPEN on one listed item (2 pins over the slew limit, worst
-321.7 ps). The scrub-on-read ECO is signed off (SIGNOFF PASS, recorded; setup +66.8
+partition is signed off (SIGNOFF PASS). The rename partition is signed off
+(SIGNOFF PASS, recorded on commit `bb6898a`, after its final stage swapped
+six drivers to faster flavors; `runs/2026-12-23-vt-swap-top-eco.rst`). The scrub-on-read ECO is signed off (SIGNOFF PASS, recorded; setup +66.8
 ps, hold +10.8 ps, port skew 45.8 ps). The top reached global route with the tree stage's
 new cut of wide clock nets: no clock pin over the slew limit (was four at
 600 ps), -45.1 ps setup and -5.4 ps hold (FF) after repair, no overflow;
@@ -34,8 +34,9 @@ a report, a review or a failing test.
 
 ## Targets and results
 
-Bank and rename figures come from commit `5d88bce`, the ECO's and the
-top's from `3416636`, each built from an empty build area (sign-off runs in
+Bank figures come from commit `5d88bce`, the rename partition's from
+`bb6898a` (the build of `5d88bce` with its final stage run again), the
+ECO's and the top's from `3416636`, each built from an empty build area (sign-off runs in
 `runs/signoff.csv` and `runs/runs.csv`, the rest in
 `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The rebuilt bank has
 the figures recorded on `255fa31`; the bank of `bd51573` read +98.2 ps of
@@ -49,7 +50,7 @@ SRAMs' typical-only views, so they are estimates.
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
-| setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow | `signoff run signoff/prf_rename.toml` |
+| setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow (commit `bb6898a`) | `signoff run signoff/prf_rename.toml` |
 | setup at SS, top | 1.25 ns | -10.2 ps as extracted after the detailed route (commit `3416636`), before the ECO stage; +2.9 ps at global route in the trial of `09c0014` | `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
 | hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -4.9 ps at FF as extracted after the detailed route | sign-off runs, `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
 | SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
@@ -82,12 +83,6 @@ scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
 Open, each with its figure in `signoff/pending`:
 
-- The rename partition has 2 pins over the 320 ps slew limit at SS (worst
-  321.7 ps), on one net that an AO32x1 drives over about 28 um. It was
-  under the flow's 280 ps target before the repair stage and went over
-  when the stage routed the partition again. The 471.0 ps net of the build
-  before is repaired: the stage now follows the pins over the limit to the
-  nets that they are on after `repair_design`.
 - The top has no detail-routed database, GDS, sign-off run or flat timing.
   Its tree stage now cuts clock nets whose sinks span more than 80 um
   (`flow/prf_top/split_clock.tcl`): the global route has no clock pin over
