@@ -161,6 +161,11 @@ A database is read in OpenROAD. The same script runs in OpenSTA on netlists
 partition's SPEF given as ``INSTANCE=FILE``, for flat timing of the whole
 design. On the bank's netlist and SPEF it gave the same figures as on its
 database.
+``check-clocks-flat-SS`` and ``check-clocks-flat-FF`` (part of
+``check-clocks``) run it so on the final netlists of the top and both
+partitions, with the top's SPEF and each partition's SPEF under its
+instance paths (all four banks), against the top's functional
+constraints: the insertion delay and skew of the whole design.
 
 Failure cases
 -------------

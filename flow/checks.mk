@@ -134,9 +134,10 @@ CHECK_CORNERS := SS FF
 CHECK_CLOCKS = PRF_ROOT=$(CURDIR) PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_OPENROAD) scripts/check_clock_tree.tcl
 CHECK_CLOCK_LEVELS := prf_bank prf_rename
 CHECK_CLOCK_RUNS := $(foreach level,$(CHECK_CLOCK_LEVELS),$(foreach corner,$(CHECK_CORNERS),check-clocks-$(level)-$(corner)))
+CHECK_FLAT_CLOCK_RUNS := $(foreach corner,$(CHECK_CORNERS),check-clocks-flat-$(corner))
 
-.PHONY: $(CHECK_CLOCK_RUNS)
-check-clocks: $(CHECK_CLOCK_RUNS)
+.PHONY: $(CHECK_CLOCK_RUNS) $(CHECK_FLAT_CLOCK_RUNS)
+check-clocks: $(CHECK_CLOCK_RUNS) $(CHECK_FLAT_CLOCK_RUNS)
 
 CHECK_ODB_prf_bank = $(CHECK_BANK_ODB)
 CHECK_ODB_prf_rename = $(CHECK_RENAME_ODB)
@@ -149,6 +150,20 @@ $(CHECK_CLOCK_RUNS): check-clocks-%:
 	  CLOCK_SDC=constraints/$(firstword $(subst -, ,$*)).func.sdc CLOCK_REPORT=$(CHECK_OUT)/clocks/$*.rpt \
 	  $(CHECK_CLOCKS) > $(CHECK_OUT)/clocks/$*.log 2>&1 || { grep -E '^(PASS|FAIL|CLOCK)' $(CHECK_OUT)/clocks/$*.log; false; }
 	grep -E '^(PASS|FAIL|flops|macros|CLOCK)' $(CHECK_OUT)/clocks/$*.log
+
+# The whole design flat: the final netlists in sta, each partition's SPEF
+# under its instance paths, the top's functional constraints
+CHECK_STA := sta -no_init -no_splash -threads 4 -exit
+CHECK_FLAT_SPEF = $(CHECK_TOP_ODB:.odb=.spef) $(foreach bank,0 1 2 3,u_bank$(bank)=$(CHECK_BANK_ODB:.odb=.spef)) \
+  u_rename=$(CHECK_RENAME_ODB:.odb=.spef)
+$(CHECK_FLAT_CLOCK_RUNS): check-clocks-flat-%: $(CHECK_OUT)/netlists/prf_top.v $(CHECK_OUT)/netlists/prf_bank.v \
+  $(CHECK_OUT)/netlists/prf_rename.v
+	mkdir -p $(CHECK_OUT)/clocks
+	CLOCK_LEVEL=flat CLOCK_CORNER=$* CLOCK_TOP=prf_top CLOCK_NETLISTS="$^" CLOCK_SPEF="$(CHECK_FLAT_SPEF)" \
+	  CLOCK_SDC=constraints/prf_top.func.sdc CLOCK_REPORT=$(CHECK_OUT)/clocks/flat-$*.rpt \
+	  PRF_ROOT=$(CURDIR) PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_STA) scripts/check_clock_tree.tcl \
+	  > $(CHECK_OUT)/clocks/flat-$*.log 2>&1 || { grep -E '^(PASS|FAIL|CLOCK)' $(CHECK_OUT)/clocks/flat-$*.log; false; }
+	grep -E '^(PASS|FAIL|flops|macros|CLOCK)' $(CHECK_OUT)/clocks/flat-$*.log
 
 check-clocks-failure: $(CHECK_BANK_ODB)
 	mkdir -p $(CHECK_OUT)/cases
