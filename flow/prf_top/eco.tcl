@@ -1,5 +1,5 @@
 # Setup, hold and slew repair on the routed top, timed on extracted
-# parasitics, then the top routed again
+# parasitics; every net then loses its wires for eco_route.tcl
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
@@ -95,14 +95,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
-global_route -allow_congestion -verbose -congestion_iterations 30 \
-  -congestion_report_file $reports/eco_congestion.rpt
 
-# Fill again, then the router
-filler_placement [fill_cells]
-check_placement
-global_connect
-route_with_retry $reports/eco_drc.rpt
-check_antennas -report_file $reports/eco_antenna.rpt
-
-write_db $out/eco.odb
+# The global and detailed route run in a session of their own
+# (eco_route.tcl): in this one, with the timer's extracted parasitics still
+# loaded, the router reached 46.7 GB in its seventh pass and was killed.
+write_db $out/eco_repaired.odb

@@ -120,7 +120,8 @@ STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_rep
   $(REPAIR_INPUTS)
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
-STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/common/slew_nets.tcl flow/common/eco_nets.tcl $(REPAIR_INPUTS)
+STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/prf_top/eco_route.tcl flow/common/slew_nets.tcl \
+  flow/common/eco_nets.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/eco.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl flow/prf_top/swap.tcl flow/common/vt_swap.tcl flow/common/slew_nets.tcl \
   $(SDC_FILE) $(VIEW_INPUTS)
@@ -146,6 +147,11 @@ $(OUT)/gds.hash $(OUT)/image.hash: $(OUT)/final.odb
 
 $(OUT)/%.odb: $(OUT)/%.hash
 	$(OPENROAD) -log $(OUT)/$*.log flow/prf_top/$*.tcl
+
+# The ECO stage repairs in one session and routes in another
+$(OUT)/eco.odb: $(OUT)/eco.hash
+	$(OPENROAD) -log $(OUT)/eco.log flow/prf_top/eco.tcl
+	$(OPENROAD) -log $(OUT)/eco_route.log flow/prf_top/eco_route.tcl
 
 # The final stage applies the threshold-voltage swaps that a session of
 # its own finds on extracted parasitics
