@@ -82,3 +82,23 @@ the repeater pass left as they were), setup and hold repair with 48 cells
 resized; on the repair's estimate +5.5 ps setup (SS, scan_en low) and +5.1
 ps hold (FF). 617 nets changed, 51,149 nets lose their wires, 1,920 clock
 nets keep theirs, and the top is globally routed and routed again.
+
+The detailed route then ended its first pass with 182,780 violations
+(18,874 in the route stage at the same point) and stopped on
+``checkConnectivity`` (DRT-0206) on ``clock_leaf_second_pad_61_net``, one of
+the kept clock nets. The stage's global route had run (it prints nothing
+without ``-verbose``; a test on the rename partition took 29 s), so the
+kept clock wires were the difference from the route stage.
+
+Second run (commit ``8fffc9f``): every net loses its wires, the clock nets
+too (53,069 nets); the global route has no overflow (21.0% of the
+resources used). The router's first pass went as in the route stage (1,743
+violations at 20%, against 1,706), and after its sixth pass 33 were left;
+in the seventh the session reached 46.7 GB, on a machine of 47 GB, and was
+killed. The route stage alone peaked at 25.6 GB; this session still held
+the timer with two corners of extracted parasitics and the repair's
+state.
+
+Third run (commit ``030e5c1``): the stage runs in two sessions, the repair
+(``eco.tcl``, which writes ``eco_repaired.odb`` without wires) and the
+route (``eco_route.tcl``, one corner's Liberty and no parasitics).

@@ -63,3 +63,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 rename with drivers swapped to faster flavors,bb6898a,prf_rename,final,14.3,0,10.8,0,0,3256,26682,final stage swaps 6 drivers (40 pins over the 280 ps target as extracted; worst 294.2 ps after); signoff run -j 3 --record: SIGNOFF PASS 27 passed; worst slew 291.1 ps at SS; drop 0.60%
 2026-12-23 top detailed route,bc83fc2,prf_top,route,0.9,0,-2.8,0,0,,,12 threads 45 min (peak 25.6 GB); 0 router and 0 antenna violations; as extracted with the SDC read after the SPEF: setup +0.9 ps SS scan_en low; hold -2.8 ps FF; 460 pins over 320 ps (worst 464.1 ps)
 2026-12-23 top ECO stage with clock wires kept,79b191f,prf_top,eco (stopped),5.5,0,5.1,,182780,,,repair on the estimate: 149 slew nets (331 cells added) and 48 cells resized; 1920 clock nets kept their wires; router's first pass 182780 violations (18874 in the route stage) then DRT-0206 on clock_leaf_second_pad_61_net
+2026-12-23 top ECO stage with every wire destroyed,8fffc9f,prf_top,eco (killed),5.5,0,5.1,0,33,,,same repair; 53069 nets lose their wires; global route no overflow; router's first pass as in the route stage (1743 violations at 20%); 33 violations after the sixth pass; killed in the seventh at 46.7 GB with the timer's parasitics still loaded in the session
