@@ -57,11 +57,12 @@ proc vt_pin_hold {inst mterm} {
 }
 
 # Swaps the drivers of the nets over the slew limit (the constraints'
-# target) to faster flavors, one step a round, and writes what it kept to
-# table: instance, old master, new master. A swap is taken back if the hold
-# slack through the driver's output falls below both its value before and
-# hold_floor (seconds). Reports go to prefix_*.rpt.
-proc find_vt_swaps {prefix table {rounds 2} {hold_floor 10e-12}} {
+# target) to faster flavors, one step a round, then repairs setup and hold
+# by swaps (vt_timing_swaps, with setup_case), and writes what it kept to
+# table: instance, old master, new master. A slew swap is taken back if the
+# hold slack through the driver's output falls below both its value before
+# and hold_floor (seconds). Reports go to prefix_*.rpt.
+proc find_vt_swaps {prefix table {setup_case {{} {}}} {rounds 2} {hold_floor 10e-12}} {
   set db [ord::get_db]
   set swaps [dict create]
   set reverted 0
@@ -109,6 +110,7 @@ proc find_vt_swaps {prefix table {rounds 2} {hold_floor 10e-12}} {
       break
     }
   }
+  set swaps [vt_timing_swaps $swaps $setup_case]
   report_check_types -max_slew -violators > ${prefix}_slew_after.rpt
   set channel [open $table w]
   dict for {name pair} $swaps {
@@ -144,4 +146,167 @@ proc apply_vt_swaps {table} {
   }
   close $channel
   puts "vt_swap: $count cells swapped to a faster flavor"
+}
+
+# The next slower flavor of a kit cell, or "" for an RVT cell
+proc vt_slower {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $master_name -> stem vt]} {
+    return ""
+  }
+  set next [dict get {R "" L R SL L} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  return $stem$next
+}
+
+# The cells of a timing path that drive its points, each once, as
+# {instance output-mterm}, without hardened blocks and clock nets
+proc vt_path_cells {path_end} {
+  set block [ord::get_db_block]
+  set cells {}
+  set seen [dict create]
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || [$db_pin getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [$db_pin getInst]
+    if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    lappend cells [list $inst [$db_pin getMTerm]]
+  }
+  return $cells
+}
+
+# Slack through a pin, in seconds: setup with the functional case analysis
+# that setup_case applies, hold as the session stands
+proc vt_setup_slack {inst mterm setup_case} {
+  eval [lindex $setup_case 0]
+  set slack [get_property [sta::find_pin "[$inst getName]/[$mterm getName]"] slack_max]
+  eval [lindex $setup_case 1]
+  return $slack
+}
+
+# Setup and hold repair by threshold-voltage swap, without a change of
+# wires. setup_case is a pair of scripts that set and take back the
+# functional case analysis for setup (the top leaves scan_en free for
+# hold). Setup: the cells of each path under target at the slow corner go one
+# flavor faster while the hold slack through them stays at or above the
+# lesser of its value before and hold_floor. Hold: for each endpoint under
+# target at the fast corner, the cell of its worst path with the most
+# setup slack goes one flavor slower, if its setup slack stays at least
+# setup_floor and the endpoint gains; at most max_steps swaps an endpoint.
+# Both aim at a slack of target (seconds), a margin for sign-off's reading.
+# Returns the swaps as a dict of instance -> {old new}.
+proc vt_timing_swaps {swaps setup_case {rounds 3} {hold_floor 10e-12} {setup_floor 30e-12} {max_steps 4}
+    {target 2e-12}} {
+  set db [ord::get_db]
+  set taken 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    eval [lindex $setup_case 0]
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $target]
+    set cells {}
+    foreach path_end $ends {
+      lappend cells {*}[vt_path_cells $path_end]
+    }
+    eval [lindex $setup_case 1]
+    puts "vt_swap: setup round $round, [llength $ends] failing endpoints, [llength $cells] cells on their paths"
+    if {[llength $ends] == 0} {
+      break
+    }
+    set swapped 0
+    foreach cell $cells {
+      lassign $cell inst mterm
+      set old [[$inst getMaster] getName]
+      set new [vt_faster $old]
+      if {$new eq "" || [$db findMaster $new] eq "NULL"} {
+        continue
+      }
+      set hold_before [vt_pin_hold $inst $mterm]
+      $inst swapMaster [$db findMaster $new]
+      if {[vt_pin_hold $inst $mterm] < min($hold_before, $hold_floor)} {
+        $inst swapMaster [$db findMaster $old]
+        continue
+      }
+      vt_record swaps [$inst getName] $old $new
+      incr swapped
+    }
+    puts "vt_swap: setup round $round, $swapped cells swapped faster"
+    if {$swapped == 0} {
+      break
+    }
+  }
+
+  # Hold
+  # Path ends do not outlive a change of the netlist, so the endpoints are
+  # kept by name and their paths found again after each swap.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $target] {
+    lappend ends [get_full_name [get_property $path_end endpoint]]
+  }
+  puts "vt_swap: hold, [llength $ends] failing endpoints"
+  set fixed 0
+  foreach endpoint_name $ends {
+    for {set step 0} {$step < $max_steps} {incr step} {
+      set endpoint [get_pins $endpoint_name]
+      set slack [get_property $endpoint slack_min]
+      if {$slack >= $target} {
+        incr fixed
+        break
+      }
+      set path [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint -group_path_count 1] 0]
+      set best ""
+      set best_setup $setup_floor
+      foreach cell [vt_path_cells $path] {
+        lassign $cell inst mterm
+        set new [vt_slower [[$inst getMaster] getName]]
+        if {$new eq "" || [$db findMaster $new] eq "NULL"} {
+          continue
+        }
+        set setup [vt_setup_slack $inst $mterm $setup_case]
+        if {$setup > $best_setup} {
+          set best $cell
+          set best_setup $setup
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best inst mterm
+      set old [[$inst getMaster] getName]
+      set new [vt_slower $old]
+      $inst swapMaster [$db findMaster $new]
+      if {[get_property [get_pins $endpoint_name] slack_min] <= $slack
+          || [vt_setup_slack $inst $mterm $setup_case] < $setup_floor} {
+        $inst swapMaster [$db findMaster $old]
+        break
+      }
+      vt_record swaps [$inst getName] $old $new
+      incr taken
+    }
+  }
+  puts "vt_swap: hold, $taken cells swapped slower, $fixed of [llength $ends] endpoints met"
+  return $swaps
+}
+
+# Keeps the first master of an instance and its latest one
+proc vt_record {swaps_name name old new} {
+  upvar 1 $swaps_name swaps
+  if {[dict exists $swaps $name]} {
+    set old [lindex [dict get $swaps $name] 0]
+  }
+  if {$old eq $new} {
+    dict unset swaps $name
+  } else {
+    dict set swaps $name [list $old $new]
+  }
 }

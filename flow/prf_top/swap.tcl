@@ -1,5 +1,6 @@
 # The threshold-voltage swaps for the final stage (flow/common/vt_swap.tcl),
-# found on the top's extracted parasitics after its ECO stage. The database
+# for slew, setup and hold, found on the top's extracted parasitics after
+# its ECO stage. The database
 # is not written.
 set previous_stage eco
 source $::env(FLOW_COMMON)/open.tcl
@@ -25,4 +26,6 @@ foreach corner {slow fast} {
 # it is read, and before extraction that register is another one.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-find_vt_swaps $reports/swap $out/vt_swaps.tsv
+# Setup is judged with scan_en held low, hold with it free
+find_vt_swaps $reports/swap $out/vt_swaps.tsv \
+  {{set_case_analysis 0 [get_ports scan_en]} {unset_case_analysis [get_ports scan_en]}}
