@@ -102,3 +102,87 @@ state.
 Third run (commit ``030e5c1``): the stage runs in two sessions, the repair
 (``eco.tcl``, which writes ``eco_repaired.odb`` without wires) and the
 route (``eco_route.tcl``, one corner's Liberty and no parasitics).
+Global route without overflow (21.0% used), detailed route at twelve
+threads in 36.5 minutes with a peak of 27.3 GB: 0 router violations, 0
+antenna violations.
+
+Top: swap and final stages (flow of ``030e5c1``)
+-----------------------------------------------
+The swap session found 143 pins over the 320 ps limit as extracted; 53
+drivers were swapped in the first round and one in the second, none taken
+back for hold; 5 drivers were SLVT already, and 23 pins stay over the
+limit (worst 376.1 ps). Final report on extracted parasitics:
+
+* setup at SS with scan_en low: -15.5 ps (2 endpoints: a write-gate clone's
+  enable from ``u_writeback.gen_port[1].preg[8]``, and
+  ``gen_queue[0].u_queue.req_row[0]`` from ``u_bank0/req_ready``)
+* hold at FF: -8.3 ps, 20 endpoints (19 of them ``u_return2.rr_data[*]``
+  from ``u_return2.skid_data[*]``, whose capture clock arrives about 74 ps
+  after the launch clock; one scan path, ``u_return2.skid_valid`` to
+  ``u_writeback.gen_port[1].preg[5]/SI``)
+* 50,842 cells, 8,652 um2 of cells; clock insertion at SS 544.2 to 647.1
+  ps at the top's registers (skew 102.9 ps), at FF skew 68.2 ps
+
+The ECO's reroute cost about 21 ps of setup and 13 ps of hold against the
+repair's own estimate (+5.5 and +5.1 ps).
+
+Top: sign-off (``signoff run signoff/prf_top.toml -j 6 --record``, commit ``c9c6457``)
+--------------------------------------------------------------------------------------
+The top's first whole sign-off run. Its timing equals the flow's final
+report: setup -15.5 ps at SS (2 of 22,499 endpoints), hold -8.3 ps at FF
+in both modes (20 endpoints), 23 pins over the slew limit (worst 376.1
+ps). Failed as well:
+
+* ``routing``: 162 shorts, VDD or VSS to port pins on M5 at the north and
+  south edges (first ones: ``rr0_data[8]`` to ``[10]`` at x = 6.25 to 6.54
+  um, y = 322.38 um). The rows run to y = 322.38 um at the north and from
+  y = 0.27 um at the south, and the port pins (M5, 0.384 um deep from the
+  die edge, 0.144 um apart) reach over the outermost rail. Where an M7
+  strap crosses that rail, the grid's via stack from M2 to M7 puts M5
+  metal on the rail, over three or four pins. The router reported no
+  violation there. The cure is in the floorplan or the pin stage (rows
+  kept clear of the pins' depth, or pins kept off the straps' columns),
+  and needs the top built again from that stage.
+* ``lvs``: the same shorts, traced as two groups (VDD with
+  ``iss_rsp_preg[0]``, ``iss_rsp_status[0]``, ``[1]`` and the rest; VSS with
+  ``scan_in[16]``, ``scan_in[52]``, ``scan_out[21]`` and the rest).
+* ``ir``: 7.92% drop on VDD and 4.82% on VSS, against 2%, both inside
+  ``u_rename`` (240.98, 35.01 um), fed at the 756 bump points. The rename
+  partition alone drops 0.60% from its own pins, so most of the drop lies
+  between the top's straps and the partition's M5 pins (the top's M6
+  stripes over it, 0.288 um wide). The partition counts with the 97.15 mW
+  of its own power run.
+
+Passed: lock, size, structure, placement, crossings, design, equiv, grid,
+rtl, coverage, bench, parasitics, corners, macros, gatesim, power,
+exceptions, clocks, constrained, sdc, mutants.
+
+Scan flush on the final top (``make -f flow/checks.mk check-scan-prf_top``):
+all 56 chains flush, chain lengths equal the flop counts (9,950 top flops,
+27,481 scan flops in all).
+* ``drc``: two rules that stock blocks do not break. V6.S.1-2-3 (V6
+  spacing), 60,302 markers in the 324 windows that the deck ran on (of
+  1,617), first at (389.73, 53.73 um): the grid's via arrays between M6 and
+  M7; the core grid's connection from M2 to M7 has no ``-cut_pitch``.
+  M5.AUX.3 ("M5 may not bend"), 302 markers at the north edge (y = 322.35
+  um), where the M5 of the grid's via stacks meets the port pins. Both
+  need the grid and pin stages changed and the top built again.
+* ``levels``: the bank's GDS was streamed again in this session (same
+  database, new bytes), and no bank run had judged that file. The bank's
+  sign-off was run again for it.
+
+Static power in the run: 125.5 mW. Whole run: about 67 minutes at six
+jobs, most of it the DRC deck.
+
+Flat timing (``make flat``, final databases and SPEF of ``c9c6457``):
+177,472 cells, no black box, every driver annotated. Func at SS: setup
+-15.5 ps, hold +23.2 ps; func at FF: setup +207.9 ps, hold -8.3 ps
+(boundary hold -6.3 ps); shift at FF: hold +1.0 ps; each partition alone
+as in its own runs (bank +63.0 ps setup at SS, +11.2 ps hold at FF).
+FLAT TIMING FAIL on the two misses that the top's sign-off shows.
+
+Clock tree of the whole design flat (``make -f flow/checks.mk
+check-clocks-flat-SS check-clocks-flat-FF``): every one of 27,517 clock
+pins reached. Flops at SS: insertion 562.4 to 703.6 ps, skew 141.2 ps;
+at FF 337.0 to 495.0 ps, skew 158.1 ps; macros at SS 605.3 to 709.2 ps.
+The timer's path skew: 250.1 ps setup at SS, 207.3 ps at FF.
