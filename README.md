@@ -14,21 +14,23 @@ The top routed in detail on commit `3416636`, before its ECO stage, power
 grid left out (`flow/prf_top/picture.tcl` with `TOP_PICTURE_STAGE=route`,
 reduced as the `image` target of `flow/prf_top/stages.mk` reduces it): the
 four banks in a row, the rename partition below them, the top's logic in
-the north strip and round the rename partition.
+the north strip and round the rename partition. The final top of
+`c9c6457` has the same placement of blocks; its own picture was not drawn.
 
-**Status: first full pass under way, not signed off.** Every level was
-built again from the committed files in the session of commits `5d88bce`
-to `3416636`, with a trial of the top's next build on `09c0014`
-(`runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The bank
-partition is signed off (SIGNOFF PASS). The rename partition is signed off
-(SIGNOFF PASS, recorded on commit `bb6898a`, after its final stage swapped
-six drivers to faster flavors; `runs/2026-12-23-vt-swap-top-eco.rst`). The scrub-on-read ECO is signed off (SIGNOFF PASS, recorded; setup +66.8
-ps, hold +10.8 ps, port skew 45.8 ps). The top reached global route with the tree stage's
-new cut of wide clock nets: no clock pin over the slew limit (was four at
-600 ps), -45.1 ps setup and -5.4 ps hold (FF) after repair, no overflow;
-routed in detail, it has no router or antenna violation, -10.2 ps setup
-and -4.9 ps hold (FF) as extracted, and 486 pins over the slew limit that
-its ECO stage is for; it has no GDS or sign-off run yet.
+**Status: first full pass done, not signed off.** Every level has a GDS
+and a whole sign-off run. The bank partition is signed off (SIGNOFF PASS,
+figures recorded on `255fa31` and equal in every rebuild since). The rename
+partition is signed off (SIGNOFF PASS, recorded on commit `bb6898a`, after
+its final stage swapped six drivers to faster flavors). The scrub-on-read
+ECO is signed off (SIGNOFF PASS, recorded on `3416636`). The top's first
+whole sign-off run (commit `c9c6457`) is SIGNOFF FAIL, with 22 checks
+passed and seven failed, each with its figure in `signoff/pending`: slack
+(-15.5 ps setup, -8.3 ps hold), slew (23 pins), shorts of the rails to
+port pins at the north and south edges (routing, LVS), V6 spacing in the
+grid's via arrays (DRC), static drop inside the rename partition (7.92%),
+and `levels` (the bank's GDS streamed again, judged by a bank run since).
+Flat timing and the flat clock tree run on the final netlists
+(`runs/2026-12-23-vt-swap-top-eco.rst`).
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -36,8 +38,11 @@ a report, a review or a failing test.
 
 Bank figures come from commit `5d88bce`, the rename partition's from
 `bb6898a` (the build of `5d88bce` with its final stage run again), the
-ECO's and the top's from `3416636`, each built from an empty build area (sign-off runs in
+ECO's from `3416636`, and the top's and flat figures from `c9c6457` (the
+top's global route of `bc83fc2`, its detailed route, ECO and final stages
+on the later flow), each from an empty build area (sign-off runs in
 `runs/signoff.csv` and `runs/runs.csv`, the rest in
+`runs/2026-12-23-vt-swap-top-eco.rst` and
 `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The rebuilt bank has
 the figures recorded on `255fa31`; the bank of `bd51573` read +98.2 ps of
 setup, and the cause of the difference was not looked for.
@@ -51,21 +56,22 @@ SRAMs' typical-only views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
 | setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow (commit `bb6898a`) | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | -10.2 ps as extracted after the detailed route (commit `3416636`), before the ECO stage; +2.9 ps at global route in the trial of `09c0014` | `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
-| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -4.9 ps at FF as extracted after the detailed route | sign-off runs, `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
+| setup at SS, top | 1.25 ns | -15.5 ps in sign-off and in flat timing (commit `c9c6457`, 2 endpoints) | `signoff run signoff/prf_top.toml`, `make flat` |
+| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -8.3 ps at FF in sign-off and flat timing (20 endpoints) | sign-off runs, `make flat` |
 | SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
 | plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
 | outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
 | cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,978 routed (about 8,000 hold buffers) | `runs/runs.csv` |
 | cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,682 routed | `runs/runs.csv` |
-| cells, top (estimate 15,000) | limit 30,000 | 29,758 at synthesis, 51,107 at global route (taps and fill not counted) | `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top not measured | sign-off runs |
+| cells, top (estimate 15,000) | limit 30,000 | 29,753 at synthesis (sign-off count), 50,842 routed (taps and fill not counted) | `runs/2026-12-23-vt-swap-top-eco.rst` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top 7.92% (VDD, inside `u_rename`, fed at the bumps) | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
-| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's detail-routed netlist (commit `3416636`) | `make check-scan` |
+| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `c9c6457`) | `make check-scan` |
+| clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 141.2 ps at SS, 158.1 ps at FF (commit `c9c6457`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
 | no unknown handshake output after reset | none | none | `make check-xprop` |
-| flat timing | every target under the budgets | not run: the top is not routed | `make flat` |
+| flat timing | every target under the budgets | FAIL on 2 misses: setup -15.5 ps at SS, hold -8.3 ps at FF in func (commit `c9c6457`) | `make flat` |
 
 The write-buffer depth `WB_DEPTH` is 3, which comes nearer the bank's
 estimate than 2 (11,532 cells).
@@ -81,38 +87,37 @@ drop now pass), the project's own checks with their failure
 demonstrations (`doc/checks.rst`), flat timing and hand-off collection
 scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
-Open, each with its figure in `signoff/pending`:
+Open (the sign-off and flat-timing misses stand with their figures in `signoff/pending`):
 
-- The top has no detail-routed database, GDS, sign-off run or flat timing.
-  Its tree stage now cuts clock nets whose sinks span more than 80 um
-  (`flow/prf_top/split_clock.tcl`): the global route has no clock pin over
-  the slew limit (the build before had four at 600 ps) and 146 data pins
-  over it (worst 378.8 ps), which the ECO stage is for. The tree has 241.1
-  ps of skew at SS (a south tail to 783.6 ps; was 196.9 ps), and the global
-  route after repair is at -45.1 ps setup (scan inputs into `u_bank1`) and
-  -5.4 ps hold (FF), with no overflow. The tree's non-default rules now come
-  off before the global route, which stopped on GRT-0228 with them. The
-  detailed route at twelve threads took 40 minutes and ended with no
-  router or antenna violation; as extracted it reads -10.2 ps setup at SS
-  (scan_en low), -4.9 ps hold at FF and 486 pins over the 320 ps slew
-  limit (worst 448.3 ps, no clock pin). The ECO stage (`make top-eco`),
-  which repairs on the routed top and routes it again, stopped on it with
-  GRT-0703 inside an incremental global route; it now takes guides from a
-  global route of the whole top with the clock wires kept, and that
-  version has not been run to its end.
-- The next top build starts at the global placement: clock gates whose
-  registers span more than 100 um are now cloned (commit `baafbd9`). In a
-  trial to the tree the skew at SS fell to 128.6 ps and the setup skew
-  report to 356.7 ps; the trial's global route stopped on GRT-0229, and
-  the stage now routes the design repair's buffers in an incremental
-  session of their own (commit `09c0014`). With that, the trial's global
-  route after repair is at +2.9 ps setup and -1.6 ps hold (FF), with no
-  overflow and no clock pin over the slew limit (156 data pins, worst 399.0
-  ps). `make top-eco TOP_PARTITION_VIEWS=1` then rebuilt the top from
-  the global placement at twelve threads on the same flow: after the tree
-  128.6 ps of skew at SS, and at global route after repair +4.2 ps setup,
-  -6.9 ps hold (FF), no overflow and 132 data pins over the slew limit (no
-  clock pin). Its detailed route had just started at landing.
+- The top's placement of port pins and its power grid: the rows run to
+  0.27 um from the north and south edges, and the M5 port pins there reach
+  over the outermost rail, where the grid's via stacks from M2 to M7 put M5
+  metal under each M7 strap. Sign-off finds 162 shorts of VDD or VSS to
+  port pins (routing, LVS) and 302 places where M5 bends (DRC); the router
+  reported none. The grid's via arrays between M6 and M7 break V6 spacing
+  (60,302 markers); the core grid's M2-to-M7 connection has no
+  `-cut_pitch`. These need the floorplan, pin and grid stages changed and
+  the top built again.
+- The top's static drop is 7.92% (VDD) and 4.82% (VSS) against 2%, inside
+  the rename partition (alone 0.60%): the path from the top's straps to
+  the partition's M5 pins (M6 stripes of 0.288 um) carries its 97 mW.
+- The top's slack after its ECO stage: -15.5 ps setup at SS (2 endpoints)
+  and -8.3 ps hold at FF (20 endpoints, most of them `u_return2.rr_data`,
+  whose capture clock is about 74 ps later than the launch); 23 pins over
+  the slew limit on drivers that are SLVT already. The ECO stage
+  (`flow/prf_top/eco.tcl`, `eco_route.tcl`) repairs on extracted
+  parasitics, then routes the whole top again in a session of its own, and
+  the new wires cost about 21 ps of setup and 13 ps of hold against the
+  repair's estimate. The final stage now also repairs setup and hold by
+  threshold-voltage swaps without touching a wire (commit `e428aa3`): in a
+  trial session on the same database setup went to +2.9 ps and hold to
+  -0.6 ps (one endpoint).
+- The top's global-route stage still reads its SDC before the global
+  route's estimate, so its port budgets' reference register is chosen on
+  other wires (about 140 ps of drift seen on the scan inputs into
+  `u_bank1`); the later stages now read the SDC again after the parasitics.
+- The top's clock tree: flop skew 141.2 ps at SS across the whole design;
+  the timer's setup skew is 250.1 ps.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
   `5d88bce` is signed off: its sign-off run (`signoff run
   signoff/prf_bank_eco.toml -j 4 --record`, commit `3416636`) gives
