@@ -83,7 +83,8 @@ the review table (`doc/design_review.rst`), the RTL of every level at full
 size and its freeze, the testbench and reference model with every run
 passing, mutants and coverage over their bars at every level, both partitions
 routed with GDS and timing views (the rename partition's grid and static
-drop now pass), the project's own checks with their failure
+drop now pass), the top routed with GDS and a whole sign-off run (not
+passed), the project's own checks with their failure
 demonstrations (`doc/checks.rst`), flat timing and hand-off collection
 scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
