@@ -186,3 +186,51 @@ check-clocks-flat-SS check-clocks-flat-FF``): every one of 27,517 clock
 pins reached. Flops at SS: insertion 562.4 to 703.6 ps, skew 141.2 ps;
 at FF 337.0 to 495.0 ps, skew 158.1 ps; macros at SS 605.3 to 709.2 ps.
 The timer's path skew: 250.1 ps setup at SS, 207.3 ps at FF.
+
+Bank sign-off again (``signoff run signoff/prf_bank.toml -j 4 --record``,
+commit ``e428aa3``): SIGNOFF PASS, 27 passed, figures equal to the record,
+so the bank's GDS as streamed in this session is judged by a run of its
+own.
+
+Top: setup and hold by threshold-voltage swap (commit ``e428aa3``, run on ``4235661``)
+-------------------------------------------------------------------------------------
+The top's hold misses are short paths (a flop, one or two RVT gates, a
+flop) with the capture clock later than the launch, and its setup misses
+are two paths; neither needs a new cell. The swap session now also takes
+the cells of every path under 2 ps of setup at SS (scan_en held low) one
+flavor faster, keeping each swap only while the hold slack through the
+cell stays at least the lesser of its value and 10 ps, and for each hold
+endpoint under 2 ps at FF takes the cell of its worst path with the most
+setup slack one flavor slower, while that cell keeps 30 ps of setup and
+the endpoint gains (at most four swaps an endpoint). A first version
+crashed in the timer (a path end kept across a change of the netlist);
+the endpoints are now kept by name.
+
+On the final of ``c9c6457`` (its ECO database): 54 slew swaps as before,
+22 cells faster for setup (both endpoints met in one round), 20 cells
+slower for hold, 19 of 20 endpoints at 2 ps or more; 95 cells in all,
+no wire changed. Final report: setup +2.9 ps at SS, hold -0.6 ps at FF,
+50,842 cells. Sign-off on that final (``signoff run signoff/prf_top.toml
+--only slack,electrical,levels,equiv -j 4``): setup +3.1 ps, hold -0.56 ps
+on one endpoint (``u_return2.skid_data[14]`` to ``u_return2.rr_data[14]``,
+every cell of it RVT by then), slew as before, ``equiv`` and ``levels``
+passed. The whole run was not repeated on this final.
+
+Flat timing on that final (``make flat``): setup -7.9 ps in func at SS,
+from the input port ``wb1_valid`` to the enable of a write-port gate clone
+(the flat run takes its port reference register from the whole design,
+here one of ``u_bank3``'s write-buffer registers, where the top's own runs
+take one of the top's); hold -6.3 ps in func at FF from
+``gen_queue[1].u_queue.req_tag[7]`` into ``u_bank1/u_read_pipeline.spare[18]``,
+a boundary path whose capture side lies in the bank's own cells, which
+the top's swap session sees only through the bank's timing view. Shift
+hold at FF +1.0 ps. FLAT TIMING FAIL on these two.
+
+Not done in this session
+------------------------
+* The top's floorplan, pin and grid stages (edge-pin shorts, V6 spacing,
+  the drop into the rename partition): each needs the top built again from
+  that stage (about three hours at twelve threads).
+* The top's global-route stage reading its SDC after the estimate.
+* A whole sign-off run on the swapped final of ``4235661``.
+* The routed picture of the final top.

@@ -64,3 +64,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 top detailed route,bc83fc2,prf_top,route,0.9,0,-2.8,0,0,,,12 threads 45 min (peak 25.6 GB); 0 router and 0 antenna violations; as extracted with the SDC read after the SPEF: setup +0.9 ps SS scan_en low; hold -2.8 ps FF; 460 pins over 320 ps (worst 464.1 ps)
 2026-12-23 top ECO stage with clock wires kept,79b191f,prf_top,eco (stopped),5.5,0,5.1,,182780,,,repair on the estimate: 149 slew nets (331 cells added) and 48 cells resized; 1920 clock nets kept their wires; router's first pass 182780 violations (18874 in the route stage) then DRT-0206 on clock_leaf_second_pad_61_net
 2026-12-23 top ECO stage with every wire destroyed,8fffc9f,prf_top,eco (killed),5.5,0,5.1,0,33,,,same repair; 53069 nets lose their wires; global route no overflow; router's first pass as in the route stage (1743 violations at 20%); 33 violations after the sixth pass; killed in the seventh at 46.7 GB with the timer's parasitics still loaded in the session
+2026-12-23 top final,c9c6457,prf_top,gds,-15.5,-28,-8.3,0,0,8652,50842,ECO in two sessions (route 36.5 min at 12 threads; peak 27.3 GB; 0 router and 0 antenna violations); 54 slew swaps; signoff run -j 6 --record: SIGNOFF FAIL 22 passed; routing 162 edge-pin shorts; lvs; drc V6.S.1-2-3 60302 and M5.AUX.3 302; ir 7.92%; 23 slew pins; levels (bank GDS); flat timing FAIL -15.5/-8.3
+2026-12-23 bank sign-off for its GDS streamed again,e428aa3,prf_bank,final,63.0,0,11.2,0,0,,24978,final database byte for byte as recorded; signoff run -j 4 --record: SIGNOFF PASS 27 passed; figures equal to the record
+2026-12-23 top final with setup and hold swaps,4235661,prf_top,gds,3.1,0,-0.6,0,,8652,50842,95 cells swapped (54 slew; 22 setup; 20 hold; none taken back); signoff --only slack electrical levels equiv: setup +3.1 ps; hold -0.56 ps on 1 endpoint; 23 slew pins; levels and equiv pass; flat timing FAIL setup -7.9 ps (input port wb1_valid) and hold -6.3 ps (top to u_bank1 boundary)

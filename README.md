@@ -29,6 +29,10 @@ passed and seven failed, each with its figure in `signoff/pending`: slack
 port pins at the north and south edges (routing, LVS), V6 spacing in the
 grid's via arrays (DRC), static drop inside the rename partition (7.92%),
 and `levels` (the bank's GDS streamed again, judged by a bank run since).
+The final stage then repaired setup and hold by threshold-voltage swaps
+(commit `e428aa3`); on that final (built on `4235661`) sign-off's timing
+checks alone read +3.1 ps setup and -0.56 ps hold on one endpoint, and
+`levels` and `equiv` pass; the whole run was not repeated on it.
 Flat timing and the flat clock tree run on the final netlists
 (`runs/2026-12-23-vt-swap-top-eco.rst`).
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
@@ -56,8 +60,8 @@ SRAMs' typical-only views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
 | setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow (commit `bb6898a`) | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | -15.5 ps in sign-off and in flat timing (commit `c9c6457`, 2 endpoints) | `signoff run signoff/prf_top.toml`, `make flat` |
-| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -8.3 ps at FF in sign-off and flat timing (20 endpoints) | sign-off runs, `make flat` |
+| setup at SS, top | 1.25 ns | +3.1 ps in sign-off's timing checks after the final stage's swaps (built on `4235661`); -15.5 ps in the whole run and in flat timing of `c9c6457` | `signoff run signoff/prf_top.toml`, `make flat` |
+| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps in sign-off; top -0.56 ps at FF on one endpoint after the swaps (`4235661`), -8.3 ps on 20 in the whole run of `c9c6457` | sign-off runs, `make flat` |
 | SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
 | plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
@@ -71,7 +75,7 @@ SRAMs' typical-only views, so they are estimates.
 | scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `c9c6457`) | `make check-scan` |
 | clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 141.2 ps at SS, 158.1 ps at FF (commit `c9c6457`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
 | no unknown handshake output after reset | none | none | `make check-xprop` |
-| flat timing | every target under the budgets | FAIL on 2 misses: setup -15.5 ps at SS, hold -8.3 ps at FF in func (commit `c9c6457`) | `make flat` |
+| flat timing | every target under the budgets | FAIL on 2 misses after the final stage's swaps (built on `4235661`): setup -7.9 ps at SS (an input port into a write-port gate), hold -6.3 ps at FF (a top-to-bank boundary path); -15.5 and -8.3 ps on `c9c6457` | `make flat` |
 
 The write-buffer depth `WB_DEPTH` is 3, which comes nearer the bank's
 estimate than 2 (11,532 cells).
@@ -102,7 +106,7 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
 - The top's static drop is 7.92% (VDD) and 4.82% (VSS) against 2%, inside
   the rename partition (alone 0.60%): the path from the top's straps to
   the partition's M5 pins (M6 stripes of 0.288 um) carries its 97 mW.
-- The top's slack after its ECO stage: -15.5 ps setup at SS (2 endpoints)
+- The top's slack after its ECO stage was -15.5 ps setup at SS (2 endpoints)
   and -8.3 ps hold at FF (20 endpoints, most of them `u_return2.rr_data`,
   whose capture clock is about 74 ps later than the launch); 23 pins over
   the slew limit on drivers that are SLVT already. The ECO stage
@@ -110,9 +114,10 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
   parasitics, then routes the whole top again in a session of its own, and
   the new wires cost about 21 ps of setup and 13 ps of hold against the
   repair's estimate. The final stage now also repairs setup and hold by
-  threshold-voltage swaps without touching a wire (commit `e428aa3`): in a
-  trial session on the same database setup went to +2.9 ps and hold to
-  -0.6 ps (one endpoint).
+  threshold-voltage swaps without touching a wire (commit `e428aa3`): on
+  the final built so (`4235661`) sign-off reads +3.1 ps setup and -0.56 ps
+  hold on one endpoint (`u_return2.rr_data[14]`, all of whose path is RVT
+  by then).
 - The top's global-route stage still reads its SDC before the global
   route's estimate, so its port budgets' reference register is chosen on
   other wires (about 140 ps of drift seen on the scan inputs into
