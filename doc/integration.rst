@@ -262,6 +262,8 @@ These follow from the plan and from the state of the views.
   extraction does not keep, so sign-off reads 32 nets of each bank without
   parasitics. The netlists written for hand-off and flat timing keep the
   names.
-- The rename partition misses routed setup at SS by 88.1 ps on three paths
-  into ``rename_entry``, and both partitions miss hold on their
-  ``scan_in`` paths by up to 44.8 ps. These stand in ``signoff/pending``.
+- Both partitions are signed off. The top is not: its misses (slack, slew,
+  shorts of the rails to port pins at the north and south edges, V6
+  spacing in the grid's via arrays, static drop into the rename partition)
+  and the flat-timing misses stand in ``signoff/pending`` with their
+  figures.
