@@ -234,3 +234,7 @@ Not done in this session
 * The top's global-route stage reading its SDC after the estimate.
 * A whole sign-off run on the swapped final of ``4235661``.
 * The routed picture of the final top.
+* The opening of the new swap sessions (constraints, extraction, SPEF)
+  repeats that of the final and ECO stages of both flows (the duplicates
+  tool lists 16 such pairs since ``c6449a2``); one shared procedure would
+  serve them, and changing them reruns every level's final stage.
