@@ -1,10 +1,10 @@
 # Bump feed points of the top's grid for sign-off's drop analysis
 # Each rail has a bump every 40 um in both directions, VSS offset from VDD
-# by half that, so that the two form a checkerboard. A bump lands on the
-# M9 strap of its rail nearest to its grid position, and its 16 um pad
-# feeds that strap over its whole width: sign-off gets nine points along
-# the strap under each pad, because one point a bump overstates the drop
-# of the thin M9.
+# by half that, so that the two form a checkerboard. A bump's 16 um pad
+# feeds every M9 strap of its rail that lies under it (the nearest one
+# where none does), over the pad's whole height: sign-off gets nine points
+# along each such strap, because one point a bump overstates the drop of
+# the thin M9.
 read_db $::env(BUMPS_ODB)
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
@@ -42,11 +42,15 @@ foreach {net_name offset} {VDD 0.0 VSS 20.0} {
   set bumps 0
   for {set y [expr {$pad / 2 + $offset}]} {$y <= $die_height - $pad / 2} {set y [expr {$y + $bump_pitch}]} {
     for {set x [expr {$pad / 2 + $offset}]} {$x <= $die_width - $pad / 2} {set x [expr {$x + $bump_pitch}]} {
+      set under {}
       set best {}
       foreach strap $straps {
         lassign $strap strap_x bottom top
         if {$y < $bottom || $y > $top} {
           continue
+        }
+        if {abs($strap_x - $x) < $pad / 2} {
+          lappend under $strap
         }
         if {$best eq {} || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
           set best $strap
@@ -55,12 +59,17 @@ foreach {net_name offset} {VDD 0.0 VSS 20.0} {
       if {$best eq {}} {
         continue
       }
-      lassign $best strap_x bottom top
+      if {![llength $under]} {
+        set under [list $best]
+      }
       incr bumps
-      for {set step -4} {$step <= 4} {incr step} {
-        set point_y [expr {$y + $step * $pad / 8}]
-        if {$point_y >= $bottom && $point_y <= $top} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      foreach strap $under {
+        lassign $strap strap_x bottom top
+        for {set step -4} {$step <= 4} {incr step} {
+          set point_y [expr {$y + $step * $pad / 8}]
+          if {$point_y >= $bottom && $point_y <= $top} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          }
         }
       }
     }

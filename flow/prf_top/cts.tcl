@@ -103,7 +103,7 @@ proc connect_all {iterms net} {
 # The root stands at the port, the trunk runs over u_rename and up the
 # centre channel between u_bank1 and u_bank2 into the north strip.
 lassign [pin_centre [lindex [$clock_port getBPins] 0]] port_x
-set root [add_buffer clock_root $port_x [expr {0.27 * $scale}] $clock_net]
+set root [add_buffer clock_root $port_x [[$block getCoreArea] yMin] $clock_net]
 set trunk_south [add_buffer clock_trunk_south $centre_x $channel_y $root]
 set trunk_middle [add_buffer clock_trunk_middle $centre_x [expr {($bank_bottom + $bank_top) / 2}] $trunk_south]
 set trunk_north [add_buffer clock_trunk_north $centre_x $north_y $trunk_middle]

@@ -68,7 +68,7 @@ repeat_long_nets $slew_pins
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -max_buffer_percent 20
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 timing_summary $reports/eco_repaired.rpt
 

@@ -76,10 +76,13 @@ puts [format "floorplan: south strip 0 to %.2f, south stripe to %.2f, channel to
 puts [format "floorplan: %d crossing wires on %.0f tracks of M2, M4 and M6 (%.0f%%)" \
   $crossing [expr {$tracks_per_um * $north_height}] [expr {100.0 * $crossing / ($tracks_per_um * $north_height)}]]
 
-# One row stays free at the south and north edges, where the rails' vias
-# up to M7 would stand outside the die.
+# Rows stay clear of the south and north edges by more than a port pin's
+# depth (0.384 um). The grid's via stacks from M2 to M7 put M5 metal on the
+# outermost rail, and with the rows one row in, that metal shorted the edge
+# pins on M5.
+set edge [expr {$::env(TOP_EDGE_ROWS) * $row}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row $die_width [expr {$die_height - $row}]] -site asap7sc7p5t
+  -core_area [list 0 $edge $die_width [expr {$die_height - $edge}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # The plan, kept in the database for the later stages and the check

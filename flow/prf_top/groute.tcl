@@ -35,6 +35,11 @@ global_route -allow_congestion -congestion_iterations 30 -congestion_report_file
   -verbose
 
 estimate_parasitics -global_routing
+
+# The port budgets' reference register is chosen on the wires at hand, so
+# the constraints are read again on the routed estimate.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 timing_summary $reports/groute_before_repair.rpt
 
 # Repair
