@@ -26,6 +26,11 @@ foreach corner {slow fast} {
 # it is read, and before extraction that register is another one.
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# The repair works to 280 ps against the 320 ps slew limit. The reroute
+# after it took 23 pins past the limit (up to 376 ps), on scan flops'
+# outputs, whose SDFHx1 has no stronger size and was SLVT already.
+set_max_transition 280 [current_design]
 timing_summary $reports/eco_before.rpt
 set slew_violations [sta::max_slew_violation_count]
 puts "eco: $slew_violations pins over their slew limit"
