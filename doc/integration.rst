@@ -180,9 +180,11 @@ Power and layers
 ----------------
 
 The supplies are ``VDD`` and ``VSS``, with one voltage domain. The top's grid
-is a mesh of 1.6 um straps on M8 and M9 at a pitch of 20 um, which is to be
+is a mesh of 2 um straps on M8 and M9 at a pitch of 6 um, which is to be
 fed from bumps on a regular pitch, above straps of 0.544 um on M7 at a pitch
-of 10.8 um and cell rails on M1 and M2. M8 and M9 carry power only.
+of 10.8 um (5.4 um over ``u_rename``) and cell rails on M1 and M2. M8 and M9
+carry power only. The rows stop 1.08 um short of the north and south edges,
+clear of the port pins there.
 
 .. list-table::
    :header-rows: 1

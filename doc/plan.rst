@@ -565,10 +565,21 @@ Power
 The top's grid is a mesh on M8 and M9 fed from bumps on a regular pitch, which
 sign-off is given as its power sources. Each rail has a bump every 40 um in
 both directions, and the VSS bumps sit half a pitch off the VDD ones, so the
-two form a checkerboard 28 um apart. A bump's 16 um pad lands on the M9 strap
-of its rail (1.6 um wide, every 20 um), so sign-off gets nine feed points
-along the strap under each pad (``signoff/prf_top.bumps.toml``, written by
-``make top-bumps`` from the grid). The bank grid runs rails on M1 and M2
+two form a checkerboard 28 um apart. A bump's 16 um pad covers two or three
+M9 straps of its rail (2 um wide, every 6 um), and sign-off gets nine feed
+points along each of them (``signoff/prf_top.bumps.toml``, written by
+``make top-bumps`` from the grid).
+
+The M8 and M9 straps are the widest that the deck's 1 um spacing for wide
+metal allows at that pitch. Those layers have about the sheet resistance of
+M7 (0.4 ohm a square). In a drop analysis of the grid alone, with only the
+partitions' power, a mesh of 1.6 um straps every 20 um dropped 8.6%, most of
+it under the rename partition.
+That partition draws 97 mW in a fifteenth of the die, through its M5 pins.
+The top therefore runs its own M6 straps over it at 0.576 um every 2.88 um
+(the deck allows at most 0.64 um on M6) and M7 straps at half the pitch of
+the rest of the die. The same analysis then read 1.4% (an estimate, without
+the top's own cells). The bank grid runs rails on M1 and M2
 and straps on M5 and M6, with its pins on M6, and the rename grid ends on M5.
 The specification's static-drop limit of 3% per rail is shared out as 2% for
 the top and 1% for each partition, since the drops of the levels add. Each
