@@ -34,7 +34,11 @@ The final stage then repaired setup and hold by threshold-voltage swaps
 checks alone read +3.1 ps setup and -0.56 ps hold on one endpoint, and
 `levels` and `equiv` pass; the whole run was not repeated on it.
 Flat timing and the flat clock tree run on the final netlists
-(`runs/2026-12-23-vt-swap-top-eco.rst`).
+(`runs/2026-12-23-vt-swap-top-eco.rst`). Commit `4e55a7c` changes the top's
+floorplan and grid for the edge shorts, the V6 spacing and the drop; the
+top built from it reached global route, and its detailed route was killed
+for want of memory (`runs/2026-12-23-top-grid-and-edge-rows.rst`), so the
+top's figures below still come from the earlier grid.
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -94,22 +98,32 @@ scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
 Open (the sign-off and flat-timing misses stand with their figures in `signoff/pending`):
 
-- The top's placement of port pins and its power grid: the rows run to
-  0.27 um from the north and south edges, and the M5 port pins there reach
-  over the outermost rail, where the grid's via stacks from M2 to M7 put M5
-  metal under each M7 strap. Sign-off finds 162 shorts of VDD or VSS to
-  port pins (routing, LVS) and 302 places where M5 bends (DRC); the router
-  reported none. The grid's via arrays between M6 and M7 break V6 spacing
-  (60,302 markers); the core grid's M2-to-M7 connection has no
-  `-cut_pitch`. These need the floorplan, pin and grid stages changed and
-  the top built again.
-- The top's static drop is 7.92% (VDD) and 4.82% (VSS) against 2%, inside
-  the rename partition (alone 0.60%): the path from the top's straps to
-  the partition's M5 pins (M6 stripes of 0.288 um) carries its 97 mW.
+- The top's edge rows and power grid. On `c9c6457` the rows ran to 0.27 um
+  from the north and south edges, and the M5 port pins there reached over
+  the outermost rail, where the grid's via stacks from M2 to M7 put M5
+  metal under each M7 strap: sign-off found 162 shorts of VDD or VSS to
+  port pins (routing, LVS) and 302 places where M5 bends (DRC). The core
+  grid's via stacks broke V6 spacing (60,302 markers), and the static drop
+  was 7.92% (VDD) and 4.82% (VSS) against 2%, inside the rename partition,
+  which draws 97 mW through M5 pins (the banks counted 0 mW in that run).
+  Commit `4e55a7c` starts the rows 1.08 um from those edges, gives the
+  stacks a cut pitch of 0.078 um, widens the M8 and M9 mesh to 2 um straps
+  every 6 um and puts M6 straps of 0.576 um every 2.88 um and M7 straps
+  every 5.4 um over the rename partition (a scratch drop estimate of
+  1.38% on VDD without the top's cells). The top built from it reached
+  global route with no overflow (+2.1 ps setup, -11.2 ps hold before the
+  ECO stage). Its detailed route was killed at 44.9 GB twice, in the
+  router's seventh iteration with 53 markers left, most of them on M3
+  against the grid's via stacks in the north strip; the cause was not
+  found. None of these items is closed until that top is routed and
+  signed off.
 - The top's slack after its ECO stage was -15.5 ps setup at SS (2 endpoints)
   and -8.3 ps hold at FF (20 endpoints, most of them `u_return2.rr_data`,
   whose capture clock is about 74 ps later than the launch); 23 pins over
-  the slew limit on drivers that are SLVT already. The ECO stage
+  the slew limit on drivers that are SLVT already (the worst, 376.1 ps, on
+  the output of a scan flop, SDFHx1, whose only size is x1). The ECO stage
+  now repairs slew to 280 ps and hold with a 10 ps margin (commits
+  `2c29122`, `4e55a7c`), not yet run on a routed top. The ECO stage
   (`flow/prf_top/eco.tcl`, `eco_route.tcl`) repairs on extracted
   parasitics, then routes the whole top again in a session of its own, and
   the new wires cost about 21 ps of setup and 13 ps of hold against the
@@ -118,10 +132,9 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
   the final built so (`4235661`) sign-off reads +3.1 ps setup and -0.56 ps
   hold on one endpoint (`u_return2.rr_data[14]`, all of whose path is RVT
   by then).
-- The top's global-route stage still reads its SDC before the global
-  route's estimate, so its port budgets' reference register is chosen on
-  other wires (about 140 ps of drift seen on the scan inputs into
-  `u_bank1`); the later stages now read the SDC again after the parasitics.
+- The top's global-route stage now reads its SDC again after the global
+  route's estimate (commit `4e55a7c`), as the later stages do after the
+  parasitics; no routed top has been built with it yet.
 - The top's clock tree: flop skew 141.2 ps at SS across the whole design;
   the timer's setup skew is 250.1 ps.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
