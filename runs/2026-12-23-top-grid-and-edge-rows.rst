@@ -103,7 +103,14 @@ the north-edge pins) and the queues east of the rename partition (9). The core g
 vertical M3 tracks at every rail under every M7 strap; the stacks of
 ``c9c6457`` had pads of the same size (0.522 um) with more, smaller cuts,
 so the pads alone do not explain the difference, and the cause was not
-found. A third attempt at 8 threads was started at landing.
+found. A third attempt, at 8 threads, gave the same marker counts in
+every iteration and was killed the same way: memory rose from 24 GB to
+44 GB within three minutes of the seventh iteration's start, so the
+thread count is not the cause. One reading, not tested: that pass builds
+its work regions from the guides of the nets that still have markers, and
+nearly every marker left names VDD or VSS, whose extent is the whole die.
+If so, the markers against the grid's via stacks have to go before that
+pass, by the grid or by the placement under the M7 straps.
 
 What was not run
 ----------------

@@ -68,4 +68,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 bank sign-off for its GDS streamed again,e428aa3,prf_bank,final,63.0,0,11.2,0,0,,24978,final database byte for byte as recorded; signoff run -j 4 --record: SIGNOFF PASS 27 passed; figures equal to the record
 2026-12-23 top final with setup and hold swaps,4235661,prf_top,gds,3.1,0,-0.6,0,,8652,50842,95 cells swapped (54 slew; 22 setup; 20 hold; none taken back); signoff --only slack electrical levels equiv: setup +3.1 ps; hold -0.56 ps on 1 endpoint; 23 slew pins; levels and equiv pass; flat timing FAIL setup -7.9 ps (input port wb1_valid) and hold -6.3 ps (top to u_bank1 boundary)
 2026-12-23 top rebuilt from the floorplan with the new grid and edge rows,4e55a7c,prf_top,groute,2.1,0,-11.2,0,,,,12 threads; rows 1.08 um from the north and south edges; mesh 2.0 um every 6 um; straps over u_rename M6 0.576 um every 2.88 um and M7 every 5.4 um; skew 107.5 ps SS after the tree; scratch drop estimate 1.38% VDD on the grid stage without top cells
-2026-12-23 top detailed route with the new grid,4e55a7c,prf_top,route (killed),,,,0,53,,,12 threads; markers 24218 5101 4142 312 101 59 53 in iterations 0 to 6; killed by the kernel at 44.9 GB in the seventh (guides tiles) iteration twice; 45 of 46 markers on M3 against VDD or VSS shapes in the north strip and east of u_rename
+2026-12-23 top detailed route with the new grid,4e55a7c,prf_top,route (killed),,,,0,53,,,12 threads; markers 24218 5101 4142 312 101 59 53 in iterations 0 to 6; killed by the kernel at 44.9 GB in the seventh (guides tiles) iteration twice at 12 threads and once at 8 threads (same marker counts); 45 of 46 markers on M3 against VDD or VSS shapes in the north strip and east of u_rename

@@ -112,10 +112,11 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
   every 5.4 um over the rename partition (a scratch drop estimate of
   1.38% on VDD without the top's cells). The top built from it reached
   global route with no overflow (+2.1 ps setup, -11.2 ps hold before the
-  ECO stage). Its detailed route was killed at 44.9 GB twice, in the
-  router's seventh iteration with 53 markers left, most of them on M3
-  against the grid's via stacks in the north strip; the cause was not
-  found. None of these items is closed until that top is routed and
+  ECO stage). Its detailed route was killed at about 45 GB three times
+  (12 and 8 threads), in the router's seventh iteration with 53 markers
+  left, nearly all of them on M3 against the grid's via stacks in the
+  north strip and east of the rename partition; the cause was not found,
+  and as committed the top's flow stops there on this 47 GB machine. None of these items is closed until that top is routed and
   signed off.
 - The top's slack after its ECO stage was -15.5 ps setup at SS (2 endpoints)
   and -8.3 ps hold at FF (20 endpoints, most of them `u_return2.rr_data`,
