@@ -16,6 +16,13 @@ set vt_tag [string map {VT ""} [lindex $::env(ASAP7_USE_VT) 0]]
 set clock_buffer BUFx12_ASAP7_75t_$vt_tag
 set scale [$block getDbUnitsPerMicron]
 
+# The tree is built without the placement blockages under the M7 straps
+# (strap_blockages.tcl) and legalized with them. Built among them, the
+# registers north of the banks came out 300 ps later on average than on
+# the tree without them (882 against 580 ps at SS before the balance).
+source $::env(FLOW_LEVEL_DIR)/strap_blockages.tcl
+remove_strap_blockages $block
+
 # Clock wire estimate
 # The global router reads the top's clock nets slower than the M5 estimate:
 # 18% more wire capacitance, with pin access on M2 and M3. On the tree of the
@@ -187,6 +194,7 @@ while {[llength $queue]} {
 puts "cts: $typed clock nets typed as clock"
 
 # Legal placement of the tree
+add_strap_blockages $block
 move_out_of_partitions $block
 detailed_placement
 check_placement -verbose

@@ -35,8 +35,15 @@ timing_summary $reports/eco_before.rpt
 set slew_violations [sta::max_slew_violation_count]
 puts "eco: $slew_violations pins over their slew limit"
 
-# A top that meets timing as routed passes through unchanged.
-if {![needs_repair] && $slew_violations == 0} {
+# A top that meets timing as routed passes through unchanged, if its route
+# stage left no marker (that stage stops the router early, route.tcl).
+set route_report $out/reports/route_drc.rpt
+if {![file exists $route_report]} {
+  error "eco: no DRC report of the route stage ($route_report)"
+}
+set route_markers [regexp -all -line {^violation type:} [exec cat $route_report]]
+puts "eco: the route stage left $route_markers markers"
+if {![needs_repair] && $slew_violations == 0 && $route_markers == 0} {
   puts "eco: timing met as routed, nothing to repair"
   file copy -force $out/route.odb $out/eco.odb
   exit
@@ -74,7 +81,10 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -max_buffer_percent 20
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+source $::env(FLOW_LEVEL_DIR)/strap_blockages.tcl
+add_strap_blockages $block
 legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
+remove_strap_blockages $block
 timing_summary $reports/eco_repaired.rpt
 
 # Every net loses its wires and gets new guides from a global route of the

@@ -67,11 +67,20 @@ if {[needs_repair]} {
   repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -max_iterations 100 -verbose
   move_out_of_partitions $block
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+  # With the cells kept out from under the M7 straps, this incremental
+  # route ended with congestion (GRT-0116) after 300 hold buffers, where the
+  # full route before the repair had none. It is let through here and its
+  # overflow is reported, so that the detailed route can be judged on it.
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/groute_congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing
 }
 
 stage_reports $reports groute
+
+# The route stage's fill goes under the straps too.
+source $::env(FLOW_LEVEL_DIR)/strap_blockages.tcl
+remove_strap_blockages $block
 
 write_db $out/groute.odb

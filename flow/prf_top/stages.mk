@@ -108,7 +108,7 @@ STAGE_INPUTS_blocks := $(OUT)/floorplan.odb flow/prf_top/blocks.tcl
 STAGE_INPUTS_pins := $(OUT)/blocks.odb flow/prf_top/pins.tcl $(TOP_PIN_TABLE)
 STAGE_INPUTS_pdn := $(OUT)/pins.odb flow/prf_top/pdn.tcl
 STAGE_INPUTS_global_place := $(OUT)/pdn.odb flow/prf_top/global_place.tcl flow/prf_top/groups.tcl \
-  flow/prf_top/clone_gates.tcl flow/prf_top/stitch.tcl
+  flow/prf_top/clone_gates.tcl flow/prf_top/stitch.tcl flow/prf_top/strap_blockages.tcl
 VIEW_INPUTS := flow/prf_top/partition_views.tcl $(TOP_SLOW_VIEWS) $(TOP_FAST_VIEWS)
 STAGE_INPUTS_place := $(OUT)/global_place.odb flow/prf_top/place.tcl flow/prf_top/groups.tcl flow/prf_top/move_out.tcl $(SDC_FILE) \
   $(VIEW_INPUTS)
@@ -116,11 +116,13 @@ STAGE_INPUTS_congestion := $(OUT)/place.odb flow/prf_top/congestion.tcl
 REPAIR_INPUTS := flow/prf_top/move_out.tcl flow/prf_top/repair.tcl flow/common/place_setup.tcl $(SDC_FILE) \
   $(VIEW_INPUTS)
 STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_report.tcl flow/prf_top/balance.tcl \
+  flow/prf_top/strap_blockages.tcl \
   flow/prf_top/groups.tcl flow/prf_top/split_clock.tcl \
   $(REPAIR_INPUTS)
-STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl $(REPAIR_INPUTS)
-STAGE_INPUTS_route := $(OUT)/groute.odb flow/common/route.tcl
+STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl flow/prf_top/strap_blockages.tcl $(REPAIR_INPUTS)
+STAGE_INPUTS_route := $(OUT)/groute.odb flow/prf_top/route.tcl flow/common/route.tcl
 STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/prf_top/eco_route.tcl flow/common/slew_nets.tcl \
+  flow/prf_top/strap_blockages.tcl \
   flow/common/eco_nets.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/eco.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl flow/prf_top/swap.tcl flow/common/vt_swap.tcl flow/common/slew_nets.tcl \
@@ -163,9 +165,9 @@ $(OUT)/final.odb: $(OUT)/final.hash
 $(OUT)/congestion_place.rpt: $(OUT)/congestion.hash
 	$(OPENROAD) -log $(OUT)/congestion.log flow/prf_top/congestion.tcl
 
-# Fill and detailed route as in the partitions
+# Fill and detailed route as in the partitions, the router stopped early
 $(OUT)/route.odb: $(OUT)/route.hash
-	$(OPENROAD) -log $(OUT)/route.log flow/common/route.tcl
+	$(OPENROAD) -log $(OUT)/route.log flow/prf_top/route.tcl
 
 # GDS, with the partitions' layouts merged
 include flow/common/gds.mk
