@@ -10,12 +10,11 @@ five `fakeram_256x128` each).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The top routed in detail on commit `3416636`, before its ECO stage, power
-grid left out (`flow/prf_top/picture.tcl` with `TOP_PICTURE_STAGE=route`,
-reduced as the `image` target of `flow/prf_top/stages.mk` reduces it): the
-four banks in a row, the rename partition below them, the top's logic in
-the north strip and round the rename partition. The final top of
-`c9c6457` has the same placement of blocks; its own picture was not drawn.
+The final top of commit `e8ab1b3` (after its ECO and final stages), power
+grid left out (`make top-image TOP_PARTITION_VIEWS=1`, the `image` target of
+`flow/prf_top/stages.mk`): the four banks in a row, the rename partition
+below them, the top's logic in the north strip and round the rename
+partition.
 
 **Status: first full pass done, not signed off.** Every level has a GDS
 and a whole sign-off run. The bank partition is signed off (SIGNOFF PASS,
