@@ -65,3 +65,42 @@ earlier than the port's reference register), hold -11.3 ps at FF.
 Detailed route (route stage, stopped after iteration 6 by
 ``flow/prf_top/route.tcl``): markers 22,789, 3,521, 2,390, 56, 11, 11 and
 0 in iterations 0 to 6, 0 antenna violations, 32 min 10 s, peak 27.9 GB.
+
+ECO stage: on the extracted route, setup -59.8 ps at SS with ``scan_en``
+low, hold -22.8 ps at FF, 902 pins over the stage's 280 ps slew target;
+after its repair -43.4 ps and +10.0 ps (4,894 nets changed, 98 cells
+resized). The full reroute: global route with no overflow, detailed route
+markers 23,361, 3,488, 2,779, 105, 7, 2, 2 and 0 (iteration 7, the first
+stubborn tiles pass), 36 min 43 s, peak 29.4 GB.
+
+Final stage: 21 slew drivers and 67 cells on 13 failing setup paths swapped
+to faster flavors (57 cells in all, none taken back for hold); setup
++16.9 ps at SS with ``scan_en`` low, hold +0.3 ps at FF, one pin over the
+slew limit (333.7 ps). Clock at SS: insertion mean 588.0 ps, skew 182.6 ps;
+at FF skew 93.8 ps. 51,989 cells (taps and fill not counted), 8,740 um2.
+Wall time from the route stage's start to the GDS: about 1 h 50 min.
+
+Sign-off (``signoff run signoff/prf_top.toml -j 6 --record``, final of
+``e8ab1b3``): SIGNOFF FAIL, 23 checks passed. slack, routing, lvs, ir and
+drc failed only on their pending rows, because nothing failed under them
+any more: setup +16.9 ps at SS, hold +0.27 ps at FF; no edge-pin shorts;
+the traced GDS joins what the netlist joins; static drop 1.35% on VDD and
+1.12% on VSS (against 2%, the bumps' 2,304 and 2,016 points, 282.7 mW with
+each partition at its own run's power); no judged DRC marker in the 324
+windows that the deck ran (428,101 markers in 18 rules that stock blocks
+break too are not judged by sign-off). Those four rows and the drc row
+were removed. electrical stays open on one pin (333.7 ps against 320 ps).
+The DRC took 60 min of the run's 66.
+
+Flat timing (``make flat``, same build): setup +9.1 ps in func at SS;
+hold -6.9 ps in func at FF (top writeback register into
+``u_bank2``'s write buffer) and -3.0 ps in shift at FF (input port
+``rr2_ready``, against the flat run's port reference register).
+
+What was not done
+-----------------
+The setup miss at global route (-50.8 ps) and the clock tree's larger
+skew were not looked into beyond the worst path; the final stage's swaps
+closed setup. The flat hold misses stand as before, with other figures.
+The routed top was not checked for the cells left beside taps under the
+straps (the blockages leave those rows' column open).

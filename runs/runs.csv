@@ -69,3 +69,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 top final with setup and hold swaps,4235661,prf_top,gds,3.1,0,-0.6,0,,8652,50842,95 cells swapped (54 slew; 22 setup; 20 hold; none taken back); signoff --only slack electrical levels equiv: setup +3.1 ps; hold -0.56 ps on 1 endpoint; 23 slew pins; levels and equiv pass; flat timing FAIL setup -7.9 ps (input port wb1_valid) and hold -6.3 ps (top to u_bank1 boundary)
 2026-12-23 top rebuilt from the floorplan with the new grid and edge rows,4e55a7c,prf_top,groute,2.1,0,-11.2,0,,,,12 threads; rows 1.08 um from the north and south edges; mesh 2.0 um every 6 um; straps over u_rename M6 0.576 um every 2.88 um and M7 every 5.4 um; skew 107.5 ps SS after the tree; scratch drop estimate 1.38% VDD on the grid stage without top cells
 2026-12-23 top detailed route with the new grid,4e55a7c,prf_top,route (killed),,,,0,53,,,12 threads; markers 24218 5101 4142 312 101 59 53 in iterations 0 to 6; killed by the kernel at 44.9 GB in the seventh (guides tiles) iteration twice at 12 threads and once at 8 threads (same marker counts); 45 of 46 markers on M3 against VDD or VSS shapes in the north strip and east of u_rename
+2026-12-23 top rebuilt with cells kept from under the M7 straps (tree built among the blockages),e8ab1b3 (uncommitted then),prf_top,groute (stopped),,,,,,,,12 threads; 849 placement blockages under 140 M7 straps from global placement; registers north of the banks 882 ps mean insertion at SS before the balance (580 before); skew 261.4 ps SS after it; stopped in global route
+2026-12-23 top rebuilt with strap blockages,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,12 threads; tree built without the blockages: skew 154.3 ps SS after the tree; global route 0 overflow; last incremental route overflow 2; groute -50.8 ps setup and -11.3 ps hold after repair; route stage markers 22789 3521 2390 56 11 11 0 (32 min; peak 27.9 GB); ECO route markers 23361 3488 2779 105 7 2 2 0 (36.7 min; peak 29.4 GB); 57 Vt swaps in the final stage
+2026-12-23 top sign-off,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,signoff run -j 6 --record: SIGNOFF FAIL 23 passed; slack routing lvs ir drc failed only on pending rows that name nothing failing (rows removed); electrical open on 1 slew pin (333.7 ps); ir 1.35% VDD 1.12% VSS at 282.7 mW; flat timing FAIL hold -6.9 ps func FF and -3.0 ps shift FF; setup +9.1 ps
