@@ -579,7 +579,11 @@ That partition draws 97 mW in a fifteenth of the die, through its M5 pins.
 The top therefore runs its own M6 straps over it at 0.576 um every 2.88 um
 (the deck allows at most 0.64 um on M6) and M7 straps at half the pitch of
 the rest of the die. The same analysis then read 1.4% (an estimate, without
-the top's own cells). The bank grid runs rails on M1 and M2
+the top's own cells), and sign-off read 1.35% on VDD and 1.12% on VSS on the
+routed top of commit ``e8ab1b3``. The core grid joins each cell rail to each
+M7 strap by a via stack whose M3 and M4 pads cross half a micron of tracks,
+so the top's cells are kept out from under the M7 straps by placement
+blockages (``flow/prf_top/strap_blockages.tcl``); fill covers those sites. The bank grid runs rails on M1 and M2
 and straps on M5 and M6, with its pins on M6, and the rename grid ends on M5.
 The specification's static-drop limit of 3% per rail is shared out as 2% for
 the top and 1% for each partition, since the drops of the levels add. Each
