@@ -104,3 +104,10 @@ skew were not looked into beyond the worst path; the final stage's swaps
 closed setup. The flat hold misses stand as before, with other figures.
 The routed top was not checked for the cells left beside taps under the
 straps (the blockages leave those rows' column open).
+
+Own checks on the same build: ``make -f flow/checks.mk check-scan-prf_top``
+flushed all 56 chains (27,481 scan flops); ``check-physical`` passed (SLVT
+10.3% at the top, 11.1% over all levels; channels 10.96 um between banks
+and 10.53 um to the rename partition); the whole design's clock tree
+reached all 27,517 clock pins, flop skew 192.6 ps at SS (insertion 575.0
+to 767.6 ps) and 123.9 ps at FF.

@@ -41,7 +41,7 @@ Bank figures come from commit `5d88bce`, the rename partition's from
 `bb6898a` (the build of `5d88bce` with its final stage run again), the
 ECO's from `3416636`, and the top's and flat figures from `e8ab1b3` (the
 top rebuilt from its global placement on the partitions' builds; scan and
-whole-design clock rows say their commit) (sign-off runs in
+whole-design clock rows say their commit; sign-off runs in
 `runs/signoff.csv` and `runs/runs.csv`, the rest in
 `runs/2026-12-23-top-strap-blockages.rst`,
 `runs/2026-12-23-vt-swap-top-eco.rst` and
@@ -60,9 +60,9 @@ SRAMs' typical-only views, so they are estimates.
 | setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow (commit `bb6898a`) | `signoff run signoff/prf_rename.toml` |
 | setup at SS, top | 1.25 ns | +16.9 ps in sign-off (commit `e8ab1b3`); +9.1 ps in flat timing | `signoff run signoff/prf_top.toml`, `make flat` |
 | hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps, top +0.27 ps at FF in sign-off (`e8ab1b3`); flat timing -6.9 ps (func) and -3.0 ps (shift) at FF | sign-off runs, `make flat` |
-| SLVT share | at most 28% | bank 12.8%, rename 6.4%, top 9.6% after its clock tree, whole design 10.9% | `make check-physical` |
+| SLVT share | at most 28% | bank 12.7%, rename 6.4%, top 10.3%, whole design 11.1% (top of `e8ab1b3`) | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
-| plain channels | at most 12 um | 10.96 um between banks, 10.26 um to the rename stripe | `make check-physical` |
+| plain channels | at most 12 um | 10.96 um between banks, 10.53 um to the rename stripe (top of `e8ab1b3`) | `make check-physical` |
 | outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
 | cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,978 routed (about 8,000 hold buffers) | `runs/runs.csv` |
 | cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,682 routed | `runs/runs.csv` |
@@ -70,8 +70,8 @@ SRAMs' typical-only views, so they are estimates.
 | static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top 1.35% VDD, 1.12% VSS (`e8ab1b3`, fed at the bumps, 282.7 mW) | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
-| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `c9c6457`) | `make check-scan` |
-| clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 141.2 ps at SS, 158.1 ps at FF (commit `c9c6457`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
+| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `e8ab1b3`) | `make check-scan` |
+| clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 192.6 ps at SS, 123.9 ps at FF (commit `e8ab1b3`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
 | no unknown handshake output after reset | none | none | `make check-xprop` |
 | flat timing | every target under the budgets | FAIL on 2 hold misses at FF (commit `e8ab1b3`): -6.9 ps in func (top writeback register into `u_bank2`'s write buffer), -3.0 ps in shift (input port `rr2_ready`); setup +9.1 ps | `make flat` |
 
