@@ -166,7 +166,7 @@ It runs the lock, design, bench, mutant and coverage checks of every level,
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
 (`scripts/check_floorplan.py`) with its failure demonstration. From a
-fresh clone of commit `7486324` it took 18 minutes and 27 seconds, with an
+fresh clone of commit `67ace06` it took 19 minutes and 29 seconds, with an
 empty HOME; the aim is 20 minutes.
 
 `make signoff` rebuilds every level to GDS from a clean checkout, runs the
