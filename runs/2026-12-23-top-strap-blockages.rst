@@ -111,3 +111,8 @@ flushed all 56 chains (27,481 scan flops); ``check-physical`` passed (SLVT
 and 10.53 um to the rename partition); the whole design's clock tree
 reached all 27,517 clock pins, flop skew 192.6 ps at SS (insertion 575.0
 to 767.6 ps) and 123.9 ps at FF.
+
+With those rows removed, the whole run again on the same build
+(``signoff run signoff/prf_top.toml -j 6``, no ``--record``, beside a CI
+run) read SIGNOFF OPEN with 29 checks passed, electrical open on the one
+slew pin; the DRC took 69 min of it.

@@ -72,3 +72,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 top rebuilt with cells kept from under the M7 straps (tree built among the blockages),e8ab1b3 (uncommitted then),prf_top,groute (stopped),,,,,,,,12 threads; 849 placement blockages under 140 M7 straps from global placement; registers north of the banks 882 ps mean insertion at SS before the balance (580 before); skew 261.4 ps SS after it; stopped in global route
 2026-12-23 top rebuilt with strap blockages,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,12 threads; tree built without the blockages: skew 154.3 ps SS after the tree; global route 0 overflow; last incremental route overflow 2; groute -50.8 ps setup and -11.3 ps hold after repair; route stage markers 22789 3521 2390 56 11 11 0 (32 min; peak 27.9 GB); ECO route markers 23361 3488 2779 105 7 2 2 0 (36.7 min; peak 29.4 GB); 57 Vt swaps in the final stage
 2026-12-23 top sign-off,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,signoff run -j 6 --record: SIGNOFF FAIL 23 passed; slack routing lvs ir drc failed only on pending rows that name nothing failing (rows removed); electrical open on 1 slew pin (333.7 ps); ir 1.35% VDD 1.12% VSS at 282.7 mW; flat timing FAIL hold -6.9 ps func FF and -3.0 ps shift FF; setup +9.1 ps
+2026-12-23 top sign-off with the stale rows removed,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,signoff run -j 6 (no --record): SIGNOFF OPEN 29 passed; electrical open on 1 slew pin (333.7 ps at _38944_/A)

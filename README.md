@@ -28,9 +28,10 @@ whole sign-off run (`signoff run signoff/prf_top.toml -j 6 --record`) read
 SIGNOFF FAIL with 23 checks passed, where slack, routing, lvs, ir and drc
 failed only because their pending rows no longer named a failure (setup
 +16.9 ps, hold +0.27 ps, static drop 1.35% on VDD and 1.12% on VSS against
-2%, no edge shorts, no judged DRC marker). Those rows are removed; one
-slew pin (electrical, 333.7 ps against 320 ps) stays open in
-`signoff/pending`, and flat timing misses hold by 6.9 ps (func) and 3.0 ps
+2%, no edge shorts, no judged DRC marker). Those rows are removed, and the
+whole run again on the same build (without `--record`) reads SIGNOFF OPEN
+with 29 checks passed: one slew pin (electrical, 333.7 ps against 320 ps)
+stays open in `signoff/pending`, and flat timing misses hold by 6.9 ps (func) and 3.0 ps
 (shift) at FF (`runs/2026-12-23-top-strap-blockages.rst`).
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
@@ -86,8 +87,8 @@ size and its freeze, the testbench and reference model with every run
 passing, mutants and coverage over their bars at every level, both partitions
 routed with GDS and timing views (the rename partition's grid and static
 drop now pass), the top's grid, edge rows, routing, LVS, static drop, DRC
-and slack in sign-off (commit `e8ab1b3`; its whole run is open on one slew
-pin), the project's own checks with their failure
+and slack in sign-off (commit `e8ab1b3`; its whole run is SIGNOFF OPEN on
+one slew pin), the project's own checks with their failure
 demonstrations (`doc/checks.rst`), flat timing and hand-off collection
 scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
