@@ -1,24 +1,23 @@
 # Final database and DEF, then timing and the clock tree on extracted parasitics
-set previous_stage eco
+set previous_stage patch
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
+source $::env(FLOW_LEVEL_DIR)/extracted.tcl
 source $::env(FLOW_LEVEL_DIR)/clock_report.tcl
 source $::env(FLOW_LEVEL_DIR)/repair.tcl
 source $::env(FLOW_COMMON)/vt_swap.tcl
 set reports $out/reports
 file mkdir $reports
 
-# Faster flavors for the drivers of nets over the slew limit as routed
-# (table from swap.tcl)
-apply_vt_swaps $out/vt_swaps.tsv
+# Faster flavors for the drivers of nets over the slew limit as the patch
+# left them routed (table from swap.tcl after the patch). The swaps found
+# after the ECO stage and the patch's repairs are in the database already.
+apply_vt_swaps $out/vt_swaps_patch.tsv
 global_connect
 write_db $out/final.odb
 write_def $out/final.def
 
-set ::flow_scan_enable_free 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_top_sdc
 source $platform/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis
@@ -29,14 +28,7 @@ set_layer_rc -layer M9 -resistance 8.89465e-03
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/final.spef
-}
-# The SDC again, now that the wires are extracted: its port budgets take
-# as reference the register whose clock arrival is nearest the mean when
-# it is read, and before extraction that register is another one.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_extracted $out/final.spef
 
 stage_reports $reports final
 report_clock_skew -digits 1 > $reports/final_skew.rpt

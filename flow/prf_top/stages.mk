@@ -126,6 +126,8 @@ STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/prf_top/eco_route
   flow/common/eco_nets.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/eco.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl flow/prf_top/swap.tcl flow/common/vt_swap.tcl flow/common/slew_nets.tcl \
+  flow/prf_top/patch.tcl flow/prf_top/patch_route.tcl flow/prf_top/extracted.tcl flow/common/eco_nets.tcl flow/common/place_setup.tcl \
+  flow/prf_top/move_out.tcl flow/prf_top/strap_blockages.tcl \
   $(SDC_FILE) $(VIEW_INPUTS)
 STAGE_INPUTS_gds := $(OUT)/final.odb $(TOP_PARTITION_GDS) $(ADDITIONAL_LEFS)
 STAGE_INPUTS_image := $(OUT)/final.odb flow/prf_top/picture.tcl
@@ -155,11 +157,16 @@ $(OUT)/eco.odb: $(OUT)/eco.hash
 	$(OPENROAD) -log $(OUT)/eco.log flow/prf_top/eco.tcl
 	$(OPENROAD) -log $(OUT)/eco_route.log flow/prf_top/eco_route.tcl
 
-# The final stage applies the threshold-voltage swaps that a session of
-# its own finds on extracted parasitics
+# The final stage: threshold-voltage swaps that a session of its own finds
+# on extracted parasitics, the last repairs as an ECO on the routed top
+# (patch.tcl, with its route in a session of its own), and swaps again for
+# what the patch's route changed
 $(OUT)/final.odb: $(OUT)/final.hash
-	rm -f $(OUT)/vt_swaps.tsv
+	rm -f $(OUT)/vt_swaps.tsv $(OUT)/vt_swaps_patch.tsv $(OUT)/patch_changed.txt
 	$(OPENROAD) -log $(OUT)/swap.log flow/prf_top/swap.tcl
+	$(OPENROAD) -log $(OUT)/patch.log flow/prf_top/patch.tcl
+	$(OPENROAD) -log $(OUT)/patch_route.log flow/prf_top/patch_route.tcl
+	SWAP_STAGE=patch $(OPENROAD) -log $(OUT)/swap_patch.log flow/prf_top/swap.tcl
 	$(OPENROAD) -log $(OUT)/final.log flow/prf_top/final.tcl
 
 $(OUT)/congestion_place.rpt: $(OUT)/congestion.hash

@@ -1,0 +1,139 @@
+# Last repairs on the routed top, as an ECO that keeps every wire it does
+# not touch: the threshold-voltage swaps that swap.tcl found, a buffer on
+# each net still over the slew limit, and hold margin on the paths that
+# the top's own timing reads better than flat timing does. The changed nets
+# get guides from an incremental global route here and their wires from
+# patch_route.tcl, in a session of its own.
+set previous_stage eco
+source $::env(FLOW_COMMON)/open.tcl
+source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
+source $::env(FLOW_LEVEL_DIR)/extracted.tcl
+source $::env(FLOW_COMMON)/place_setup.tcl
+source $::env(FLOW_LEVEL_DIR)/move_out.tcl
+source $::env(FLOW_LEVEL_DIR)/repair.tcl
+source $::env(FLOW_LEVEL_DIR)/strap_blockages.tcl
+source $::env(FLOW_COMMON)/eco_nets.tcl
+source $::env(FLOW_COMMON)/slew_nets.tcl
+source $::env(FLOW_COMMON)/vt_swap.tcl
+set reports $out/reports
+file mkdir $reports
+
+# Faster flavors for the drivers of nets over the slew limit as routed
+# (table from swap.tcl). A flavor has its cell's outline and pins, so the
+# wires and their extraction stay as they were.
+apply_vt_swaps $out/vt_swaps.tsv
+global_connect
+
+read_top_sdc
+read_extracted $out/swap_input.spef
+timing_summary $reports/patch_before.rpt
+set slew_pins [slew_nets $reports/patch_slew.rpt]
+puts "patch: [llength $slew_pins] pins over the slew limit after the swaps"
+
+# Hold margin where the top reads better than flat timing
+# On the top built on commit e8ab1b3, flat timing (make flat) read hold at
+# FF 7.4 and 8.5 ps worse than the top on paths into u_bank2's write data
+# (-6.9 against +0.5 ps, -1.4 against +7.1 ps), where the top times the
+# bank on its Liberty view, and 6.7 ps worse on the path from the input
+# port rr2_ready (-3.0 against +3.7 ps), whose budget flat timing takes
+# from the whole design's mean clock arrival. Those paths get 15 ps of hold
+# margin over the SDC's: the partitions' inputs through their clock pins,
+# and the registers at the end of input ports' paths under that margin
+# through theirs. A clock uncertainty set on a pin stands in place of the
+# clock's for the checks clocked through it.
+set boundary_margin 15
+set sdc_text [exec cat $::env(SDC_FILE)]
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]} $sdc_text -> sdc_hold]} {
+  error "patch: no hold uncertainty of clk in $::env(SDC_FILE)"
+}
+set hold_uncertainty [expr {$sdc_hold + $boundary_margin}]
+set margin_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pins [get_pins -quiet -filter "is_clock==1" [$inst getName]/*]
+    if {[llength $clock_pins] != 1} {
+      error "patch: [llength $clock_pins] clock pins on [$inst getName]"
+    }
+    lappend margin_pins {*}$clock_pins
+  }
+}
+set partitions [llength $margin_pins]
+set port_paths [find_timing_paths -path_delay min -from [all_inputs] -slack_max $boundary_margin \
+  -group_path_count 100000 -endpoint_path_count 1]
+set registers [dict create]
+foreach path $port_paths {
+  set endpoint [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $endpoint]]] > 0} {
+    puts [format "patch: input path to the output port %s, hold slack %.1f ps, left to the SDC's margin" \
+      [get_full_name $endpoint] [get_property $path slack]]
+    continue
+  }
+  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock==1"]
+  if {[llength $clock_pins] != 1} {
+    error "patch: [llength $clock_pins] clock pins on the cell of [get_full_name $endpoint]"
+  }
+  dict set registers [get_full_name $clock_pins] 1
+  puts [format "patch: input path %s -> %s, hold slack %.1f ps" [get_full_name [get_property $path startpoint]] \
+    [get_full_name $endpoint] [get_property $path slack]]
+}
+foreach name [dict keys $registers] {
+  lappend margin_pins [get_pins $name]
+}
+puts "patch: $hold_uncertainty ps of hold uncertainty on $partitions partitions' clock pins and\
+  [dict size $registers] registers' clock pins"
+
+# Repair
+# The incremental global route starts ahead of any change, so that it sees
+# every net that the repair touches.
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
+global_route -start_incremental
+
+set keys [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set keys [$net getName] [net_pins_key $net]
+  }
+}
+set masters [cell_masters]
+remove_fillers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/swap_input.spef
+}
+set_clock_uncertainty -hold $hold_uncertainty $margin_pins
+timing_summary $reports/patch_margin.rpt
+if {[llength $slew_pins] > 0} {
+  repeat_long_nets $slew_pins
+}
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+timing_summary $reports/patch_margin_repaired.rpt
+add_strap_blockages $block
+legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
+remove_strap_blockages $block
+
+# Nets whose pins changed or moved lose their wires
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
+    incr changed
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "patch: $changed nets changed"
+global_route -end_incremental -allow_congestion -verbose
+
+# Timing on the SDC's own margins, the changed nets on their estimate
+unset_clock_uncertainty -hold $margin_pins
+timing_summary $reports/patch_repaired.rpt
+set channel [open $out/patch_changed.txt w]
+puts $channel $changed
+close $channel
+write_db $out/patch_repaired.odb
