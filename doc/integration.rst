@@ -239,6 +239,14 @@ without parasitics fails the run. ``make flat-failure`` shows the check
 failing on a missing SPEF and on a clock tightened to 900 ps
 (``tests/cases/prf_top.func.tight.sdc``).
 
+The top reads hold on its paths into the partitions, which it times on
+their Liberty views, and on its paths from input ports, whose budgets it
+takes from its own registers, up to 8.5 ps better than flat timing does
+(``runs/2026-12-23-top-patch.rst``). Its final stage therefore repairs
+those paths to 15 ps more hold margin than the SDC's
+(``flow/prf_top/patch.tcl``). An integration that builds its own top
+against the partitions' views needs the same margin.
+
 Until the top is routed, ``make flat-dev`` runs the same sessions on the
 placed top with parasitics estimated from placement. Its top clock is ideal
 up to the partitions' clock pins, which get the clock with 30 ps of slew, and
@@ -264,8 +272,8 @@ These follow from the plan and from the state of the views.
   extraction does not keep, so sign-off reads 32 nets of each bank without
   parasitics. The netlists written for hand-off and flat timing keep the
   names.
-- Both partitions are signed off. The top is not: its misses (slack, slew,
-  shorts of the rails to port pins at the north and south edges, V6
-  spacing in the grid's via arrays, static drop into the rename partition)
-  and the flat-timing misses stand in ``signoff/pending`` with their
-  figures.
+- Every level is signed off, and flat timing passes with the signed-off
+  bank. With the scrub-on-read bank in all four placements, flat timing
+  misses setup by 19.0 ps on a scan input path into ``u_bank1``
+  (``make flat-eco``), since the top was built against the signed-off
+  bank's views; the miss stands in ``signoff/pending`` with its figure.

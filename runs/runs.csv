@@ -73,3 +73,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 top rebuilt with strap blockages,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,12 threads; tree built without the blockages: skew 154.3 ps SS after the tree; global route 0 overflow; last incremental route overflow 2; groute -50.8 ps setup and -11.3 ps hold after repair; route stage markers 22789 3521 2390 56 11 11 0 (32 min; peak 27.9 GB); ECO route markers 23361 3488 2779 105 7 2 2 0 (36.7 min; peak 29.4 GB); 57 Vt swaps in the final stage
 2026-12-23 top sign-off,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,signoff run -j 6 --record: SIGNOFF FAIL 23 passed; slack routing lvs ir drc failed only on pending rows that name nothing failing (rows removed); electrical open on 1 slew pin (333.7 ps); ir 1.35% VDD 1.12% VSS at 282.7 mW; flat timing FAIL hold -6.9 ps func FF and -3.0 ps shift FF; setup +9.1 ps
 2026-12-23 top sign-off with the stale rows removed,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,signoff run -j 6 (no --record): SIGNOFF OPEN 29 passed; electrical open on 1 slew pin (333.7 ps at _38944_/A)
+2026-12-23 top final stage with the patch on the routed top,7242b1c,prf_top,gds,16.9,0,0.3,0,0,8746,52059,12 threads; from the ECO-stage database of e8ab1b3; 57 Vt swaps then the patch: 3 cells on the last slew net and 67 hold buffers (15 ps more hold margin into the partitions and from input ports); 138 nets changed; route markers 126 17 16 0 (24.5 min; peak 27.9 GB); second swap pass: nothing to swap; no slew pin
+2026-12-23 top sign-off,7242b1c,prf_top,gds,16.9,0,0.3,0,0,8746,52059,signoff run -j 6 --record: SIGNOFF PASS 29 passed; ir 1.35% at 282.7 mW; drc no judged marker; flat timing PASS (setup +9.1 ps; hold +0.3 ps func FF; +9.1 ps shift FF); flat-eco FAIL setup -19.0 ps func SS (scan_in[13] into u_bank1)

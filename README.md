@@ -10,29 +10,26 @@ five `fakeram_256x128` each).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The final top of commit `e8ab1b3` (after its ECO and final stages), power
+The final top of commit `7242b1c` (after its ECO and final stages), power
 grid left out (`make top-image TOP_PARTITION_VIEWS=1`, the `image` target of
 `flow/prf_top/stages.mk`): the four banks in a row, the rename partition
 below them, the top's logic in the north strip and round the rename
 partition.
 
-**Status: first full pass done, not signed off.** Every level has a GDS
-and a whole sign-off run. The bank partition is signed off (SIGNOFF PASS,
+**Status: first full pass done; every level signed off.** Every level has
+a GDS and a whole sign-off run that reads SIGNOFF PASS. The bank partition is signed off (SIGNOFF PASS,
 figures recorded on `255fa31` and equal in every rebuild since). The rename
 partition is signed off (SIGNOFF PASS, recorded on commit `bb6898a`, after
 its final stage swapped six drivers to faster flavors). The scrub-on-read
-ECO is signed off (SIGNOFF PASS, recorded on `3416636`). The top, rebuilt
-on commit `e8ab1b3` with the new grid and edge rows of `4e55a7c` and its
-cells kept out from under the grid's M7 straps, routed with no marker; its
-whole sign-off run (`signoff run signoff/prf_top.toml -j 6 --record`) read
-SIGNOFF FAIL with 23 checks passed, where slack, routing, lvs, ir and drc
-failed only because their pending rows no longer named a failure (setup
-+16.9 ps, hold +0.27 ps, static drop 1.35% on VDD and 1.12% on VSS against
-2%, no edge shorts, no judged DRC marker). Those rows are removed, and the
-whole run again on the same build (without `--record`) reads SIGNOFF OPEN
-with 29 checks passed: one slew pin (electrical, 333.7 ps against 320 ps)
-stays open in `signoff/pending`, and flat timing misses hold by 6.9 ps (func) and 3.0 ps
-(shift) at FF (`runs/2026-12-23-top-strap-blockages.rst`).
+ECO is signed off (SIGNOFF PASS, recorded on `3416636`). The top is signed off (SIGNOFF PASS, 29 checks passed, recorded on commit
+`7242b1c`): rebuilt on `e8ab1b3` with its cells kept out from under the
+grid's M7 straps, and its final stage run again on `7242b1c`, which
+patches the routed top (three cells on the last net over the slew limit, and
+15 ps more hold margin into the partitions and from input ports, where the
+top reads hold up to 8.5 ps better than flat timing). Flat timing passes
+(setup +9.1 ps, hold +0.3 ps). With the scrub-on-read bank in all four
+placements, flat timing misses setup by 19.0 ps on one scan input path,
+which stands in `signoff/pending` (`runs/2026-12-23-top-patch.rst`).
 The RTL is frozen at commit `81752ab`: later RTL changes need a reason from
 a report, a review or a failing test.
 
@@ -40,10 +37,11 @@ a report, a review or a failing test.
 
 Bank figures come from commit `5d88bce`, the rename partition's from
 `bb6898a` (the build of `5d88bce` with its final stage run again), the
-ECO's from `3416636`, and the top's and flat figures from `e8ab1b3` (the
-top rebuilt from its global placement on the partitions' builds; scan and
-whole-design clock rows say their commit; sign-off runs in
+ECO's from `3416636`, and the top's and flat figures from `7242b1c` (the
+top rebuilt from its global placement on `e8ab1b3` and its final stage run
+again on `7242b1c`, on the partitions' builds; sign-off runs in
 `runs/signoff.csv` and `runs/runs.csv`, the rest in
+`runs/2026-12-23-top-patch.rst`,
 `runs/2026-12-23-top-strap-blockages.rst`,
 `runs/2026-12-23-vt-swap-top-eco.rst` and
 `runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`). The rebuilt bank has
@@ -59,22 +57,22 @@ SRAMs' typical-only views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
 | setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow (commit `bb6898a`) | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | +16.9 ps in sign-off (commit `e8ab1b3`); +9.1 ps in flat timing | `signoff run signoff/prf_top.toml`, `make flat` |
-| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps, top +0.27 ps at FF in sign-off (`e8ab1b3`); flat timing -6.9 ps (func) and -3.0 ps (shift) at FF | sign-off runs, `make flat` |
-| SLVT share | at most 28% | bank 12.7%, rename 6.4%, top 10.3%, whole design 11.1% (top of `e8ab1b3`) | `make check-physical` |
+| setup at SS, top | 1.25 ns | +16.9 ps in sign-off (commit `7242b1c`); +9.1 ps in flat timing | `signoff run signoff/prf_top.toml`, `make flat` |
+| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps, top +0.27 ps at FF in sign-off (`7242b1c`); flat timing +0.3 ps (func) and +9.1 ps (shift) at FF | sign-off runs, `make flat` |
+| SLVT share | at most 28% | bank 12.7%, rename 6.4%, top 10.3%, whole design 11.1% (top of `7242b1c`) | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
-| plain channels | at most 12 um | 10.96 um between banks, 10.53 um to the rename stripe (top of `e8ab1b3`) | `make check-physical` |
+| plain channels | at most 12 um | 10.96 um between banks, 10.53 um to the rename stripe (top of `7242b1c`) | `make check-physical` |
 | outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
 | cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,978 routed (about 8,000 hold buffers) | `runs/runs.csv` |
 | cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,682 routed | `runs/runs.csv` |
-| cells, top (estimate 15,000) | limit 30,000 | 29,753 at synthesis (sign-off count), 51,989 routed on `e8ab1b3` (taps and fill not counted) | `runs/2026-12-23-top-strap-blockages.rst` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top 1.35% VDD, 1.12% VSS (`e8ab1b3`, fed at the bumps, 282.7 mW) | sign-off runs |
+| cells, top (estimate 15,000) | limit 30,000 | 29,753 at synthesis (sign-off count), 52,059 routed on `7242b1c` (taps and fill not counted) | `runs/2026-12-23-top-patch.rst` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top 1.35% VDD, 1.12% VSS (`e8ab1b3`), 1.35% on the worst rail (`7242b1c`), fed at the bumps, 282.7 mW | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
-| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `e8ab1b3`) | `make check-scan` |
-| clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 192.6 ps at SS, 123.9 ps at FF (commit `e8ab1b3`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
+| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `7242b1c`) | `make check-scan` |
+| clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 192.6 ps at SS, 123.9 ps at FF (commit `7242b1c`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
 | no unknown handshake output after reset | none | none | `make check-xprop` |
-| flat timing | every target under the budgets | FAIL on 2 hold misses at FF (commit `e8ab1b3`): -6.9 ps in func (top writeback register into `u_bank2`'s write buffer), -3.0 ps in shift (input port `rr2_ready`); setup +9.1 ps | `make flat` |
+| flat timing | every target under the budgets | PASS (commit `7242b1c`): setup +9.1 ps, hold +0.3 ps (func) and +9.1 ps (shift) at FF; with the ECO bank FAIL, setup -19.0 ps in func at SS (`scan_in[13]` into `u_bank1`) | `make flat`, `make flat-eco` |
 
 The write-buffer depth `WB_DEPTH` is 3, which comes nearer the bank's
 estimate than 2 (11,532 cells).
@@ -86,35 +84,44 @@ the review table (`doc/design_review.rst`), the RTL of every level at full
 size and its freeze, the testbench and reference model with every run
 passing, mutants and coverage over their bars at every level, both partitions
 routed with GDS and timing views (the rename partition's grid and static
-drop now pass), the top's grid, edge rows, routing, LVS, static drop, DRC
-and slack in sign-off (commit `e8ab1b3`; its whole run is SIGNOFF OPEN on
-one slew pin), the project's own checks with their failure
+drop now pass), the top's whole sign-off (SIGNOFF PASS, commit `7242b1c`), flat timing
+(`make flat`, commit `7242b1c`), the project's own checks with their failure
 demonstrations (`doc/checks.rst`), flat timing and hand-off collection
 scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
 Open (the sign-off and flat-timing misses stand with their figures in `signoff/pending`):
 
-- The top's slew: one pin over the 320 ps limit (`_38944_/A`, 333.7 ps),
-  an inverter on the net of a scan flop (SDFHx1, SLVT already, no larger
-  size); the ECO stage's slew repair to 280 ps left it under the limit on
-  its estimate and the reroute took it over (`signoff/pending`).
-- Flat timing: hold at FF misses by 6.9 ps in func on a top-to-bank
-  boundary path (at FF the banks' clock pins come 36 to 48 ps after the
-  top registers' mean, and the top times that path on the bank's Liberty
-  view) and by 3.0 ps in shift from the input port `rr2_ready` (the flat
-  run takes its port reference register from the whole design, sign-off
-  from the top's own registers).
+- Flat timing with the scrub-on-read bank in all four placements (`make
+  flat-eco`): setup -19.0 ps in func at SS from `scan_in[13]` into the
+  first flop of a `u_bank1` scan chain (+9.1 ps on the same endpoint with
+  the signed-off bank; where the 28 ps come from was not looked into). The
+  top was built against the signed-off bank's views, not the ECO bank's
+  (`signoff/pending`).
 - The top's clock tree after the strap blockages: flop skew 182.6 ps at SS
   on the final (154.3 ps after the tree, against 107.5 ps before the
   blockages); the global-route stage read -50.8 ps of setup before the ECO
-  and final stages closed it. The cause of the larger skew was not looked
-  into.
+  and final stages closed it. The latest registers (up to 767.6 ps against
+  a mean of 588.0 ps) are on gated branches of `u_response` placed in the
+  channels between `u_bank1` and `u_bank2` and north of the rename
+  partition; why the blockages made them later was not established.
 - The top's route stage stops the router after iteration 6
   (`flow/prf_top/route.tcl`), since the ECO stage routes the whole top
   again; a top whose route still has markers then is never passed through
   the ECO stage unrouted.
 - The strap blockages cut out whole rows of a strap's column where a tap
-  stands, so a few cells can still stand under a strap beside a tap.
+  stands, so cells can still stand under a strap beside a tap: 345 of the
+  final top's cells do (about 11,000 before the blockages); the route has
+  no marker.
+- The top's final stage routes the whole top again after its patch: the
+  router, given the routed database and the new guides of the changed
+  nets only, reroutes every tile in its first pass (24.5 min). The swaps
+  that follow found nothing to do on the top of `7242b1c`, but a reroute
+  can again take a weak driver over the slew limit.
+- The session openings of the top's ECO and patch scripts and their
+  changed-net loops repeat one another (`eco.tcl`, `patch.tcl`,
+  `flow/eco/repair.tcl`); `flow/prf_top/extracted.tcl` serves the swap,
+  patch and final sessions only, since changing `eco.tcl` reruns the ECO
+  stage.
 - The scrub-on-read ECO (`doc/eco.rst`, `make eco-gds`) on the bank of
   `5d88bce` is signed off: its sign-off run (`signoff run
   signoff/prf_bank_eco.toml -j 4 --record`, commit `3416636`) gives
@@ -123,7 +130,7 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
   extracted parasitics after the route stage, and the clock nets keeping
   the signed-off tree's wires (routed again, one port register came 20 ps
   later and the port skew read 63.0 ps against 62.5). Flat timing with the
-  ECO bank (`make flat-eco`) has not been run.
+  ECO bank misses setup (first item).
 - The rename partition has no clock gates on its wide registers.
 - The operand latency bound holds for traffic with at most one access per
   bank per cycle counted at the bank. A burst of writebacks into a bank that
