@@ -128,3 +128,18 @@ on the same endpoint with the signed-off bank); hold +0.3 ps; shift
 passes. The ECO bank alone reads +66.7 ps on its input budgets. The top
 was built and timed against the signed-off bank's views, not the ECO
 bank's. The miss stands in ``signoff/pending`` as ``flat_timing_eco``.
+
+A setup margin into the partitions, tried and dropped
+-----------------------------------------------------
+A scratch timing session on this final reads the path from ``scan_in[13]``
+into ``u_bank1`` at +61.5 ps of setup at SS in the top's own timing (the
+bank's Liberty view gives its ``scan_in[5]`` pin 59.1 ps of setup against
+the bank's clock pin), where flat timing reads +9.1 ps with the signed-off
+bank and -19.0 ps with the ECO bank: the top's view reads this path 52 ps
+better than flat timing. The patch was given 40 ps more setup margin on
+the partitions' inputs (a setup uncertainty of 75 ps on their clock pins,
+repaired with ``scan_en`` low, uncommitted): its repair found no setup
+violation, since the path still read +21.5 ps, and the run was stopped in
+its route. A margin that reaches this path (about 90 ps) would bring every
+partition input under 90 ps of top-view slack into the repair; it was not
+tried. The miss stays pending.

@@ -95,8 +95,10 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
   flat-eco`): setup -19.0 ps in func at SS from `scan_in[13]` into the
   first flop of a `u_bank1` scan chain (+9.1 ps on the same endpoint with
   the signed-off bank; where the 28 ps come from was not looked into). The
-  top was built against the signed-off bank's views, not the ECO bank's
-  (`signoff/pending`).
+  top was built against the signed-off bank's views, not the ECO bank's,
+  and its own timing reads that path 52 ps better than flat timing (+61.5
+  ps), so a setup margin of 40 ps into the partitions repaired nothing
+  (`signoff/pending`, `runs/2026-12-23-top-patch.rst`).
 - The top's clock tree after the strap blockages: flop skew 182.6 ps at SS
   on the final (154.3 ps after the tree, against 107.5 ps before the
   blockages); the global-route stage read -50.8 ps of setup before the ECO
