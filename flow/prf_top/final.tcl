@@ -32,6 +32,15 @@ read_extracted $out/final.spef
 
 stage_reports $reports final
 report_clock_skew -digits 1 > $reports/final_skew.rpt
+# Slew at the partitions' inputs against the cells' 320 ps limit
+set channel [open $reports/final_partition_slew.rpt w]
+set over [partition_input_slews 280]
+puts $channel "partition inputs over 280 ps of slew: [llength $over]"
+foreach entry $over {
+  puts $channel [format "%s/%s %.1f ps" {*}$entry]
+}
+close $channel
+puts [exec cat $reports/final_partition_slew.rpt]
 clock_summary $reports/final_clock.rpt
 
 set cell_area 0.0

@@ -1,7 +1,8 @@
 # Last repairs on the routed top, as an ECO that keeps every wire it does
 # not touch: the threshold-voltage swaps that swap.tcl found, a buffer on
-# each net still over the slew limit, and hold margin on the paths that
-# the top's own timing reads better than flat timing does. The changed nets
+# each net still over the slew limit or too slow at a partition's input,
+# and hold margin on the paths that the top's own timing reads better than
+# flat timing does. The changed nets
 # get guides from an incremental global route here and their wires from
 # patch_route.tcl, in a session of its own.
 set previous_stage eco
@@ -29,6 +30,22 @@ read_extracted $out/swap_input.spef
 timing_summary $reports/patch_before.rpt
 set slew_pins [slew_nets $reports/patch_slew.rpt]
 puts "patch: [llength $slew_pins] pins over the slew limit after the swaps"
+
+# Slew at the partitions' inputs
+# The partitions' timing views give their inputs no slew limit, so the
+# top's timing leaves the slew there unchecked, though the net goes on to a
+# cell inside the partition under the 320 ps limit. On the final of commit
+# 7242b1c, five of the 2,390 partition inputs read 280 ps or more at SS (up
+# to 320.7 ps at u_bank2/req_free_row[4]). Those over the ECO stage's
+# 280 ps target get the repeater pass as well.
+set partition_slew_limit 280
+set partition_slew_pins {}
+foreach entry [partition_input_slews $partition_slew_limit] {
+  lassign $entry inst_name term slew
+  lappend partition_slew_pins [list $inst_name $term]
+  puts [format "patch: %s/%s at %.1f ps" $inst_name $term $slew]
+}
+puts "patch: [llength $partition_slew_pins] partition inputs over $partition_slew_limit ps"
 
 # Hold margin where the top reads better than flat timing
 # On the top built on commit e8ab1b3, flat timing (make flat) read hold at
@@ -104,8 +121,8 @@ foreach corner {slow fast} {
 }
 set_clock_uncertainty -hold $hold_uncertainty $margin_pins
 timing_summary $reports/patch_margin.rpt
-if {[llength $slew_pins] > 0} {
-  repeat_long_nets $slew_pins
+if {[llength $slew_pins] + [llength $partition_slew_pins] > 0} {
+  repeat_long_nets [concat $slew_pins $partition_slew_pins]
 }
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 timing_summary $reports/patch_margin_repaired.rpt
