@@ -247,6 +247,14 @@ those paths to 15 ps more hold margin than the SDC's
 (``flow/prf_top/patch.tcl``). An integration that builds its own top
 against the partitions' views needs the same margin.
 
+The partitions' timing views hold scalar setup and hold constraints (no
+dependence on the slew at the pin) and no slew limit on their inputs. A
+top that drives a partition input over a long wire with a slow slew reads
+that path better than flat timing does: 52 ps of setup on ``u_bank1``'s
+``scan_in[5]``, about 30 ps of it from the slew. The top's final stage
+repeats the nets of partition inputs over 280 ps of slew; paths into the
+partitions are judged in flat timing.
+
 Until the top is routed, ``make flat-dev`` runs the same sessions on the
 placed top with parasitics estimated from placement. Its top clock is ideal
 up to the partitions' clock pins, which get the clock with 30 ps of slew, and

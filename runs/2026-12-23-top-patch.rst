@@ -143,3 +143,30 @@ violation, since the path still read +21.5 ps, and the run was stopped in
 its route. A margin that reaches this path (about 90 ps) would bring every
 partition input under 90 ps of top-view slack into the repair; it was not
 tried. The miss stays pending.
+
+Why the top's view reads that path better
+-----------------------------------------
+A scratch session on the bank's final database at SS, with the view's own
+constraints (no input driver), read the path from ``scan_in[5]`` to
+``u_read_pipeline.unc_event``'s SI at 237.5 ps, the flop's clock at
+183.5 ps and its setup at 27.7 ps, which makes 81.7 ps of setup against
+the bank's clock pin; the view written in that session gives
+``scan_in[5]`` 60.8 ps (rise) and 59.1 ps (fall). Every constraint in the
+views is a scalar: it does not change with the slew at the pin. In the
+flat run the top drives that pin with about 52 ps of slew over a long
+wire, and the bank's first cell (``hold9651``, 2.3 um from the pin) then
+takes about 50 ps where the view session had 20.9 ps. The slew accounts
+for about 30 ps of the 52; the other 21 ps (the view against the bank's
+own timing) were not explained. Writing the inputs' delays without their
+reference register (``set_input_delay 0 -clock clk``) gave the same view.
+
+Slew at the partitions' inputs
+------------------------------
+The views give the partitions' inputs no slew limit either, so the top's
+slew checks leave them out. A scratch count on the final of ``7242b1c``
+at SS: of 2,390 partition inputs, 421 read under 40 ps, 1,625 from 40 to
+100 ps, 344 over 100 ps and five 280 ps or more (``u_bank2``'s
+``req_free_row[4]`` at 320.7 ps, over the cells' 320 ps limit that the
+net meets inside the bank). Commit ``11c273f`` gives the nets of
+partition inputs over 280 ps the patch's repeater pass, and the final
+stage reports such inputs (``final_partition_slew.rpt``).

@@ -99,6 +99,13 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
   and its own timing reads that path 52 ps better than flat timing (+61.5
   ps), so a setup margin of 40 ps into the partitions repaired nothing
   (`signoff/pending`, `runs/2026-12-23-top-patch.rst`).
+- The partitions' timing views (`flow/common/views.tcl`,
+  `write_timing_model`) have scalar setup and hold constraints and no
+  slew limit on their inputs. The top therefore reads a partition input
+  driven with a slow slew too well: `scan_in[5]` of `u_bank1` 52 ps better
+  on setup than flat timing, about 30 ps of it from the slew; the other
+  21 ps were not explained. 344 of the 2,390 partition inputs have over
+  100 ps of slew at SS (scratch count, `runs/2026-12-23-top-patch.rst`).
 - The top's clock tree after the strap blockages: flop skew 182.6 ps at SS
   on the final (154.3 ps after the tree, against 107.5 ps before the
   blockages); the global-route stage read -50.8 ps of setup before the ECO
