@@ -170,3 +170,25 @@ at SS: of 2,390 partition inputs, 421 read under 40 ps, 1,625 from 40 to
 net meets inside the bank). Commit ``11c273f`` gives the nets of
 partition inputs over 280 ps the patch's repeater pass, and the final
 stage reports such inputs (``final_partition_slew.rpt``).
+
+The final stage again on commit ``11c273f``
+-------------------------------------------
+From the same ECO-stage database (12 threads). Patch: the last slew net
+and the nets of the five partition inputs over 280 ps got 13 cells (one
+cell resized); 67 hold buffers at 65 endpoints, as before; 158 nets
+changed. Route: markers 247, 25, 21 and 0 in iterations 0 to 3,
+22 min 7 s, peak 28.1 GB. The second swap session found nothing to swap.
+Final: setup +16.9 ps at SS with ``scan_en`` low, hold +0.3 ps at FF, no
+pin over the slew, capacitance or fanout limits, no partition input over
+280 ps, 52,069 cells, 8,747 um2; clock skew 182.6 ps at SS and 93.8 ps at
+FF, as before.
+
+Flat timing on this build: FLAT TIMING PASS (setup +9.1 ps, hold +0.3 ps
+in func at FF, +9.1 ps in shift at FF); with the ECO bank FLAT TIMING FAIL,
+setup -19.0 ps in func at SS on the same path as before.
+
+Sign-off on this build (``signoff run signoff/prf_top.toml -j 6 --record``):
+SIGNOFF PASS, 29 checks passed (not applicable: frozen, antenna, rebuilt,
+faults, record). Scan flush of all 56 chains, the physical checks (SLVT
+10.3% at the top, 11.1% over all levels) and the whole design's clock tree
+(skew 192.6 ps at SS, 123.9 ps at FF) passed on it as well.

@@ -75,3 +75,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 top sign-off with the stale rows removed,e8ab1b3,prf_top,gds,16.9,0,0.3,0,0,8740,51989,signoff run -j 6 (no --record): SIGNOFF OPEN 29 passed; electrical open on 1 slew pin (333.7 ps at _38944_/A)
 2026-12-23 top final stage with the patch on the routed top,7242b1c,prf_top,gds,16.9,0,0.3,0,0,8746,52059,12 threads; from the ECO-stage database of e8ab1b3; 57 Vt swaps then the patch: 3 cells on the last slew net and 67 hold buffers (15 ps more hold margin into the partitions and from input ports); 138 nets changed; route markers 126 17 16 0 (24.5 min; peak 27.9 GB); second swap pass: nothing to swap; no slew pin
 2026-12-23 top sign-off,7242b1c,prf_top,gds,16.9,0,0.3,0,0,8746,52059,signoff run -j 6 --record: SIGNOFF PASS 29 passed; ir 1.35% at 282.7 mW; drc no judged marker; flat timing PASS (setup +9.1 ps; hold +0.3 ps func FF; +9.1 ps shift FF); flat-eco FAIL setup -19.0 ps func SS (scan_in[13] into u_bank1)
+2026-12-23 top final stage with partition-input slew repair,11c273f,prf_top,gds,16.9,0,0.3,0,0,8747,52069,12 threads; from the ECO-stage database of e8ab1b3; patch: 13 cells on 6 slew nets (5 partition inputs over 280 ps) and 67 hold buffers; 158 nets changed; route markers 247 25 21 0 (22.1 min; peak 28.1 GB); no partition input over 280 ps
+2026-12-23 top sign-off,11c273f,prf_top,gds,16.9,0,0.3,0,0,8747,52069,signoff run -j 6 --record: SIGNOFF PASS 29 passed; flat timing PASS (setup +9.1 ps; hold +0.3 ps); flat-eco FAIL setup -19.0 ps func SS (scan_in[13] into u_bank1)

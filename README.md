@@ -10,7 +10,7 @@ five `fakeram_256x128` each).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The final top of commit `7242b1c` (after its ECO and final stages), power
+The final top of commit `11c273f` (after its ECO and final stages), power
 grid left out (`make top-image TOP_PARTITION_VIEWS=1`, the `image` target of
 `flow/prf_top/stages.mk`): the four banks in a row, the rename partition
 below them, the top's logic in the north strip and round the rename
@@ -22,8 +22,10 @@ figures recorded on `255fa31` and equal in every rebuild since). The rename
 partition is signed off (SIGNOFF PASS, recorded on commit `bb6898a`, after
 its final stage swapped six drivers to faster flavors). The scrub-on-read
 ECO is signed off (SIGNOFF PASS, recorded on `3416636`). The top is signed off (SIGNOFF PASS, 29 checks passed, recorded on commit
-`7242b1c`): rebuilt on `e8ab1b3` with its cells kept out from under the
-grid's M7 straps, and its final stage run again on `7242b1c`, which
+`11c273f`, and on `7242b1c` before it): rebuilt on `e8ab1b3` with its cells
+kept out from under the grid's M7 straps, and its final stage run again on
+`7242b1c` and `11c273f` (which also repeats the nets of partition inputs
+over 280 ps of slew), which
 patches the routed top (three cells on the last net over the slew limit, and
 15 ps more hold margin into the partitions and from input ports, where the
 top reads hold up to 8.5 ps better than flat timing). Flat timing passes
@@ -37,9 +39,9 @@ a report, a review or a failing test.
 
 Bank figures come from commit `5d88bce`, the rename partition's from
 `bb6898a` (the build of `5d88bce` with its final stage run again), the
-ECO's from `3416636`, and the top's and flat figures from `7242b1c` (the
+ECO's from `3416636`, and the top's and flat figures from `11c273f` (the
 top rebuilt from its global placement on `e8ab1b3` and its final stage run
-again on `7242b1c`, on the partitions' builds; sign-off runs in
+again on `11c273f`, on the partitions' builds; sign-off runs in
 `runs/signoff.csv` and `runs/runs.csv`, the rest in
 `runs/2026-12-23-top-patch.rst`,
 `runs/2026-12-23-top-strap-blockages.rst`,
@@ -57,22 +59,22 @@ SRAMs' typical-only views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +63.0 ps in sign-off | `signoff run signoff/prf_bank.toml` |
 | setup at SS, rename partition | 1.25 ns | +14.3 ps in sign-off and in the flow (commit `bb6898a`) | `signoff run signoff/prf_rename.toml` |
-| setup at SS, top | 1.25 ns | +16.9 ps in sign-off (commit `7242b1c`); +9.1 ps in flat timing | `signoff run signoff/prf_top.toml`, `make flat` |
-| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps, top +0.27 ps at FF in sign-off (`7242b1c`); flat timing +0.3 ps (func) and +9.1 ps (shift) at FF | sign-off runs, `make flat` |
-| SLVT share | at most 28% | bank 12.7%, rename 6.4%, top 10.3%, whole design 11.1% (top of `7242b1c`) | `make check-physical` |
+| setup at SS, top | 1.25 ns | +16.9 ps in sign-off (commit `11c273f`); +9.1 ps in flat timing | `signoff run signoff/prf_top.toml`, `make flat` |
+| hold at SS and FF | no violation | bank +11.2 ps, rename +10.8 ps, ECO +10.8 ps, top +0.27 ps at FF in sign-off (`11c273f`); flat timing +0.3 ps (func) and +9.1 ps (shift) at FF | sign-off runs, `make flat` |
+| SLVT share | at most 28% | bank 12.7%, rename 6.4%, top 10.3%, whole design 11.1% (top of `11c273f`) | `make check-physical` |
 | utilization | bank 54%, rename 52% | 54.6%, 51.3% placed (58.7%, 52.8% routed, with hold buffers) | `make check-physical` |
-| plain channels | at most 12 um | 10.96 um between banks, 10.53 um to the rename stripe (top of `7242b1c`) | `make check-physical` |
+| plain channels | at most 12 um | 10.96 um between banks, 10.53 um to the rename stripe (top of `11c273f`) | `make check-physical` |
 | outline | about 1.5:1, long side north | 483.84 x 322.65 um (1.50) | `make check-physical` |
 | cells, bank (estimate 19,000) | limit 38,000 | 14,338 at synthesis (sign-off count), 24,978 routed (about 8,000 hold buffers) | `runs/runs.csv` |
 | cells, rename (estimate 20,000) | limit 40,000 | 26,371 at synthesis (sign-off count), 26,682 routed | `runs/runs.csv` |
-| cells, top (estimate 15,000) | limit 30,000 | 29,753 at synthesis (sign-off count), 52,059 routed on `7242b1c` (taps and fill not counted) | `runs/2026-12-23-top-patch.rst` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top 1.35% VDD, 1.12% VSS (`e8ab1b3`), 1.35% on the worst rail (`7242b1c`), fed at the bumps, 282.7 mW | sign-off runs |
+| cells, top (estimate 15,000) | limit 30,000 | 29,753 at synthesis (sign-off count), 52,069 routed on `11c273f` (taps and fill not counted) | `runs/2026-12-23-top-patch.rst` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49% (worst rail); rename 0.60%; top 1.35% VDD, 1.12% VSS (`e8ab1b3`), 1.35% on the worst rail (`11c273f`), fed at the bumps, 282.7 mW | sign-off runs |
 | mutants caught | 26 of 30, 14 of 20 in control | top 29/30, 19/20; bank 26/30, 19/20; rename 30/30, 20/20 | `signoff --only mutants` |
 | coverage | 90% of lines and branches | top 100% and 99.7%, bank 100% and 100%, rename 100% and 99.4% | `signoff --only coverage` |
-| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `7242b1c`) | `make check-scan` |
-| clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 192.6 ps at SS, 123.9 ps at FF (commit `7242b1c`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
+| scan chains flush | every chain | bank 8 of 8, rename 8 of 8; all 56 through the top's final netlist (commit `11c273f`) | `make check-scan` |
+| clock tree, whole design | every clock pin reached; skew measured | 27,517 of 27,517 reached; flop skew 192.6 ps at SS, 123.9 ps at FF (commit `11c273f`) | `make -f flow/checks.mk check-clocks-flat-SS check-clocks-flat-FF` |
 | no unknown handshake output after reset | none | none | `make check-xprop` |
-| flat timing | every target under the budgets | PASS (commit `7242b1c`): setup +9.1 ps, hold +0.3 ps (func) and +9.1 ps (shift) at FF; with the ECO bank FAIL, setup -19.0 ps in func at SS (`scan_in[13]` into `u_bank1`) | `make flat`, `make flat-eco` |
+| flat timing | every target under the budgets | PASS (commit `11c273f`): setup +9.1 ps, hold +0.3 ps (func) and +9.1 ps (shift) at FF; with the ECO bank FAIL, setup -19.0 ps in func at SS (`scan_in[13]` into `u_bank1`) | `make flat`, `make flat-eco` |
 
 The write-buffer depth `WB_DEPTH` is 3, which comes nearer the bank's
 estimate than 2 (11,532 cells).
@@ -84,8 +86,8 @@ the review table (`doc/design_review.rst`), the RTL of every level at full
 size and its freeze, the testbench and reference model with every run
 passing, mutants and coverage over their bars at every level, both partitions
 routed with GDS and timing views (the rename partition's grid and static
-drop now pass), the top's whole sign-off (SIGNOFF PASS, commit `7242b1c`), flat timing
-(`make flat`, commit `7242b1c`), the project's own checks with their failure
+drop now pass), the top's whole sign-off (SIGNOFF PASS, commit `11c273f`), flat timing
+(`make flat`, commit `11c273f`), the project's own checks with their failure
 demonstrations (`doc/checks.rst`), flat timing and hand-off collection
 scripts (`make flat`, `make handoff`), `make signoff`, and CI with coverage.
 
@@ -124,7 +126,7 @@ Open (the sign-off and flat-timing misses stand with their figures in `signoff/p
 - The top's final stage routes the whole top again after its patch: the
   router, given the routed database and the new guides of the changed
   nets only, reroutes every tile in its first pass (24.5 min). The swaps
-  that follow found nothing to do on the top of `7242b1c`, but a reroute
+  that follow found nothing to do on the top of `11c273f`, but a reroute
   can again take a weak driver over the slew limit.
 - The session openings of the top's ECO and patch scripts and their
   changed-net loops repeat one another (`eco.tcl`, `patch.tcl`,
