@@ -46,22 +46,33 @@ ci-floorplan:
 # views, the command at every level (the top's after the partitions', whose
 # reports its levels check reads), the scrub-on-read ECO on the bank's
 # database and its own sign-off, then the own checks and flat timing. It
-# takes hours and runs outside CI. Every part runs even when one fails.
-.PHONY: signoff signoff-build signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
+# takes hours and runs outside CI. The partitions' sign-off and the ECO run
+# beside the top's build, which is the longest part. Every part runs even
+# when one fails.
+.PHONY: signoff signoff-partitions-build signoff-top-build signoff-partitions signoff-eco \
+  signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
 signoff:
-	$(MAKE) signoff-build
+	$(MAKE) signoff-partitions-build
 	status=0; \
-	$(MAKE) -j2 -k signoff-prf_bank signoff-prf_rename || status=1; \
+	$(MAKE) -j3 -k signoff-top-build signoff-partitions signoff-eco || status=1; \
 	$(MAKE) signoff-prf_top || status=1; \
-	{ $(MAKE) eco-gds && $(MAKE) eco-signoff; } || status=1; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-build:
+signoff-partitions-build:
 	$(MAKE) partitions-gds
 	$(MAKE) partition-views
+
+signoff-top-build:
 	$(MAKE) top-partition-views
 	$(MAKE) top-gds TOP_PARTITION_VIEWS=1
+
+signoff-partitions:
+	$(MAKE) -j2 -k signoff-prf_bank signoff-prf_rename
+
+signoff-eco:
+	$(MAKE) eco-gds
+	$(MAKE) eco-signoff
 
 signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
 	signoff run signoff/$*.toml -j 4

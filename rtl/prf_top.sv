@@ -149,6 +149,11 @@ module prf_top (
   logic [3:0]        cor_event;
   logic [3:0]        unc_event;
 
+  // scan stages
+  logic [39:0]       scan_in_stage;
+  logic [39:0]       scan_out_stage;
+  logic [39:0]       partition_scan_out;
+
   // issue stage and credits
   prf_top_issue #(
     .QUEUE_DEPTH    (QUEUE_DEPTH),
@@ -190,8 +195,8 @@ module prf_top (
     .clk            (clk),
     .rst_n          (rst_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[39:32]),
-    .scan_out       (scan_out[39:32]),
+    .scan_in        (scan_in_stage[39:32]),
+    .scan_out       (partition_scan_out[39:32]),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_cfg         (in_cfg),
@@ -317,8 +322,8 @@ module prf_top (
     .clk            (clk),
     .rst_n          (rst_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
-    .scan_out       (scan_out[7:0]),
+    .scan_in        (scan_in_stage[7:0]),
+    .scan_out       (partition_scan_out[7:0]),
     .req_valid      (req_valid[0]),
     .req_ready      (req_ready[0]),
     .req_row        (req_row[0]),
@@ -368,8 +373,8 @@ module prf_top (
     .clk            (clk),
     .rst_n          (rst_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8]),
+    .scan_in        (scan_in_stage[15:8]),
+    .scan_out       (partition_scan_out[15:8]),
     .req_valid      (req_valid[1]),
     .req_ready      (req_ready[1]),
     .req_row        (req_row[1]),
@@ -419,8 +424,8 @@ module prf_top (
     .clk            (clk),
     .rst_n          (rst_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16]),
+    .scan_in        (scan_in_stage[23:16]),
+    .scan_out       (partition_scan_out[23:16]),
     .req_valid      (req_valid[2]),
     .req_ready      (req_ready[2]),
     .req_row        (req_row[2]),
@@ -470,8 +475,8 @@ module prf_top (
     .clk            (clk),
     .rst_n          (rst_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24]),
+    .scan_in        (scan_in_stage[31:24]),
+    .scan_out       (partition_scan_out[31:24]),
     .req_valid      (req_valid[3]),
     .req_ready      (req_ready[3]),
     .req_row        (req_row[3]),
@@ -515,6 +520,18 @@ module prf_top (
     .rr_tag     (rr3_tag),
     .rr_err     (rr3_err)
   );
+
+  // Scan stages at the partition edges
+  // Each partition chain starts and ends on a register of the top, so that no
+  // path runs straight between a scan port of the top and one of a partition.
+  // The partitions' port budgets and the top's then add up, and each of these
+  // chains is two registers longer. They stay plain flops in the scan flow.
+  always_ff @(posedge clk) begin
+    scan_in_stage <= scan_in[39:0];
+    scan_out_stage <= partition_scan_out;
+  end
+
+  assign scan_out[39:0] = scan_out_stage;
 
   // The flow stitches the top's own sixteen chains on scan_in[55:40].
   assign scan_out[55:40] = '0;

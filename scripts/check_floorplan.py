@@ -81,6 +81,24 @@ def check_utilization(report, label, path, target, tolerance):
     return block
 
 
+# Outline of a partition against the fixed die and core of its settings
+def check_partition_outline(report, label, block, config):
+    try:
+        settings = read_settings(config)
+        boxes = {name: [float(value) for value in settings[name].split()] for name in ("DIE_AREA", "CORE_AREA")}
+    except Exception as error:
+        report.item(False, f"outline {label}", f"cannot read DIE_AREA and CORE_AREA from {config} ({error})")
+        return
+    built = {"DIE_AREA": block.getDieArea(), "CORE_AREA": block.getCoreArea()}
+    wrong = []
+    for name, box in built.items():
+        corners = [um(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        if len(boxes[name]) != 4 or any(abs(a - b) > 0.001 for a, b in zip(corners, boxes[name])):
+            wrong.append(f"{name} built {' '.join(f'{v:.3f}' for v in corners)} against {settings[name]}")
+    report.item(not wrong, f"outline {label}",
+                "; ".join(wrong) if wrong else f"die {settings['DIE_AREA']} and core {settings['CORE_AREA']} as set")
+
+
 def check_orientations(report, label, block):
     bad = [f"{inst.getName()} {inst.getOrient()}" for inst in block.getInsts()
            if inst.getMaster().isBlock() and inst.getOrient() not in ALLOWED_ORIENTATIONS]
@@ -284,25 +302,6 @@ def check_pins(report, block, table):
                         f"position {first}: {order[first] if first < len(order) else 'nothing'} where the table has {expected[first]}")
 
 
-def through_buffers(net, upstream):
-    # The nets that a signal passes on its way, across plain buffers
-    nets = [net]
-    for _ in range(4):
-        cells = []
-        for iterm in net.getITerms():
-            master = iterm.getInst().getMaster()
-            if master.getName().startswith("BUF") and (iterm.isOutputSignal() if upstream else iterm.isInputSignal()):
-                cells.append(iterm.getInst())
-        if len(cells) != 1:
-            break
-        other = cells[0].findITerm("A" if upstream else "Y")
-        if other is None or other.getNet() is None:
-            break
-        net = other.getNet()
-        nets.append(net)
-    return nets
-
-
 def buffered_nets(net):
     # A net and every net behind buffers that it drives, as repair leaves them
     found = [net]
@@ -322,14 +321,49 @@ def is_flop(master):
     return master.isSequential() and not master.getName().startswith("ICG")
 
 
+STAGE_NAME = re.compile(r"scan_(in|out)_stage\[(\d+)\]")
+
+
+def stage_of(inst):
+    match = STAGE_NAME.search(inst.getName().replace("\\", ""))
+    return (match.group(1), int(match.group(2))) if match else None
+
+
+def source_of(net):
+    # The driver of a net, back across plain buffers and inverters
+    for _ in range(8):
+        if net is None:
+            return None
+        inputs = [term for term in net.getBTerms() if term.getIoType() == "INPUT"]
+        if inputs:
+            return f"port {inputs[0].getName()}"
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if not re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+            return f"pin {inst.getName()}/{drivers[0].getMTerm().getName()}"
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def driven_by(net, inst):
+    source = source_of(net)
+    return source is not None and source.startswith(f"pin {inst.getName()}/")
+
+
 def check_scan(report, block):
     flops = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and is_flop(inst.getMaster())]
-    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
+    stages = [inst for inst in flops if stage_of(inst)]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF") and not stage_of(inst)]
     report.item(bool(flops) and not plain, "scan flops",
-                f"{len(flops)} flops, all scan flops" if not plain else f"{len(plain)} plain flops, e.g. {plain[0]}")
+                f"{len(flops) - len(stages)} flops, all scan flops" if not plain
+                else f"{len(plain)} plain flops, e.g. {plain[0]}")
 
-    # Partition chains pass through the top, behind a port buffer at most.
+    # Partition chains pass through one stage register of the top on the way
+    # in and one on the way out.
     partitions = {"u_bank0": 0, "u_bank1": 8, "u_bank2": 16, "u_bank3": 24, "u_rename": 32}
+    by_stage = {stage_of(inst): inst for inst in stages}
     broken = []
     for name, first in partitions.items():
         inst = block.findInst(name)
@@ -337,14 +371,24 @@ def check_scan(report, block):
             broken.append(f"{name} missing")
             continue
         for bit in range(8):
-            for port, pin in ((f"scan_in[{first + bit}]", f"scan_in[{bit}]"), (f"scan_out[{first + bit}]", f"scan_out[{bit}]")):
-                term = block.findBTerm(port)
-                iterm = inst.findITerm(pin)
-                if term is None or iterm is None or iterm.getNet() is None or \
-                        term.getNet() not in through_buffers(iterm.getNet(), pin.startswith("scan_in")):
-                    broken.append(f"{port} to {name}/{pin}")
-    report.item(not broken, "scan partitions",
-                "40 chains reach their partitions" if not broken else ", ".join(broken[:4]))
+            chain = first + bit
+            entry, exit_ = by_stage.get(("in", chain)), by_stage.get(("out", chain))
+            pin_in, pin_out = inst.findITerm(f"scan_in[{bit}]"), inst.findITerm(f"scan_out[{bit}]")
+            port_in, port_out = block.findBTerm(f"scan_in[{chain}]"), block.findBTerm(f"scan_out[{chain}]")
+            if None in (entry, exit_, pin_in, pin_out, port_in, port_out):
+                broken.append(f"chain {chain} lacks a stage, pin or port")
+                continue
+            path_in = source_of(entry.findITerm("D").getNet()) == f"port scan_in[{chain}]" and \
+                driven_by(pin_in.getNet(), entry)
+            path_out = driven_by(port_out.getNet(), exit_) and \
+                source_of(exit_.findITerm("D").getNet()) == f"pin {name}/scan_out[{bit}]"
+            if not path_in:
+                broken.append(f"scan_in[{chain}] to {name}/scan_in[{bit}]")
+            if not path_out:
+                broken.append(f"{name}/scan_out[{bit}] to scan_out[{chain}]")
+    report.item(len(stages) == 80 and not broken, "scan partitions",
+                f"40 chains reach their partitions through {len(stages)} stage registers" if not broken
+                and len(stages) == 80 else f"{len(stages)} stage registers; " + ", ".join(broken[:4]))
 
     # The top's own chains, once stitched
     stitched = any(inst.findITerm("SI").getNet() is not None for inst in flops
@@ -418,6 +462,9 @@ def main():
     for label, path, target, layer in partitions:
         block = check_utilization(report, label, path, target, tolerance)
         if block is not None:
+            check_partition_outline(report, label, block,
+                                    os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(args.config))),
+                                                 label, "config.mk"))
             check_orientations(report, label, block)
             check_layers(report, label, block, layer)
         master = top.getDataBase().findMaster(label)

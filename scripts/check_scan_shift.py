@@ -115,14 +115,22 @@ def simulation_copy(path, clashes, doubles, work):
     return copy
 
 
+# The top's scan stages: one plain register ahead of each partition chain and
+# one after it
+STAGE_NAME = re.compile(r"scan_(in|out)_stage")
+
+
 def count_flops(modules, name):
-    scan = plain = 0
-    for master, _ in modules[name]["instances"]:
+    scan = plain = stages = 0
+    for master, inst in modules[name]["instances"]:
         if master.startswith("SDFH"):
             scan += 1
         elif re.match(r"(DFF|DHL|DLL|SDFL|ASYNC)", master):
-            plain += 1
-    return scan, plain
+            if STAGE_NAME.search(inst):
+                stages += 1
+            else:
+                plain += 1
+    return scan, plain, stages
 
 
 # Chain groups: each partition instance owns its chains, and the level's own
@@ -214,17 +222,27 @@ def check(report, args):
 
     flops = {}
     plain_total = 0
+    stage_total = 0
     for name, master, chains in groups:
-        scan, plain = count_flops(modules, master)
+        scan, plain, stages = count_flops(modules, master)
         flops[name] = scan
         plain_total += plain
+        stage_total += stages
     report.figure(f"{prefix}_scan_flops", sum(flops.values()))
     report.item(plain_total == 0, "scan flops",
                 f"{sum(flops.values())} scan flops" if plain_total == 0 else f"{plain_total} flops without scan")
 
+    # A partition chain passes through two stages of the top as well.
+    partition_chains = sum(len(chains) for name, _, chains in groups if name != args.level)
+    report.figure(f"{prefix}_scan_stages", stage_total)
+    report.item(stage_total == 2 * partition_chains, "scan stages",
+                f"{stage_total} stage registers for {partition_chains} partition chains")
+    stages = {name: (2 * len(chains) if name != args.level else 0) for name, _, chains in groups}
+
     # The flow deals a level's flops evenly to its chains, and a chain is
     # searched up to one and a half times the mean length.
-    limits = {name: -(-3 * flops[name] // (2 * len(chains))) for name, _, chains in groups}
+    limits = {name: -(-3 * flops[name] // (2 * len(chains))) + stages[name] // len(chains)
+              for name, _, chains in groups}
     cycles = max(limits.values()) + FLUSH_SAMPLES
     report.figure(f"{prefix}_scan_shift_cycles", cycles)
     report.figure(f"{prefix}_scan_period_ns", args.period_ns)
@@ -277,8 +295,9 @@ def check(report, args):
         # Lengths that add up to the flop count show that each flop was
         # passed exactly once.
         if not broken:
-            report.item(sum(found) == flops[name], f"length {name}",
-                        f"{sum(found)} flops on chains against {flops[name]} in {name}")
+            report.item(sum(found) == flops[name] + stages[name], f"length {name}",
+                        f"{sum(found)} flops on chains against {flops[name]} in {name}"
+                        + (f" and {stages[name]} stages of the top" if stages[name] else ""))
     report.figure(f"{prefix}_scan_chains_flushed", flushed)
 
 

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the estimate of 20,000 cells
-cells = 40000
+# Twice the planned size of 26,500 cells (first synthesis: 26,747 cells,
+# against the estimate of 20,000)
+cells = 53000
 
 # The partition's share of the 3% static-drop limit
 [limits]
@@ -27,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze, 239.98 x 43.47 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10432

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the estimate of 15,000 cells
-cells = 30000
+# Twice the planned size of 30,000 cells (the full top synthesizes to about
+# 30,000 cells against the estimate of 15,000, since the read-return
+# buffers, the writeback path and the request queues hold about 9,400 flops)
+cells = 60000
 
 # The top's share of the 3% static-drop limit
 [limits]
@@ -85,3 +87,9 @@ min = 3.96
 [[goal]]
 figure = "bench_operand_latency_max"
 max = 12
+
+# Outline at RTL freeze, 483.84 x 322.65 um (1.50:1), four banks and the
+# rename partition with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 156112

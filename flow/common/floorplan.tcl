@@ -27,20 +27,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 
 # Outline
-# The die's width is set by the stripe that the partition fills in the
-# top's floorplan, and the height follows from the area.
-set site_width 0.054
-set row_height 0.27
-set margin [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_width [expr {floor(($::env(DIE_WIDTH) - 2 * $margin) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
-set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+# The die and core are fixed numbers in the level's settings, so that a
+# change in synthesized area never moves the pins or the top's floorplan.
+set die $::env(DIE_AREA)
+set core $::env(CORE_AREA)
+set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area [expr {[lindex $core 2] - [lindex $core 0]}] [expr {[lindex $core 3] - [lindex $core 1]}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

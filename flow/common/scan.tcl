@@ -2,6 +2,8 @@
 # DFFHQNxN becomes SDFHxN of the same threshold voltage. swapMaster refuses
 # masters with more pins, so each flop is made anew under its own name with
 # its nets. SE goes to scan_en, and SI stays open until the chains are stitched.
+# The top's scan stages at the partition edges are part of the scan path
+# already and stay plain flops.
 set db [ord::get_db]
 set scan_enable [$block findNet scan_en]
 set swapped 0
@@ -11,6 +13,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if {[string match scan_*_stage* $name]} {
+    continue
+  }
   set connections {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -31,6 +36,9 @@ puts "scan: $swapped flops swapped to SDFH"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  if {[string match scan_*_stage* [$inst getName]]} {
     continue
   }
   if {![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {

@@ -23,10 +23,10 @@ export SYNTH_HDL_FRONTEND = slang
 
 # Floorplan: one of four banks side by side under the top's north strip.
 # Five macros of 16.72 um leave 4.4 um of free space for each pin edge in a
-# die 110 um wide, and the height follows from the utilization.
-export CORE_UTILIZATION = 54
-export CORE_MARGIN = 2
-export DIE_WIDTH = 110
+# die 110 um wide. The outline was sized at RTL freeze for 54% utilization
+# and is fixed since: 1,957 sites by 619 rows inside a margin of 8 rows.
+export DIE_AREA = 0 0 109.998 171.45
+export CORE_AREA = 2.16 2.16 107.838 169.29
 export MACRO_ORIENTATIONS = R0 MY R0 MY R0
 export MACRO_HALO = 2
 

@@ -23,10 +23,11 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_HDL_FRONTEND = slang
 
 # Floorplan: a stripe 240 um wide south of the banks, with the macro row
-# along its north edge
-export CORE_UTILIZATION = 52
-export CORE_MARGIN = 2
-export DIE_WIDTH = 240
+# along its north edge. The outline was sized at RTL freeze for 52%
+# utilization and is fixed since: 4,364 sites by 145 rows inside a margin of
+# 8 rows.
+export DIE_AREA = 0 0 239.976 43.47
+export CORE_AREA = 2.16 2.16 237.816 41.31
 export MACRO_HALO = 2
 
 # Routing and grid

@@ -224,6 +224,14 @@ check-failure: $(OUT)/place.odb
 	grep -q '^FLOORPLAN CHECK FAIL' $(OUT)/cases/bad.log
 	! $(CHECK_FLOORPLAN) --odb $(OUT)/cases/missing.odb > $(OUT)/cases/missing.log 2>&1
 	grep -q '^FAIL inputs: cannot read' $(OUT)/cases/missing.log
+	mkdir -p $(OUT)/cases/flow/prf_top $(OUT)/cases/flow/prf_bank $(OUT)/cases/flow/prf_rename
+	cp flow/prf_top/config.mk $(OUT)/cases/flow/prf_top/config.mk
+	cp flow/prf_rename/config.mk $(OUT)/cases/flow/prf_rename/config.mk
+	sed 's/^export DIE_AREA = .*/export DIE_AREA = 0 0 109.998 180.0/' flow/prf_bank/config.mk \
+	  > $(OUT)/cases/flow/prf_bank/config.mk
+	! $(CHECK_FLOORPLAN) --odb $(OUT)/place.odb --config $(OUT)/cases/flow/prf_top/config.mk \
+	  > $(OUT)/cases/outline.log 2>&1
+	grep -q '^FAIL outline prf_bank: DIE_AREA built' $(OUT)/cases/outline.log
 	@cat $(OUT)/cases/bad.log
 	@echo "check-failure: the check failed as expected"
 
