@@ -267,3 +267,79 @@ Review of the revised plan
      - low
      - The first synthesis decides (28,862 cells before the flow's buffers).
      - ``runs/`` sizing record
+
+Review of the scan stages
+-------------------------
+
+Flat timing with the scrub-on-read bank showed that the written budgets could
+not all be met where a scan port of the top was wired straight to a
+partition's scan pin (U1). The fix, a register of the top at each end of every
+partition chain, changes the scan structure, so the plan as changed was
+reviewed again against the requirements alone (U2 to U6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - ``scan_in[13]`` arrives 625 ps after the clock at the top's edge and
+       runs straight to ``u_bank1``'s ``scan_in[5]``, which the bank closes
+       to a 500 ps input budget. No top can meet both, and the partitions'
+       scalar views hid it: flat timing with the scrub-on-read bank missed
+       setup by 19.0 ps. The scan outputs have the same shape against the
+       700 ps output budget and the top's 625 ps.
+     - high
+     - Every partition chain begins and ends on a plain register of the top
+       (``scan_in_stage``, ``scan_out_stage``), so the top's and the
+       partitions' budgets add up on every path across a partition edge
+       from or to a top port.
+     - ``make flat`` and ``make flat-eco``, whose reports list each
+       interface's slack against its budget
+   * - U2
+     - The plan's widths (four banks, three 10 um channels, 470 um) put the
+       outer banks' side pins on the die's edge, where the top cannot reach
+       them.
+     - medium
+     - The plan gives the side margin of at least 5 um that the floorplan
+       has, and the built width of 483.84 um.
+     - floorplan check in CI (channels, arrangement, outline)
+   * - U3
+     - The release reports run from a bank's flops to the rename
+       partition's. A bank may drive them as late as 515 ps after its clock
+       and the rename partition may need them by 500 ps, so the budgets
+       leave the wire nothing.
+     - medium
+     - None in this release. The plan already times these wires flat, where
+       they arrive about 195 ps after the clock, and a pin budget for them
+       would rebuild every level. The flat report lists both ends against
+       their budgets, so a later bank that delivers them later shows there.
+     - ``make flat``, ``make flat-eco`` (budget rows ``rel``)
+   * - U4
+     - The chain length and the inversion that a tester must expect were not
+       given, and the stages do not invert while the SDFH flops do.
+     - medium
+     - The plan states the rule (N + 2 registers, inverted when N is odd)
+       and the integration notes give the lengths, which the scan check
+       measures on the routed netlists.
+     - ``make check-scan-prf_top``
+   * - U5
+     - ``scan_en`` is still wired straight from the port to every
+       partition, against the plan's sentence that no port is, and nothing
+       times it.
+     - low
+     - The sentence now names the timed paths only. ``scan_en`` changes
+       with the clock stopped, so it has no timed path, and the integration
+       notes state this for the tester.
+     - none, a protocol assumption
+   * - U6
+     - The plan's round sizes (110 um banks, 10 um channels, 115 um) do not
+       fall on the 1.728 um block grid.
+     - low
+     - The flow places every block on the grid, and the plan gives the
+       built outline.
+     - ``make top-floorplan``, floorplan check in CI

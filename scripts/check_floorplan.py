@@ -422,9 +422,9 @@ def check_scan(report, block):
             net = inst.findITerm("QN").getNet()
         if net is None and not problems:
             problems.append(f"chain {chain} has no end")
-    missing = len(flops) - len(seen)
+    missing = len(flops) - len(stages) - len(seen)
     report.item(not problems and missing == 0, "scan chains",
-                f"16 chains hold all {len(flops)} flops" if not problems and missing == 0
+                f"16 chains hold all {len(flops) - len(stages)} flops" if not problems and missing == 0
                 else "; ".join(problems[:3] + ([f"{missing} flops in no chain"] if missing else [])))
 
 

@@ -221,6 +221,7 @@ check-failure: $(OUT)/place.odb
 	grep -q '^FAIL arrangement: .*u_bank1 R90' $(OUT)/cases/bad.log
 	grep -q '^FAIL channels: .*u_bank2-u_bank3 16' $(OUT)/cases/bad.log
 	grep -q '^FAIL pin order N: position 0: rr0_data\[1\]' $(OUT)/cases/bad.log
+	grep -q '^FAIL scan partitions: .*scan_in\[5\] to u_bank0/scan_in\[5\]' $(OUT)/cases/bad.log
 	grep -q '^FLOORPLAN CHECK FAIL' $(OUT)/cases/bad.log
 	! $(CHECK_FLOORPLAN) --odb $(OUT)/cases/missing.odb > $(OUT)/cases/missing.log 2>&1
 	grep -q '^FAIL inputs: cannot read' $(OUT)/cases/missing.log

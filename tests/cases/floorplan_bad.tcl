@@ -1,6 +1,7 @@
-# A placed top with three floorplan faults, for the check's failure case:
+# A placed top with four floorplan faults, for the check's failure case:
 # u_bank1 turned by 90 degrees, u_bank3 moved 6 um east (a channel of
-# about 17 um), and the first two north pins swapped.
+# about 17 um), the first two north pins swapped, and the scan stage ahead
+# of chain 5 taken off its port.
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 
@@ -24,5 +25,11 @@ odb::dbBox_destroy $box_first
 odb::dbBox_destroy $box_second
 odb::dbBox_create $first $layer {*}$rect_second
 odb::dbBox_create $second $layer {*}$rect_first
+
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_in_stage\\?\[5\\?\]} [$inst getName]]} {
+    [$inst findITerm D] disconnect
+  }
+}
 
 write_db $::env(CASE_OUTPUT)
