@@ -319,3 +319,129 @@ Clock trees, insertion delay of the flops and macros in ps:
 Every clock pin of a flop or macro had an arrival in all four runs (3,705 in
 the bank, 2,747 in the rename partition). The bank's spread comes from the
 branches behind its clock gates.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check runs the testbench of ``tb/`` once for each fault
+that it draws from a level's RTL, and a fault that no run catches is a
+survivor. We answer every survivor with a directed test, or show that no
+input at the ports can make it visible. The RTL is never changed to remove
+one. The runs below used the RTL of the work tree, with the scan stage
+registers of ``prf_top``, and the bench as it stands. No mutant was drawn on
+the scan stage lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control
+     - command
+   * - ``prf_bank``
+     - 27 of 30 (26 before)
+     - 20 of 20 (19 before)
+     - ``signoff run signoff/prf_bank.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_bank``
+   * - ``prf_bank_eco``
+     - 27 of 30 (26 before)
+     - 20 of 20 (19 before)
+     - ``signoff run signoff/prf_bank_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_bank_eco``,
+       after ``make -f Makefile -f flow/eco.mk eco-source``
+   * - ``prf_top``
+     - 30 of 30 (29 before)
+     - 19 of 20 (unchanged)
+     - ``signoff run signoff/prf_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_top``
+   * - ``prf_rename``
+     - 30 of 30 (unchanged)
+     - 20 of 20 (unchanged)
+     - ``signoff run signoff/prf_rename.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_rename``
+
+Directed tests
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - task (run)
+     - what it does
+     - survivor it catches, and the failure seen
+   * - ``reset_in_release_stream`` (``test=reset``)
+     - Eight warps take 24 registers each, and then instructions that
+       release three registers of one bank keep that bank starting a
+       released read at every edge. A one-cycle reset falls into the stream,
+       and FREE must read 256 in every bank afterwards. Each bank gets one
+       round.
+     - ``prf_bank_read_pipeline.sv`` line 147, the reset of ``rel_valid``
+       lost. The read cut off by the reset still frees its row after the
+       reset: ``FREE 257, status 0, expected 256 to 256``, and later a row
+       given out twice.
+   * - ``ecc_inject_race`` (``test=ecc``)
+     - An INJECT packet that arms a double error and a writeback to a
+       register of the same bank meet at every offset from two edges before
+       the packet's issue to nine after it, in every bank. The bank's previous
+       arming was a double error in another lane. The register must then read
+       as written, or with the new error, since the interface lets a
+       writeback before the response take the error.
+     - ``prf_bank_write_buffer.sv`` line 81, the load of the armed lane
+       inverted. At offset 4 the write enters the buffer one cycle after the
+       arming and takes the previous lane in every bank:
+       ``data or error flag wrong (err 1, ...)``.
+   * - ``free_map_holes`` (``test=full``)
+     - Rows 0 to 103 of every bank are taken, and rows 80, 82, 85, 87, 88,
+       91, 97 and 98 are given back while the prefetch queues are full, so
+       they return to the free maps between taken rows. The fill of every
+       bank that follows must find each of them.
+     - ``prf_rename_free_bank.sv`` line 27 in bank 1, row 80 stuck at 0 in
+       the search. The search takes rows 80 and 82 at once and row 80 is
+       lost: ``r30 given 767, bank not allowed`` and a retry with free
+       registers.
+   * - ``ecc_port_cases`` (``test=ecc``)
+     - Known data is written with a single error in each lane of each bank,
+       and with a double error in four lanes of each bank, and read once. The
+       bench checks the read return itself: the written data and a low
+       ``rrB_err`` for a single error, the data with bits 0 and 1 of the lane
+       inverted and a high ``rrB_err`` for a double error, and a rise of one
+       in CORRECTED or UNCORRECTABLE.
+     - No survivor. It was shown to fail on a copy of the RTL edited by
+       ``tests/cases/corrector_faults.sed`` (bit 0 never corrected, no lane
+       ever uncorrectable), run as ``+test=ecc`` alone through sign-off's
+       bench check: ``ecc: bank 0 lane 0 single error: lane 0 read bc37067b,
+       expected bc37067a`` and ``ecc: bank 0 lane 0 double error: rr0_err
+       0``.
+
+The first three failures are those of the mutants themselves, in the runs
+of the table above (``mutants/runs/`` of each folder). The model records
+the raced writeback as clean, whatever the arming, and ``settle_race`` in the
+bench makes the new error its record when the read return shows that error.
+
+Survivors that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - place and change
+     - reason
+   * - ``prf_bank``, ``prf_bank_eco``
+     - ``prf_bank_corrector.sv`` line 50, ``outside`` of lane 7 stuck at 0
+     - A syndrome above 38 needs three or more flipped bits in a lane. Every
+       codeword that reaches a corrector is an encoder output, with at most
+       data bits 0 and 1 inverted by INJECT, so ``outside`` is 0 for every
+       input at the ports.
+   * - ``prf_bank``, ``prf_bank_eco``
+     - ``prf_bank_corrector.sv`` line 53, the correction of data bit 5 of
+       lane 0 and of data bit 8 of lane 4 stuck at 0
+     - INJECT puts a single error into data bit 0 of a lane only, so no other
+       data bit is ever corrected.
+   * - ``prf_top``
+     - ``prf_rename_map_write.sv`` line 52, the write enable of map macro 11
+       stuck at 1
+     - Without a hit in that macro its write mask is all zero, and the macro
+       writes only masked bits, so the row is left as it was. The read port
+       is separate, so no output changes.
+
+For the same reason errors in the check bits, and single errors in data bits
+1 to 31, cannot be made at the ports, and the bench does not test their
+correction. They would need a way to write a raw codeword into a bank, which
+the interface does not have.

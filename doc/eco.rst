@@ -301,8 +301,20 @@ passed with 100% of lines and branches, 26 of 30 mutants over all modules
 and 19 of 20 in control logic, the same as the frozen bank. Four mutants
 fell on changed lines and all were caught, the injection's new term and the
 gathered flag by the frozen tests and the two on the capture of the input
-register only by ``scrub``. The five survivors are in the reset of
+register only by ``scrub``. The five survivors were in the reset of
 ``rel_valid``, the corrector and the injection's lane register.
+
+The bench has since gained the directed tests listed under "Mutant
+survivors" in ``doc/checks.rst``, and the patch applies to it unchanged.
+``signoff run signoff/prf_bank_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_bank_eco``
+then passed the 12 bench runs and caught 27 of 30 mutants and 20 of 20 in
+control logic. The lost reset of ``rel_valid`` (line 153 of the patched read
+pipeline) fails ``reset``, and the inverted load of the armed lane (line 94
+of the patched write buffer) fails ``ecc``. The three survivors left are the
+corrector's, on the same bits as in the frozen bank, and no input at the
+ports can show them. The directed error cases of ``ecc`` pass with the scrub
+as they are, because a scrub changes neither the data nor the error flag of
+a read return, and the first read of a new single error counts once.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +332,9 @@ register only by ``scrub``. The five survivors are in the reset of
    * - bench runs
      - 11 of 11
      - 12 of 12
-   * - mutants, all and control
-     - 26 of 30, 19 of 20
-     - 26 of 30, 19 of 20
+   * - mutants, all and control (with the directed tests)
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
    * - lines and branches
      - 100%, 100%
      - 100%, 100%

@@ -22,6 +22,7 @@ package prf_bench_pkg;
     int         areg;
     bit         stale;
     bit         gated;
+    bit         race;
   } wb_item_t;
 
   class prf_bench;
@@ -120,6 +121,18 @@ package prf_bench_pkg;
     bit [7:0]   prev_rr_tag  [4];
     bit [511:0] prev_rr_data [4];
     bit         prev_rr_err  [4];
+
+    // last read return of each port, for the directed error cases
+    bit [511:0] rr_last_data [4];
+    bit         rr_last_err  [4];
+    int         rr_count     [4];
+
+    // register written by a writeback that races an INJECT packet
+    bit         race_open;
+    bit [9:0]   race_preg;
+    int         race_lane;
+    int         races_run;
+    int         races_with_error;
 
     // writeback fairness check
     bit       fair_check;
@@ -547,6 +560,7 @@ package prf_bench_pkg;
       x.areg = it.pkt.dst_reg;
       x.stale = 0;
       x.gated = !wb_gate;
+      x.race = 0;
       if (wb_port_mode == 1) begin
         x.port = wb_alternate;
         wb_alternate ^= 1;
@@ -564,6 +578,7 @@ package prf_bench_pkg;
       x.areg = 0;
       x.stale = 1;
       x.gated = 0;
+      x.race = 0;
       x.port = -1;
       wb_queue.push_back(x);
     endfunction
@@ -843,7 +858,8 @@ package prf_bench_pkg;
       bit [9:0] preg = port == 0 ? vif.wb0_preg : vif.wb1_preg;
       bit [511:0] data = port == 0 ? vif.wb0_data : vif.wb1_data;
       wb_item_t x = wb_item[port];
-      model.writeback(port, preg, data, cycle);
+      if (x.race) race_writeback(port, preg, data);
+      else model.writeback(port, preg, data, cycle);
       n_wb_transfers++;
       last_progress = cycle;
       wb_busy[port] = 0;
@@ -853,9 +869,44 @@ package prf_bench_pkg;
       end
     endfunction
 
+    // A writeback that races an INJECT packet may take its error or not. The
+    // model records it as clean, and the read of the register settles the
+    // record (see settle_race).
+    function void race_writeback(int port, bit [9:0] preg, bit [511:0] data);
+      int b = preg[9:8];
+      int in_flight = model.inject_in_flight[b];
+      bit armed = model.armed[b];
+      model.inject_in_flight[b] = 0;
+      model.armed[b] = 0;
+      model.writeback(port, preg, data, cycle);
+      model.inject_in_flight[b] = in_flight;
+      model.armed[b] = armed;
+    endfunction
+
+    // The raced register reads either as written or with the armed double error
+    // in race_lane. The second outcome becomes the model's record, and any other
+    // read is left for the model to reject.
+    function void settle_race(int b);
+      int last = model.history[race_preg].size() - 1;
+      bit [511:0] with_error;
+      if (!race_open || b != race_preg[9:8] || last < 0) return;
+      race_open = 0;
+      with_error = model.history[race_preg][last].data;
+      with_error[32 * race_lane +: 2] = ~with_error[32 * race_lane +: 2];
+      if (rr_err()[b] == 1'b1 && rr_data(b) == with_error) begin
+        model.history[race_preg][last].inject = 2;
+        model.history[race_preg][last].lane = race_lane;
+        races_with_error++;
+      end
+    endfunction
+
     function void take_read(int b);
       bit [5:0] s = rr_tag(b)[7:2];
+      settle_race(b);
       model.read_return(b, rr_tag(b), rr_data(b), rr_err()[b], cycle);
+      rr_last_data[b] = rr_data(b);
+      rr_last_err[b] = rr_err()[b];
+      rr_count[b]++;
       n_rr_transfers++;
       last_progress = cycle;
       if (rr_err()[b] === 1'bx) fail($sformatf("rr%0d_err unknown", b));
@@ -1167,6 +1218,34 @@ package prf_bench_pkg;
         quiesce(4);
       end
       gen_release_pct = 25;
+      reset_in_release_stream();
+    endtask
+
+    // One-cycle resets while a bank starts a released read at every edge, one
+    // bank a round. A release cut off by the reset must not reach the free
+    // registers afterwards, so FREE reads 256 in every bank.
+    task reset_in_release_stream();
+      for (int b = 0; b < 4; b++) begin
+        int streamed = 0;
+        for (int w = 0; w < 8; w++)
+          for (int r = 0; r < 24; r++) void'(push_instr(w, -1, -1, -1, r));
+        quiesce(2);
+        for (int w = 0; w < 8; w++) begin
+          int regs [$];
+          for (int r = 0; r < 24; r++) if (model.map_valid[w][r] && bank_of(w, r) == b) regs.push_back(r);
+          for (int i = 0; i + 2 < regs.size(); i += 3) begin
+            void'(push_instr(w, regs[i], regs[i + 1], regs[i + 2], -1, 3'b111));
+            streamed += 3;
+          end
+        end
+        if (streamed < 30) fail($sformatf("bench: only %0d released reads for bank %0d", streamed, b));
+        ticks(16 + 3 * b);
+        reset_block(1);
+        wait_ready_after_reset();
+        quiesce(2);
+        for (int k = 0; k < 4; k++) void'(push_cfg(CFG_FREE, k, 0));
+        quiesce(2);
+      end
     endtask
 
     task test_ecc();
@@ -1175,6 +1254,8 @@ package prf_bench_pkg;
       // the four registers lie in four banks
       for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, k));
       quiesce();
+      ecc_port_cases(w);
+      ecc_inject_race(w);
       // every lane of every bank, single and double
       for (int round = 0; round < 32; round++) begin
         int reg_index = (round / 2) % 4;
@@ -1282,6 +1363,123 @@ package prf_bench_pkg;
       void'(push_cfg(CFG_MAPPED, 3, 0));
       quiesce(2);
       expect_count("configuration errors", model.n_cfg_error, 60);
+    endtask
+
+    // ------------------------------------------------------------------
+    // error cases seen at the read-return port
+
+    task error_counts(int b, output int corrected, output int uncorrectable);
+      int corrected_id = push_cfg(CFG_CORRECTED, b, 0);
+      int uncorrectable_id = push_cfg(CFG_UNCORRECTABLE, b, 0);
+      wait_final(corrected_id);
+      wait_final(uncorrectable_id);
+      corrected = rsp_last[corrected_id].data;
+      uncorrectable = rsp_last[uncorrectable_id].data;
+    endtask
+
+    // Known data is written with an armed error and read once. The read return
+    // must carry the written data and a low rrB_err for a single error, and for
+    // a double error the data with bits 0 and 1 of the lane inverted and a high
+    // rrB_err. Exactly one of the bank's two counts rises.
+    task ecc_port_case(int w, int k, int lane, bit double_error);
+      int b = bank_of(w, k);
+      bit [511:0] want;
+      int seen;
+      int corrected_before, uncorrectable_before;
+      int corrected_after, uncorrectable_after;
+      string what = $sformatf("ecc: bank %0d lane %0d %s error", b, lane, double_error ? "double" : "single");
+      cfg_write(CFG_INJECT, b, {double_error, 4'(lane)});
+      push_raw_writeback(model.map_preg[w][k]);
+      want = wb_queue[wb_queue.size() - 1].data;
+      quiesce(2);
+      error_counts(b, corrected_before, uncorrectable_before);
+      seen = rr_count[b];
+      void'(push_instr(w, k, -1, -1, -1));
+      quiesce(2);
+      error_counts(b, corrected_after, uncorrectable_after);
+      if (double_error) want[32 * lane +: 2] = ~want[32 * lane +: 2];
+      if (rr_count[b] != seen + 1)
+        fail($sformatf("%s: %0d read returns on port %0d, expected 1", what, rr_count[b] - seen, b));
+      else if (rr_last_err[b] != double_error)
+        fail($sformatf("%s: rr%0d_err %0d", what, b, rr_last_err[b]));
+      else if (rr_last_data[b] != want)
+        for (int l = 0; l < LANES; l++)
+          if (rr_last_data[b][32 * l +: 32] != want[32 * l +: 32])
+            fail($sformatf("%s: lane %0d read %h, expected %h", what, l, rr_last_data[b][32 * l +: 32], want[32 * l +: 32]));
+      if (corrected_after - corrected_before != !double_error || uncorrectable_after - uncorrectable_before != double_error)
+        fail($sformatf("%s: CORRECTED rose by %0d and UNCORRECTABLE by %0d", what,
+                       corrected_after - corrected_before, uncorrectable_after - uncorrectable_before));
+    endtask
+
+    // A single error in every lane of every bank, and double errors in four
+    // lanes of each bank. INJECT can only invert data bits 0 and 1 of a lane, so
+    // errors in other data bits and in the check bits cannot be made at the ports.
+    task ecc_port_cases(int w);
+      int cases = 0;
+      for (int k = 0; k < 4; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          ecc_port_case(w, k, lane, 0);
+          cases++;
+        end
+        for (int i = 0; i < 4; i++) begin
+          ecc_port_case(w, k, (4 * i + k) % LANES, 1);
+          cases++;
+        end
+      end
+      for (int k = 0; k < 4; k++) push_raw_writeback(model.map_preg[w][k]);
+      quiesce(2);
+      expect_count("error cases checked at the read-return ports", cases, 80);
+    endtask
+
+    // a writeback of no instruction that races an INJECT packet
+    function void push_race_writeback(bit [9:0] preg, int lane);
+      push_raw_writeback(preg);
+      wb_queue[wb_queue.size() - 1].port = 0;
+      wb_queue[wb_queue.size() - 1].race = 1;
+      race_open = 1;
+      race_preg = preg;
+      race_lane = lane;
+    endfunction
+
+    // An INJECT packet and a writeback to a register of the same bank meet at
+    // every offset from two edges before the packet's issue to nine after it.
+    // The bank's previous arming was a double error in another lane, and the
+    // packet arms a double error too. The write may take the new error or
+    // none, but never the previous one. A second writeback to a spare row
+    // takes whatever is still armed, and the spare row is never read.
+    task ecc_inject_race(int w);
+      for (int k = 0; k < 4; k++) begin
+        int b = bank_of(w, k);
+        bit [9:0] preg = model.map_preg[w][k];
+        bit [9:0] spare = {preg[9:8], preg[7:0] ^ 8'h80};
+        for (int offset = -2; offset <= 9; offset++) begin
+          int previous_lane = (offset + 4 * k + 2) % LANES;
+          int lane = (previous_lane + 5) % LANES;
+          cfg_write(CFG_INJECT, b, {1'b1, 4'(previous_lane)});
+          push_raw_writeback(spare);
+          quiesce(2);
+          if (offset < 0) begin
+            push_race_writeback(preg, lane);
+            ticks(-offset);
+            void'(push_cfg(CFG_INJECT, b, 1, {1'b1, 4'(lane)}));
+          end else begin
+            void'(push_cfg(CFG_INJECT, b, 1, {1'b1, 4'(lane)}));
+            ticks(offset);
+            push_race_writeback(preg, lane);
+          end
+          quiesce(2);
+          push_raw_writeback(spare);
+          quiesce(2);
+          void'(push_instr(w, k, -1, -1, -1));
+          quiesce(2);
+          races_run++;
+        end
+        push_raw_writeback(preg);
+        quiesce(2);
+      end
+      race_open = 0;
+      expect_count("writebacks that raced an INJECT packet", races_run, 48);
+      expect_count("raced writebacks that took the new error", races_with_error, 4);
     endtask
 
     // policies, retry and replay, releases, moves and quotas
@@ -1604,6 +1802,7 @@ package prf_bench_pkg;
       int ids [$];
       // quotas of 32, warp 31 at 31
       for (int w = 0; w < 31; w++) cfg_write(CFG_QUOTA, w, 32);
+      free_map_holes();
       for (int w = 0; w < WARPS; w++)
         for (int r = 0; r < model.quota[w]; r++) void'(push_instr(w, -1, -1, -1, r));
       pick_mode = 0;
@@ -1716,6 +1915,28 @@ package prf_bench_pkg;
         if (round == 0) move_everything();
       end
       release_everything();
+    endtask
+
+    // Rows 0 to 103 of every bank are taken, and then rows with taken rows
+    // among them are given back while the prefetch queues are full, so they go
+    // back into the free maps. The fill that follows must find every one of
+    // them, or the last register of a bank is missing.
+    task free_map_holes();
+      int rows [8] = '{80, 82, 85, 87, 88, 91, 97, 98};
+      int released = 0;
+      for (int w = 0; w < WARPS; w++)
+        for (int r = 0; r < 13; r++) void'(push_instr(w, -1, -1, -1, r));
+      quiesce(4);
+      for (int b = 0; b < 4; b++)
+        foreach (rows[i])
+          for (int w = 0; w < WARPS; w++)
+            for (int r = 0; r < 13; r++)
+              if (model.map_valid[w][r] && model.map_preg[w][r] == 10'(256 * b + rows[i])) begin
+                void'(push_instr(w, r, -1, -1, -1, 3'b001));
+                released++;
+              end
+      quiesce(4);
+      expect_count("rows given back between taken rows", released, 32);
     endtask
 
     task release_everything();
