@@ -328,8 +328,9 @@ that it draws from a level's RTL, and a fault that no run catches is a
 survivor. We answer every survivor with a directed test, or show that no
 input at the ports can make it visible. The RTL is never changed to remove
 one. The runs below used the RTL of the work tree, with the scan stage
-registers of ``prf_top``, and the bench as it stands. No mutant was drawn on
-the scan stage lines.
+registers of ``prf_top``, the bench as it stands and the backdoor run
+described below. No mutant was drawn on the scan stage lines, and the draw
+was the same as in the runs before.
 
 .. list-table::
    :header-rows: 1
@@ -339,22 +340,26 @@ the scan stage lines.
      - control
      - command
    * - ``prf_bank``
-     - 27 of 30 (26 before)
-     - 20 of 20 (19 before)
-     - ``signoff run signoff/prf_bank.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_bank``
+     - 30 of 30 (27 before), 27 by the design's bench alone
+     - 20 of 20 (unchanged)
+     - ``signoff run signoff/prf_bank.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.prf_bank -v``
    * - ``prf_bank_eco``
-     - 27 of 30 (26 before)
-     - 20 of 20 (19 before)
-     - ``signoff run signoff/prf_bank_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_bank_eco``,
+     - 30 of 30 (27 before), 27 by the design's bench alone
+     - 20 of 20 (unchanged)
+     - ``signoff run signoff/prf_bank_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.prf_bank_eco -v``,
        after ``make -f Makefile -f flow/eco.mk eco-source``
    * - ``prf_top``
-     - 30 of 30 (29 before)
-     - 19 of 20 (unchanged)
-     - ``signoff run signoff/prf_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_top``
-   * - ``prf_rename``
      - 30 of 30 (unchanged)
-     - 20 of 20 (unchanged)
+     - 19 of 20 (unchanged)
+     - ``signoff run signoff/prf_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.prf_top -v``
+   * - ``prf_rename``
+     - 30 of 30 (not run again)
+     - 20 of 20 (not run again)
      - ``signoff run signoff/prf_rename.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_rename``
+
+The three runs also passed the lock, design and bench checks. The rename
+partition was not run again, because the backdoor run reaches only the bank
+macros and its configuration has no backdoor run.
 
 Directed tests
 ~~~~~~~~~~~~~~
@@ -408,11 +413,106 @@ Directed tests
        bench check: ``ecc: bank 0 lane 0 single error: lane 0 read bc37067b,
        expected bc37067a`` and ``ecc: bank 0 lane 0 double error: rr0_err
        0``.
+   * - ``test_backdoor`` (``test=backdoor``, backdoor run only)
+     - Errors are put into the stored codeword of a register in the bank
+       macros, between its write and its read, in every bank. There are 64
+       reads with one check bit inverted in one lane, 128 reads with one
+       data bit inverted in every lane (lane L at bit (s + L) mod 32, for s
+       from 0 to 31), and 64 reads with three or five bits inverted in one
+       lane and a syndrome of 39, 41, 51 or 63. The read return must carry
+       the written data with a low ``rrB_err`` and CORRECTED rising by one,
+       or, for the last group, the lane as stored with a high ``rrB_err``
+       and UNCORRECTABLE rising by one.
+     - ``prf_bank_corrector.sv`` line 50, ``outside`` of lane 7 stuck at 0:
+       ``backdoor: bank 0 lane 7 code bits 3000000400: rr0_err 0``. Line 53,
+       the correction of data bit 5 of lane 0 stuck at 0: ``backdoor: bank 0
+       data bit 5 of lane 0, rotated by lane: lane 0 read 60d359f8, expected
+       60d359d8``, and of data bit 8 of lane 4: ``lane 4 read da27c8d5,
+       expected da27c9d5``. The same three are caught in ``prf_bank_eco``.
 
-The first three failures are those of the mutants themselves, in the runs
-of the table above (``mutants/runs/`` of each folder). The model records
-the raced writeback as clean, whatever the arming, and ``settle_race`` in the
-bench makes the new error its record when the read return shows that error.
+The failures of the first three tests and of ``test_backdoor`` are those of
+the mutants themselves, in the runs of the table above (``mutants/runs/`` of
+each folder). The model records the raced writeback as clean, whatever the
+arming, and ``settle_race`` in the bench makes the new error its record when
+the read return shows that error.
+
+Errors put into the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+INJECT can invert only data bits 0 and 1 of a lane, so check-bit errors,
+single errors in data bits 1 to 31 and errors of three or more bits cannot
+be made at the ports. The backdoor run makes them in the macro models
+instead. ``tb/prf_ram_backdoor.sv`` is bound into every instance of
+``fakeram_256x128`` and inverts bits of the model's memory array at a falling
+edge, after the write buffer has drained the register's write into the
+macros and before the read. Bit b of lane L lies in macro (39L + b) / 128 of
+the register's bank, at bit (39L + b) mod 128 of the row. The bench then
+sets the model's record of that write to a single error, or to an
+uncorrectable error in that lane with the stored data.
+
+A syndrome beyond position 38 is flagged as uncorrectable and the lane is
+returned as stored, which is what ``prf_bank_corrector.sv`` does. The
+interface specifies single and double errors only, so the bench takes this
+expectation from the corrector.
+
+Sign-off's design check rejects a design bench that reaches inside the
+design, and a bind counts as such. The backdoor run is therefore an extra
+bench (``[[extra_bench]]`` in ``signoff/prf_bank.toml``,
+``signoff/prf_bank_eco.toml`` and ``signoff/prf_top.toml``): the files of the
+design's bench with ``tb/prf_ram_backdoor.sv`` added, and the single run
+``+test=backdoor``. Because of the bind, the same files find the arrays in
+the RTL and in the flattened RTL that the mutant check simulates, where the
+macro instances are named ``\u_ram0.u_macro`` and ``\u_bank0.u_ram0.u_macro``.
+The run takes about 1 s of simulation. Where it runs and where it is
+skipped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - backdoor run
+   * - mutants, on the RTL as Yosys reads it
+     - runs, and its catches count
+   * - coverage, on the RTL
+     - runs, and its points count
+   * - bench, on the RTL
+     - skipped, because the check runs the design's bench only
+   * - gatesim, on the synthesized and the final netlists
+     - skipped, because the check runs the design's bench only
+   * - mutants at ``--release``
+     - skipped, because extra benches do not count at a release
+
+``signoff run signoff/prf_bank.toml -j 4 --only coverage --out
+build/signoff/mut2.cov.prf_bank`` built and passed the backdoor run on the RTL
+hierarchy beside the design's bench, with 100% of lines and branches, the
+same as the design's bench alone. Coverage of ``prf_top`` and
+``prf_bank_eco`` with the backdoor run was not run.
+
+Without the backdoor run, the design's bench alone catches 27 of 30 mutants
+in ``prf_bank`` and ``prf_bank_eco`` (90%, against a bar of 85%) and 20 of 20
+in control logic, which is what binds at a release. The corrector's three
+mutants above are then survivors again. A run of ``+test=backdoor`` in a
+build without ``tb/prf_ram_backdoor.sv`` fails with ``backdoor: 0 macro
+models can be written from the bench, expected 20`` instead of passing
+silently.
+
+The test was shown to fail on a copy of the RTL edited by
+``tests/cases/corrector_macro_faults.sed`` (a check-bit error never counted
+as corrected, data bit 5 never corrected, no syndrome beyond the code). The
+copy was run through sign-off's bench check with copies of
+``signoff/prf_bank.toml`` and ``designs/prf_bank.json`` whose RTL files point
+to the edited copy, whose bench files include ``tb/prf_ram_backdoor.sv`` and
+whose only run is ``+test=backdoor`` (``signoff run
+build/tbdev2/fault/prf_bank_fault.toml -j 4 --only bench --out
+build/signoff/mut2.fault.prf_bank``). Each group failed on its own fault::
+
+   first miss of the group: backdoor: bank 0 lane 0 code bit 32: CORRECTED rose by 0 and UNCORRECTABLE by 0
+   backdoor: check-bit errors, 64 of 64 cases failed
+   first miss of the group: backdoor: bank 0 data bit 0 of lane 0, rotated by lane: lane 5 read 363c1897, expected 363c18b7
+   backdoor: single data-bit errors, 64 of 128 cases failed
+   first miss of the group: backdoor: bank 0 lane 0 code bits 0004000003: rr0_err 0
+   backdoor: errors with a syndrome beyond the code, 64 of 64 cases failed
+   BENCH FAIL (824 errors)
 
 Survivors that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,25 +523,9 @@ Survivors that the ports cannot show
    * - level
      - place and change
      - reason
-   * - ``prf_bank``, ``prf_bank_eco``
-     - ``prf_bank_corrector.sv`` line 50, ``outside`` of lane 7 stuck at 0
-     - A syndrome above 38 needs three or more flipped bits in a lane. Every
-       codeword that reaches a corrector is an encoder output, with at most
-       data bits 0 and 1 inverted by INJECT, so ``outside`` is 0 for every
-       input at the ports.
-   * - ``prf_bank``, ``prf_bank_eco``
-     - ``prf_bank_corrector.sv`` line 53, the correction of data bit 5 of
-       lane 0 and of data bit 8 of lane 4 stuck at 0
-     - INJECT puts a single error into data bit 0 of a lane only, so no other
-       data bit is ever corrected.
    * - ``prf_top``
      - ``prf_rename_map_write.sv`` line 52, the write enable of map macro 11
        stuck at 1
      - Without a hit in that macro its write mask is all zero, and the macro
        writes only masked bits, so the row is left as it was. The read port
        is separate, so no output changes.
-
-For the same reason errors in the check bits, and single errors in data bits
-1 to 31, cannot be made at the ports, and the bench does not test their
-correction. They would need a way to write a raw codeword into a bank, which
-the interface does not have.

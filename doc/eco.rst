@@ -310,11 +310,25 @@ survivors" in ``doc/checks.rst``, and the patch applies to it unchanged.
 then passed the 12 bench runs and caught 27 of 30 mutants and 20 of 20 in
 control logic. The lost reset of ``rel_valid`` (line 153 of the patched read
 pipeline) fails ``reset``, and the inverted load of the armed lane (line 94
-of the patched write buffer) fails ``ecc``. The three survivors left are the
-corrector's, on the same bits as in the frozen bank, and no input at the
-ports can show them. The directed error cases of ``ecc`` pass with the scrub
-as they are, because a scrub changes neither the data nor the error flag of
-a read return, and the first read of a new single error counts once.
+of the patched write buffer) fails ``ecc``. The three survivors left were the
+corrector's, on the same bits as in the frozen bank, which no input at the
+ports can show. The directed error cases of ``ecc`` pass with the scrub as
+they are, because a scrub changes neither the data nor the error flag of a
+read return, and the first read of a new single error counts once.
+
+The ECO's configuration has the same backdoor run as the frozen bank, which
+puts errors into the macro models (see "Errors put into the macros" in
+``doc/checks.rst``), with the patched bench and model. After
+``make -f Makefile -f flow/eco.mk eco-source``,
+``signoff run signoff/prf_bank_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.prf_bank_eco -v``
+passed the 12 bench runs and the backdoor run, and caught 30 of 30 mutants
+and 20 of 20 in control logic. The backdoor run catches the corrector's
+three: ``outside`` of lane 7 stuck at 0 (line 50) and the correction of data
+bit 5 of lane 0 and of data bit 8 of lane 4 stuck at 0 (line 53). The
+design's bench alone still catches 27 of 30, which is what counts at a
+release, because sign-off runs the backdoor run only for coverage and
+mutants, on RTL. Every one of its 192 corrected reads is scrubbed, and the
+model counts 192 certain scrubs.
 
 .. list-table::
    :header-rows: 1
@@ -332,9 +346,15 @@ a read return, and the first read of a new single error counts once.
    * - bench runs
      - 11 of 11
      - 12 of 12
+   * - backdoor run
+     - 1 of 1
+     - 1 of 1
    * - mutants, all and control (with the directed tests)
      - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
+   * - mutants, all and control (with the backdoor run)
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
    * - lines and branches
      - 100%, 100%
      - 100%, 100%

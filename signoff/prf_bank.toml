@@ -45,3 +45,33 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The backdoor run puts errors into the macro models that INJECT cannot make.
+# It reaches into the design, so it stays out of the design's bench and the
+# netlist runs, and counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "prf_tb"
+files = [
+  "rtl/prf_map_ram.sv",
+  "rtl/prf_rename_update_match.sv",
+  "rtl/prf_rename_map_select.sv",
+  "rtl/prf_rename_map_write.sv",
+  "rtl/prf_rename_free_bank.sv",
+  "rtl/prf_rename_warp_table.sv",
+  "rtl/prf_rename_allocate.sv",
+  "rtl/prf_rename.sv",
+  "rtl/prf_top_issue.sv",
+  "rtl/prf_top_request_queue.sv",
+  "rtl/prf_top_response.sv",
+  "rtl/prf_top_error.sv",
+  "rtl/prf_top_writeback.sv",
+  "rtl/prf_top_return.sv",
+  "rtl/prf_top.sv",
+  "model/prf_model.sv",
+  "tb/prf_bench_if.sv",
+  "tb/prf_bench_pkg.sv",
+  "tb/prf_tb.sv",
+  "tb/prf_ram_backdoor.sv"
+]
+plusargs = ["+test=backdoor"]
+timescale = "1ns/1ps"

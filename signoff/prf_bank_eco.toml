@@ -56,3 +56,33 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# The backdoor run puts errors into the macro models that INJECT cannot make.
+# It reaches into the design, so it stays out of the design's bench and the
+# netlist runs, and counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "prf_tb"
+files = [
+  "build/eco/src/rtl/prf_map_ram.sv",
+  "build/eco/src/rtl/prf_rename_update_match.sv",
+  "build/eco/src/rtl/prf_rename_map_select.sv",
+  "build/eco/src/rtl/prf_rename_map_write.sv",
+  "build/eco/src/rtl/prf_rename_free_bank.sv",
+  "build/eco/src/rtl/prf_rename_warp_table.sv",
+  "build/eco/src/rtl/prf_rename_allocate.sv",
+  "build/eco/src/rtl/prf_rename.sv",
+  "build/eco/src/rtl/prf_top_issue.sv",
+  "build/eco/src/rtl/prf_top_request_queue.sv",
+  "build/eco/src/rtl/prf_top_response.sv",
+  "build/eco/src/rtl/prf_top_error.sv",
+  "build/eco/src/rtl/prf_top_writeback.sv",
+  "build/eco/src/rtl/prf_top_return.sv",
+  "build/eco/src/rtl/prf_top.sv",
+  "build/eco/src/model/prf_model.sv",
+  "build/eco/src/tb/prf_bench_if.sv",
+  "build/eco/src/tb/prf_bench_pkg.sv",
+  "build/eco/src/tb/prf_tb.sv",
+  "build/eco/src/tb/prf_ram_backdoor.sv"
+]
+plusargs = ["+test=backdoor"]
+timescale = "1ns/1ps"

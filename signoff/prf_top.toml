@@ -39,3 +39,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained in the layout"
+
+# The backdoor run puts errors into the macro models that INJECT cannot make.
+# It reaches into the design, so it stays out of the design's bench and the
+# netlist runs, and counts for coverage and mutants but not at a release.
+[[extra_bench]]
+top = "prf_tb"
+files = [
+  "model/prf_model.sv",
+  "tb/prf_bench_if.sv",
+  "tb/prf_bench_pkg.sv",
+  "tb/prf_tb.sv",
+  "tb/prf_ram_backdoor.sv"
+]
+plusargs = ["+test=backdoor"]
+timescale = "1ns/1ps"

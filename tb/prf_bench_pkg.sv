@@ -25,6 +25,20 @@ package prf_bench_pkg;
     bit         race;
   } wb_item_t;
 
+  // Bits to invert in the memory array of one bank macro. They are applied by
+  // tb/prf_ram_backdoor.sv, which is bound into the macro model in the bench
+  // of the backdoor run only, and is not part of the design's own bench.
+  typedef struct {
+    int         bank;
+    int         macro;
+    int         row;
+    bit [127:0] mask;
+    bit         done;
+  } macro_flip_t;
+
+  macro_flip_t macro_flips [$];
+  int          backdoor_macros;
+
   class prf_bench;
 
     virtual prf_bench_if vif;
@@ -1482,6 +1496,164 @@ package prf_bench_pkg;
       expect_count("raced writebacks that took the new error", races_with_error, 4);
     endtask
 
+    // ------------------------------------------------------------------
+    // errors put into the bank macros
+
+    localparam int MACRO_BITS = 128;
+    localparam int BANK_MACROS = 5;
+
+    // Invert bits of one lane's stored codeword in the macros: data bits 31:0,
+    // the Hamming checks at positions 1, 2, 4, 8, 16 and 32 in bits 37:32, and
+    // the overall parity in bit 38.
+    task flip_stored(bit [9:0] preg, int lane, bit [CODE_BITS-1:0] mask);
+      for (int index = 0; index < CODE_BITS; index++) begin
+        macro_flip_t flip;
+        int row_bit = CODE_BITS * lane + index;
+        if (!mask[index]) continue;
+        flip.bank = preg[9:8];
+        flip.macro = row_bit / MACRO_BITS;
+        flip.row = preg[7:0];
+        flip.mask = '0;
+        flip.mask[row_bit % MACRO_BITS] = 1'b1;
+        flip.done = 0;
+        macro_flips.push_back(flip);
+      end
+      ticks(2);
+      foreach (macro_flips[i])
+        if (!macro_flips[i].done)
+          fail($sformatf("backdoor: bank %0d macro %0d took no flip", macro_flips[i].bank, macro_flips[i].macro));
+      macro_flips.delete();
+    endtask
+
+    // One register is written through the port, given the errors of `masks` in
+    // the macros, and read once. Without `flagged` every lane must read as
+    // written, with rrB_err low and CORRECTED rising by one. With `flagged`, only
+    // `lane` may have an error, which must read as stored with rrB_err high and
+    // UNCORRECTABLE rising by one.
+    task macro_error_case(string what, int w, int k, bit [LANES-1:0][CODE_BITS-1:0] masks, bit flagged, int lane,
+                          inout int failed);
+      int b = bank_of(w, k);
+      bit [9:0] preg = model.map_preg[w][k];
+      int last;
+      int seen;
+      bit [511:0] want;
+      int corrected_before, uncorrectable_before;
+      int corrected_after, uncorrectable_after;
+      string problem = "";
+      push_raw_writeback(preg);
+      want = wb_queue[wb_queue.size() - 1].data;
+      quiesce(2);
+      // the write buffer drains into the macros while the bank is idle
+      ticks(8);
+      for (int l = 0; l < LANES; l++) if (masks[l] != '0) flip_stored(preg, l, masks[l]);
+
+      // The model returns an uncorrectable lane with data bits 0 and 1 inverted,
+      // as INJECT stores it, so its record holds the stored lane with those two
+      // bits inverted back.
+      last = model.history[preg].size() - 1;
+      if (last < 0 || model.history[preg][last].data != want) begin
+        fail($sformatf("%s: the model has no record of the write", what));
+        return;
+      end
+      if (flagged) begin
+        want[32 * lane +: 32] = want[32 * lane +: 32] ^ masks[lane][LANE_BITS-1:0];
+        model.history[preg][last].data = want;
+        model.history[preg][last].data[32 * lane +: 2] = ~want[32 * lane +: 2];
+        model.history[preg][last].inject = 2;
+        model.history[preg][last].lane = lane;
+      end else begin
+        model.history[preg][last].inject = 1;
+      end
+
+      error_counts(b, corrected_before, uncorrectable_before);
+      seen = rr_count[b];
+      void'(push_instr(w, k, -1, -1, -1));
+      quiesce(2);
+      error_counts(b, corrected_after, uncorrectable_after);
+      if (rr_count[b] != seen + 1)
+        problem = $sformatf("%s: %0d read returns on port %0d, expected 1", what, rr_count[b] - seen, b);
+      else if (rr_last_err[b] != flagged)
+        problem = $sformatf("%s: rr%0d_err %0d", what, b, rr_last_err[b]);
+      else if (rr_last_data[b] != want)
+        for (int l = 0; l < LANES; l++)
+          if (problem == "" && rr_last_data[b][32 * l +: 32] != want[32 * l +: 32])
+            problem = $sformatf("%s: lane %0d read %h, expected %h", what, l, rr_last_data[b][32 * l +: 32], want[32 * l +: 32]);
+      if (problem == "" && (corrected_after - corrected_before != !flagged || uncorrectable_after - uncorrectable_before != flagged))
+        problem = $sformatf("%s: CORRECTED rose by %0d and UNCORRECTABLE by %0d", what,
+                            corrected_after - corrected_before, uncorrectable_after - uncorrectable_before);
+      if (problem != "") begin
+        // the first miss of each group is printed, since the failure lines are capped
+        if (failed == 0) $display("first miss of the group: %s", problem);
+        failed++;
+        fail(problem);
+      end
+    endtask
+
+    // Errors that INJECT cannot make, put straight into the macros of every
+    // bank: a check-bit error alone in one lane, a single data-bit error in
+    // every lane at once, and three or five inverted bits in one lane whose
+    // syndrome lies beyond position 38.
+    task test_backdoor();
+      int w = 3;
+      int cases = 0;
+      int failed;
+      // syndromes 39, 41, 63, 51 and 39, the last with odd parity from five bits
+      bit [CODE_BITS-1:0] outside [5] = '{
+        39'h00_0400_0003,
+        39'h29_0000_0000,
+        39'h30_0000_0400,
+        39'h30_0000_0001,
+        39'h61_0000_0003
+      };
+      if (backdoor_macros != BANKS * BANK_MACROS) begin
+        fail($sformatf("backdoor: %0d macro models can be written from the bench, expected %0d", backdoor_macros, BANKS * BANK_MACROS));
+        return;
+      end
+      for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, k));
+      quiesce();
+
+      // each check bit alone, in every lane of every bank
+      failed = 0;
+      for (int k = 0; k < 4; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          bit [LANES-1:0][CODE_BITS-1:0] masks = '0;
+          int index = LANE_BITS + (lane + k) % CHECK_BITS;
+          masks[lane][index] = 1'b1;
+          macro_error_case($sformatf("backdoor: bank %0d lane %0d code bit %0d", bank_of(w, k), lane, index), w, k, masks, 0, lane, failed);
+          cases++;
+        end
+      end
+      $display("backdoor: check-bit errors, %0d of 64 cases failed", failed);
+
+      // every data bit of every lane, one bit a lane in each read
+      failed = 0;
+      for (int k = 0; k < 4; k++) begin
+        for (int shift = 0; shift < LANE_BITS; shift++) begin
+          bit [LANES-1:0][CODE_BITS-1:0] masks = '0;
+          for (int lane = 0; lane < LANES; lane++) masks[lane][(shift + lane) % LANE_BITS] = 1'b1;
+          macro_error_case($sformatf("backdoor: bank %0d data bit %0d of lane 0, rotated by lane", bank_of(w, k), shift), w, k, masks, 0, 0, failed);
+          cases++;
+        end
+      end
+      $display("backdoor: single data-bit errors, %0d of 128 cases failed", failed);
+
+      // syndromes beyond the code, one lane at a time
+      failed = 0;
+      for (int k = 0; k < 4; k++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          bit [LANES-1:0][CODE_BITS-1:0] masks = '0;
+          masks[lane] = outside[(lane + k) % 5];
+          macro_error_case($sformatf("backdoor: bank %0d lane %0d code bits %h", bank_of(w, k), lane, masks[lane]), w, k, masks, 1, lane, failed);
+          cases++;
+        end
+      end
+      $display("backdoor: errors with a syndrome beyond the code, %0d of 64 cases failed", failed);
+
+      for (int k = 0; k < 4; k++) push_raw_writeback(model.map_preg[w][k]);
+      quiesce(2);
+      expect_count("errors put into the macros and checked at the read-return ports", cases, 256);
+    endtask
+
     // policies, retry and replay, releases, moves and quotas
     task test_directed();
       directed_bypass();
@@ -2256,6 +2428,7 @@ package prf_bench_pkg;
         "latency":   test_latency();
         "reset":     test_reset();
         "ecc":       test_ecc();
+        "backdoor":  test_backdoor();
         "directed":  test_directed();
         "full":      test_full();
         "writeback": test_writeback();
