@@ -118,5 +118,146 @@ foreach {check delay} {setup max hold min} {
 report_checks -through $boundary -path_delay max -group_path_count 10 -digits 1 > $out/boundary_setup.rpt
 report_checks -through $boundary -path_delay min -group_path_count 10 -digits 1 > $out/boundary_hold.rpt
 
+# The top's share at the partition pins
+# For each interface of a partition (its pins grouped by the name ahead of
+# the first underscore and by direction), the top's worst arrival at an
+# input and its tightest required time at an output, both against the mean
+# clock arrival at the partition's registers, which is where its budgets are
+# referenced. An input is read at the first cells inside, so the partition's
+# own wire from its pin is counted to the top. An output's required time is
+# that of the driver inside, from the slack at the loads outside.
+sta::find_requireds
+set register_clocks [dict get [::clock_arrival::latencies] clk]
+foreach instance $partitions {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $register_clocks {
+    if {[string match $instance/* [get_full_name $pin]]} {
+      set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    stop "budgets: no register clock pin under $instance"
+  }
+  set mean [expr {$sum / $count * 1e12}]
+  figure ${prefix}_${instance}_clock_mean_ps [format %.1f $mean]
+
+  # Latency that the top's tree gives at the partition's clock pin, read at
+  # the first cells inside
+  set latest {}
+  set connected [[get_nets -of_objects [get_pins $instance/clk]] connected_pin_iterator]
+  while {[$connected has_next]} {
+    set leaf [$connected next]
+    if {[$leaf is_leaf] && [string match $instance/* [get_full_name $leaf]]} {
+      set paths [[lindex [$leaf vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set arrival [[$paths next] arrival]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+      $paths finish
+    }
+  }
+  $connected finish
+  if {$latest eq ""} {
+    stop "budgets: no clock arrival at $instance/clk"
+  }
+  figure ${prefix}_${instance}_clock_pin_ps [format %.1f [expr {$latest * 1e12}]]
+
+  set worst [dict create]
+  foreach pin [get_pins $instance/*] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {$port eq "clk"} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set interface [lindex [split $port _] 0]_[expr {$direction eq "input" ? "in" : "out"}]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set inside {}
+    set outside {}
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set leaf [$connected next]
+      if {![$leaf is_leaf]} {
+        continue
+      }
+      if {[string match $instance/* [get_full_name $leaf]]} {
+        lappend inside $leaf
+      } else {
+        lappend outside $leaf
+      }
+    }
+    $connected finish
+    foreach {side delay} {late max early min} {
+      set value {}
+      if {$direction eq "input"} {
+        foreach leaf $inside {
+          if {[get_property $leaf direction] ne "input"} {
+            continue
+          }
+          set path [sta::vertex_worst_arrival_path [lindex [$leaf vertices] 0] $delay]
+          if {$path eq "NULL" || [$path pin] eq "NULL"} {
+            continue
+          }
+          set time [expr {[$path arrival] * 1e12 - $mean}]
+          if {$value eq "" || ($side eq "late" ? $time > $value : $time < $value)} {
+            set value $time
+          }
+        }
+      } else {
+        set driver {}
+        foreach leaf $inside {
+          if {[get_property $leaf direction] eq "output"} {
+            set driver $leaf
+          }
+        }
+        if {$driver eq ""} {
+          continue
+        }
+        set path [sta::vertex_worst_arrival_path [lindex [$driver vertices] 0] $delay]
+        if {$path eq "NULL" || [$path pin] eq "NULL"} {
+          continue
+        }
+        set arrival [expr {[$path arrival] * 1e12}]
+        foreach leaf $outside {
+          if {[get_property $leaf direction] ne "input"} {
+            continue
+          }
+          set path [sta::vertex_worst_slack_path [lindex [$leaf vertices] 0] $delay]
+          if {$path eq "NULL" || [$path pin] eq "NULL"} {
+            continue
+          }
+          set slack [expr {[$path slack] * 1e12}]
+          if {abs($slack) > 1e6} {
+            continue
+          }
+          set time [expr {($side eq "late" ? $arrival + $slack : $arrival - $slack) - $mean}]
+          if {$value eq "" || ($side eq "late" ? $time < $value : $time > $value)} {
+            set value $time
+          }
+        }
+      }
+      if {$value eq ""} {
+        continue
+      }
+      set key $interface,$side
+      set tighter [expr {($direction eq "input") == ($side eq "late")}]
+      if {![dict exists $worst $key] || ($tighter ? $value > [lindex [dict get $worst $key] 0]
+                                                  : $value < [lindex [dict get $worst $key] 0])} {
+        dict set worst $key [list $value [get_full_name $pin]]
+      }
+    }
+  }
+  dict for {key entry} $worst {
+    lassign [split $key ,] interface side
+    figure ${prefix}_${instance}_pins_${interface}_${side}_ps "[format %.1f [lindex $entry 0]] [lindex $entry 1]"
+  }
+}
+
 figure complete 1
 close $figures

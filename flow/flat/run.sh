@@ -55,5 +55,7 @@ python3 "$flow/report.py" --run "$run" --sessions "$sessions" --alone "$alone" \
   --input "bank_odb=$FLAT_BANK_ODB" --input "bank_spef=$FLAT_BANK_SPEF" \
   --input "rename_odb=$FLAT_RENAME_ODB" --input "rename_spef=$FLAT_RENAME_SPEF" \
   --input "func_sdc=$FLAT_FUNC_SDC" --input "shift_sdc=$FLAT_SHIFT_SDC" \
+  $(for level in prf_bank prf_rename; do for mode in func shift; do
+      echo "--partition-sdc $level:$mode=${FLAT_PARTITION_SDC_DIR:-constraints}/$level.$mode.sdc"; done; done) \
   --unannotated-limit "${FLAT_UNANNOTATED_LIMIT:-10}" \
   $([ "${FLAT_DEVELOPMENT:-0}" = 1 ] && echo --development) --output "$run/flat.rpt"

@@ -43,6 +43,13 @@ proc signal_nets {inst} {
 
 proc move_out_of_partitions {block} {
   set clearance [expr {round(($::env(TOP_BLOCK_HALO) + 0.5) * [$block getDbUnitsPerMicron])}]
+
+  # A long side less than the halo and 4 um from the core's edge (the outer
+  # sides of u_bank0 and u_bank3) takes no cell: once the taps and the strap
+  # blockages are out, its strip holds no buffer, and legalising found no
+  # site within reach of a repeater moved there.
+  set core [$block getCoreArea]
+  set narrow [expr {round(($::env(TOP_BLOCK_HALO) + 4) * [$block getDbUnitsPerMicron])}]
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -72,9 +79,23 @@ proc move_out_of_partitions {block} {
           $inst setLocation [expr {$x - $x0 < $x1 - $x ? $x0 - $clearance : $x1 + $clearance}] $y
           incr ends
         } elseif {$y1 - $y0 > $x1 - $x0} {
-          dict set places $inst [list [list [expr {$x0 - $clearance}] $y] [list [expr {$x1 + $clearance}] $y]]
+          set low [list [expr {$x0 - $clearance}] $y]
+          set high [list [expr {$x1 + $clearance}] $y]
+          if {$x0 - [$core xMin] < $narrow} {
+            set low $high
+          } elseif {[$core xMax] - $x1 < $narrow} {
+            set high $low
+          }
+          dict set places $inst [list $low $high]
         } else {
-          dict set places $inst [list [list $x [expr {$y0 - $clearance}]] [list $x [expr {$y1 + $clearance}]]]
+          set low [list $x [expr {$y0 - $clearance}]]
+          set high [list $x [expr {$y1 + $clearance}]]
+          if {$y0 - [$core yMin] < $narrow} {
+            set low $high
+          } elseif {[$core yMax] - $y1 < $narrow} {
+            set high $low
+          }
+          dict set places $inst [list $low $high]
         }
         dict set owner $inst $index
       }

@@ -1,0 +1,68 @@
+Scan stages at the partition edges, fixed outlines and the release run
+=====================================================================
+
+Budgets across the partition edges
+----------------------------------
+
+``make flat-eco`` of ``11c273f`` missed setup by 19.0 ps in ``func`` at SS
+from the top's port ``scan_in[13]`` into ``u_bank1``'s ``scan_in[5]``. The
+port has 625 ps of input delay and the bank closes its scan inputs to a
+500 ps budget, so by the written budgets no top could meet this path, which
+ran straight from the port to the partition. The scan outputs had the same
+shape, with the bank delivering by 515 ps against its 700 ps output budget
+and the top's port wanting its data 625 ps before the edge. Scan inputs are
+timed in ``func`` because the SDFH Liberty has an SI arc with no condition
+on SE.
+
+Commit ``9085359`` puts a plain register of the top at each end of every
+partition chain (``scan_in_stage``, ``scan_out_stage`` in ``rtl/prf_top.sv``,
+80 flops). No timed path now runs straight between a top port and a
+partition pin: the reset already went through ``rst_q``, and ``scan_en`` is
+held by case analysis in both modes. Each partition chain grows by two
+registers and keeps its inversion parity, since the stages do not invert.
+The scan flow leaves the stages as plain flops (``flow/common/scan.tcl``),
+the floorplan check follows each chain from its port through both stages
+(``scripts/check_floorplan.py``, with a failure case that takes a stage
+off its port), and the scan shift check counts the stages in each partition
+chain (``scripts/check_scan_shift.py``). The top's synthesis went from 29,753
+to 29,941 cells. The change was reviewed against the requirements and the
+plan alone; the findings are U1 to U6 in ``doc/design_review.rst``.
+
+A setup margin into the partitions, as tried on ``8bd2c80``, or a false path
+would only have hidden the inconsistency, so neither was used.
+
+Flat timing now also reports the top's side of every partition interface
+against the partition's budgets (``flow/flat/flat.tcl``,
+``flow/flat/report.py``). A broken budget fails ``make flat`` even where the
+path itself still meets timing.
+
+The 21 ps between a view and the bank
+-------------------------------------
+
+On ``11c273f`` the top read ``u_bank1``'s ``scan_in[5]`` 52 ps better than
+flat timing, about 30 ps of it from the slew at the pin and 21 ps not
+explained. We wrote the bank's slow view of the release build twice, once
+with the constraints' 5% derates and once with them removed, and timed the
+bank alone both ways (``report_checks -from`` the port, scratch script). The
+two views are identical, so ``write_timing_model`` ignores
+``set_timing_derate``.
+
+.. code-block:: text
+
+   port          data to flop   capture latency   setup   constraint   view
+   scan_in[5]    237.4 / 226.1   184.0 / 193.7    27.7    81.1 / 60.1   60.1
+   req_row[3]    138.7 / 132.1   173.2 / 182.3    28.0    -6.5 / -22.2  -22.2
+   wr_data[100]  101.3 /  96.5   177.3 / 186.6    31.8   -44.2 / -58.3  -58.3
+
+   (ps at SS, derated / not derated; constraint = data - latency + setup)
+
+The view's setup constraint equals the one without derates exactly, and the
+bank's own timing with its derates is 21.0 ps tighter on ``scan_in[5]``:
+5% of the internal data path plus 5% of the capture clock latency. The top
+applies its derates to its own cells and wires, never to a view's check
+arcs, so a top timed on the views misses the partitions' share of OCV on
+every path into them. That is the 21 ps. The hold constraints lose the same
+share the other way, which fits the top reading hold up to 8.5 ps better
+than flat timing on ``11c273f`` and its final stage's 15 ps of extra hold
+margin, though the hold side was not compared path by path. Flat timing,
+which reads the partitions' netlists, has the full derates.
