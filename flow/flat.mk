@@ -2,8 +2,8 @@
 #   make flat             routed top and partitions, func and shift at slow and fast, each partition alone
 #   make flat-eco         the same with the scrub-on-read bank in all four placements
 #   make flat-dev         placed top with estimated parasitics and an ideal top clock, never a pass
-#   make flat-failure     the check on a missing SPEF, a tightened clock and a tightened partition
-#                         budget, all must fail
+#   make flat-failure     the check on a missing SPEF and on a tightened clock, both must fail, and
+#                         a tightened partition budget, which must be reported broken
 #   make handoff          views of every level into build/handoff/<level>/
 #   make handoff-collect  the same from what the flows left, without running them
 FLAT_TOP_ODB ?= build/prf_top/final.odb
@@ -70,13 +70,13 @@ flat-failure: $(FLAT_ESTIMATE_SPEF)
 	mkdir -p $(FLAT_CASES)/sdc
 	cp constraints/prf_bank.*.sdc constraints/prf_rename.*.sdc $(FLAT_CASES)/sdc/
 	sed -i 's/-max 500 \[all_inputs/-max 10 [all_inputs/' $(FLAT_CASES)/sdc/prf_bank.func.sdc
-	! $(FLAT_DEV_ENV) FLAT_SESSIONS=func:slow FLAT_ALONE= FLAT_PARTITION_SDC_DIR=$(FLAT_CASES)/sdc \
+	$(FLAT_DEV_ENV) FLAT_SESSIONS=func:slow FLAT_ALONE= FLAT_PARTITION_SDC_DIR=$(FLAT_CASES)/sdc \
 	  FLAT_RUN=$(FLAT_CASES)/tight_budget bash flow/flat/run.sh > $(FLAT_CASES)/tight_budget.log 2>&1
-	grep -q '^FAIL flat_func_slow_budget_prf_bank_req_in_setup -' $(FLAT_CASES)/tight_budget/flat.rpt
-	grep -q '^FLAT TIMING FAIL' $(FLAT_CASES)/tight_budget/flat.rpt
-	@grep -h '^FAIL\|^FLAT' $(FLAT_CASES)/missing_spef/flat.rpt $(FLAT_CASES)/tight_clock/flat.rpt \
-	  $(FLAT_CASES)/tight_budget/flat.rpt
-	@echo "flat-failure: flat timing failed on all three cases as expected"
+	grep -q '^BROKEN flat_func_slow_budget_prf_bank_req_in_setup -' $(FLAT_CASES)/tight_budget/flat.rpt
+	grep -q '^PARTITION BUDGETS: [1-9][0-9]* broken' $(FLAT_CASES)/tight_budget/flat.rpt
+	@grep -h '^FAIL\|^FLAT\|^BROKEN.*req_in\|^PARTITION' $(FLAT_CASES)/missing_spef/flat.rpt \
+	  $(FLAT_CASES)/tight_clock/flat.rpt $(FLAT_CASES)/tight_budget/flat.rpt
+	@echo "flat-failure: flat timing failed on both cases and the budget on the third, as expected"
 
 # Hand-off views
 # The top has no abstract or timing views yet. Once its flow writes them

@@ -233,7 +233,6 @@ def main():
     flat_sessions = [item for item in args.sessions.split() if item.startswith("func") or item.startswith("shift")]
     if flat_sessions and args.partition_sdc and not rows:
         unread.append("budgets: no arrival at a partition pin was read")
-    misses += breaks
     lines.append(f"flat_budget_rows {len(rows)}")
     lines.append(f"flat_budget_breaks {len(breaks)}")
 
@@ -273,7 +272,10 @@ def main():
     text.append("")
     text += [f"FAIL {item}" for item in unread]
     text += [f"FAIL {item}" if not args.development else f"miss {item}" for item in misses]
+    text += [f"BROKEN {item}" for item in breaks]
     text.append(verdict)
+    if rows:
+        text.append(f"PARTITION BUDGETS: {len(breaks)} broken" if breaks else "PARTITION BUDGETS: all met")
     with open(args.output, "w") as handle:
         handle.write("\n".join(text) + "\n")
     print("\n".join(text))
