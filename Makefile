@@ -89,6 +89,7 @@ function:
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf build/*

@@ -11,11 +11,16 @@ specified in ``interface.rst``.
 Hand-off views
 --------------
 
-``make handoff`` runs the flows of the partitions up to their GDS and views
-and then collects every view of every level into ``build/handoff/<level>/``.
-``make handoff-collect`` collects what the flows have already left, without
-running them. Collection stops with an error when any view of a level is
-missing, and it writes a ``SHA256SUMS`` file beside the views.
+``make handoff`` builds every level to its final database and GDS as ``make
+signoff`` builds it: the partitions, the top on the partitions' views and the
+scrub-on-read bank. It then writes the views that the flows leave out and
+collects the views of ``prf_bank``, ``prf_bank_eco``, ``prf_rename`` and
+``prf_top`` into ``build/handoff/<level>/``, each folder with a
+``SHA256SUMS`` file. ``make handoff-collect`` does the writing and collecting
+alone, without running the flows. Collection fails when a level misses any
+view, after every missing file has been listed. The scrub-on-read bank keeps
+the cell name ``prf_bank`` in its files, since it replaces the bank in all
+four placements.
 
 .. list-table::
    :header-rows: 1
@@ -23,36 +28,83 @@ missing, and it writes a ``SHA256SUMS`` file beside the views.
    * - file
      - contents
      - written by
-   * - ``final.gds``
-     - layout, streamed from ``final.def`` with the kit's cell GDS
-     - ``make <level>-gds`` (KLayout, ``flow/common/level.mk``)
-   * - ``<level>.lef``
+   * - ``<cell>.gds``
+     - layout, streamed from ``final.def`` with the kit's cell GDS (the top's
+       with the partitions' layouts merged)
+     - ``flow/common/gds.mk`` (KLayout)
+   * - ``<cell>.lef``
      - abstract: signal pins, supply pins, obstructions on every own layer
      - ``flow/common/abstract.tcl``
-   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``<cell>_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model at SS, TT and FF, one session a corner
-     - ``flow/common/views.tcl``
-   * - ``final.v``
+     - ``flow/common/views.tcl``, for the top ``flow/handoff/top_view.tcl``
+   * - ``<cell>.v``
      - netlist without taps, fill and decaps
      - ``flow/flat/netlist.tcl`` from ``final.odb``
-   * - ``final.spef``
-     - parasitics extracted with the platform's rules
-     - ``flow/common/final.tcl``
-   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - constraints of the two modes
-     - ``constraints/``
+   * - ``<cell>_all_corners.spef``
+     - parasitics extracted with the kit's rules, for SS, TT and FF
+     - the level's final stage
+   * - ``<cell>.func.sdc``, ``<cell>.shift.sdc``
+     - constraints of the two modes as plain SDC
+     - ``flow/handoff/sdc.tcl``
+
+ASAP7 has one set of extraction rules (``rcx_patterns.rules``) and no slow or
+fast RC, so each level has a single SPEF, which serves every corner. Sign-off
+extracts with the same rules.
 
 The timing models are written from the routed database with its extracted
 parasitics and the propagated clock, so their arcs include the level's own
 clock tree. They are written without the input driver of the constraints,
-because ``write_timing_model`` would add the driver's delay to every arc.
-The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a
-user's tool must have that file, or an equivalent of the procedure, to read
-them.
+because ``write_timing_model`` would add the driver's delay to every arc. The
+top's constraints set the driver in every session, so ``top_view.tcl`` skips
+that command while it reads them, and it times the partitions by their views
+of the same corner.
 
-The top's views are not collected yet, because the top has no routed
-database, abstract or timing model. ``make handoff HANDOFF_TOP=1`` adds it,
-and fails until all of them exist in ``build/prf_top/``.
+The constraints in ``constraints/`` source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which an integrator's tools do not have. The hand-off SDC
+is resolved from them on the final database. ``flow/handoff/sdc.tcl`` reads
+the database and its SPEF at SS, TT and FF, reads the mode's constraints on
+the built tree and writes them back with OpenROAD's ``write_sdc``. Every port
+delay then names its reference register (the one nearest the mean clock
+arrival at all three corners) and every number is written out in ps and fF.
+The clock is propagated, and the scan enable is set by case analysis as in
+the source. The first lines of each file name the source, the database, the
+SPEF and the reference register. A change goes into ``constraints/``, and
+``make handoff-collect`` writes the SDC again.
+
+The kit's clock gates (``ICG*`` in its SEQ Liberty) give their falling
+``CLK`` to ``GCLK`` arc the condition ``(ENA) + (!ENA * SE)``. With
+``scan_en`` held high in the shift mode, OpenSTA takes that condition as
+always true and disables the gate's unconditional arc, so no rising clock
+edge passes the gate and the registers behind it are timed wrongly.
+Sign-off reads the views without that condition, and so do the SDC
+generator, the check below and flat timing, from copies that
+``flow/flat/liberty.tcl`` writes (``build/handoff_kit/`` for the hand-off,
+``build/kit_liberty/`` for flat timing). An integrator who times the block in the
+shift mode must make the same edit. On the routed bank at SS in the shift
+mode, the kit's views give 9,045.9 ps of setup slack and 36.3 ps of hold
+slack, and the mended ones 3,816.6 ps and 21.4 ps, which are sign-off's
+figures. The rename partition has no clock gate and reads the same on both.
+
+``make handoff-check`` shows that the collected files reproduce sign-off. For
+each level it reads the netlist, the kit's Liberty (and for the top the
+partitions' collected views), the SPEF and the SDC in a fresh OpenSTA session
+for each mode and corner that sign-off reports, and compares the worst setup
+and hold slack with sign-off's (``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_<mode>_<corner>_ns`` in ``build/signoff/<level>/report.json``). A
+difference over 2 ps fails, and so does a missing file, figure or session, or
+a report whose inputs do not list the hash of the collected GDS (a run with
+``--only`` lists none). The figures and the verdict are in
+``build/handoff_check/<level>/compare.rpt``. The check needs a sign-off run of
+every level on the same databases (``signoff run signoff/<level>.toml``).
+``make handoff-failure`` shows it failing on the bank's SDC with the clock
+period cut from 1,250 to 1,200 ps (``tests/cases/handoff_period.sed``), on a
+missing SPEF and on a missing sign-off report.
+
+The partitions built from commit ``9085359`` passed the check against their
+whole sign-off runs (SIGNOFF PASS) in both modes at SS, TT and FF, within 0.14
+ps for the bank and 0.49 ps for the rename partition. The top and the
+scrub-on-read bank have not been checked yet.
 
 Clocks and modes
 ----------------
@@ -129,13 +181,160 @@ in pairs (``scan_in`` then ``scan_out``) on both sides. The rename
 partition's eight chains keep their inputs west and their outputs east of
 the centre.
 
+The table below gives the order slot by slot. It is generated from the pin
+file by ``flow/handoff/pin_order_table.py`` (``make handoff-pin-order``), and
+``make handoff-pin-order-check`` fails when the two differ. A bus written
+``rr0_tag[0:7]`` takes one slot a bit, bit 0 furthest west, and a row of
+several buses gives all the bits of the first bus before the next one.
+
+.. pin order table, generated by flow/handoff/pin_order_table.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - slots
+     - pins
+   * - north
+     - 0 to 191
+     - bits 0 to 31 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 192 to 383
+     - bits 32 to 63 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 384 to 575
+     - bits 64 to 95 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 576 to 767
+     - bits 96 to 127 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 768 to 959
+     - bits 128 to 159 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 960 to 1151
+     - bits 160 to 191 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 1152 to 1343
+     - bits 192 to 223 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 1344 to 1535
+     - bits 224 to 255 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 1536 to 1546
+     - ``rr0_valid``, ``rr0_ready``, ``rr0_tag[0:7]``, ``rr0_err``
+   * - north
+     - 1547 to 1557
+     - ``rr2_valid``, ``rr2_ready``, ``rr2_tag[0:7]``, ``rr2_err``
+   * - north
+     - 1558 to 1569
+     - ``wb0_valid``, ``wb0_ready``, ``wb0_preg[0:9]``
+   * - north
+     - 1570 to 1583
+     - ``iss_valid``, ``iss_ready``, ``iss_cfg``, ``iss_warp[0:4]``, ``iss_slot[0:5]``
+   * - north
+     - 1584 to 1591
+     - ``iss_src0_reg[0:5]``, ``iss_src0_valid``, ``iss_src0_release``
+   * - north
+     - 1592 to 1599
+     - ``iss_src1_reg[0:5]``, ``iss_src1_valid``, ``iss_src1_release``
+   * - north
+     - 1600 to 1607
+     - ``iss_src2_reg[0:5]``, ``iss_src2_valid``, ``iss_src2_release``
+   * - north
+     - 1608 to 1614
+     - ``iss_dst_reg[0:5]``, ``iss_dst_valid``
+   * - north
+     - 1615 to 1650
+     - ``iss_rsp_valid``, ``iss_rsp_ready``, ``iss_rsp_slot[0:5]``, ``iss_rsp_status[0:1]``, ``iss_rsp_preg[0:9]``, ``iss_rsp_data[0:15]``
+   * - north
+     - 1651 to 1662
+     - ``wb1_valid``, ``wb1_ready``, ``wb1_preg[0:9]``
+   * - north
+     - 1663 to 1673
+     - ``rr1_valid``, ``rr1_ready``, ``rr1_tag[0:7]``, ``rr1_err``
+   * - north
+     - 1674 to 1684
+     - ``rr3_valid``, ``rr3_ready``, ``rr3_tag[0:7]``, ``rr3_err``
+   * - north
+     - 1685 to 1876
+     - bits 256 to 287 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 1877 to 2068
+     - bits 288 to 319 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 2069 to 2260
+     - bits 320 to 351 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 2261 to 2452
+     - bits 352 to 383 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 2453 to 2644
+     - bits 384 to 415 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 2645 to 2836
+     - bits 416 to 447 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 2837 to 3028
+     - bits 448 to 479 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - north
+     - 3029 to 3220
+     - bits 480 to 511 of ``rr0_data``, ``rr1_data``, ``rr2_data``, ``rr3_data``, ``wb0_data``, ``wb1_data``
+   * - south
+     - 0 to 15
+     - ``scan_in[16]``, ``scan_out[16]`` to ``scan_in[23]``, ``scan_out[23]``, in pairs
+   * - south
+     - 16 to 31
+     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[7]``, ``scan_out[7]``, in pairs
+   * - south
+     - 32 to 47
+     - ``scan_in[40]``, ``scan_out[40]`` to ``scan_in[47]``, ``scan_out[47]``, in pairs
+   * - south
+     - 48 to 56
+     - ``scan_in[32:39]``, ``scan_en``
+   * - south
+     - 57
+     - ``clk``
+   * - south
+     - 58
+     - ``rst_n``
+   * - south
+     - 59 to 66
+     - ``scan_out[32:39]``
+   * - south
+     - 67 to 82
+     - ``scan_in[48]``, ``scan_out[48]`` to ``scan_in[55]``, ``scan_out[55]``, in pairs
+   * - south
+     - 83 to 98
+     - ``scan_in[8]``, ``scan_out[8]`` to ``scan_in[15]``, ``scan_out[15]``, in pairs
+   * - south
+     - 99 to 114
+     - ``scan_in[24]``, ``scan_out[24]`` to ``scan_in[31]``, ``scan_out[31]``, in pairs
+
+.. end of the pin order table
+
+The placed top is held to the pin file by ``check_pins`` in
+``scripts/check_floorplan.py``. Every port must be on its file's edge and
+layer, with no port missing from the file, in the file's order from west to
+east and at least two M5 tracks from its neighbour. The check compares the
+order, not the position of each slot. CI runs it in ``make ci-floorplan``,
+which places the top on stand-in partition abstracts and runs ``make -f
+flow/prf_top/stages.mk check``, and ``check-failure``, which must find the
+first two north pins swapped. ``make top-check`` runs it on the top's own
+placed database. ``make top-pin-table-check`` compares the pin file with its
+generator, outside CI.
+
 Scan
 ----
 
-Every register is scanned, and the block has 56 chains. The flops are
-``SDFHx*``, whose only output is ``QN``, so a chain inverts at every flop. A
-pattern shifted in comes out inverted once per flop, and the tester must
-expect the parity of each chain's length.
+Every register is in a scan chain, and the block has 56 chains. The flops
+are ``SDFHx*``, whose only output is ``QN``, so a chain inverts at every
+scan flop. Each of the 40 chains through a partition also passes a plain
+register of the top at each end (``scan_in_stage`` and ``scan_out_stage``),
+which does not invert. A chain with N scan flops is therefore N + 2
+registers long through a partition and N long in the top, and a pattern
+comes out inverted when N is odd. After a capture, the first bit shifted out
+of a partition chain is the output stage's copy of the chain's last flop
+from before the capture, not a captured value.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +361,13 @@ expect the parity of each chain's length.
      - top
      - about 622
 
-The lengths are those of the present routed partitions and placed top, and
-they change with every new netlist. Clock gates pass the clock while
-``scan_en`` is high. Shift changes the state of every register, and the
+The flop counts are those of the routed partitions and the placed top of
+``11c273f``, before the scan stages, and they change with every new netlist;
+``make check-scan-prf_top`` measures each chain's length on the routed
+netlists. Clock gates pass the clock while ``scan_en`` is high. ``scan_en``
+must change only while the clock is stopped, between shift and capture: it
+runs straight from its port to every partition and has no timed path in
+either mode. Shift changes the state of every register, and the
 functional mode is entered again through a reset.
 
 Reset
@@ -229,6 +432,21 @@ setup slack at SS and hold slack at FF of the partition alone and of the
 worst of its instances in the flat run. A budget that is too generous shows
 as a path that passes alone and misses flat.
 
+A second table sets the top's side of every partition interface against the
+partition's port budgets, in both modes. For an input it gives the top's
+latest and earliest arrival at the first cells inside, and for an output the
+top's tightest required time at the driver inside, all in ps after the mean
+clock arrival at the partition's registers, which is where its budgets are
+referenced. An input must arrive by the input delay and no earlier than the
+minimum input delay. An output must be taken by the top at any time after
+the period less the setup uncertainty and the output delay, and held no
+longer than the hold uncertainty less the minimum output delay. Each broken
+budget is listed as a ``BROKEN`` line and counted in the last line
+(``PARTITION BUDGETS``), apart from the timing verdict, so that a budget that
+the top breaks shows even where the path itself meets timing. The report
+also gives the latency that the top's tree gives at each partition's clock
+pin (``flat_<mode>_<corner>_<instance>_clock_pin_ps``).
+
 The report holds one figure a line (``flat_func_slow_setup_wns_ps -12.3``)
 and ends in ``FLAT TIMING PASS`` only with no negative setup or hold slack
 in any mode or corner. Each session's folder also holds its worst paths
@@ -237,7 +455,8 @@ edges (``boundary_setup.rpt``, ``boundary_hold.rpt``). A session that cannot rea
 leaves an instance unlinked, or that finds more than 10 loaded drivers
 without parasitics fails the run. ``make flat-failure`` shows the check
 failing on a missing SPEF and on a clock tightened to 900 ps
-(``tests/cases/prf_top.func.tight.sdc``).
+(``tests/cases/prf_top.func.tight.sdc``), and the budget table reporting
+broken budgets when the bank's input delay is cut from 500 to 10 ps.
 
 The top reads hold on its paths into the partitions, which it times on
 their Liberty views, and on its paths from input ports, whose budgets it
@@ -247,7 +466,13 @@ those paths to 15 ps more hold margin than the SDC's
 (``flow/prf_top/patch.tcl``). An integration that builds its own top
 against the partitions' views needs the same margin.
 
-The partitions' timing views hold scalar setup and hold constraints (no
+The partitions' timing views carry none of the partitions' on-chip
+variation. ``write_timing_model`` ignores ``set_timing_derate``, so a view's
+setup and hold constraints are those of the partition's internal paths
+without their 5% derates, and the top's own derates never reach a view's
+check arcs. On the bank's ``scan_in[5]`` the view reads 21.0 ps better on
+setup than the bank's own timing (``runs/2026-12-24-scan-stages-and-release.rst``).
+The views also hold scalar setup and hold constraints (no
 dependence on the slew at the pin) and no slew limit on their inputs. A
 top that drives a partition input over a long wire with a slow slew reads
 that path better than flat timing does: 52 ps of setup on ``u_bank1``'s
@@ -276,12 +501,9 @@ These follow from the plan and from the state of the views.
 - The SRAMs have typical views only, so every timing figure that involves
   them rests on a 10% derate. They have no layout either, and their cells in
   the GDS are empty.
-- The bank's scan port nets are named with brackets, which sign-off's own
-  extraction does not keep, so sign-off reads 32 nets of each bank without
-  parasitics. The netlists written for hand-off and flat timing keep the
-  names.
-- Every level is signed off, and flat timing passes with the signed-off
-  bank. With the scrub-on-read bank in all four placements, flat timing
-  misses setup by 19.0 ps on a scan input path into ``u_bank1``
-  (``make flat-eco``), since the top was built against the signed-off
-  bank's views; the miss stands in ``signoff/pending`` with its figure.
+- With the scrub-on-read bank in all four placements, flat timing of the
+  top of ``11c273f`` missed setup by 19.0 ps on a path from the top's
+  ``scan_in[13]`` straight into ``u_bank1``'s scan input, which no top could
+  meet under the written budgets. The scan stages at the partition edges
+  remove such paths. Flat timing with the ECO bank has not yet been run on
+  a top that has them, so the row stays in ``signoff/pending``.

@@ -1,11 +1,9 @@
-# Flat timing across the levels, and the hand-off views
+# Flat timing across the levels
 #   make flat             routed top and partitions, func and shift at slow and fast, each partition alone
 #   make flat-eco         the same with the scrub-on-read bank in all four placements
 #   make flat-dev         placed top with estimated parasitics and an ideal top clock, never a pass
 #   make flat-failure     the check on a missing SPEF and on a tightened clock, both must fail, and
 #                         a tightened partition budget, which must be reported broken
-#   make handoff          views of every level into build/handoff/<level>/
-#   make handoff-collect  the same from what the flows left, without running them
 FLAT_TOP_ODB ?= build/prf_top/final.odb
 FLAT_TOP_SPEF ?= build/prf_top/final.spef
 FLAT_BANK_ODB ?= build/flow/prf_bank/final.odb
@@ -30,7 +28,7 @@ FLAT_ENV = NUM_CORES=4 FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
 FLAT_DEV_ENV = $(FLAT_ENV) FLAT_TOP_ODB=$(FLAT_DEV_TOP_ODB) FLAT_TOP_SPEF=$(FLAT_ESTIMATE_SPEF) \
   FLAT_IDEAL_TOP_CLOCK=1 FLAT_UNANNOTATED_LIMIT=400
 
-.PHONY: flat flat-eco flat-dev flat-failure handoff handoff-collect
+.PHONY: flat flat-eco flat-dev flat-failure
 
 flat:
 	$(FLAT_ENV) FLAT_RUN=build/flat/routed bash flow/flat/run.sh
@@ -70,25 +68,10 @@ flat-failure: $(FLAT_ESTIMATE_SPEF)
 	mkdir -p $(FLAT_CASES)/sdc
 	cp constraints/prf_bank.*.sdc constraints/prf_rename.*.sdc $(FLAT_CASES)/sdc/
 	sed -i 's/-max 500 \[all_inputs/-max 10 [all_inputs/' $(FLAT_CASES)/sdc/prf_bank.func.sdc
-	$(FLAT_DEV_ENV) FLAT_SESSIONS=func:slow FLAT_ALONE= FLAT_PARTITION_SDC_DIR=$(FLAT_CASES)/sdc \
+	$(FLAT_DEV_ENV) FLAT_DEVELOPMENT=1 FLAT_SESSIONS=func:slow FLAT_ALONE= FLAT_PARTITION_SDC_DIR=$(FLAT_CASES)/sdc \
 	  FLAT_RUN=$(FLAT_CASES)/tight_budget bash flow/flat/run.sh > $(FLAT_CASES)/tight_budget.log 2>&1
 	grep -q '^BROKEN flat_func_slow_budget_prf_bank_req_in_setup -' $(FLAT_CASES)/tight_budget/flat.rpt
 	grep -q '^PARTITION BUDGETS: [1-9][0-9]* broken' $(FLAT_CASES)/tight_budget/flat.rpt
 	@grep -h '^FAIL\|^FLAT\|^BROKEN.*req_in\|^PARTITION' $(FLAT_CASES)/missing_spef/flat.rpt \
 	  $(FLAT_CASES)/tight_clock/flat.rpt $(FLAT_CASES)/tight_budget/flat.rpt
 	@echo "flat-failure: flat timing failed on both cases and the budget on the third, as expected"
-
-# Hand-off views
-# The top has no abstract or timing views yet. Once its flow writes them
-# beside final.odb, HANDOFF_TOP=1 adds it, and collection fails until then.
-HANDOFF_LEVELS := prf_bank prf_rename $(if $(filter 1,$(HANDOFF_TOP)),prf_top)
-HANDOFF_SOURCE = $(if $(filter prf_top,$(1)),build/prf_top,build/flow/$(1))
-HANDOFF_TARGETS := $(foreach level,prf_bank prf_rename,$(level)-final $(level)-gds $(level)-views) \
-  $(if $(filter 1,$(HANDOFF_TOP)),top-final top-gds)
-
-handoff:
-	$(MAKE) $(HANDOFF_TARGETS)
-	$(MAKE) handoff-collect
-
-handoff-collect:
-	$(foreach level,$(HANDOFF_LEVELS),bash flow/flat/handoff.sh $(level) $(call HANDOFF_SOURCE,$(level)) &&) true
