@@ -66,3 +66,33 @@ share the other way, which fits the top reading hold up to 8.5 ps better
 than flat timing on ``11c273f`` and its final stage's 15 ps of extra hold
 margin, though the hold side was not compared path by path. Flat timing,
 which reads the partitions' netlists, has the full derates.
+
+The 28 ps between the bank and the ECO bank
+-------------------------------------------
+
+With the top of ``11c273f``, flat timing read the path from ``scan_in[13]``
+into ``u_bank1``'s first chain flop at +9.1 ps with the signed-off bank and
+at -19.0 ps with the ECO bank. Those databases (bank of ``5d88bce``, ECO of
+``3416636``) no longer exist, since the build area was not carried over to
+this machine, so the 28 ps could not be traced and stay unexplained. In the
+release build (bank of ``9085359``, ECO on it at ``e682fe2``) the same path
+inside the two banks, each timed alone on its budgets at SS (scratch
+session, ``report_checks -from scan_in[5]``), reads:
+
+.. code-block:: text
+
+                                         bank      ECO bank
+   reference register clock (budget)     252.6     260.3
+   scan_in[5] to SI of unc_event          244.6     248.3
+     four hold buffers, port buffer,
+     hold buffer (BUFx2)                  236.1     238.6
+   clock at unc_event/CLK                 217.9     224.4
+   library setup                           27.7      29.2
+   slack alone                            408.0     401.7
+
+   (ps; both chains start on u_read_pipeline.unc_event, and the ECO kept
+   the bank's hold buffers on this input)
+
+Seen from the partition pin, as in flat timing, the ECO bank's path is
+1.3 ps better (6.5 ps later capture clock, 3.7 ps more data delay, 1.5 ps
+more setup), so the ECO itself does not move this path by tens of ps.
