@@ -467,13 +467,23 @@ The patch adds 620 cells (513 AO22) and removes 76.
 Status
 ~~~~~~
 
-The ECO is signed off on the bank of commit ``5d88bce``: ``signoff run
-signoff/prf_bank_eco.toml -j 4 --record`` on commit ``3416636`` gives
-``SIGNOFF PASS`` with 29 checks passed, setup +66.8 ps at SS, hold +10.8 ps
-at FF, port skew 45.8 ps, 679 cells added, 76 removed and 99.7% of the
-start's instances unmoved. The repair stage found timing and slew met as
-routed and passed the database through. Before the clock nets kept their
-wires, the routed-again tree put one port register 20 ps later and the
-port skew at 63.0 ps against 62.5. ``runs/2026-12-21-prf_bank-eco.rst``
-and ``runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`` have the figures
-and the earlier attempts.
+In the release run the ECO was applied to the bank built from an empty
+build area at commit ``9085359`` and signed off at ``e682fe2`` (``signoff
+run signoff/prf_bank_eco.toml -j 4`` inside ``make signoff``): ``SIGNOFF
+PASS`` with 29 checks passed, setup +49.1 ps at SS, hold +9.2 ps at FF, port
+skew 46.1 ps, static drop 0.48%, and mutants 30 of 30 and 20 of 20 in
+control. The patch added 620 cells and removed 76. The route stage's repair
+and routing took 50 minutes at four threads beside the top's build, and the
+repair stage found timing and slew met as routed. Sign-off counts 675 cells added, 76 removed,
+9 resized and 2 moved, with 99.7% of the start's instances unmoved. The
+bank's worst setup slack goes from +66.6 ps before the change to +49.1 ps
+after it, in the same run.
+
+On the bank of commit ``5d88bce`` the ECO was signed off before
+(``signoff run signoff/prf_bank_eco.toml -j 4 --record`` on commit
+``3416636``: setup +66.8 ps, hold +10.8 ps, port skew 45.8 ps, 679 cells
+added, 76 removed). Before the clock nets kept their wires, the
+routed-again tree put one port register 20 ps later and the port skew at
+63.0 ps against 62.5. ``runs/2026-12-21-prf_bank-eco.rst`` and
+``runs/2026-12-22-slew-by-pin-eco-clock-wires.rst`` have the figures and
+the earlier attempts.
