@@ -77,3 +77,8 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-23 top sign-off,7242b1c,prf_top,gds,16.9,0,0.3,0,0,8746,52059,signoff run -j 6 --record: SIGNOFF PASS 29 passed; ir 1.35% at 282.7 mW; drc no judged marker; flat timing PASS (setup +9.1 ps; hold +0.3 ps func FF; +9.1 ps shift FF); flat-eco FAIL setup -19.0 ps func SS (scan_in[13] into u_bank1)
 2026-12-23 top final stage with partition-input slew repair,11c273f,prf_top,gds,16.9,0,0.3,0,0,8747,52069,12 threads; from the ECO-stage database of e8ab1b3; patch: 13 cells on 6 slew nets (5 partition inputs over 280 ps) and 67 hold buffers; 158 nets changed; route markers 247 25 21 0 (22.1 min; peak 28.1 GB); no partition input over 280 ps
 2026-12-23 top sign-off,11c273f,prf_top,gds,16.9,0,0.3,0,0,8747,52069,signoff run -j 6 --record: SIGNOFF PASS 29 passed; flat timing PASS (setup +9.1 ps; hold +0.3 ps); flat-eco FAIL setup -19.0 ps func SS (scan_in[13] into u_bank1)
+2026-12-24 release run partitions from an empty build area,9085359,prf_bank,gds,66.6,0,10.9,0,0,3358,24969,make signoff (bank at 4 threads); repair stage added 30 hold buffers and routed again; signoff run -j 4 inside make signoff at e682fe2 (inputs unchanged): SIGNOFF PASS 28 passed; mutants 30 of 30 and 20 of 20; drop 0.49%
+2026-12-24 release run partitions from an empty build area,9085359,prf_rename,gds,19.2,0,11.6,0,0,3255,26670,make signoff (rename at 8 threads); signoff run -j 4 inside make signoff at e682fe2 (inputs unchanged): SIGNOFF PASS 28 passed; drop 0.60%
+2026-12-24 release run top placement,9085359,prf_top,place (failed),,,,,,,,DPL-0036 on wire7836 (BUFx16f on the scan enable tree) moved to the west side of u_bank0 where the strip beside the die's edge holds no buffer between taps and strap blockages; fixed by e682fe2
+2026-12-24 release run ECO on the release bank,e682fe2,prf_bank_eco,gds,49.1,0,9.2,0,0,,25568,route stage 50 min at 4 threads beside the top; repair stage found timing met as routed; signoff run -j 4 inside make signoff: SIGNOFF PASS 29 passed; 675 cells added 76 removed 9 resized 2 moved; 99.7% unmoved; port skew 46.1 ps
+2026-12-24 release run top to global route,e682fe2,prf_top,groute,-10.8,-38,19.1,0,,,,12 threads; scan_en low at SS after repair (318 hold buffers); detailed route started 05:55
