@@ -96,3 +96,97 @@ session, ``report_checks -from scan_in[5]``), reads:
 Seen from the partition pin, as in flat timing, the ECO bank's path is
 1.3 ps better (6.5 ps later capture clock, 3.7 ps more data delay, 1.5 ps
 more setup), so the ECO itself does not move this path by tens of ps.
+
+Release run
+-----------
+
+``make signoff`` was started at 03:17 in a clean checkout of ``9085359``
+with an empty build area linked under ``/var/cache``, at the flow's pinned
+thread counts (bank 4, rename partition 8, ECO 4, top 12). The partitions
+and their views were built there. The top's placement then stopped:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+   [INFO DPL-0035]  wire7836
+   [ERROR DPL-0036] Detailed placement failed.
+
+``wire7836``, a BUFx16f of the scan enable tree that ``repair_design`` put
+inside ``u_bank0``, had been moved to the bank's west side at x = 2.68 um.
+Between the die's edge and the bank's halo the strip is 3.18 um wide, and a
+strap blockage and the edge taps leave no gap over 0.67 um in it, so no
+site was within the legalizer's reach. The scan stages had changed the
+netlist enough for a repeater to land there for the first time.
+``e682fe2`` keeps the outer sides of ``u_bank0`` and ``u_bank3`` free of
+moved cells (``flow/prf_top/move_out.tcl``). The same placement run from
+the saved global placement then met setup at SS by +43.8 ps with scan_en
+low.
+
+The run was stopped and started again at ``e682fe2`` on the same build
+area at 05:20. Only the top's placement hash changed, so the partitions,
+their views and the top's first stages were kept, and the ECO's route
+stage, which had been cut off, ran again. The partitions' sign-off runs of
+the restarted run are those below.
+
+.. code-block:: text
+
+   level           verdict                      setup SS   hold FF   drop
+   prf_bank        SIGNOFF PASS, 28 passed      +66.6 ps   +10.9 ps  0.49%
+   prf_rename      SIGNOFF PASS, 28 passed      +19.2 ps   +11.6 ps  0.60%
+   prf_bank_eco    SIGNOFF PASS, 29 passed      +49.1 ps    +9.2 ps  0.48%
+
+The bank reads +66.6 ps where the record of ``255fa31`` has +63.0 ps, and
+its repair stage added 30 hold buffers and routed again where earlier builds
+passed through it. Its outline and inputs are the same, and the cause was
+not looked for. Mutants were 30 of 30 (20 of 20 in control) in the bank,
+the rename partition and the ECO, with the backdoor bench.
+
+Stage times (``scripts/stage_times.py``, minutes, from each log's birth to
+its last change; synthesis not listed):
+
+.. code-block:: text
+
+   prf_bank      groute 8.1   route 31.9   repair 34.0   other 9.3
+   prf_rename    groute 2.4   route 21.4   repair 22.3   other 8.2
+   prf_bank_eco  route 50.4 (beside the top; repair, routing)   other 2.1
+   prf_top       global_place 7.5   place 2.2   cts 8.2   groute 24.0
+                 route 47.1   eco 4.6   eco_route 42.7   swap 2.4
+                 patch 3.2   patch_route 22.7   swap_patch 2.0
+                 final 2.2   gds 0.2   (others 2.8)
+
+The partitions took 1 h 23 min to their views, the bank's two full routes
+being most of it. The top took 2 h 51 min from its floorplan to its GDS,
+not counting the half hour lost to the failed placement, and 1 h 52 min of
+that is detailed routing of the whole die, three times over (route, ECO and
+final stages). The first of them stops after six passes and only feeds the
+ECO stage's extraction, so it is the first place to save time.
+
+The top
+~~~~~~~
+
+.. code-block:: text
+
+   stage                             setup SS (scan_en low)   hold FF
+   global route, after repair        -10.8 ps                 +8.6 ps
+   detailed route, as extracted      -48.9 ps                 -13.1 ps
+   ECO stage, after repair           -36.3 ps                 +10.0 ps
+   swaps (78 cells faster)           +15.9 ps                   0.0 ps
+   final, after the patch            +11.4 ps                  +0.3 ps
+
+The ECO stage resized 58 cells and repaired 730 pins over the slew limit
+(1,563 nets changed) and routed the whole top again to 0 markers. The
+final stage's patch repeated 4 partition inputs over 280 ps of slew, put
+327 hold buffers on the paths into the partitions and from input ports
+(15 ps of extra margin) and routed again (markers 729, 108, 107, 5, 2, 2,
+0); its second swap pass took 16 cells faster. The final top has 52,065
+cells and 8,771 um2 of cell area, no partition input over 280 ps, and a
+register skew of 109.6 ps at SS and 69.1 ps at FF (182.6 and 93.8 ps on
+``11c273f``). The tree's latency at the partitions' clock pins is 389 to
+421 ps at SS.
+
+``signoff run --release`` was run on the three partition configurations in
+the release checkout on the same build area, one job each beside the top's
+build (``signoff run signoff/<level>.toml -j 1 --release --out
+build/signoff/release.<level>``): ``prf_bank`` SIGNOFF PASS (28 passed),
+``prf_rename`` SIGNOFF PASS (28 passed), ``prf_bank_eco`` SIGNOFF PASS (29
+passed), nothing open.

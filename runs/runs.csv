@@ -82,3 +82,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-24 release run top placement,9085359,prf_top,place (failed),,,,,,,,DPL-0036 on wire7836 (BUFx16f on the scan enable tree) moved to the west side of u_bank0 where the strip beside the die's edge holds no buffer between taps and strap blockages; fixed by e682fe2
 2026-12-24 release run ECO on the release bank,e682fe2,prf_bank_eco,gds,49.1,0,9.2,0,0,,25568,route stage 50 min at 4 threads beside the top; repair stage found timing met as routed; signoff run -j 4 inside make signoff: SIGNOFF PASS 29 passed; 675 cells added 76 removed 9 resized 2 moved; 99.7% unmoved; port skew 46.1 ps
 2026-12-24 release run top to global route,e682fe2,prf_top,groute,-10.8,-38,8.6,0,,,,12 threads; scan_en low at SS after repair (318 hold buffers); detailed route started 05:55
+2026-12-24 release run top to GDS,e682fe2,prf_top,gds,11.4,0,0.3,0,0,8771,52065,12 threads; route 47 min (10 markers left for the ECO stage); ECO stage 730 slew pins 58 resized then routed to 0 markers (43 min); 78 Vt swaps; patch 4 partition inputs repeated and 327 hold buffers then routed (23 min; markers 729 108 107 5 2 2 0); 16 more swaps; skew 109.6 ps SS; flow figures; sign-off running

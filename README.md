@@ -11,20 +11,20 @@ as an ECO on the bank's signed-off database (`doc/eco.rst`).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The routed top of commit `11c273f`, before the scan stages at the partition
-edges, power grid left out (`make top-image TOP_PARTITION_VIEWS=1`): the four
-banks in a row, the rename partition below them, the top's logic in the
-north strip and round the rename partition.
+The final top of the release run (commit `e682fe2`), power grid left out
+(`make top-image TOP_PARTITION_VIEWS=1`): the four banks in a row, the
+rename partition below them, the top's logic in the north strip and round
+the rename partition.
 
 ## Targets and results
 
-The partitions' figures come from the release run (below): the partitions
-were built from an empty build area at commit `9085359` and signed off at
-`e682fe2`, whose changes leave their inputs as they were. The top's figures
-are those of commit `11c273f`, the last top that was signed off, before the
-scan stages; the top of the present commit is still being built. Every
-timing and power figure rests on the SRAMs' typical-only views, so they are
-estimates.
+The figures come from the release run (below): the partitions were built
+from an empty build area at commit `9085359` and signed off at `e682fe2`,
+whose changes leave their inputs as they were, and the top and the ECO were
+built at `e682fe2`. The top's figures are its flow's own until its sign-off
+run ends; the last signed-off top is that of `11c273f`, before the scan
+stages. Every timing and power figure rests on the SRAMs' typical-only
+views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,13 +33,15 @@ estimates.
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +66.6 ps | `signoff run signoff/prf_bank.toml`, release run |
 | setup at SS, rename partition | 1.25 ns | +19.2 ps | `signoff run signoff/prf_rename.toml`, release run |
-| setup at SS, top | 1.25 ns | not yet on this commit; +16.9 ps in sign-off on `11c273f` | `signoff run signoff/prf_top.toml` |
-| hold at SS and FF | no violation | bank +10.9 ps, rename +11.6 ps at FF (release run); top +0.27 ps at FF on `11c273f` | sign-off runs |
-| flat timing | every target under the budgets | not yet on this commit; PASS on `11c273f` with the signed-off bank, FAIL by 19.0 ps with the ECO bank | `make flat`, `make flat-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49%, rename 0.60% (release run); top 1.35% on `11c273f`, fed at the bumps | sign-off runs |
+| setup at SS, top | 1.25 ns | +11.4 ps in the final stage (release run); sign-off running | `flow/prf_top/final.tcl`, `signoff run signoff/prf_top.toml` |
+| setup at SS, ECO bank | 1.25 ns | +49.1 ps | `signoff run signoff/prf_bank_eco.toml`, release run |
+| hold at SS and FF | no violation | bank +10.9 ps, rename +11.6 ps, ECO +9.2 ps at FF (sign-off); top +0.3 ps at FF (final stage) | release run |
+| clock skew, top registers | measured | 109.6 ps at SS, 69.1 ps at FF (final stage) | release run |
+| flat timing | every target under the budgets | not yet run on this commit; PASS on `11c273f` with the signed-off bank, FAIL by 19.0 ps with the ECO bank | `make flat`, `make flat-eco` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49%, rename 0.60%, ECO 0.48% (release run); top 1.35% on `11c273f`, fed at the bumps | sign-off runs |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis (sign-off count), 24,969 placed with hold buffers | release run |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,670 placed | release run |
-| cells, top (planned 30,000) | limit 60,000 | 29,941 at synthesis with the scan stages (29,753 before) | `make top-synth` |
+| cells, top (planned 30,000) | limit 60,000 | 29,941 at synthesis with the scan stages (29,753 before); 52,065 in the final top (taps and fill not counted) | release run |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 | mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20, rename 30 of 30 and 20 of 20 (release run); top 30 of 30 and 19 of 20, ECO bank 30 of 30 and 20 of 20 | `signoff --only mutants` |
 | SLVT share, utilization, channels, skew, scan flush | see the plan | last measured on `11c273f` (`runs/history-11c273f.md`) | `make checks` |
@@ -50,9 +52,12 @@ Release 1.0 is under way and not signed off. Its run of `make signoff` began
 from an empty build area at commit `9085359` and was restarted at `e682fe2`
 after the top's placement stopped on a repeater that it could not legalize
 beside the die's edge (`runs/2026-12-24-scan-stages-and-release.rst`). In
-it the bank and the rename partition read SIGNOFF PASS (28 checks each). The
-top, the ECO bank's sign-off, the project's checks and flat timing of the
-release run are still to come, so the present commit is not signed off.
+it the bank and the rename partition read SIGNOFF PASS (28 checks each) and
+the ECO bank SIGNOFF PASS (29 checks, 99.7% unmoved), and all three pass
+`signoff run --release`. The top is routed and streamed (setup +11.4 ps,
+hold +0.3 ps in its final stage). Its sign-off, the project's checks and
+flat timing of the release run are still to come, so the present commit is
+not signed off.
 
 Closed since `11c273f`:
 
@@ -73,9 +78,10 @@ Closed since `11c273f`:
 
 Open:
 
-- The release run: the top's build and sign-off, the ECO's sign-off, `make
-  checks`, `make flat`, `make flat-eco` and `signoff run --release` at every
-  level. The pending row `flat_timing_eco` stays until `make flat-eco`
+- The release run: the top's sign-off, `make checks`, `make flat`,
+  `make flat-eco`, `signoff run --release` on the top, `make handoff` and
+  `make handoff-check`, and the partition budget table in the integration
+  notes, which needs the release's flat run. The pending row `flat_timing_eco` stays until `make flat-eco`
   passes on a top with the scan stages.
 - The partitions' views carry no OCV of the partition's internal paths, so
   a top built on them reads paths into the partitions 5% of the internal
