@@ -2,6 +2,7 @@
 #   make flat             routed top and partitions, func and shift at slow and fast, each partition alone
 #   make flat-eco         the same with the scrub-on-read bank in all four placements
 #   make flat-dev         placed top with estimated parasitics and an ideal top clock, never a pass
+#   make flat-budget-doc  the partition budget tables of the integration notes from the routed run
 #   make flat-failure     the check on a missing SPEF and on a tightened clock, both must fail, and
 #                         a tightened partition budget, which must be reported broken
 FLAT_TOP_ODB ?= build/prf_top/final.odb
@@ -28,7 +29,7 @@ FLAT_ENV = NUM_CORES=4 FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) \
 FLAT_DEV_ENV = $(FLAT_ENV) FLAT_TOP_ODB=$(FLAT_DEV_TOP_ODB) FLAT_TOP_SPEF=$(FLAT_ESTIMATE_SPEF) \
   FLAT_IDEAL_TOP_CLOCK=1 FLAT_UNANNOTATED_LIMIT=400
 
-.PHONY: flat flat-eco flat-dev flat-failure
+.PHONY: flat flat-eco flat-dev flat-failure flat-budget-doc
 
 flat:
 	$(FLAT_ENV) FLAT_RUN=build/flat/routed bash flow/flat/run.sh
@@ -75,3 +76,8 @@ flat-failure: $(FLAT_ESTIMATE_SPEF)
 	@grep -h '^FAIL\|^FLAT\|^BROKEN.*req_in\|^PARTITION' $(FLAT_CASES)/missing_spef/flat.rpt \
 	  $(FLAT_CASES)/tight_clock/flat.rpt $(FLAT_CASES)/tight_budget/flat.rpt
 	@echo "flat-failure: flat timing failed on both cases and the budget on the third, as expected"
+
+# The partition budget tables of doc/integration.rst, from the routed run
+flat-budget-doc:
+	python3 flow/flat/budget_doc.py --report build/flat/routed/flat.rpt --doc doc/integration.rst \
+	  $(foreach level,prf_bank prf_rename,$(foreach mode,func shift,--partition-sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
