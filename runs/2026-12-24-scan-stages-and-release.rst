@@ -36,6 +36,24 @@ against the partition's budgets (``flow/flat/flat.tcl``,
 ``flow/flat/report.py``). A broken budget fails ``make flat`` even where the
 path itself still meets timing.
 
+Clock gates in shift mode
+-------------------------
+
+The kit's clock gates condition their falling CLK to GCLK arc on
+``(ENA) + (!ENA * SE)``. With ``scan_en`` held high by case analysis in
+``shift``, OpenSTA disables the gate's unconditional arc, so no rising edge
+passes the gate and every register behind it goes untimed. Sign-off reads
+the views without that condition; flat timing read the kit's views as
+shipped, so its ``shift`` sessions timed no gated register, the banks' last
+chain flops and the top's ``u_response`` branches among them. The flat
+figures in ``shift`` up to ``11c273f`` are therefore incomplete. Since
+``5587032`` flat timing and the hand-off read copies without the condition
+(``flow/flat/liberty.tcl``). On the placed top's development run the
+partitions' ``scan_out`` paths in ``shift``, which were missing from the
+budget table, are now timed. On the routed bank alone at SS in ``shift``,
+the views as shipped give 9,045.9 ps of setup and 36.3 ps of hold slack and
+the mended ones 3,816.6 ps and 21.4 ps, which are sign-off's.
+
 The 21 ps between a view and the bank
 -------------------------------------
 
