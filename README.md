@@ -55,9 +55,11 @@ beside the die's edge (`runs/2026-12-24-scan-stages-and-release.rst`). In
 it the bank and the rename partition read SIGNOFF PASS (28 checks each) and
 the ECO bank SIGNOFF PASS (29 checks, 99.7% unmoved), and all three pass
 `signoff run --release`. The top is routed and streamed (setup +11.4 ps,
-hold +0.3 ps in its final stage). Its sign-off, the project's checks and
-flat timing of the release run are still to come, so the present commit is
-not signed off.
+hold +0.3 ps in its final stage). Its sign-off run reads hold -0.66 ps at
+FF on one endpoint (input port `rr2_ready` to `u_return2.bank_ready`),
+which stands in `signoff/pending`; its other checks, the project's checks
+and flat timing of the release run were still running at this landing. The
+present commit is therefore not signed off.
 
 Closed since `11c273f`:
 
@@ -75,9 +77,13 @@ Closed since `11c273f`:
   `write_timing_model` ignores the timing derates.
 - Hand-off of every level (`make handoff`), with plain SDC and a check of the
   collected files against sign-off, and the pin order table.
+- Flat timing and the hand-off read the clock gates' Liberty without the
+  SE condition that left every gated register untimed in shift.
 
 Open:
 
+- The top's hold miss of -0.66 ps at FF (`signoff/pending`), to be
+  repaired by a hold ECO on the routed top.
 - The release run: the top's sign-off, `make checks`, `make flat`,
   `make flat-eco`, `signoff run --release` on the top, `make handoff` and
   `make handoff-check`, and the partition budget table in the integration
