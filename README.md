@@ -55,10 +55,13 @@ beside the die's edge (`runs/2026-12-24-scan-stages-and-release.rst`). In
 it the bank and the rename partition read SIGNOFF PASS (28 checks each) and
 the ECO bank SIGNOFF PASS (29 checks, 99.7% unmoved), and all three pass
 `signoff run --release`. The top is routed and streamed (setup +11.4 ps,
-hold +0.3 ps in its final stage). Its sign-off run reads hold -0.66 ps at
-FF on one endpoint (input port `rr2_ready` to `u_return2.bank_ready`),
-which stands in `signoff/pending`; its other checks, the project's checks
-and flat timing of the release run were still running at this landing. The
+hold +0.3 ps in its final stage). Its sign-off run misses three items, which
+stand in `signoff/pending`: hold -0.66 ps at FF on one endpoint (input port
+`rr2_ready` to `u_return2.bank_ready`), port register skew 74.9 ps at SS
+against 62.5 (the gated branches of `u_response`), and clock slew 63.5 ps
+at TT against 60 on 5 clock pins. Its DRC and level checks, the project's
+checks and flat timing of the release run were still running at this
+landing. The
 present commit is therefore not signed off.
 
 Closed since `11c273f`:
@@ -82,8 +85,9 @@ Closed since `11c273f`:
 
 Open:
 
-- The top's hold miss of -0.66 ps at FF (`signoff/pending`), to be
-  repaired by a hold ECO on the routed top.
+- The top's three sign-off misses (`signoff/pending`): a hold ECO on the
+  routed top, and the late gated clock branches and the clock slew at TT,
+  which need the tree stage or an ECO on the clock leaves.
 - The release run: the top's sign-off, `make checks`, `make flat`,
   `make flat-eco`, `signoff run --release` on the top, `make handoff` and
   `make handoff-check`, and the partition budget table in the integration
@@ -137,9 +141,8 @@ It runs the lock, design, bench, mutant and coverage checks of every level,
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
 (`scripts/check_floorplan.py`) with its failure demonstration. From a
-fresh clone of commit `5587032`, with an empty HOME, it passed in 25 minutes
-and 55 seconds while the release run used most of the machine; the aim is
-20 minutes.
+fresh clone of commit `40015ca`, with an empty HOME, it passed in 20 minutes
+and 36 seconds beside the top's sign-off run; the aim is 20 minutes.
 
 `make signoff` rebuilds every level to GDS from a clean checkout, runs the
 `signoff` command at every level, builds and signs off the scrub-on-read ECO,
