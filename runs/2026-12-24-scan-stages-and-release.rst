@@ -208,3 +208,24 @@ build (``signoff run signoff/<level>.toml -j 1 --release --out
 build/signoff/release.<level>``): ``prf_bank`` SIGNOFF PASS (28 passed),
 ``prf_rename`` SIGNOFF PASS (28 passed), ``prf_bank_eco`` SIGNOFF PASS (29
 passed), nothing open.
+
+The top's sign-off run inside ``make signoff`` (``signoff run
+signoff/prf_top.toml -j 4``) found three misses:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000657 ns (at least 0), rr2_ready to
+        u_return2.bank_ready$_SDFF_PN0_/D; 1 of 22579 endpoints miss
+   fail port_skew/func/SS/clk: 0.074858 ns (at most 0.0625),
+        u_response.head[13]$_DFFE_PP_/CLK at 0.6508, mean 0.5759;
+        34 of 3331 port registers over
+   fail slew/func/TT: 63.462 ps (at most 60),
+        u_return0.skid_data[490]$_DFF_P_/CLK; 5 of 10030 pins over
+
+The hold path had been listed by the final stage's patch at +4.6 ps and
+repaired with 15 ps of extra margin on the incremental route's estimate;
+why the margin did not survive the reroute was not established. The late
+port registers are on ``u_response``'s gated branches, the late ones on
+``11c273f`` as well, and the flow judges clock slew at SS and FF only, so
+the TT miss was not seen before sign-off. All three stand in
+``signoff/pending`` and are the next work.
