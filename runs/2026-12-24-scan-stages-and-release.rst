@@ -229,3 +229,15 @@ port registers are on ``u_response``'s gated branches, the late ones on
 ``11c273f`` as well, and the flow judges clock slew at SS and FF only, so
 the TT miss was not seen before sign-off. All three stand in
 ``signoff/pending`` and are the next work.
+
+The top's verdict was SIGNOFF FAIL with 27 checks passed (failed: slack,
+clocks; DRC passed after 91 min). The rest of ``make signoff`` ran on the
+scripts of ``5a37c73``, whose changes since ``e682fe2`` touch no build
+input: ``make checks`` passed (scan flush, reset, physical, clock trees);
+``make flat`` failed on one miss, setup -5.9 ps at SS from ``wb1_valid`` to
+the clock-gating check of ``u_writeback.gen_port[1].u_port_gate`` (hold
++0.2 ps at FF), and reported 40 partition budgets broken, most of them hold
+at FF on bank inputs and the banks' ``req_ready`` outputs (-120 to -248 ps
+against the 515 ps delivery); ``make flat-eco`` failed with setup -8.0 ps at
+SS and hold -1.7 ps at FF. These stand in ``signoff/pending``. The release
+run ended at about 10:25, 7 h 8 min after its first start.

@@ -37,7 +37,7 @@ views, so they are estimates.
 | setup at SS, ECO bank | 1.25 ns | +49.1 ps | `signoff run signoff/prf_bank_eco.toml`, release run |
 | hold at SS and FF | no violation | bank +10.9 ps, rename +11.6 ps, ECO +9.2 ps at FF (sign-off); top +0.3 ps at FF (final stage) | release run |
 | clock skew, top registers | measured | 109.6 ps at SS, 69.1 ps at FF (final stage) | release run |
-| flat timing | every target under the budgets | not yet run on this commit; PASS on `11c273f` with the signed-off bank, FAIL by 19.0 ps with the ECO bank | `make flat`, `make flat-eco` |
+| flat timing | every target under the budgets | FAIL: setup -5.9 ps at SS, hold +0.2 ps at FF; with the ECO bank setup -8.0 ps, hold -1.7 ps; 40 partition budgets broken (release run) | `make flat`, `make flat-eco` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49%, rename 0.60%, ECO 0.48% (release run); top 1.35% on `11c273f`, fed at the bumps | sign-off runs |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis (sign-off count), 24,969 placed with hold buffers | release run |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,670 placed | release run |
@@ -59,9 +59,12 @@ hold +0.3 ps in its final stage). Its sign-off run misses three items, which
 stand in `signoff/pending`: hold -0.66 ps at FF on one endpoint (input port
 `rr2_ready` to `u_return2.bank_ready`), port register skew 74.9 ps at SS
 against 62.5 (the gated branches of `u_response`), and clock slew 63.5 ps
-at TT against 60 on 5 clock pins. Its DRC and level checks, the project's
-checks and flat timing of the release run were still running at this
-landing. The
+at TT against 60 on 5 clock pins. The top's verdict is SIGNOFF FAIL with 27
+checks passed (DRC, LVS, drop and levels pass). `make checks` passes (scan
+flush of every chain, reset, physical, clock trees). `make flat` misses
+setup by 5.9 ps at SS on the clock-gating check behind `wb1_valid` (hold
++0.2 ps) and reports 40 partition budgets broken; `make flat-eco` misses
+setup by 8.0 ps and hold by 1.7 ps at FF. All stand in `signoff/pending`. The
 present commit is therefore not signed off.
 
 Closed since `11c273f`:
