@@ -16,6 +16,8 @@ source $::env(FLOW_LEVEL_DIR)/strap_blockages.tcl
 source $::env(FLOW_COMMON)/eco_nets.tcl
 source $::env(FLOW_COMMON)/slew_nets.tcl
 source $::env(FLOW_COMMON)/vt_swap.tcl
+source $::env(FLOW_LEVEL_DIR)/groups.tcl
+source $::env(FLOW_LEVEL_DIR)/patch_margins.tcl
 set reports $out/reports
 file mkdir $reports
 
@@ -99,6 +101,21 @@ foreach name [dict keys $registers] {
 puts "patch: $hold_uncertainty ps of hold uncertainty on $partitions partitions' clock pins and\
   [dict size $registers] registers' clock pins"
 
+# Margins that sign-off and flat timing need (patch_margins.tcl), found on
+# the extracted parasitics: the late gated branches of port registers go
+# to SLVT here, ahead of the record of the nets' pins, since a flavor swap
+# changes no wire; the clock leaves and hold buffers are added after it.
+# Port register skew: 50 ps at SS against sign-off's 62.5 ps. Clock slew:
+# 60 ps at SS (TT reads 0.92 to 0.93 of it) against sign-off's 60 ps at
+# TT, sinks grouped within 30 um, groups over 20 um from their driver.
+# Input hold: 12 ps at FF, one BUFx2 (about 8 ps at FF) a step. Output
+# hold: 30 ps at FF, for flat timing's later reference (about 21 ps).
+# Only where setup has 100 ps to give.
+speed_late_gated_branches 50
+set wide_clock_plan [find_wide_clock_leaves 60 30 20]
+set input_hold_plan [find_input_hold_endpoints 12 8 100]
+set output_hold_plan [find_output_hold_ports 30 8 100]
+
 # Repair
 # The incremental global route starts ahead of any change, so that it sees
 # every net that the repair touches.
@@ -115,6 +132,8 @@ foreach net [$block getNets] {
 }
 set masters [cell_masters]
 remove_fillers
+split_wide_clock_leaves $wide_clock_plan
+add_hold_buffers $input_hold_plan $output_hold_plan BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/swap_input.spef

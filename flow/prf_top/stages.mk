@@ -126,7 +126,8 @@ STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/prf_top/eco_route
   flow/common/eco_nets.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/eco.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
   flow/prf_top/repair.tcl flow/prf_top/swap.tcl flow/common/vt_swap.tcl flow/common/slew_nets.tcl \
-  flow/prf_top/patch.tcl flow/prf_top/patch_route.tcl flow/prf_top/extracted.tcl flow/common/eco_nets.tcl flow/common/place_setup.tcl \
+  flow/prf_top/patch.tcl flow/prf_top/patch_margins.tcl flow/prf_top/groups.tcl \
+  flow/prf_top/patch_route.tcl flow/prf_top/extracted.tcl flow/common/eco_nets.tcl flow/common/place_setup.tcl \
   flow/prf_top/move_out.tcl flow/prf_top/strap_blockages.tcl \
   $(SDC_FILE) $(VIEW_INPUTS)
 STAGE_INPUTS_gds := $(OUT)/final.odb $(TOP_PARTITION_GDS) $(ADDITIONAL_LEFS)

@@ -27,6 +27,51 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$spef_name
 read_extracted $out/$spef_name
+# Units
+# The session's times are in ps, the SDC's units, and get_property gives
+# slacks in them. vt_swap.tcl's floors and target are written in seconds
+# (10e-12 and so on), so at the top they were all but zero: a setup swap
+# could take a path's hold down to 0 ps where 10 ps was meant, as on the
+# path from rr2_ready in the release run (hold -0.66 ps at sign-off). The
+# top passes the floors in ps: hold 10, setup 30, target 2. The partitions
+# keep the file's defaults until their next rebuild (listed as open).
+
+# Flat timing's margin on clock-gate enables from input ports
+# Flat timing (make flat) counts the port budgets from the mean clock
+# arrival of every register, the partitions' included, and reads input
+# paths about 16 ps worse at SS than the top does (release run: the
+# enable of u_writeback.gen_port[1]'s clock gate from wb1_valid, +10.6 ps
+# at sign-off, -5.9 ps flat). The swaps see those paths against 25 ps of
+# extra setup uncertainty at the gates that they end on.
+set flat_input_margin 25
+set sdc_text [exec cat $::env(SDC_FILE)]
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+) \[get_clocks clk\]} $sdc_text -> sdc_setup]} {
+  error "swap: no setup uncertainty of clk in $::env(SDC_FILE)"
+}
+set_case_analysis 0 [get_ports scan_en]
+set gate_clock_pins [dict create]
+foreach path [find_timing_paths -path_delay max -from [all_inputs] -slack_max $flat_input_margin \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set cell [get_cells -quiet -of_objects $endpoint]
+  if {$cell eq "" || ![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+    dict set gate_clock_pins [get_full_name $pin] $pin
+    puts [format "swap: gate enable %s from %s at %.1f ps, %s ps more setup uncertainty" [get_full_name $endpoint] \
+      [get_full_name [get_property $path startpoint]] [get_property $path slack] $flat_input_margin]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+if {[dict size $gate_clock_pins]} {
+  set_clock_uncertainty -setup [expr {$sdc_setup + $flat_input_margin}] [dict values $gate_clock_pins]
+}
+
 # Setup is judged with scan_en held low, hold with it free
+rename vt_timing_swaps vt_timing_swaps_seconds
+proc vt_timing_swaps {swaps setup_case {rounds 3} {hold_floor 10.0} {setup_floor 30.0} {max_steps 4} {target 2.0}} {
+  return [vt_timing_swaps_seconds $swaps $setup_case $rounds $hold_floor $setup_floor $max_steps $target]
+}
 find_vt_swaps $reports/$report_prefix $out/$table_name \
-  {{set_case_analysis 0 [get_ports scan_en]} {unset_case_analysis [get_ports scan_en]}}
+  {{set_case_analysis 0 [get_ports scan_en]} {unset_case_analysis [get_ports scan_en]}} 2 10.0
