@@ -80,6 +80,9 @@ proc margin_port_register_pins {} {
 # one corner: {mean worst_pin worst_deviation late_pins}, late_pins being
 # those over limit (ps) late
 proc port_register_skew {port_pins corner limit} {
+  # The arrivals are read from the search, which a swap leaves stale until
+  # timing is updated.
+  sta::worst_slack_cmd max
   set arrivals [dict create]
   set sum 0.0
   foreach pin [margin_register_pins] {
@@ -267,16 +270,20 @@ proc split_wide_clock_leaves {plan} {
 # shortfall, at most three, so that no later swap or repair of the port's
 # shared net takes the hold margin away. Returns {iterm-name count ...}.
 proc find_input_hold_endpoints {margin step setup_floor} {
-  set plan {}
+  # Path ends do not outlive another search, so the hold paths are read
+  # out before any setup slack is asked for.
+  set holds {}
   foreach path [find_timing_paths -path_delay min -from [all_inputs] -slack_max $margin \
       -group_path_count 100000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    set name [get_full_name $endpoint]
+    set name [get_full_name [get_property $path endpoint]]
+    lappend holds $name [get_property $path slack]
+  }
+  set plan {}
+  foreach {name hold} $holds {
     if {[llength [get_ports -quiet $name]]} {
       continue
     }
-    set hold [get_property $path slack]
-    set setup [get_property $endpoint slack_max]
+    set setup [get_property [sta::find_pin $name] slack_max]
     if {![string is double -strict $setup]} {
       set setup 1e9
     }
