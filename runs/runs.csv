@@ -83,3 +83,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-24 release run ECO on the release bank,e682fe2,prf_bank_eco,gds,49.1,0,9.2,0,0,,25568,route stage 50 min at 4 threads beside the top; repair stage found timing met as routed; signoff run -j 4 inside make signoff: SIGNOFF PASS 29 passed; 675 cells added 76 removed 9 resized 2 moved; 99.7% unmoved; port skew 46.1 ps
 2026-12-24 release run top to global route,e682fe2,prf_top,groute,-10.8,-38,8.6,0,,,,12 threads; scan_en low at SS after repair (318 hold buffers); detailed route started 05:55
 2026-12-24 release run top to GDS,e682fe2,prf_top,gds,11.4,0,0.3,0,0,8771,52065,12 threads; route 47 min (10 markers left for the ECO stage); ECO stage 730 slew pins 58 resized then routed to 0 markers (43 min); 78 Vt swaps; patch 4 partition inputs repeated and 327 hold buffers then routed (23 min; markers 729 108 107 5 2 2 0); 16 more swaps; skew 109.6 ps SS; flow figures; sign-off running
+2026-12-24 top final stage with the sign-off margins,ae69c20,prf_top,gds,19.2,0,3.7,0,0,8777,52129,12 threads on the release build area from the ECO stage's database; 24 clock cells of u_response's late gated branches to SLVT; 4 far clock leaves copied; 204 hold buffers at 141 input endpoints and 49 output ports; 785 nets rerouted (27.6 min) to 0 markers; 95 swaps with floors in ps; skew 79.9 ps SS 69.2 ps FF; flow figures
+2026-12-24 flat timing of the mended top,ae69c20,prf_top,flat,8.4,0,3.7,,,,,make flat with the release partitions: FLAT TIMING PASS in func and shift at SS and FF; 38 partition budgets reported broken
+2026-12-24 flat timing of the mended top with the ECO bank,ae69c20,prf_top,flat-eco,6.6,0,0.6,,,,,make flat-eco with the release ECO bank: FLAT TIMING PASS; 40 partition budgets reported broken
