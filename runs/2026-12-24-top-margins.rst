@@ -134,3 +134,15 @@ Open
   partitions, whose swaps therefore also ran with floors of about zero.
   Both partitions pass sign-off as built; the file is to be corrected with
   the partitions' next rebuild, which reruns their sign-off.
+
+Project checks and hand-off on the same build area
+--------------------------------------------------
+
+- ``make checks`` passed on the top of ``ae69c20`` (scan flush of every
+  chain, reset, physical and clock-tree checks; ``CLOCK TREE CHECK PASS``).
+- ``make handoff-collect`` collected every view of the four levels (rc 0),
+  the top's views written again from its new final database.
+- ``flow/handoff/compare.py`` (the per-level step of ``make handoff-check``)
+  passed on the ECO bank (largest difference from sign-off 0.21 ps), the
+  bank (0.14 ps) and the rename partition (0.49 ps), 12 figures each. The
+  top's comparison needs its sign-off report and follows it.
