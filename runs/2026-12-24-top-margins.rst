@@ -135,6 +135,35 @@ Open
   Both partitions pass sign-off as built; the file is to be corrected with
   the partitions' next rebuild, which reruns their sign-off.
 
+Sign-off of the top
+-------------------
+
+``signoff run signoff/prf_top.toml -j 8 --record`` on the release checkout
+at ``3284450`` (the top's final stage of ``ae69c20``; ``signoff/pending``
+without the top's rows) read **SIGNOFF PASS, 28 passed** (lock, frozen,
+antenna, rebuilt, faults and record not applicable) in 55 minutes, DRC 54
+of them (91 in the release run, at -j 4).
+
+===============================  ================================  ================================
+item                             ``e682fe2`` (release run)         ``ae69c20``
+===============================  ================================  ================================
+setup, func, SS                  +10.6 ps                          +19.2 ps
+hold, func and shift, FF         -0.66 ps (FAIL)                   +3.7 ps
+output hold, FF                  +19.2 ps                          +30.1 ps
+port register skew, SS           74.9 ps, 34 over (FAIL)           45.5 ps, 0 over
+port register skew, TT and FF    53.1 ps, 42.7 ps                  43.1 ps, 42.8 ps
+clock slew, TT                   63.5 ps, 5 pins over (FAIL)       51.0 ps, 0 over
+static drop, VDD and VSS         1.35%, 1.12%                      1.35%, 1.12%
+mutants                          30 of 30, 19 of 20                30 of 30, 19 of 20
+power at TT (workload)           282.7 mW                          283.2 mW
+===============================  ================================  ================================
+
+The worst setup path is now a register-to-gate-enable path inside
+``u_writeback`` (``gen_port[1].preg[8]`` to a clone of
+``gen_bank[0]``'s write gate), and the worst hold path is
+``gen_port[1].data[128]`` to ``gen_bank[2].data[128]``. The figures went
+to ``runs/signoff.csv`` (``--record``).
+
 Project checks and hand-off on the same build area
 --------------------------------------------------
 

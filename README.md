@@ -11,19 +11,22 @@ as an ECO on the bank's signed-off database (`doc/eco.rst`).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The final top of the release run (commit `e682fe2`), power grid left out
-(`make top-image TOP_PARTITION_VIEWS=1`): the four banks in a row, the
-rename partition below them, the top's logic in the north strip and round
-the rename partition.
+The final top of commit `ae69c20` on the release run's build area, power
+grid left out (`make top-image TOP_PARTITION_VIEWS=1`): the four banks in a
+row, the rename partition below them, the top's logic in the north strip and
+round the rename partition.
 
 ## Targets and results
 
-The figures come from the release run (below): the partitions were built
-from an empty build area at commit `9085359` and signed off at `e682fe2`,
-whose changes leave their inputs as they were, and the top and the ECO were
-built at `e682fe2`. The top's figures are its flow's own until its sign-off
-run ends; the last signed-off top is that of `11c273f`, before the scan
-stages. Every timing and power figure rests on the SRAMs' typical-only
+The figures come from the release run's build area
+(`runs/2026-12-24-scan-stages-and-release.rst`,
+`runs/2026-12-24-top-margins.rst`): the partitions were built from an empty
+build area at commit `9085359` and signed off at `e682fe2`; the ECO bank was
+built and signed off at `e682fe2`; the top's final stage was built again at
+`ae69c20` from the routed top of `e682fe2` and signed off at `3284450`. No
+stage's inputs changed between those commits and `3284450` other than the
+top's final stage (the flow reruns a stage only when its inputs' content
+changes). Every timing and power figure rests on the SRAMs' typical-only
 views, so they are estimates.
 
 | target | specification | measured | run |
@@ -33,81 +36,62 @@ views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
 | setup at SS, bank partition | 1.25 ns | +66.6 ps | `signoff run signoff/prf_bank.toml`, release run |
 | setup at SS, rename partition | 1.25 ns | +19.2 ps | `signoff run signoff/prf_rename.toml`, release run |
-| setup at SS, top | 1.25 ns | +11.4 ps in the final stage (release run); sign-off running | `flow/prf_top/final.tcl`, `signoff run signoff/prf_top.toml` |
+| setup at SS, top | 1.25 ns | +19.2 ps (SIGNOFF PASS) | `signoff run signoff/prf_top.toml`, top of `ae69c20` |
 | setup at SS, ECO bank | 1.25 ns | +49.1 ps | `signoff run signoff/prf_bank_eco.toml`, release run |
-| hold at SS and FF | no violation | bank +10.9 ps, rename +11.6 ps, ECO +9.2 ps at FF (sign-off); top +0.3 ps at FF (final stage) | release run |
-| clock skew, top registers | measured | 109.6 ps at SS, 69.1 ps at FF (final stage) | release run |
-| flat timing | every target under the budgets | FAIL: setup -5.9 ps at SS, hold +0.2 ps at FF; with the ECO bank setup -8.0 ps, hold -1.7 ps; 40 partition budgets broken (release run) | `make flat`, `make flat-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49%, rename 0.60%, ECO 0.48% (release run); top 1.35% on `11c273f`, fed at the bumps | sign-off runs |
+| hold at SS and FF | no violation | bank +10.9 ps, rename +11.6 ps, ECO +9.2 ps at FF; top +3.7 ps at FF (sign-off) | sign-off runs |
+| clock skew, top registers | measured | 79.9 ps at SS, 69.2 ps at FF (final stage); port register skew 45.5 ps at SS against 62.5 (sign-off), clock slew 51.0 ps at TT against 60 | final stage, sign-off |
+| flat timing | every target under the budgets | PASS: setup +8.4 ps at SS, hold +3.7 ps at FF; with the ECO bank +6.6 ps and +0.6 ps; 38 and 40 partition budgets reported broken beside the verdict | `make flat`, `make flat-eco` on the top of `ae69c20` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49%, rename 0.60%, ECO 0.48%; top 1.35% on VDD, 1.12% on VSS, fed at the bumps | sign-off runs |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis (sign-off count), 24,969 placed with hold buffers | release run |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,670 placed | release run |
-| cells, top (planned 30,000) | limit 60,000 | 29,941 at synthesis with the scan stages (29,753 before); 52,065 in the final top (taps and fill not counted) | release run |
+| cells, top (planned 30,000) | limit 60,000 | 29,941 at synthesis with the scan stages; 52,129 in the final top (taps and fill not counted) | release run, final stage of `ae69c20` |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
-| mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20, rename 30 of 30 and 20 of 20 (release run); top 30 of 30 and 19 of 20, ECO bank 30 of 30 and 20 of 20 | `signoff --only mutants` |
-| SLVT share, utilization, channels, skew, scan flush | see the plan | last measured on `11c273f` (`runs/history-11c273f.md`) | `make checks` |
+| mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20, rename 30 of 30 and 20 of 20, ECO bank 30 of 30 and 20 of 20 (release run); top 30 of 30 and 19 of 20 (one proved equivalent) | `signoff`, mutants check |
+| SLVT share, utilization, channels, skew, scan flush | see the plan | `make checks` passes on the top of `ae69c20`; figures last listed for `11c273f` (`runs/history-11c273f.md`) | `make checks` |
 
 ## State
 
-Release 1.0 is under way and not signed off. Its run of `make signoff` began
-from an empty build area at commit `9085359` and was restarted at `e682fe2`
-after the top's placement stopped on a repeater that it could not legalize
-beside the die's edge (`runs/2026-12-24-scan-stages-and-release.rst`). In
-it the bank and the rename partition read SIGNOFF PASS (28 checks each) and
-the ECO bank SIGNOFF PASS (29 checks, 99.7% unmoved), and all three pass
-`signoff run --release`. The top is routed and streamed (setup +11.4 ps,
-hold +0.3 ps in its final stage). Its sign-off run misses three items, which
-stand in `signoff/pending`: hold -0.66 ps at FF on one endpoint (input port
-`rr2_ready` to `u_return2.bank_ready`), port register skew 74.9 ps at SS
-against 62.5 (the gated branches of `u_response`), and clock slew 63.5 ps
-at TT against 60 on 5 clock pins. The top's verdict is SIGNOFF FAIL with 27
-checks passed (DRC, LVS, drop and levels pass). `make checks` passes (scan
-flush of every chain, reset, physical, clock trees). `make flat` misses
-setup by 5.9 ps at SS on the clock-gating check behind `wb1_valid` (hold
-+0.2 ps) and reports 40 partition budgets broken; `make flat-eco` misses
-setup by 8.0 ps and hold by 1.7 ps at FF. All stand in `signoff/pending`. The
-present commit is therefore not signed off.
+Every level and the ECO bank read SIGNOFF PASS on the release run's build
+area: the bank and the rename partition (28 checks each) and the ECO bank
+(29 checks, 99.7% of its instances unmoved) in the release run, each also
+passing `signoff run --release`; the top (28 checks; DRC, LVS, drop, levels
+and goals included) at commit `3284450`, its final stage built at
+`ae69c20`. `make checks` passes, and `make flat` and `make flat-eco` read
+FLAT TIMING PASS in both modes at SS and FF. `signoff/pending` is empty.
+`make handoff-collect` collects every view of the four levels, and the
+hand-off timing of the bank, the rename partition and the ECO bank is
+within 0.5 ps of sign-off. Each level's own sign-off run passes; release
+1.0 is not declared, for the reasons under Open.
 
-Closed since `11c273f`:
-
-- The written budgets now add up on every path across a partition edge
-  from or to a top port. A plain register of the top stands at each end of
-  every partition scan chain (`scan_in_stage`, `scan_out_stage`), reviewed
-  as U1 to U6 in `doc/design_review.rst`. The flat report lists the top's
-  side of every partition interface against the partition's budgets.
-- The partitions' outlines are fixed numbers in their settings, held by the
-  floorplan check, and the limits equal those of RTL freeze.
-- Every surviving mutant has a killing test or a written reason
-  (`doc/checks.rst`), the corrector's check-bit, single and multi-bit errors
-  among them, seen at the read-return port.
-- The 21 ps by which a partition's view read better than the partition:
-  `write_timing_model` ignores the timing derates.
-- Hand-off of every level (`make handoff`), with plain SDC and a check of the
-  collected files against sign-off, and the pin order table.
-- Flat timing and the hand-off read the clock gates' Liberty without the
-  SE condition that left every gated register untimed in shift.
+Closed in the release work (run records in `runs/`): the written budgets
+add up on every path across a partition edge (scan stages, reviewed as U1
+to U6 in `doc/design_review.rst`); the outlines are fixed numbers and the
+limits equal those of RTL freeze; every surviving mutant has a killing test
+or a written reason; the 21 ps between a partition view and the partition
+(`write_timing_model` ignores the derates); the hand-off targets
+(`make handoff`, plain SDC, `make handoff-check`, pin order table); the
+partition budget tables in `doc/integration.rst`; and the top's three
+sign-off misses of the release run and the flat misses, mended in the final
+stage (`runs/2026-12-24-top-margins.rst`).
 
 Open:
 
-- The top's three sign-off misses (`signoff/pending`): a hold ECO on the
-  routed top, and the late gated clock branches and the clock slew at TT,
-  which need the tree stage or an ECO on the clock leaves.
-- The release run: the top's sign-off, `make checks`, `make flat`,
-  `make flat-eco`, `signoff run --release` on the top, `make handoff` and
-  `make handoff-check`, and the partition budget table in the integration
-  notes, which needs the release's flat run. The pending row `flat_timing_eco` stays until `make flat-eco`
-  passes on a top with the scan stages.
-- The partitions' views carry no OCV of the partition's internal paths, so
-  a top built on them reads paths into the partitions 5% of the internal
-  delay too well; flat timing judges them.
-- The 28 ps between the bank and the ECO bank on `11c273f` stay unexplained,
-  since those databases are gone. In the release build the two differ by
-  1.3 ps on that path.
-- The review's U3: the release reports between a bank and the rename
-  partition have budgets that do not add up, and are timed flat.
-- From before: the top's clock skew cause, cells beside taps under straps,
-  duplicated session openings in the top's ECO scripts, no clock gates in
-  the rename partition, the latency bound T2, and unknown status flags after
-  reset (`runs/history-11c273f.md`).
+- A release run of `make signoff` from an empty build area at one commit:
+  the present figures come from one build area whose top final stage was
+  rebuilt at `ae69c20`. Release 1.0 is therefore not declared.
+- `make handoff-check` on the top (running when this was written) and
+  `signoff run --release` on the top.
+- `flow/common/vt_swap.tcl` writes its swap floors in seconds while the
+  sessions' times are in ps, so the partitions' swaps ran with floors of
+  about zero; the top passes them in ps. The file is to be corrected with
+  the partitions' next rebuild.
+- The partitions' views carry no OCV of their internal paths; flat timing
+  judges those paths. Hold with the ECO bank in flat timing is +0.6 ps.
+- 38 partition budgets (40 with the ECO bank) are broken by the top and
+  met in flat timing; the tables in `doc/integration.rst` list them.
+- The review's U3, the 28 ps between the bank and the ECO bank on
+  `11c273f` (databases gone), and the older items of
+  `runs/history-11c273f.md`.
 
 ## Repository
 
