@@ -173,5 +173,5 @@ Project checks and hand-off on the same build area
   the top's views written again from its new final database.
 - ``flow/handoff/compare.py`` (the per-level step of ``make handoff-check``)
   passed on the ECO bank (largest difference from sign-off 0.21 ps), the
-  bank (0.14 ps) and the rename partition (0.49 ps), 12 figures each. The
-  top's comparison needs its sign-off report and follows it.
+  bank (0.14 ps), the rename partition (0.49 ps) and, after its sign-off,
+  the top (0.75 ps, setup at TT in func), 12 figures each.

@@ -59,8 +59,8 @@ and goals included) at commit `3284450`, its final stage built at
 `ae69c20`. `make checks` passes, and `make flat` and `make flat-eco` read
 FLAT TIMING PASS in both modes at SS and FF. `signoff/pending` is empty.
 `make handoff-collect` collects every view of the four levels, and the
-hand-off timing of the bank, the rename partition and the ECO bank is
-within 0.5 ps of sign-off. Each level's own sign-off run passes; release
+hand-off timing of every level (`make handoff-check`'s comparison, run level
+by level) is within 0.75 ps of sign-off. Each level's own sign-off run passes; release
 1.0 is not declared, for the reasons under Open.
 
 Closed in the release work (run records in `runs/`): the written budgets
@@ -79,8 +79,7 @@ Open:
 - A release run of `make signoff` from an empty build area at one commit:
   the present figures come from one build area whose top final stage was
   rebuilt at `ae69c20`. Release 1.0 is therefore not declared.
-- `make handoff-check` on the top (running when this was written) and
-  `signoff run --release` on the top.
+- `signoff run --release` on the top (running when this was written).
 - `flow/common/vt_swap.tcl` writes its swap floors in seconds while the
   sessions' times are in ps, so the partitions' swaps ran with floors of
   about zero; the top passes them in ps. The file is to be corrected with
