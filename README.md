@@ -79,7 +79,9 @@ Open:
 - A release run of `make signoff` from an empty build area at one commit:
   the present figures come from one build area whose top final stage was
   rebuilt at `ae69c20`. Release 1.0 is therefore not declared.
-- `signoff run --release` on the top (running when this was written).
+- `signoff run --release` on the top: started at the end of the session, it
+  had passed every check up to routing when the session ended, before DRC;
+  it is to be run again.
 - `flow/common/vt_swap.tcl` writes its swap floors in seconds while the
   sessions' times are in ps, so the partitions' swaps ran with floors of
   about zero; the top passes them in ps. The file is to be corrected with
