@@ -42,21 +42,27 @@ ci-floorplan:
 	$(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4 TOP_PLACEHOLDERS=1 \
 	  TOP_BANK_ODB=$(CI_BANK_ODB) TOP_RENAME_ODB=$(CI_RENAME_ODB) check check-failure
 
-# Sign-off from a clean checkout: every level to GDS with the partitions'
-# views, the command at every level (the top's after the partitions', whose
-# reports its levels check reads), the scrub-on-read ECO on the bank's
-# database and its own sign-off, then the own checks and flat timing. It
-# takes hours and runs outside CI. The partitions' sign-off and the ECO run
-# beside the top's build, which is the longest part. Every part runs even
-# when one fails.
+# Sign-off from a clean checkout, the release run: every level to GDS with
+# the partitions' views, the command at every level (the top's after the
+# partitions', whose reports its levels check reads), the scrub-on-read ECO
+# on the bank's database and its own sign-off, the own checks and flat
+# timing beside the top's sign-off (they read the flow's databases and
+# parasitics, not sign-off's), then the hand-off views and their timing
+# against sign-off's figures. Each sign-off run applies the release bars
+# (nothing may be open) and writes its figures to runs/signoff.csv; set
+# SIGNOFF_FLAGS= for plain runs. It takes hours and runs outside CI. Every
+# part runs even when one fails.
+SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_JOBS_prf_top := 8
 .PHONY: signoff signoff-partitions-build signoff-top-build signoff-partitions signoff-eco \
   signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
 signoff:
 	$(MAKE) signoff-partitions-build
 	status=0; \
 	$(MAKE) -j3 -k signoff-top-build signoff-partitions signoff-eco || status=1; \
-	$(MAKE) signoff-prf_top || status=1; \
-	$(MAKE) -k signoff-scripts || status=1; \
+	$(MAKE) -j2 -k signoff-prf_top signoff-scripts || status=1; \
+	$(MAKE) handoff-collect || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	exit $$status
 
 signoff-partitions-build:
@@ -75,7 +81,7 @@ signoff-eco:
 	$(MAKE) eco-signoff
 
 signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
-	signoff run signoff/$*.toml -j 4
+	signoff run signoff/$*.toml -j $(or $(SIGNOFF_JOBS_$*),4) $(SIGNOFF_FLAGS)
 
 signoff-scripts: checks flat flat-eco
 

@@ -42,4 +42,4 @@ eco-gds: eco-synth
 	$(MAKE) -f flow/eco/layout.mk NUM_CORES=4 gds
 
 eco-signoff:
-	signoff run signoff/prf_bank_eco.toml -j 4
+	signoff run signoff/prf_bank_eco.toml -j 4 $(SIGNOFF_FLAGS)

@@ -11,6 +11,11 @@
 # database in memory (see repair.tcl), so one session finds the swaps and
 # writes them to a table, and the final stage applies the table to the
 # routed database as read.
+#
+# Units: every slack, floor and target here is in ps, the unit of the
+# SDC that get_property and find_timing_paths report and read in. The
+# floors were once written in seconds (10e-12), which made them all but
+# zero: a swap could take a path's hold down to 0 ps where 10 ps was meant.
 
 # The next faster flavor of a kit cell, or "" for an SLVT cell or a cell
 # that is not the kit's
@@ -50,7 +55,8 @@ proc vt_pin_driver {pin} {
   return ""
 }
 
-# Hold slack through a pin, in seconds, over all corners
+# Hold slack through a pin, in ps (the SDC's unit, which get_property
+# reports in), over all corners
 proc vt_pin_hold {inst mterm} {
   set pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
   return [get_property $pin slack_min]
@@ -61,8 +67,8 @@ proc vt_pin_hold {inst mterm} {
 # by swaps (vt_timing_swaps, with setup_case), and writes what it kept to
 # table: instance, old master, new master. A slew swap is taken back if the
 # hold slack through the driver's output falls below both its value before
-# and hold_floor (seconds). Reports go to prefix_*.rpt.
-proc find_vt_swaps {prefix table {setup_case {{} {}}} {rounds 2} {hold_floor 10e-12}} {
+# and hold_floor (ps). Reports go to prefix_*.rpt.
+proc find_vt_swaps {prefix table {setup_case {{} {}}} {rounds 2} {hold_floor 10.0}} {
   set db [ord::get_db]
   set swaps [dict create]
   set reverted 0
@@ -95,7 +101,7 @@ proc find_vt_swaps {prefix table {setup_case {{} {}}} {rounds 2} {hold_floor 10e
       if {$hold_after < min($hold_before, $hold_floor)} {
         $inst swapMaster [$db findMaster $old]
         incr reverted
-        puts [format "vt_swap: %s stays %s (hold %.1f ps as %s)" $name $old [expr {$hold_after * 1e12}] $new]
+        puts [format "vt_swap: %s stays %s (hold %.1f ps as %s)" $name $old $hold_after $new]
         continue
       }
       if {[dict exists $swaps $name]} {
@@ -185,7 +191,7 @@ proc vt_path_cells {path_end} {
   return $cells
 }
 
-# Slack through a pin, in seconds: setup with the functional case analysis
+# Slack through a pin, in ps: setup with the functional case analysis
 # that setup_case applies, hold as the session stands
 proc vt_setup_slack {inst mterm setup_case} {
   eval [lindex $setup_case 0]
@@ -203,10 +209,10 @@ proc vt_setup_slack {inst mterm setup_case} {
 # target at the fast corner, the cell of its worst path with the most
 # setup slack goes one flavor slower, if its setup slack stays at least
 # setup_floor and the endpoint gains; at most max_steps swaps an endpoint.
-# Both aim at a slack of target (seconds), a margin for sign-off's reading.
+# Both aim at a slack of target (ps), a margin for sign-off's reading.
 # Returns the swaps as a dict of instance -> {old new}.
-proc vt_timing_swaps {swaps setup_case {rounds 3} {hold_floor 10e-12} {setup_floor 30e-12} {max_steps 4}
-    {target 2e-12}} {
+proc vt_timing_swaps {swaps setup_case {rounds 3} {hold_floor 10.0} {setup_floor 30.0} {max_steps 4}
+    {target 2.0}} {
   set db [ord::get_db]
   set taken 0
   for {set round 1} {$round <= $rounds} {incr round} {

@@ -27,15 +27,6 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$spef_name
 read_extracted $out/$spef_name
-# Units
-# The session's times are in ps, the SDC's units, and get_property gives
-# slacks in them. vt_swap.tcl's floors and target are written in seconds
-# (10e-12 and so on), so at the top they were all but zero: a setup swap
-# could take a path's hold down to 0 ps where 10 ps was meant, as on the
-# path from rr2_ready in the release run (hold -0.66 ps at sign-off). The
-# top passes the floors in ps: hold 10, setup 30, target 2. The partitions
-# keep the file's defaults until their next rebuild (listed as open).
-
 # Flat timing's margin on clock-gate enables from input ports
 # Flat timing (make flat) counts the port budgets from the mean clock
 # arrival of every register, the partitions' included, and reads input
@@ -69,9 +60,5 @@ if {[dict size $gate_clock_pins]} {
 }
 
 # Setup is judged with scan_en held low, hold with it free
-rename vt_timing_swaps vt_timing_swaps_seconds
-proc vt_timing_swaps {swaps setup_case {rounds 3} {hold_floor 10.0} {setup_floor 30.0} {max_steps 4} {target 2.0}} {
-  return [vt_timing_swaps_seconds $swaps $setup_case $rounds $hold_floor $setup_floor $max_steps $target]
-}
 find_vt_swaps $reports/$report_prefix $out/$table_name \
   {{set_case_analysis 0 [get_ports scan_en]} {unset_case_analysis [get_ports scan_en]}} 2 10.0

@@ -82,10 +82,11 @@ Open:
 - `signoff run --release` on the top: started at the end of the session, it
   had passed every check up to routing when the session ended, before DRC;
   it is to be run again.
-- `flow/common/vt_swap.tcl` writes its swap floors in seconds while the
-  sessions' times are in ps, so the partitions' swaps ran with floors of
-  about zero; the top passes them in ps. The file is to be corrected with
-  the partitions' next rebuild.
+- `flow/common/vt_swap.tcl` wrote its swap floors in seconds while the
+  sessions' times are in ps, so the partitions' swaps of the figures above
+  ran with floors of about zero (the top passed them in ps). The file now
+  takes them in ps; the release run from an empty build area is the first
+  build of the partitions with it.
 - The partitions' views carry no OCV of their internal paths; flat timing
   judges those paths. Hold with the ECO bank in flat timing is +0.6 ps.
 - 38 partition budgets (40 with the ECO bank) are broken by the top and
@@ -132,13 +133,17 @@ checks, the early sign-off of every level, and the floorplan check
 fresh clone of commit `40015ca`, with an empty HOME, it passed in 20 minutes
 and 36 seconds beside the top's sign-off run; the aim is 20 minutes.
 
-`make signoff` rebuilds every level to GDS from a clean checkout, runs the
-`signoff` command at every level, builds and signs off the scrub-on-read ECO,
-and then runs the project's own checks (`make checks`) and flat timing
-(`make flat`, `make flat-eco`). The partitions' sign-off and the ECO run
-beside the top's build. It takes hours and runs outside CI. `make handoff`
-builds and collects the views of every level into `build/handoff/`, and
-`make handoff-check` compares the collected files with sign-off's figures.
+`make signoff` is the release run. From a clean checkout it rebuilds every
+level to GDS, runs the `signoff` command at every level with the release
+bars (`--release`: nothing may be open) and writes each run's figures to
+`runs/signoff.csv` (`--record`; `SIGNOFF_FLAGS=` gives plain runs), builds
+and signs off the scrub-on-read ECO, runs the project's own checks
+(`make checks`) and flat timing (`make flat`, `make flat-eco`) beside the
+top's sign-off, and then collects the hand-off views (`make handoff-collect`)
+and compares their timing with sign-off's figures (`make handoff-check`).
+The partitions' sign-off and the ECO run beside the top's build. It takes
+hours and runs outside CI. `make handoff` builds and collects the views of
+every level into `build/handoff/`.
 Other targets: `make partitions-gds`, `make partition-views`,
 `make top-partition-views`, `make top-groute TOP_PARTITION_VIEWS=1`,
 `make checks-failure`, `make flat-failure`, `make handoff-failure`,
