@@ -49,10 +49,11 @@ ci-floorplan:
 # timing beside the top's sign-off (they read the flow's databases and
 # parasitics, not sign-off's), then the hand-off views and their timing
 # against sign-off's figures. Each sign-off run applies the release bars
-# (nothing may be open) and writes its figures to runs/signoff.csv; set
-# SIGNOFF_FLAGS= for plain runs. It takes hours and runs outside CI. Every
-# part runs even when one fails.
-SIGNOFF_FLAGS ?= --release --record
+# (nothing may be open, and the main figures must lie within 2% of
+# runs/signoff.csv); set SIGNOFF_FLAGS=--record for plain runs that renew
+# the record, which a release run cannot write. It takes hours and runs
+# outside CI. Every part runs even when one fails.
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS_prf_top := 8
 .PHONY: signoff signoff-partitions-build signoff-top-build signoff-partitions signoff-eco \
   signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts

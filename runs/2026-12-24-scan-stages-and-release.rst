@@ -33,8 +33,11 @@ would only have hidden the inconsistency, so neither was used.
 
 Flat timing now also reports the top's side of every partition interface
 against the partition's budgets (``flow/flat/flat.tcl``,
-``flow/flat/report.py``). A broken budget fails ``make flat`` even where the
-path itself still meets timing.
+``flow/flat/report.py``). At ``e682fe2`` a broken budget failed ``make flat``
+even where the path itself met timing; from ``94dee6b`` on, broken budgets
+are listed as ``BROKEN`` lines and counted in a line of their own beside
+the timing verdict (``PARTITION BUDGETS``), and they stand as an open item
+of the release (README).
 
 Clock gates in shift mode
 -------------------------

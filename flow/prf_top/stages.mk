@@ -92,7 +92,9 @@ $(OUT)/synth.hash: FORCE
 
 $(OUT)/synth.v: $(OUT)/synth.hash
 	rm -rf $(ORFS_RESULTS) $(ORFS_REPORTS)
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PRF_ROOT)/flow/prf_top/config.mk \
+	@# -j1: under a parallel make the jobserver reaches ORFS, which runs
+	@# do-yosys before do-yosys-canonicalize has written its RTLIL.
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(PRF_ROOT)/flow/prf_top/config.mk \
 	  WORK_HOME=$(abspath $(OUT))/orfs NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
 	@# The partitions' parameters stay on their black-box instances, which

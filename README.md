@@ -135,8 +135,9 @@ and 36 seconds beside the top's sign-off run; the aim is 20 minutes.
 
 `make signoff` is the release run. From a clean checkout it rebuilds every
 level to GDS, runs the `signoff` command at every level with the release
-bars (`--release`: nothing may be open) and writes each run's figures to
-`runs/signoff.csv` (`--record`; `SIGNOFF_FLAGS=` gives plain runs), builds
+bars (`--release`: nothing may be open, and the main figures must lie
+within 2% of `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` gives plain runs
+that renew the record), builds
 and signs off the scrub-on-read ECO, runs the project's own checks
 (`make checks`) and flat timing (`make flat`, `make flat-eco`) beside the
 top's sign-off, and then collects the hand-off views (`make handoff-collect`)
