@@ -3,18 +3,18 @@ prf_bank,bench_bank_accesses_per_cycle,4
 prf_bank,bench_cycles,4729
 prf_bank,bench_operand_latency_max,10
 prf_bank,bench_renames_per_cycle,1
-prf_bank,cell_area_um2,3359
+prf_bank,cell_area_um2,3345.37
 prf_bank,core_area_um2,17662
 prf_bank,die_area_um2,18859.2
 prf_bank,excepted_endpoints,0
 prf_bank,exceptions,2
-prf_bank,hold_slack_ns,0.011181
+prf_bank,hold_slack_ns,0.010094
 prf_bank,period_ns,1.25
-prf_bank,power_mw,39.1124
-prf_bank,setup_slack_ns,0.062999
+prf_bank,power_mw,39.0827
+prf_bank,setup_slack_ns,0.0962
 prf_bank,synth_cells,14338
 prf_bank,timed_endpoints,17262
-prf_bank,wire_length_um,237292
+prf_bank,wire_length_um,237211
 prf_bank_eco,bench_bank_accesses_per_cycle,4
 prf_bank_eco,bench_cycles,4729
 prf_bank_eco,bench_operand_latency_max,10
