@@ -467,17 +467,27 @@ The patch adds 620 cells (513 AO22) and removes 76.
 Status
 ~~~~~~
 
-In the release run the ECO was applied to the bank built from an empty
-build area at commit ``9085359`` and signed off at ``e682fe2`` (``signoff
-run signoff/prf_bank_eco.toml -j 4`` inside ``make signoff``): ``SIGNOFF
-PASS`` with 29 checks passed, setup +49.1 ps at SS, hold +9.2 ps at FF, port
-skew 46.1 ps, static drop 0.48%, and mutants 30 of 30 and 20 of 20 in
-control. The patch added 620 cells and removed 76. The route stage's repair
-and routing took 50 minutes at four threads beside the top's build, and the
-repair stage found timing and slew met as routed. Sign-off counts 675 cells added, 76 removed,
-9 resized and 2 moved, with 99.7% of the start's instances unmoved. The
-bank's worst setup slack goes from +66.6 ps before the change to +49.1 ps
-after it, in the same run.
+In the release run of release 1.0 (``runs/2026-12-24-release-1.0.rst``)
+the ECO was applied inside ``make signoff`` to the bank built from an empty
+build area (commit ``1e15633``, resumed at ``86d0aef`` with no stage input
+changed) and signed off with the release bars (``signoff run
+signoff/prf_bank_eco.toml -j 4 --release``): ``SIGNOFF PASS`` with 29
+checks passed, setup +87.5 ps at SS, hold +3.1 ps at FF, port skew 45.5 ps,
+static drop 0.48%, and mutants 27 of 30 and 20 of 20 in control (at a
+release the backdoor run does not count, and the corrector's three
+survivors stand again; ``doc/checks.rst``, Errors put into the macros). The
+patch added 620 cells and removed 76 (635 changed endpoints). The route
+stage's repair and routing took 40 minutes at four threads beside the top's
+build, and the repair stage found timing and slew met as routed. Sign-off
+counts 681 cells added, 76 removed, 9 resized and 2 moved, with 99.7% of
+the start's instances unmoved. The bank's worst setup slack goes from
++96.2 ps before the change to +87.5 ps after it, in the same run; the hold
+of +3.1 ps at FF is thin, and it is what flat timing with the ECO bank
+starts from.
+
+The earlier release build area (bank of ``9085359``, signed off at
+``e682fe2``) gave setup +49.1 ps, hold +9.2 ps, port skew 46.1 ps and 675
+cells added: the bank itself differed (see the release record).
 
 On the bank of commit ``5d88bce`` the ECO was signed off before
 (``signoff run signoff/prf_bank_eco.toml -j 4 --record`` on commit
