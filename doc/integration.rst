@@ -493,7 +493,7 @@ constraints (``constraints/prf_bank.<mode>.sdc``,
 ``constraints/prf_rename.<mode>.sdc``), counted from the mean clock arrival
 at the partition's registers. The tables below set, for each interface and
 mode, the budget against the worst arrival that the top gives at the
-partition's pins in the release's flat run (``make flat``,
+partition's pins in the release run's flat run (``runs/2026-12-24-release-1.0.rst``, ``make flat``,
 ``build/flat/routed/flat.rpt``), and the slack between them. For an input,
 "late" is the latest arrival that the budget allows (the maximum input
 delay) and "early" the earliest (the minimum input delay); for an output,
@@ -538,197 +538,197 @@ output ports for that reason (``flow/prf_top/patch_margins.tcl``,
    * - ``cor_*`` out
      - func
      - 515.0
-     - 691.6
-     - 176.6
+     - 679.2
+     - 164.2
      - 8.0
-     - -89.9
-     - 97.9
+     - -68.3
+     - 76.3
    * - ``cor_*`` out
      - shift
      - 4465.0
-     - 9441.6
-     - 4976.6
+     - 9429.2
+     - 4964.2
      - 8.0
-     - -89.9
-     - 97.9
+     - -68.3
+     - 76.3
    * - ``inj_*`` in
      - func
      - 500.0
-     - 402.5
-     - 97.5
+     - 390.8
+     - 109.2
      - 0.0
-     - -20.5
-     - -20.5
+     - -6.2
+     - -6.2
    * - ``inj_*`` in
      - shift
      - 5500.0
-     - 402.5
-     - 5097.5
+     - 390.8
+     - 5109.2
      - 0.0
-     - -20.5
-     - -20.5
+     - -6.2
+     - -6.2
    * - ``rel_*`` out
      - func
      - 515.0
-     - 815.4
-     - 300.4
+     - 767.9
+     - 252.9
      - 8.0
-     - -93.3
-     - 101.3
+     - -73.8
+     - 81.8
    * - ``rel_*`` out
      - shift
      - 4465.0
-     - 9565.4
-     - 5100.4
+     - 9517.9
+     - 5052.9
      - 8.0
-     - -93.3
-     - 101.3
+     - -73.8
+     - 81.8
    * - ``req_*`` in
      - func
      - 500.0
-     - 485.6
-     - 14.4
+     - 495.1
+     - 4.9
      - 0.0
-     - -12.9
-     - -12.9
+     - -22.7
+     - -22.7
    * - ``req_*`` in
      - shift
      - 5500.0
-     - 485.6
-     - 5014.4
+     - 495.1
+     - 5004.9
      - 0.0
-     - -12.9
-     - -12.9
+     - -22.7
+     - -22.7
    * - ``req_*`` out
      - func
      - 515.0
-     - 267.2
-     - -247.8
+     - 275.8
+     - -239.2
      - 8.0
-     - -126.0
-     - 134.0
+     - -141.8
+     - 149.8
    * - ``req_*`` out
      - shift
      - 4465.0
-     - 9017.2
-     - 4552.2
+     - 9025.8
+     - 4560.8
      - 8.0
-     - -126.0
-     - 134.0
+     - -141.8
+     - 149.8
    * - ``rr_*`` in
      - func
      - 500.0
-     - 387.7
-     - 112.3
+     - 414.6
+     - 85.4
      - 0.0
-     - 40.7
-     - 40.7
+     - 45.1
+     - 45.1
    * - ``rr_*`` in
      - shift
      - 5500.0
-     - 387.7
-     - 5112.3
+     - 414.6
+     - 5085.4
      - 0.0
-     - 40.7
-     - 40.7
+     - 45.1
+     - 45.1
    * - ``rr_*`` out
      - func
      - 515.0
-     - 529.7
-     - 14.7
+     - 570.4
+     - 55.4
      - 8.0
-     - 13.9
-     - -5.9
+     - 39.6
+     - -31.6
    * - ``rr_*`` out
      - shift
      - 4465.0
-     - 9279.7
-     - 4814.7
+     - 9320.4
+     - 4855.4
      - 8.0
-     - 13.9
-     - -5.9
+     - 39.6
+     - -31.6
    * - ``rst_*`` in
      - func
      - 500.0
-     - 607.0
-     - -107.0
+     - 593.4
+     - -93.4
      - 0.0
-     - 137.0
-     - 137.0
+     - 153.7
+     - 153.7
    * - ``rst_*`` in
      - shift
      - 5500.0
-     - 607.0
-     - 4893.0
+     - 593.4
+     - 4906.6
      - 0.0
-     - 137.0
-     - 137.0
+     - 153.7
+     - 153.7
    * - ``scan_*`` in
      - func
      - 500.0
-     - 337.7
-     - 162.3
+     - 358.7
+     - 141.3
      - 0.0
-     - 0.0
-     - 0.0
+     - -21.1
+     - -21.1
    * - ``scan_*`` in
      - shift
      - 5500.0
-     - 337.7
-     - 5162.3
+     - 358.7
+     - 5141.3
      - 0.0
-     - 0.0
-     - 0.0
+     - -21.1
+     - -21.1
    * - ``scan_*`` out
      - func
      - 515.0
-     - 834.0
-     - 319.0
+     - 827.0
+     - 312.0
      - 8.0
-     - 60.0
-     - -52.0
+     - 56.6
+     - -48.6
    * - ``scan_*`` out
      - shift
      - 4465.0
-     - 9584.0
-     - 5119.0
+     - 9577.0
+     - 5112.0
      - 8.0
-     - 60.0
-     - -52.0
+     - 56.6
+     - -48.6
    * - ``unc_*`` out
      - func
      - 515.0
-     - 695.8
-     - 180.8
+     - 684.8
+     - 169.8
      - 8.0
-     - -133.2
-     - 141.2
+     - -99.0
+     - 107.0
    * - ``unc_*`` out
      - shift
      - 4465.0
-     - 9445.8
-     - 4980.8
+     - 9434.8
+     - 4969.8
      - 8.0
-     - -133.2
-     - 141.2
+     - -99.0
+     - 107.0
    * - ``wr_*`` in
      - func
      - 500.0
-     - 461.0
-     - 39.0
+     - 470.8
+     - 29.2
      - 0.0
-     - -33.7
-     - -33.7
+     - -17.5
+     - -17.5
    * - ``wr_*`` in
      - shift
      - 5500.0
-     - 461.0
-     - 5039.0
+     - 470.8
+     - 5029.2
      - 0.0
-     - -33.7
-     - -33.7
+     - -17.5
+     - -17.5
 
-The top's tree reaches the clock pin of ``u_bank0`` 449.0 ps at SS and 312.0 ps at FF, ``u_bank1`` 448.6 ps at SS and 311.6 ps at FF, ``u_bank2`` 420.9 ps at SS and 289.3 ps at FF, ``u_bank3`` 417.7 ps at SS and 286.3 ps at FF.
+The top's tree reaches the clock pin of ``u_bank0`` 423.8 ps at SS and 290.5 ps at FF, ``u_bank1`` 427.0 ps at SS and 293.5 ps at FF, ``u_bank2`` 428.9 ps at SS and 296.1 ps at FF, ``u_bank3`` 433.9 ps at SS and 300.3 ps at FF.
 
 .. list-table:: prf_rename, ps after the mean clock arrival at its registers
    :header-rows: 1
@@ -744,133 +744,133 @@ The top's tree reaches the clock pin of ``u_bank0`` 449.0 ps at SS and 312.0 ps 
    * - ``in_*`` in
      - func
      - 500.0
-     - 382.0
-     - 118.0
+     - 355.0
+     - 145.0
      - 0.0
-     - 35.5
-     - 35.5
+     - 35.8
+     - 35.8
    * - ``in_*`` in
      - shift
      - 5500.0
-     - 382.0
-     - 5118.0
+     - 355.0
+     - 5145.0
      - 0.0
-     - 35.5
-     - 35.5
+     - 35.8
+     - 35.8
    * - ``in_*`` out
      - func
      - 515.0
-     - 916.3
-     - 401.3
+     - 913.3
+     - 398.3
      - 8.0
-     - -52.4
-     - 60.4
+     - -52.1
+     - 60.1
    * - ``in_*`` out
      - shift
      - 4465.0
-     - 9666.3
-     - 5201.3
+     - 9663.3
+     - 5198.3
      - 8.0
-     - -52.4
-     - 60.4
+     - -52.1
+     - 60.1
    * - ``rel_*`` in
      - func
      - 500.0
-     - 423.2
-     - 76.8
+     - 476.5
+     - 23.5
      - 0.0
-     - 100.3
-     - 100.3
+     - 86.6
+     - 86.6
    * - ``rel_*`` in
      - shift
      - 5500.0
-     - 423.2
-     - 5076.8
+     - 476.5
+     - 5023.5
      - 0.0
-     - 100.3
-     - 100.3
+     - 86.6
+     - 86.6
    * - ``req_*`` out
      - func
      - 515.0
-     - 320.5
-     - -194.5
+     - 304.0
+     - -211.0
      - 8.0
-     - -2.9
-     - 10.9
+     - -4.2
+     - 12.2
    * - ``req_*`` out
      - shift
      - 4465.0
-     - 9070.5
-     - 4605.5
+     - 9054.0
+     - 4589.0
      - 8.0
-     - -2.9
-     - 10.9
+     - -4.2
+     - 12.2
    * - ``rsp_*`` out
      - func
      - 515.0
-     - 372.6
-     - -142.4
+     - 365.1
+     - -149.9
      - 8.0
-     - -10.8
-     - 18.8
+     - -10.3
+     - 18.3
    * - ``rsp_*`` out
      - shift
      - 4465.0
-     - 9122.6
-     - 4657.6
+     - 9115.1
+     - 4650.1
      - 8.0
-     - -10.8
-     - 18.8
+     - -10.3
+     - 18.3
    * - ``rst_*`` in
      - func
      - 500.0
-     - 461.4
-     - 38.6
+     - 459.7
+     - 40.3
      - 0.0
-     - 185.1
-     - 185.1
+     - 183.8
+     - 183.8
    * - ``rst_*`` in
      - shift
      - 5500.0
-     - 461.4
-     - 5038.6
+     - 459.7
+     - 5040.3
      - 0.0
-     - 185.1
-     - 185.1
+     - 183.8
+     - 183.8
    * - ``scan_*`` in
      - func
      - 500.0
-     - 111.2
-     - 388.8
+     - 114.0
+     - 386.0
      - 0.0
-     - 9.8
-     - 9.8
+     - 12.8
+     - 12.8
    * - ``scan_*`` in
      - shift
      - 5500.0
-     - 111.2
-     - 5388.8
+     - 114.0
+     - 5386.0
      - 0.0
-     - 9.8
-     - 9.8
+     - 12.8
+     - 12.8
    * - ``scan_*`` out
      - func
      - 515.0
-     - 1119.0
-     - 604.0
+     - 1121.8
+     - 606.8
      - 8.0
-     - 43.4
-     - -35.4
+     - 46.7
+     - -38.7
    * - ``scan_*`` out
      - shift
      - 4465.0
-     - 9869.0
-     - 5404.0
+     - 9871.8
+     - 5406.8
      - 8.0
-     - 43.4
-     - -35.4
+     - 46.7
+     - -38.7
 
-The top's tree reaches the clock pin of ``u_rename`` 413.5 ps at SS and 247.5 ps at FF.
+The top's tree reaches the clock pin of ``u_rename`` 415.6 ps at SS and 247.8 ps at FF.
 
 .. end of the partition budget tables
 

@@ -103,6 +103,38 @@ this final top, drawn by ``flow/prf_top/picture.tcl`` and reduced as the
 ``top-image`` recipe does, with the same commands run outside make on the release
 build area so that no stage of the running ``make signoff`` was touched.
 
+Flat timing and own checks
+--------------------------
+
+``make flat`` on the release run's levels: FLAT TIMING PASS in ``func`` and
+``shift`` at SS and FF, setup +19.3 ps at SS and hold +5.2 ps at FF (both
+modes read the same hold). Each partition alone on its budgets: bank setup
++96.1 ps and hold +10.1 ps, rename +19.2 ps and +11.6 ps. The top's tree
+puts the partitions' clock pins at 415.6 ps (rename) and 423.8 to 433.9 ps
+(banks) at SS, and 247.8 ps and 290.5 to 300.3 ps at FF. 40 partition
+budgets are reported broken beside the verdict (38 in the previous build
+area): the banks' ``req_ready`` (-132.7 to -239.2 ps at SS) and the rename
+partition's ``req_bank`` and ``rsp_valid`` outputs (-211.0, -149.9 ps), the
+banks' reset (-77.4, -93.4 ps at SS), hold on the partitions' scan and
+read-return outputs (down to -48.6 ps at SS), and hold on the banks'
+``req``, ``scan_in``, ``wr`` and ``inj`` inputs at FF (down to -22.7 ps).
+The ``scan_in`` hold budget of ``u_bank3`` (-21.1 ps at FF) is new against
+the previous build area. ``doc/integration.rst``'s budget tables were
+written from this run (``flow/flat/budget_doc.py``).
+
+``make checks``: the reset X-propagation, physical (SLVT share, utilization,
+channels, outline: SLVT 10.7% of all levels' cells) and clock-tree checks
+passed, and the scan shift check passed on the bank (8 chains, 3,700
+flops) and the rename partition (8 chains, 2,731 flops); it ran after flat
+timing, since ``make -j2`` took flat timing first, and the top's scan shift
+check (27,481 flops, 80 stage registers) was running when this record was
+landed.
+
+``make flat-eco`` (the ECO bank in all four placements): FLAT TIMING PASS,
+setup +19.0 ps at SS and hold +4.8 ps at FF, with 42 partition budgets
+reported broken (40 in the previous build area). Hold with the ECO bank
+is no longer the thin +0.6 ps of the previous build area.
+
 Stage times
 -----------
 

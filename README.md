@@ -28,14 +28,17 @@ and the ECO bank read SIGNOFF PASS with the release bars
 alone (its setup moved by 33 ps), so its figures were recorded by a plain
 run and committed at `f9e398d`, and its release run then passed. The top
 was built to its final stage and GDS in the same run (the flow reads setup
-+27.6 ps at SS and hold +5.2 ps at FF); its release sign-off, the own
-checks, flat timing and the hand-off collection were still running when
-this was landed, and they are the next work. `signoff/pending` is empty.
++27.6 ps at SS and hold +5.2 ps at FF). `make flat` and `make flat-eco`
+read FLAT TIMING PASS, and the own checks passed except the top's scan
+shift check, which was still running. The top's release sign-off (its
+timing, power, mutants and other checks had passed; DRC was running), the
+top's scan shift check and the hand-off collection and comparison were
+still running when this was landed, and they are the next work. `signoff/pending` is empty.
 
 ## Targets and results
 
-Partition and ECO figures come from the release run (sign-off with
-`--release` at `86d0aef` and `f9e398d`). The top's and flat timing's
+Partition, ECO and flat-timing figures come from the release run
+(sign-off with `--release` at `86d0aef` and `f9e398d`). The top's sign-off
 figures come from the previous release build area (top final stage of
 `ae69c20`, signed off at `3284450`; `runs/history-40ed73a.md`) and are
 marked so. Every timing and power figure rests on the SRAMs' typical-only
@@ -52,7 +55,7 @@ views, so they are estimates.
 | setup at SS, top | 1.25 ns | +19.2 ps (previous build area) | `ae69c20`, sign-off at `3284450` |
 | hold at FF | no violation | bank +10.1 ps, rename +11.6 ps, ECO bank +3.1 ps (release run); top +3.7 ps (previous build area) | sign-off |
 | port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 25.8 ps, ECO bank 45.5 ps (release run); top 45.5 ps (previous build area) | sign-off |
-| flat timing | every target under the budgets | previous build area: PASS, setup +8.4 ps at SS, hold +3.7 ps at FF; with the ECO bank +6.6 ps and +0.6 ps; 38 and 40 partition budgets broken (open, below) | `make flat`, `make flat-eco` |
+| flat timing | every target under the budgets | PASS (release run): setup +19.3 ps at SS, hold +5.2 ps at FF; with the ECO bank +19.0 ps and +4.8 ps; 40 and 42 partition budgets broken (open, below) | `make flat`, `make flat-eco` |
 | static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49%, rename 0.60%, ECO bank 0.48% (release run); top 1.35% (previous build area) | sign-off |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,791 placed | release run |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,670 placed | release run |
@@ -63,26 +66,27 @@ views, so they are estimates.
 
 Open:
 
-- The top's release sign-off, `make checks`, `make flat`, `make flat-eco`
-  and the hand-off collection and comparison of the release run, then the
-  README for 1.0 with the release run's figures and picture.
-- 38 partition budgets (40 with the ECO bank) were broken by the top in the
-  previous build area's flat run, though flat timing passed. The top is
+- The top's release sign-off, the top's scan shift check and the hand-off
+  collection and comparison of the release run (to be run again on the
+  same build area at the same commit), then the README for 1.0 with the
+  release run's figures only.
+- 40 partition budgets (42 with the ECO bank) are broken by the top in the
+  release run's flat timing, though flat timing passes. The top is
   built and timed against the partitions' timing views, which give the
   partitions' real delays rather than their budgets, so it takes what the
   partitions leave over: the banks' `req_ready` reaches the top's request
   queues through about 850 ps of top wires and logic, against a bank budget that
-  lets it arrive 515 ps after the clock (-120 to -248 ps at SS), and so do
-  the rename partition's `req_bank` and `rsp_valid` outputs (-194, -142 ps);
-  the top delivers the banks' `wr_data`, `inj` and `req` inputs before the
-  0 ps minimum (up to -34 ps at FF), and the reset late (-67 to -107 ps at
-  SS), and takes the partitions' scan outputs later than their hold
-  budgets allow (up to -52 ps). A partition rebuilt just to its budgets
+  lets it arrive 515 ps after the clock (-133 to -239 ps at SS), and so do
+  the rename partition's `req_bank` and `rsp_valid` outputs (-211, -150 ps);
+  the top delivers the banks' `wr_data`, `inj`, `req` and `scan_in` inputs before the
+  0 ps minimum (up to -23 ps at FF), and the reset late (-77 to -93 ps at
+  SS), and takes the partitions' scan and read-return outputs later than
+  their hold budgets allow (up to -49 ps). A partition rebuilt just to its budgets
   could then fail flat timing. The fix is budgets that the built levels
   meet on both sides, with the partitions signed off against them, or a
   top timed against its budgets; either means a new release run.
-- Hold with the ECO bank alone is +3.1 ps at FF in the release run, and
-  flat timing with the ECO bank read +0.6 ps in the previous build area.
+- Hold of the ECO bank alone is +3.1 ps at FF in the release run (flat
+  timing with it: +4.8 ps).
 - The partitions' views carry no OCV of their internal paths; flat timing
   judges those paths.
 - The bank did not repeat its previous build exactly (first difference in
