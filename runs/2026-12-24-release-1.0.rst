@@ -126,9 +126,10 @@ written from this run (``flow/flat/budget_doc.py``).
 channels, outline: SLVT 10.7% of all levels' cells) and clock-tree checks
 passed, and the scan shift check passed on the bank (8 chains, 3,700
 flops) and the rename partition (8 chains, 2,731 flops); it ran after flat
-timing, since ``make -j2`` took flat timing first, and the top's scan shift
-check (27,481 flops, 80 stage registers) was running when this record was
-landed.
+timing, since ``make -j2`` took flat timing first, and on the top with
+every partition's netlist (56 chains, 27,481 flops, 80 stage registers;
+the top's own chains 40 to 55 flush at 621 to 622 flops). ``make checks``
+passed in full.
 
 ``make flat-eco`` (the ECO bank in all four placements): FLAT TIMING PASS,
 setup +19.0 ps at SS and hold +4.8 ps at FF, with 42 partition budgets

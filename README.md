@@ -29,11 +29,10 @@ alone (its setup moved by 33 ps), so its figures were recorded by a plain
 run and committed at `f9e398d`, and its release run then passed. The top
 was built to its final stage and GDS in the same run (the flow reads setup
 +27.6 ps at SS and hold +5.2 ps at FF). `make flat` and `make flat-eco`
-read FLAT TIMING PASS, and the own checks passed except the top's scan
-shift check, which was still running. The top's release sign-off (its
-timing, power, mutants and other checks had passed; DRC was running), the
-top's scan shift check and the hand-off collection and comparison were
-still running when this was landed, and they are the next work. `signoff/pending` is empty.
+read FLAT TIMING PASS, and `make checks` passed. The top's release
+sign-off (its timing, power, mutants and other checks had passed; DRC was
+running) and the hand-off collection and comparison were still running
+when this was landed, and they are the next work. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -66,7 +65,7 @@ views, so they are estimates.
 
 Open:
 
-- The top's release sign-off, the top's scan shift check and the hand-off
+- The top's release sign-off and the hand-off
   collection and comparison of the release run (to be run again on the
   same build area at the same commit), then the README for 1.0 with the
   release run's figures only.
