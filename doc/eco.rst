@@ -106,8 +106,7 @@ A row with any uncorrectable lane is never scrubbed. Writing it back would
 store the returned (wrong) data with valid check bits and hide the error for
 good. Such a register keeps its error and counts in UNCORRECTABLE at every
 read until a writeback replaces it. This holds also for a row that has both a
-corrected and an uncorrectable lane, which the ports cannot create (INJECT
-puts an error into one lane only), so the bench cannot reach it.
+corrected and an uncorrectable lane. Power-up contents can hold such a row.
 
 Newer writes
 ~~~~~~~~~~~~

@@ -18,8 +18,8 @@ Conventions
 Everything is synchronous to the rising edge of ``clk``. Every interface is
 valid/ready: a transfer happens at an edge at which both are high. A valid,
 once raised, must stay high with its payload unchanged until the transfer.
-Readies may fall and rise freely, and the block's readies do not wait for the
-valid.
+Readies may fall and rise freely. The block's readies are registered and do
+not wait for the valid.
 
 A physical register ``p[9:0]`` lies in bank ``p[9:8]`` at row ``p[7:0]``.
 Lane ``L`` of a 512-bit data word is ``data[32*L+31:32*L]``.
@@ -148,9 +148,10 @@ read return on the port of its register's bank, with the tag
 ``{iss_slot, N}`` and the register's data.
 
 A source that is unmapped returns zero data, with ``rrB_err`` low, on some
-read-return port. It releases nothing, whether or not its release flag is set,
-and changes no count. The port is not specified (the present design uses the
-bank of the entry's last mapping, and bank 0 for an entry never mapped).
+read-return port, in order with that port's other returns. It releases
+nothing, whether or not its release flag is set, and changes no count. The
+port is not specified (the present design uses the bank of the entry's last
+mapping, and bank 0 for an entry never mapped).
 
 Releases
 ~~~~~~~~
@@ -207,7 +208,8 @@ The policy (POLICY register) chooses among the eligible banks that have a free
 register:
 
 - rotating (0): a pointer names a bank and is advanced to the bank after the
-  chosen one at every allocation. The first eligible bank with a free register
+  chosen one at every allocation, under either policy, moves and fallbacks
+  included. It is 0 after reset. The first eligible bank with a free register
   at or after the pointer, in the order 0, 1, 2, 3, 0, is chosen.
 - most free (1): the eligible bank with the most free registers is chosen,
   the lowest bank number on a tie.
@@ -217,7 +219,9 @@ becomes free some time after its read. It is never free for an instruction
 issued within 3 edges after the releasing instruction, and it is always free
 for an instruction issued after the read-return transfer of the releasing
 read. In between, the allocation may see it either way, and so may FREE, the
-policy and the fallback.
+policy and the fallback. For a moved destination, the releasing read is the
+instruction's last read of the old register's bank. Registers released in one
+bank become free in the order of their reads.
 
 Quotas
 ~~~~~~
@@ -249,7 +253,9 @@ Response
 Every packet, instruction or configuration, gets exactly one response, in the
 order of the packets. For an instruction answered done, ``iss_rsp_preg`` is
 the destination's physical register after the instruction (new or kept), or
-0 without a destination. For retry it is 0. ``iss_rsp_data`` is 0.
+0 without a destination. For retry it is 0. ``iss_rsp_data`` is 0. A
+configuration response has ``iss_rsp_preg`` 0, and an error response
+``iss_rsp_data`` 0.
 
 Configuration packets
 ---------------------
@@ -281,7 +287,8 @@ instruction issued after it sees the new value, and one issued before it does
 not. The error counts are the exception, because reads are counted when the
 bank performs them. A read or clear of CORRECTED or UNCORRECTABLE sees every
 read whose read return transferred before the packet's issue, and reads still
-in flight may fall on either side of it.
+in flight may fall on either side of it. A read issued after the packet is
+never seen by it.
 
 .. list-table::
    :header-rows: 1
@@ -296,9 +303,10 @@ in flight may fall on either side of it.
      - QUOTA
      - read, write
      - 31
-     - bits 10:0, quota of the warp. A write is answered error, with no
-       effect, when the new quota is below the warp's mapped count or when
-       the quotas of all warps would add up to more than 1,023.
+     - bits 10:0, quota of the warp. The new quota is the 12-bit write data.
+       A write is answered error, with no effect, when the new quota is below
+       the warp's mapped count or when the quotas of all warps would add up
+       to more than 1,023.
    * - 1
      - MAPPED
      - read
@@ -397,8 +405,9 @@ A write to INJECT arms the bank named by the index. The first writeback to
 that bank whose transfer comes after the response to the INJECT packet is
 stored with an error in its lane ``lane``: data bit
 0 of that lane inverted (single), or data bits 0 and 1 inverted (double). A
-writeback to the bank between the packet's issue and its response may take
-the error instead. The injection is then disarmed. A read of that register returns the written data
+writeback to the bank that transfers after the packet's issue edge and no
+later than its response may take the error instead. The injection is then
+disarmed. A read of that register returns the written data
 with CORRECTED counting one (single), or the data with bits 0 and 1 of the
 lane inverted, ``rrB_err`` high and UNCORRECTABLE counting one (double). The
 stored error stays until the register is written again. A second write to
@@ -412,7 +421,9 @@ The block has one clock and one reset. ``rst_n`` is sampled at every edge.
 - From the first edge at which ``rst_n`` is sampled low, every ready and
   every valid driven by the block is low, and stays low while ``rst_n`` is
   low. Packets and writebacks in flight are discarded, including any that
-  transferred at that edge, and get no response or read return.
+  transferred at that edge, and get no response or read return. A response or
+  read return that is valid before that edge transfers at it when its ready is
+  high. One edge with ``rst_n`` low is a full reset.
 - After ``rst_n`` is sampled high again, ``wb0_ready`` and ``wb1_ready``
   rise within 8 cycles.
 - The map is cleared by writing all 32 warps' rows, which takes 32 cycles.

@@ -215,6 +215,84 @@ buffer drains on a cycle with no read to start, or takes the cycle when all
 entry, and a read of a buffered row returns the buffered data. The corrector
 sits after the macros and after the forward.
 
+The bank's ports are listed below. A pulse is high for one cycle and counts at
+the edge that samples it, like a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock and synchronous reset. From an edge with ``rst_n`` low,
+       ``req_ready``, the valids and the events are low.
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - read request handshake. In an idle bank with ``rr_ready`` high, the
+       read return transfers 3 edges after the request.
+   * - ``req_row``, ``req_tag``
+     - in
+     - 8, 8
+     - row to read, and the tag returned with it
+   * - ``req_release``
+     - in
+     - 1
+     - release of the row read
+   * - ``req_free_valid``, ``req_free_row``
+     - in
+     - 1, 8
+     - release of another row (the old register of a moved destination)
+   * - ``req_zero``
+     - in
+     - 1
+     - read of an unmapped source, answered with zero data, no event and no
+       release pulse
+   * - ``wr_valid``, ``wr_row``, ``wr_data``
+     - in
+     - 1, 8, 512
+     - write, taken at every edge with ``wr_valid`` high
+   * - ``inj_valid``, ``inj_lane``, ``inj_double``
+     - in
+     - 1, 4, 1
+     - a pulse arms the next write with an error in lane ``inj_lane``
+       (double when ``inj_double`` is set). A write at the same edge may take
+       it.
+   * - ``rr_valid``, ``rr_ready``
+     - out, in
+     - 1, 1
+     - read-return handshake
+   * - ``rr_data``, ``rr_tag``, ``rr_err``
+     - out
+     - 512, 8, 1
+     - corrected data, the request's tag, and at least one uncorrectable lane
+   * - ``rel_valid``, ``rel_row``
+     - out
+     - 1, 8
+     - one pulse for each request with ``req_release``, with its ``req_row``
+   * - ``rel_free_valid``, ``rel_free_row``
+     - out
+     - 1, 8
+     - one pulse for each request with ``req_free_valid``, with its
+       ``req_free_row``
+   * - ``cor_event``, ``unc_event``
+     - out
+     - 1, 1
+     - one pulse for each read with a corrected lane and no uncorrectable one
+       (``cor_event``) or with an uncorrectable lane (``unc_event``), no later
+       than two edges after its read return
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - scan shift enable and the eight chains, stitched in the flow
+
+The release pulses come in request order, each no later than one edge after
+the request's read return.
+
 Top level
 ---------
 

@@ -414,12 +414,12 @@ index b0cf6ee..3b4d8ad 100644
  
    endclass
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ea1cb1c..e3d07c2 100644
+index 338162a..1d1c6f3 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -400,9 +400,40 @@ stored with an error in its lane ``lane``: data bit
- writeback to the bank between the packet's issue and its response may take
- the error instead. The injection is then disarmed. A read of that register returns the written data
+@@ -409,9 +409,40 @@ writeback to the bank that transfers after the packet's issue edge and no
+ later than its response may take the error instead. The injection is then
+ disarmed. A read of that register returns the written data
  with CORRECTED counting one (single), or the data with bits 0 and 1 of the
 -lane inverted, ``rrB_err`` high and UNCORRECTABLE counting one (double). The
 -stored error stays until the register is written again. A second write to
@@ -461,7 +461,7 @@ index ea1cb1c..e3d07c2 100644
  
  Reset
  -----
-@@ -448,6 +479,18 @@ The cases below are where requests meet on one address or resource.
+@@ -459,6 +490,18 @@ The cases below are where requests meet on one address or resource.
     * - two writebacks to one register
       - the later transfer wins; at one edge the register ends with one of the
         two, and which one is not specified
@@ -480,7 +480,7 @@ index ea1cb1c..e3d07c2 100644
     * - back-to-back renames of one warp
       - the second sees every mapping, release and bank choice of the first
         (and of every earlier instruction)
-@@ -481,6 +524,12 @@ With no bank conflicts and all readies high, the block takes one instruction
+@@ -492,6 +535,12 @@ With no bank conflicts and all readies high, the block takes one instruction
  in every cycle and performs four bank accesses (three reads and one write, or
  any mix that gives each bank one access) in every cycle.
  
@@ -494,7 +494,7 @@ index ea1cb1c..e3d07c2 100644
  transfer to the read-return transfer of that operand, with the read-return
  ready held high. Without bank conflicts it is at most 12, and the present
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 80b0c67..f075967 100644
+index e55dec7..58cc4b2 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -215,6 +215,20 @@ buffer drains on a cycle with no read to start, or takes the cycle when all
@@ -515,6 +515,6 @@ index 80b0c67..f075967 100644
 +late decision stays off the macro enable. A read of the row in that cycle
 +reads the macros, which hold the same data.
 +
- Top level
- ---------
+ The bank's ports are listed below. A pulse is high for one cycle and counts at
+ the edge that samples it, like a transfer.
  
