@@ -181,14 +181,16 @@ Review of the revised plan
        corrector, so it reads every cycle.
      - bench ``test=workload`` (renames and bank accesses per cycle)
    * - T2
-     - A writeback reaches its bank four edges before a read issued at the
-       same edge. Six reads of bank 2 followed by eight writebacks to it fill
-       the write buffer, and the last read comes back after 15 edges.
+     - A writeback reaches its bank three to four edges before a read issued
+       at the same edge, and a full write buffer stops reads while one write
+       arrives in every cycle. Three reads of bank 2 followed by twelve
+       writebacks to it, one access of the bank a cycle at the ports, return
+       the last read after 20 edges, and with 60 writebacks after 41.
      - high
-     - Not fixed. Delaying writes by four edges costs about 8,000 flops.
-       The latency bound is stated for traffic with at most one access per
-       bank per cycle counted at the bank (plan, Deviations).
-     - open, listed in the plan
+     - Each writeback port has a delay line of three registers ahead of its
+       port register (3,138 flops), and the INJECT pulse is delayed to match,
+       so every bank sees its reads and writes in port order.
+     - bench ``test=burst`` at ``WB_DEPTH`` 3 and 2
    * - T3
      - With two rows of banks, 1,024 wires cross the centre line in the
        middle stripe, where the rename partition leaves the top only M6

@@ -883,10 +883,6 @@ These follow from the plan and from the state of the views.
   register in the source bank with the most free registers, and FALLBACK
   counts it. A mapped destination in a source bank that finds no free
   register in an eligible bank keeps its register, uncounted.
-- The operand latency bound of 12 cycles holds only when no bank has more
-  than one access to perform in a cycle, counted at the bank. A burst of
-  writebacks into a bank that is being read can delay its reads by a few
-  cycles.
 - The SRAMs have typical views only, so every timing figure that involves
   them rests on a 10% derate. They have no layout either, and their cells in
   the GDS are empty.

@@ -239,12 +239,21 @@ store empty still goes straight to the head.
 Writeback
 ~~~~~~~~~
 
-Each writeback port has one input register at the pins. The registers are
-steered to per-bank write registers that drive the banks. When both target one
-bank, the ports take turns, so a waiting writeback always goes before a
-younger one and reaches its bank within three edges of its transfer. A read
-issued one edge after the writeback reaches the bank six edges later, so it
-finds the data in the write buffer or the macros.
+Each writeback port has a delay line of three registers at the pins, then a
+port register, which is steered to the per-bank write registers that drive
+the banks. When both port registers target one bank, the ports take turns, and
+the waiting port's delay line stops with it, so a waiting writeback always
+goes before a younger one. A read spends four edges in the issue register and
+the rename partition before its queue, so without the delay line a writeback
+would reach its bank three to four edges ahead of a read issued at the same
+edge. Writebacks that follow reads of one bank at the ports would then
+overtake them, keep the bank's write buffer full and hold the reads back for
+as long as the stream lasts. With the delay line every bank sees its reads and
+writes in port order, and a conflict-free stream never fills the write buffer.
+A writeback reaches its bank within six edges of its transfer, so a read
+issued one edge later still finds the data in the write buffer or the
+macros. The INJECT pulse to the banks passes three registers as well, so it
+meets the same writebacks as it would without the delay.
 
 Read return
 ~~~~~~~~~~~
@@ -651,10 +660,3 @@ destination takes a register from the source bank with the most free
 registers, and the event is counted in FALLBACK. Without it, every warp can
 wait for good on one full bank. A mapped destination in a source bank that
 finds no free register in an eligible bank keeps its register, uncounted.
-
-The operand latency bound of 12 holds for traffic in which no bank has more
-than one access to perform in a cycle, counted at the bank. A writeback
-reaches its bank four edges before a read issued at the same edge, so a burst
-of writebacks into a bank that is also being read fills the write buffer and
-delays the reads behind it by a few cycles, even when the accesses per cycle
-at the ports never exceed one a bank.

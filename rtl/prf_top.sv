@@ -134,6 +134,9 @@ module prf_top (
   logic [3:0]        wr_valid;
   logic [3:0][7:0]   wr_row;
   logic [3:0][511:0] wr_data;
+  logic [3:0]        inject_valid;
+  logic [15:0]       inject_lane;
+  logic [3:0]        inject_double;
   logic [3:0]        inj_valid;
   logic [15:0]       inj_lane;
   logic [3:0]        inj_double;
@@ -245,10 +248,34 @@ module prf_top (
     .rsp_cfg_write       (rsp_cfg_write),
     .rsp_cfg_wdata       (rsp_cfg_wdata),
     .response_data       (response_data),
-    .inj_valid           (inj_valid),
-    .inj_lane            (inj_lane),
-    .inj_double          (inj_double)
+    .inj_valid           (inject_valid),
+    .inj_lane            (inject_lane),
+    .inj_double          (inject_double)
   );
+
+  // Injection delay
+  // The writebacks pass three delay stages on their way to the banks, so the
+  // arming pulse takes three stages as well and meets the same writes.
+  logic [2:0][3:0]  inject_valid_stage;
+  logic [2:0][15:0] inject_lane_stage;
+  logic [2:0][3:0]  inject_double_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      inject_valid_stage <= '0;
+    end else begin
+      inject_valid_stage <= {inject_valid_stage[1:0], inject_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inject_lane_stage <= {inject_lane_stage[1:0], inject_lane};
+    inject_double_stage <= {inject_double_stage[1:0], inject_double};
+  end
+
+  assign inj_valid  = inject_valid_stage[2];
+  assign inj_lane   = inject_lane_stage[2];
+  assign inj_double = inject_double_stage[2];
 
   prf_top_response #(
     .DEPTH (RESPONSE_DEPTH)
