@@ -53,6 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=burst",
       "+test=reset",
       "+test=ecc",
       "+test=directed",

@@ -52,6 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=burst",
       "+test=reset",
       "+test=ecc",
       "+test=directed",

@@ -25,6 +25,14 @@ package prf_bench_pkg;
     bit         race;
   } wb_item_t;
 
+  // one edge of stepped traffic
+  typedef struct {
+    bit       has_instr;
+    packet_t  pkt;
+    bit       has_wb  [2];
+    bit [9:0] wb_preg [2];
+  } step_t;
+
   // Bits to invert in the memory array of one bank macro. They are applied by
   // tb/prf_ram_backdoor.sv, which is bound into the macro model in the bench
   // of the backdoor run only, and is not part of the design's own bench.
@@ -153,6 +161,19 @@ package prf_bench_pkg;
     int       fair_bank;
     int       fair_miss [2];
     int       fair_window;
+
+    // stepped traffic and the operand latency bound
+    step_t    plan [$];
+    bit       plan_on;
+    int       plan_waits;
+    int       plan_slot_waits;
+    longint   plan_edges [$];
+    int       plan_ids [$];
+    int       latency_bound;
+    string    slot_operand [64][3];
+    int       operand_latency [int];
+    int       burst_regs [WARPS][4][$];
+    int       spare_rows [4][$];
 
     localparam int WATCHDOG = 4000;
     bit       trace;
@@ -614,6 +635,46 @@ package prf_bench_pkg;
       end
     endfunction
 
+    // A step is offered whole, and the next one only after every transfer of
+    // it, so a transfer that waits never meets a later step's accesses.
+    function void pick_step();
+      step_t st;
+      if (iss_busy || wb_busy[0] || wb_busy[1] || plan.size() == 0) return;
+      st = plan[0];
+      if (st.has_instr) begin
+        item_t it;
+        int s = free_slot();
+        if (s < 0) begin
+          plan_slot_waits++;
+          return;
+        end
+        it.id = next_id++;
+        it.pkt = st.pkt;
+        it.pkt.slot = s;
+        it.seq = next_seq[it.pkt.warp]++;
+        it.has_slot = 1;
+        it.reads = it.pkt.src_valid[0] + it.pkt.src_valid[1] + it.pkt.src_valid[2];
+        it.early = 0;
+        slot_owner[s] = it.id;
+        for (int n = 0; n < 3; n++) begin
+          bit [9:0] preg = model.map_preg[it.pkt.warp][it.pkt.src_reg[n]];
+          slot_operand[s][n] = $sformatf("item %0d source %0d (warp %0d r%0d, bank %0d row %0d)",
+                                         it.id, n, it.pkt.warp, it.pkt.src_reg[n], preg[9:8], preg[7:0]);
+        end
+        plan_ids.push_back(it.id);
+        iss_item = it;
+        iss_busy = 1;
+      end
+      for (int p = 0; p < 2; p++)
+        if (st.has_wb[p]) begin
+          push_raw_writeback(st.wb_preg[p]);
+          wb_item[p] = wb_queue.pop_back();
+          wb_item[p].port = p;
+          wb_busy[p] = 1;
+        end
+      void'(plan.pop_front());
+    endfunction
+
     // ------------------------------------------------------------------
     // reset handling
 
@@ -798,6 +859,11 @@ package prf_bench_pkg;
       for (int p = 0; p < 2; p++) if (wb_x[p]) take_writeback(p);
       for (int b = 0; b < 4; b++) if (rr_x[b]) take_read(b);
 
+      if (plan_on) begin
+        if ((vif.iss_valid && !iss_x) || (vif.wb0_valid && !wb_x[0]) || (vif.wb1_valid && !wb_x[1])) plan_waits++;
+        if (iss_x || wb_x != 0) plan_edges.push_back(cycle);
+      end
+
       if (!busy()) last_progress = cycle;
       if (cycle - last_progress > WATCHDOG) begin
         fail($sformatf("watchdog: no progress for %0d cycles", WATCHDOG));
@@ -927,6 +993,11 @@ package prf_bench_pkg;
       if (slot_owner[s] >= 0) begin
         int lat = cycle - slot_issue_edge[s];
         if (lat > latency_max) latency_max = lat;
+        if (latency_bound != 0) begin
+          operand_latency[4 * slot_owner[s] + rr_tag(b)[1:0]] = lat;
+          if (lat > latency_bound)
+            fail($sformatf("burst: %s returned after %0d edges, above %0d", slot_operand[s][rr_tag(b)[1:0]], lat, latency_bound));
+        end
         slot_seen[s]++;
         if (slot_expected[s] >= 0 && slot_seen[s] >= slot_expected[s]) release_slot(s);
       end
@@ -934,7 +1005,7 @@ package prf_bench_pkg;
 
     function bit busy();
       if (iss_busy || sent.size() != 0 || cfg_queue.size() != 0) return 1;
-      if (wb_busy[0] || wb_busy[1] || wb_queue.size() != 0) return 1;
+      if (wb_busy[0] || wb_busy[1] || wb_queue.size() != 0 || plan.size() != 0) return 1;
       if (model.outstanding_reads() != 0) return 1;
       for (int w = 0; w < WARPS; w++) if (prog[w].size() != 0) return 1;
       return 0;
@@ -1100,6 +1171,217 @@ package prf_bench_pkg;
       issue_gap = 0;
       $display("FIGURE operand_latency_max %0d", latency_max);
     endtask
+
+    // ------------------------------------------------------------------
+    // operand latency under writeback bursts
+
+    function step_t blank_step();
+      step_t st;
+      st.has_instr = 0;
+      st.pkt = blank_packet(0);
+      for (int p = 0; p < 2; p++) begin
+        st.has_wb[p] = 0;
+        st.wb_preg[p] = 0;
+      end
+      return st;
+    endfunction
+
+    // Every access at the ports goes through the plan from here on, with each
+    // bank accessed at most once an edge, so every operand is held to the bound.
+    task test_burst();
+      int worst = 0;
+      int every [$];
+      int some [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 16, 20, 24, 32, 40, 48, 60};
+      bit used [PHYS_REGS];
+      rr_ready_pct = 100;
+      rsp_ready_pct = 100;
+      wb_delay_min = 2;
+      wb_delay_max = 2;
+      for (int w = 0; w < 16; w++)
+        for (int r = 0; r < 24; r++) void'(push_instr(w, -1, -1, -1, r));
+      pick_mode = 2;
+      quiesce();
+      pick_mode = 0;
+
+      // registers to read and rows to write, by bank
+      for (int p = 0; p < PHYS_REGS; p++) used[p] = 0;
+      for (int w = 0; w < 16; w++)
+        for (int r = 0; r < 24; r++)
+          if (model.map_valid[w][r]) begin
+            burst_regs[w][bank_of(w, r)].push_back(r);
+            used[model.map_preg[w][r]] = 1;
+          end
+      for (int p = 0; p < PHYS_REGS; p++) if (!used[p]) spare_rows[p / 256].push_back(p % 256);
+      for (int b = 0; b < 4; b++)
+        if (spare_rows[b].size() < 60) fail($sformatf("bench: only %0d unused rows in bank %0d", spare_rows[b].size(), b));
+
+      plan_on = 1;
+      latency_bound = 12;
+      burst_three_reads(worst);
+      for (int n = 1; n <= 60; n++) every.push_back(n);
+      burst_sweep('{2, 1}, every, worst);
+      burst_sweep('{3, 0}, some, worst);
+      burst_random(3000, worst);
+      latency_bound = 0;
+      plan_on = 0;
+      if (plan_slot_waits != 0) fail($sformatf("bench: %0d steps waited for an operand slot", plan_slot_waits));
+      latency_max = worst;
+      $display("FIGURE burst_latency_max %0d", worst);
+    endtask
+
+    // Reads of one register in each of `banks` by `reads` instructions, then
+    // `writes` writebacks to unused rows of the same banks, banks[i] on port i.
+    task burst_case(int banks [$], int reads, int writes, output int last);
+      int made = 0;
+      plan_waits = 0;
+      plan_edges.delete();
+      plan_ids.delete();
+      latency_max = 0;
+      for (int w = 0; w < 16 && made < reads; w++) begin
+        int depth = 8;
+        foreach (banks[i]) if (burst_regs[w][banks[i]].size() < depth) depth = burst_regs[w][banks[i]].size();
+        for (int k = 0; k < depth && made < reads; k++) begin
+          step_t st = blank_step();
+          st.has_instr = 1;
+          st.pkt = blank_packet(w);
+          foreach (banks[i]) begin
+            st.pkt.src_valid[i] = 1;
+            st.pkt.src_reg[i] = burst_regs[w][banks[i]][k];
+          end
+          plan.push_back(st);
+          made++;
+        end
+      end
+      if (made < reads) fail($sformatf("bench: %0d of %0d burst reads formed", made, reads));
+      for (int j = 0; j < writes; j++) begin
+        step_t st = blank_step();
+        foreach (banks[i]) begin
+          st.has_wb[i] = 1;
+          st.wb_preg[i] = {2'(banks[i]), 8'(spare_rows[banks[i]][j])};
+        end
+        plan.push_back(st);
+      end
+      quiesce(6);
+      last = latency_max;
+      if (plan_waits != 0)
+        fail($sformatf("burst: %0d reads then %0d writebacks: a transfer waited at %0d edges without a bank conflict",
+                       reads, writes, plan_waits));
+    endtask
+
+    // Instructions A, B and C read one register of bank 2 each at edges 0 to
+    // 2, and wb0 writes twelve other rows of bank 2 at edges 3 to 14.
+    task burst_three_reads(inout int worst);
+      int last;
+      int got [3];
+      burst_case('{2}, 3, 12, last);
+      if (plan_edges.size() != 15 || plan_edges[plan_edges.size() - 1] - plan_edges[0] != 14)
+        fail($sformatf("bench: 3 reads and 12 writebacks took %0d transfer edges over %0d edges", plan_edges.size(),
+                       plan_edges.size() == 0 ? 0 : plan_edges[plan_edges.size() - 1] - plan_edges[0] + 1));
+      for (int k = 0; k < 3; k++) got[k] = plan_ids.size() > k && operand_latency.exists(4 * plan_ids[k]) ? operand_latency[4 * plan_ids[k]] : -1;
+      $display("burst: bank 2, 3 reads then 12 writebacks on wb0: A after %0d, B after %0d, C after %0d edges", got[0], got[1], got[2]);
+      if (last > worst) worst = last;
+    endtask
+
+    // each burst length against each writeback count, one line of latencies a burst length
+    task burst_sweep(int banks [$], int counts [$], inout int worst);
+      string names = "";
+      foreach (banks[i]) names = {names, $sformatf(" %0d on wb%0d", banks[i], i)};
+      $display("burst: banks%s, writebacks:%s", names, number_list(counts));
+      for (int reads = 1; reads <= 8; reads++) begin
+        int lasts [$];
+        int waited = 0;
+        foreach (counts[k]) begin
+          int last;
+          burst_case(banks, reads, counts[k], last);
+          lasts.push_back(last);
+          if (last > worst) worst = last;
+          if (plan_waits != 0) waited++;
+        end
+        $display("burst: %0d reads, last operand after:%s (%0d cases with waits)", reads, number_list(lasts), waited);
+      end
+    endtask
+
+    function string number_list(int values [$]);
+      string text = "";
+      foreach (values[i]) text = {text, $sformatf(" %0d", values[i])};
+      return text;
+    endfunction
+
+    // One bank at a time is read for up to 8 edges and then written for up to
+    // 24, and the other banks are read, written or left alone at random.
+    task burst_random(int steps, inout int worst);
+      int hot = 0;
+      int left = 0;
+      bit hot_writes = 1;
+      plan_waits = 0;
+      latency_max = 0;
+      for (int k = 0; k < steps; k++) begin
+        step_t st = blank_step();
+        int order [$] = '{0, 1, 2, 3};
+        int ports [$] = '{0, 1};
+        int read_banks [$];
+        if (left == 0) begin
+          if (hot_writes) hot = $urandom % 4;
+          hot_writes = !hot_writes;
+          left = hot_writes ? 1 + $urandom % 24 : 1 + $urandom % 8;
+        end
+        left--;
+        order.shuffle();
+        ports.shuffle();
+        foreach (order[i])
+          if (order[i] == hot) begin
+            order.delete(i);
+            order.push_front(hot);
+            break;
+          end
+        foreach (order[i]) begin
+          int b = order[i];
+          int c = $urandom % 100;
+          bit write = b == hot ? hot_writes : c < 30;
+          bit read = b == hot ? !hot_writes : c >= 30 && c < 80;
+          if (write && ports.size() != 0) begin
+            int p = ports.pop_front();
+            st.has_wb[p] = 1;
+            st.wb_preg[p] = {2'(b), 8'($urandom % 256)};
+          end else if (read && read_banks.size() < 3) read_banks.push_back(b);
+        end
+        if (read_banks.size() != 0 || $urandom % 8 == 0) begin
+          st.has_instr = 1;
+          st.pkt = random_read_packet(read_banks);
+        end
+        plan.push_back(st);
+      end
+      quiesce(6);
+      if (plan_waits != 0)
+        fail($sformatf("burst: random traffic: a transfer waited at %0d edges without a bank conflict", plan_waits));
+      $display("burst: %0d edges of random traffic, last operand after at most %0d edges", steps, latency_max);
+      if (latency_max > worst) worst = latency_max;
+    endtask
+
+    // one register of each bank in `banks`, all of one warp, in random operand positions
+    function packet_t random_read_packet(int banks [$]);
+      int w = 0;
+      bit fits = 0;
+      int slots [$] = '{0, 1, 2};
+      packet_t p;
+      for (int tries = 0; tries < 64 && !fits; tries++) begin
+        w = $urandom % 16;
+        fits = 1;
+        foreach (banks[i]) if (burst_regs[w][banks[i]].size() == 0) fits = 0;
+      end
+      p = blank_packet(w);
+      if (!fits) begin
+        fail("bench: no warp holds a register in every bank of a random read");
+        return p;
+      end
+      slots.shuffle();
+      foreach (banks[i]) begin
+        int n = slots[i];
+        p.src_valid[n] = 1;
+        p.src_reg[n] = burst_regs[w][banks[i]][$urandom % burst_regs[w][banks[i]].size()];
+      end
+      return p;
+    endfunction
 
     function void sync_views();
       for (int w = 0; w < WARPS; w++) begin
@@ -2357,7 +2639,8 @@ package prf_bench_pkg;
         bit       next_rsp_ready;
         @(posedge vif.clk);
         sample();
-        if (!vif.scan_en) begin
+        if (!vif.scan_en && plan_on) pick_step();
+        else if (!vif.scan_en) begin
           if (!iss_busy) pick_issue();
           for (int p = 0; p < 2; p++) if (!wb_busy[p]) pick_writeback(p);
         end
@@ -2426,6 +2709,7 @@ package prf_bench_pkg;
       case (test_name)
         "workload":  test_workload();
         "latency":   test_latency();
+        "burst":     test_burst();
         "reset":     test_reset();
         "ecc":       test_ecc();
         "backdoor":  test_backdoor();
