@@ -9,9 +9,10 @@ SIGNOFF_OUT := build/signoff
 
 all: function
 
-# CI: the function checks of every level beside the early flow checks
+# CI: the function checks of every level and the bench at a write-buffer
+# depth of 2, beside the early flow checks
 ci:
-	$(MAKE) -j3 ci-function ci-bank ci-others
+	$(MAKE) -j4 ci-function bench-wb2 ci-bank ci-others
 	$(MAKE) ci-floorplan
 
 # lock, design.json, bench, mutants and coverage of every level, one level at a time
@@ -97,6 +98,7 @@ function:
 -include flow/flat.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/bench.mk
 
 clean:
 	rm -rf build/*
