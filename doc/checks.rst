@@ -198,6 +198,70 @@ a missing file must fail as well.
        (``clock_cut.tcl``)
      - ``FAIL sinks prf_bank_ss: 1 of 3705 clock pins without a clock arrival``
 
+Operand latency under writeback bursts
+--------------------------------------
+
+The interface bounds the operand latency at 12 edges whenever no bank is
+accessed twice in one edge at the ports (reads through the issue port, writes
+through the writeback ports). The bench's ``burst`` test (``+test=burst``)
+drives such traffic one edge at a time and fails every operand that comes
+back later, naming its warp, register, bank and row. A step of the traffic is
+offered whole, and the next one only after every transfer of it, so a port
+that waits never makes two steps meet in one bank. A wait is itself a
+failure, because the interface takes every access of such traffic at once.
+Read data is checked against the model as in every other test. The test runs
+these parts in turn:
+
+- three instructions with one source in bank 2 at edges 0 to 2, then twelve
+  writebacks on ``wb0`` to other rows of bank 2 at edges 3 to 14
+- every burst of 1 to 8 reads followed by 1 to 60 writebacks, on banks 2
+  (``wb0``) and 1 (``wb1``) at once, with each instruction reading both banks
+- the same on banks 3 (``wb0``) and 0 (``wb1``) for 1 to 14, 16, 20, 24, 32,
+  40, 48 and 60 writebacks
+- 3,000 edges of random traffic in which one bank at a time is read for up
+  to 8 edges and then written for up to 24, while the other banks are read,
+  written or left alone
+
+It prints the latest operand of every burst and ``FIGURE burst_latency_max``.
+On the RTL below the run takes about 32,500 cycles, 2 s with sign-off's
+Verilator options.
+
+Each bank's write buffer holds ``WB_DEPTH`` entries (3 in the design).
+``make bench-wb2`` (``flow/bench.mk``, part of ``make ci``) runs the
+``latency`` and ``burst`` tests with two entries in every bank. Sign-off's
+bench may not override a design parameter, so the target compiles a copy of
+``rtl/prf_bank.sv`` whose default is 2, and every other file as it stands,
+with Verilator under ``build/bench-wb2/``. ``tb/prf_bench_cells.sv`` models
+the clock-gate cell there, and ``tb/prf_bench_depth.sv`` is bound into each
+bank and prints its depth. A run passes only with ``BENCH PASS``, its latency
+figure and four banks at depth 2. A crash, a time-out or a missing line
+fails it. The build takes about a minute.
+
+The ECO's run list (``designs/prf_bank_eco.json``) already holds the twelve
+runs that sign-off allows, so the test is not in it. On the ECO's patched
+copy it fails in the same way as on the design.
+
+On the RTL of commit ``49b2626`` the test fails at both depths. The
+writebacks are taken at every edge while the reads of the same bank wait
+behind them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write-buffer depth
+     - A, B and C of the first part
+     - latest operand with N writebacks
+     - largest latency
+   * - 3
+     - 10, 10 and 20 edges
+     - 10 for one or two reads, the larger of 10 and 8 + N from three on
+     - 68 (random traffic 33)
+   * - 2
+     - 10, 21 and 21 edges
+     - 10 for one read, the larger of 10 and 8 + N for two, 9 + N from
+       three on
+     - 69 (random traffic 41)
+
 Last results
 ------------
 

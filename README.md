@@ -47,7 +47,7 @@ views, so they are estimates.
 |---|---|---|---|
 | renames per cycle | at least 0.99 | 1.000 | bench `test=workload`, sign-off of every level |
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
-| issue to last operand | at most 12 cycles | 10 | bench `test=latency` |
+| issue to last operand | at most 12 cycles | 10 in steady traffic, 68 under writeback bursts (fails) | bench `test=latency`, `test=burst` |
 | setup at SS, bank partition | 1.25 ns | +96.2 ps | release run |
 | setup at SS, rename partition | 1.25 ns | +19.2 ps | release run |
 | setup at SS, ECO bank | 1.25 ns | +87.5 ps | release run |
@@ -128,6 +128,7 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs the lock, design, bench, mutant and coverage checks of every level,
+the bench at a write-buffer depth of 2 (`make bench-wb2`),
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
 (`scripts/check_floorplan.py`) with its failure demonstration. From a
@@ -150,6 +151,7 @@ Other targets: `make partitions-gds`, `make partition-views`,
 `make top-partition-views`, `make top-groute TOP_PARTITION_VIEWS=1`,
 `make checks-failure`, `make flat-failure`, `make handoff-failure`,
 `make top-bumps` (the top's bump feed points for sign-off), `make eco-source`
-and `make eco-function` (the ECO's patched copy and its function checks).
+and `make eco-function` (the ECO's patched copy and its function checks),
+`make bench-wb2` (the bench with two write-buffer entries in every bank).
 `python3 scripts/stage_times.py build` lists the wall time of every stage
 in a build area.
