@@ -61,7 +61,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
+      "+test=burst",
       "+test=scrub"
     ],
     "timescale": "1ns/1ps"
