@@ -237,30 +237,15 @@ bank and prints its depth. A run passes only with ``BENCH PASS``, its latency
 figure and four banks at depth 2. A crash, a time-out or a missing line
 fails it. The build takes about a minute.
 
-The ECO's run list (``designs/prf_bank_eco.json``) already holds the twelve
-runs that sign-off allows, so the test is not in it. On the ECO's patched
-copy it fails in the same way as on the design.
+The ECO's run list (``designs/prf_bank_eco.json``) holds the twelve runs that
+sign-off allows, so ``burst`` takes the place of the fourth random seed there.
 
-On the RTL of commit ``49b2626`` the test fails at both depths. The
-writebacks are taken at every edge while the reads of the same bank wait
-behind them:
-
-.. list-table::
-   :header-rows: 1
-
-   * - write-buffer depth
-     - A, B and C of the first part
-     - latest operand with N writebacks
-     - largest latency
-   * - 3
-     - 10, 10 and 20 edges
-     - 10 for one or two reads, the larger of 10 and 8 + N from three on
-     - 68 (random traffic 33)
-   * - 2
-     - 10, 21 and 21 edges
-     - 10 for one read, the larger of 10 and 8 + N for two, 9 + N from
-       three on
-     - 69 (random traffic 41)
+The test was seen to fail on the design before the writeback delay line (plan,
+Writeback), at both depths: three reads of bank 2 followed by twelve
+writebacks returned the last operand after 20 edges at depth 3, and bursts of
+60 writebacks after 68 (``runs/2026-12-25-writeback-order.rst``). With the
+delay line every operand of the test comes back after 10 edges, at depth 3
+and 2, in the design and in the ECO's patched copy.
 
 Last results
 ------------

@@ -47,7 +47,7 @@ views, so they are estimates.
 |---|---|---|---|
 | renames per cycle | at least 0.99 | 1.000 | bench `test=workload`, sign-off of every level |
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
-| issue to last operand | at most 12 cycles | 10 in steady traffic, 68 under writeback bursts (fails) | bench `test=latency`, `test=burst` |
+| issue to last operand | at most 12 cycles | 10, also under writeback bursts at write-buffer depths 3 and 2 | bench `test=latency`, `test=burst`, `make bench-wb2` |
 | setup at SS, bank partition | 1.25 ns | +96.2 ps | release run |
 | setup at SS, rename partition | 1.25 ns | +19.2 ps | release run |
 | setup at SS, ECO bank | 1.25 ns | +87.5 ps | release run |
