@@ -9,8 +9,10 @@ SIGNOFF_OUT := build/signoff
 
 all: function
 
-# CI: the function checks of every level beside the early flow checks
+# CI: the function checks of every level beside the early flow checks. The
+# top's sources are the patched copy, so that comes first.
 ci:
+	$(MAKE) eco-source
 	$(MAKE) -j3 ci-function ci-bank ci-others
 	$(MAKE) ci-floorplan
 
@@ -42,20 +44,21 @@ ci-floorplan:
 	$(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4 TOP_PLACEHOLDERS=1 \
 	  TOP_BANK_ODB=$(CI_BANK_ODB) TOP_RENAME_ODB=$(CI_RENAME_ODB) check check-failure
 
-# Sign-off from a clean checkout, the release run: every level to GDS with
-# the partitions' views, the command at every level (the top's after the
-# partitions', whose reports its levels check reads), the scrub-on-read ECO
-# on the bank's database and its own sign-off, the own checks and flat
-# timing beside the top's sign-off (they read the flow's databases and
-# parasitics, not sign-off's), then the hand-off views and their timing
-# against sign-off's figures. Each sign-off run applies the release bars
-# (nothing may be open, and the main figures must lie within 2% of
-# runs/signoff.csv); set SIGNOFF_FLAGS=--record for plain runs that renew
-# the record, which a release run cannot write. It takes hours and runs
-# outside CI. Every part runs even when one fails.
+# Sign-off from a clean checkout, the release run: every level to GDS, the
+# command at every level, the own checks and flat timing, then the hand-off
+# views and their timing against sign-off's figures. The top is built on the
+# views of the scrub-on-read ECO, which stands in all four placements, so it
+# waits for the ECO's build, and the ECO's and the partitions' sign-off run
+# beside it. The top's sign-off follows theirs, since its levels check reads
+# their reports, and runs beside the own checks and flat timing (they read
+# the flow's databases and parasitics, not sign-off's). Each sign-off run
+# applies the release bars (nothing may be open, and the main figures must
+# lie within 2% of runs/signoff.csv); set SIGNOFF_FLAGS=--record for plain
+# runs that renew the record, which a release run cannot write. It takes
+# hours and runs outside CI. Every part runs even when one fails.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS_prf_top := 8
-.PHONY: signoff signoff-partitions-build signoff-top-build signoff-partitions signoff-eco \
+.PHONY: signoff signoff-partitions-build signoff-eco-build signoff-top-build signoff-partitions signoff-eco \
   signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
 signoff:
 	$(MAKE) signoff-partitions-build
@@ -70,15 +73,17 @@ signoff-partitions-build:
 	$(MAKE) partitions-gds
 	$(MAKE) partition-views
 
-signoff-top-build:
+signoff-eco-build:
+	$(MAKE) eco-views
+
+signoff-top-build: signoff-eco-build
 	$(MAKE) top-partition-views
 	$(MAKE) top-gds TOP_PARTITION_VIEWS=1
 
 signoff-partitions:
 	$(MAKE) -j2 -k signoff-prf_bank signoff-prf_rename
 
-signoff-eco:
-	$(MAKE) eco-gds
+signoff-eco: signoff-eco-build
 	$(MAKE) eco-signoff
 
 signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
@@ -87,6 +92,7 @@ signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
 signoff-scripts: checks flat flat-eco
 
 function:
+	$(MAKE) eco-function
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
 	done

@@ -1,29 +1,29 @@
 {
   "top": "prf_top",
   "files": [
-    "rtl/prf_pkg.sv",
-    "rtl/prf_clock_gate.sv",
-    "rtl/prf_bank_ram.sv",
-    "rtl/prf_bank_encoder.sv",
-    "rtl/prf_bank_corrector.sv",
-    "rtl/prf_bank_write_buffer.sv",
-    "rtl/prf_bank_read_pipeline.sv",
-    "rtl/prf_bank.sv",
-    "rtl/prf_map_ram.sv",
-    "rtl/prf_rename_update_match.sv",
-    "rtl/prf_rename_map_select.sv",
-    "rtl/prf_rename_map_write.sv",
-    "rtl/prf_rename_free_bank.sv",
-    "rtl/prf_rename_warp_table.sv",
-    "rtl/prf_rename_allocate.sv",
-    "rtl/prf_rename.sv",
-    "rtl/prf_top_issue.sv",
-    "rtl/prf_top_request_queue.sv",
-    "rtl/prf_top_response.sv",
-    "rtl/prf_top_error.sv",
-    "rtl/prf_top_writeback.sv",
-    "rtl/prf_top_return.sv",
-    "rtl/prf_top.sv"
+    "build/eco/src/rtl/prf_pkg.sv",
+    "build/eco/src/rtl/prf_clock_gate.sv",
+    "build/eco/src/rtl/prf_bank_ram.sv",
+    "build/eco/src/rtl/prf_bank_encoder.sv",
+    "build/eco/src/rtl/prf_bank_corrector.sv",
+    "build/eco/src/rtl/prf_bank_write_buffer.sv",
+    "build/eco/src/rtl/prf_bank_read_pipeline.sv",
+    "build/eco/src/rtl/prf_bank.sv",
+    "build/eco/src/rtl/prf_map_ram.sv",
+    "build/eco/src/rtl/prf_rename_update_match.sv",
+    "build/eco/src/rtl/prf_rename_map_select.sv",
+    "build/eco/src/rtl/prf_rename_map_write.sv",
+    "build/eco/src/rtl/prf_rename_free_bank.sv",
+    "build/eco/src/rtl/prf_rename_warp_table.sv",
+    "build/eco/src/rtl/prf_rename_allocate.sv",
+    "build/eco/src/rtl/prf_rename.sv",
+    "build/eco/src/rtl/prf_top_issue.sv",
+    "build/eco/src/rtl/prf_top_request_queue.sv",
+    "build/eco/src/rtl/prf_top_response.sv",
+    "build/eco/src/rtl/prf_top_error.sv",
+    "build/eco/src/rtl/prf_top_writeback.sv",
+    "build/eco/src/rtl/prf_top_return.sv",
+    "build/eco/src/rtl/prf_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,10 +41,10 @@
   "bench": {
     "top": "prf_tb",
     "files": [
-      "model/prf_model.sv",
-      "tb/prf_bench_if.sv",
-      "tb/prf_bench_pkg.sv",
-      "tb/prf_tb.sv"
+      "build/eco/src/model/prf_model.sv",
+      "build/eco/src/tb/prf_bench_if.sv",
+      "build/eco/src/tb/prf_bench_pkg.sv",
+      "build/eco/src/tb/prf_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,8 +64,8 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": "doc/interface.rst",
-  "model": "model/prf_model.sv",
+  "spec": "build/eco/src/doc/interface.rst",
+  "model": "build/eco/src/model/prf_model.sv",
   "macros": [
     "prf_bank",
     "prf_rename",

@@ -9,7 +9,10 @@ CHECK_OUT := build/checks
 CHECK_OPENROAD := openroad -threads 4 -no_init -no_splash -exit
 
 # Databases: the routed partitions and the top's latest stage
-CHECK_BANK_ODB ?= build/flow/prf_bank/final.odb
+# The bank is the scrub-on-read ECO, which stands in all four placements.
+# Its placement target is judged on the bank's placed database, since the
+# ECO starts from the routed one and keeps its outline.
+CHECK_BANK_ODB ?= build/eco/prf_bank/final.odb
 CHECK_RENAME_ODB ?= build/flow/prf_rename/final.odb
 CHECK_BANK_PLACE_ODB ?= build/flow/prf_bank/place.odb
 CHECK_RENAME_PLACE_ODB ?= build/flow/prf_rename/place.odb
@@ -74,21 +77,27 @@ check-scan-failure: $(CHECK_OUT)/cases/scan_cut.v
 	@echo "check-scan-failure: the check failed as expected"
 
 # Four-state reset
+# designs/prf_top.json lists the patched copy of make eco-source, which is
+# brought up to date first.
+CHECK_XPROP_RTL := build/eco/src/rtl
 CHECK_XPROP = python3 scripts/check_reset_xprop.py --design designs/prf_top.json --macros $(CHECK_MACROS) \
   --liberty $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-  --cell-models $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --bench scripts/check_reset_bench.sv
+  --cell-models $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --bench scripts/check_reset_bench.sv \
+  --listed-rtl $(CHECK_XPROP_RTL)
 
 check-xprop:
+	$(MAKE) -f flow/eco.mk eco-source
 	mkdir -p $(CHECK_OUT)/xprop
 	$(CHECK_XPROP) --work $(CHECK_OUT)/xprop/prf_top --report $(CHECK_OUT)/xprop/prf_top.rpt 2>&1 \
 	  | tee $(CHECK_OUT)/xprop/prf_top.log
 
 check-xprop-failure:
+	$(MAKE) -f flow/eco.mk eco-source
 	rm -rf $(CHECK_OUT)/cases/rtl_reset_removed
 	mkdir -p $(CHECK_OUT)/cases
-	cp -r rtl $(CHECK_OUT)/cases/rtl_reset_removed
+	cp -r $(CHECK_XPROP_RTL) $(CHECK_OUT)/cases/rtl_reset_removed
 	sed -i -f tests/cases/reset_removed.sed $(CHECK_OUT)/cases/rtl_reset_removed/prf_top_return.sv
-	! cmp -s rtl/prf_top_return.sv $(CHECK_OUT)/cases/rtl_reset_removed/prf_top_return.sv
+	! cmp -s $(CHECK_XPROP_RTL)/prf_top_return.sv $(CHECK_OUT)/cases/rtl_reset_removed/prf_top_return.sv
 	! $(CHECK_XPROP) --rtl-dir $(CHECK_OUT)/cases/rtl_reset_removed --work $(CHECK_OUT)/cases/xprop_reset_removed \
 	  --report $(CHECK_OUT)/cases/xprop_reset_removed.rpt > $(CHECK_OUT)/cases/xprop_reset_removed.log 2>&1
 	grep -q '^FAIL known rr_valid: X or Z' $(CHECK_OUT)/cases/xprop_reset_removed.log

@@ -1,12 +1,13 @@
 # Scrub-on-read ECO of the bank partition: the patched sources, their function
-# checks, the patched bank's synthesis and the ECO on the signed-off database
+# checks, the patched bank's synthesis, the ECO on the signed-off database and
+# the views that the top is built on
 
 ECO_SOURCE := build/eco/src
 ECO_PATCHES := eco/scrub_on_read.patch eco/scrub_on_read_bench.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv doc/*.rst)) $(ECO_PATCHES) flow/eco.mk
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: eco-source eco-function eco-synth eco-gds eco-signoff
+.PHONY: eco-source eco-function eco-synth eco-gds eco-views eco-signoff
 
 # The copy is rebuilt when the hash of its inputs changes. Every patch is tried
 # with --dry-run first, so a patch that does not apply leaves no half-patched copy.
@@ -40,6 +41,11 @@ eco-synth: eco-source
 eco-gds: eco-synth
 	test -f build/flow/prf_bank/final.odb || $(MAKE) prf_bank-final
 	$(MAKE) -f flow/eco/layout.mk NUM_CORES=4 gds
+
+# Abstract and Liberty at SS, TT and FF, which the top's flow, sign-off and
+# hand-off read for the bank in all four placements
+eco-views: eco-gds
+	$(MAKE) -f flow/eco/layout.mk NUM_CORES=4 views
 
 eco-signoff:
 	signoff run signoff/prf_bank_eco.toml -j 4 $(SIGNOFF_FLAGS)

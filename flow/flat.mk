@@ -1,10 +1,16 @@
 # Flat timing across the levels
-#   make flat             routed top and partitions, func and shift at slow and fast, each partition alone
-#   make flat-eco         the same with the scrub-on-read bank in all four placements
+#   make flat-eco         the delivered design: the routed top with the scrub-on-read bank in all four
+#                         placements and the rename partition, func and shift at slow and fast, each
+#                         partition alone
+#   make flat             the same top with the bank before the change (the frozen RTL's) in its place
 #   make flat-dev         placed top with estimated parasitics and an ideal top clock, never a pass
 #   make flat-budget-doc  the partition budget tables of the integration notes from the routed run
 #   make flat-failure     the check on a missing SPEF and on a tightened clock, both must fail, and
 #                         a tightened partition budget, which must be reported broken
+
+# The top is built and signed off on the scrub-on-read bank's views, and
+# both runs read that top. make flat shows what the ECO moved and times the
+# bank whose sign-off the ECO started from.
 FLAT_TOP_ODB ?= build/prf_top/final.odb
 FLAT_TOP_SPEF ?= build/prf_top/final.spef
 FLAT_BANK_ODB ?= build/flow/prf_bank/final.odb

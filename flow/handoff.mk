@@ -1,8 +1,12 @@
 # Hand-off views of every level, and their timing against sign-off's
-HANDOFF_LEVELS := prf_bank prf_bank_eco prf_rename prf_top
+
+# The scrub-on-read bank is handed over as prf_bank. The bank that the
+# frozen RTL gives has the same cell name and stays out, so that one layout
+# and one netlist of that name are handed over.
+HANDOFF_LEVELS := prf_bank_eco prf_rename prf_top
 HANDOFF_SOURCE_prf_bank_eco := build/eco/prf_bank
 HANDOFF_SOURCE_prf_top := build/prf_top
-HANDOFF_BLOCKS_prf_top := build/handoff/prf_bank build/handoff/prf_rename
+HANDOFF_BLOCKS_prf_top := prf_bank=build/handoff/prf_bank_eco build/handoff/prf_rename
 handoff_source = $(or $(HANDOFF_SOURCE_$(1)),build/flow/$(1))
 handoff_cell = $(patsubst %_eco,%,$(1))
 HANDOFF_VIEWS_MAKE = $(MAKE) -f flow/handoff/views.mk NUM_CORES=4
@@ -17,12 +21,12 @@ SIGNOFF_OUT ?= build/signoff
 handoff:
 	$(MAKE) partitions-gds
 	$(MAKE) partition-views
-	$(MAKE) -j2 signoff-top-build eco-gds
+	$(MAKE) signoff-top-build
 	$(MAKE) handoff-collect
 
-# The abstract and timing views of the top and the scrub-on-read bank. The
-# partitions' own flows write theirs.
-handoff-views: handoff-views-prf_top handoff-views-prf_bank_eco
+# The abstract and timing views of the top. The partitions' and the ECO's
+# own flows write theirs.
+handoff-views: handoff-views-prf_top
 handoff-sdc: $(addprefix handoff-sdc-,$(HANDOFF_LEVELS))
 
 handoff-views-%:
@@ -54,20 +58,20 @@ handoff-check:
 	  --signoff $(SIGNOFF_OUT)/$(level)/report.json --out $(HANDOFF_CHECK)/$(level) || status=1;) \
 	exit $$status
 
-# The check on the bank's views with a clock 50 ps short, without its SPEF
-# and without sign-off's report. Each must fail, for its own reason. One
-# functional session at SS each.
+# The check on the scrub-on-read bank's views with a clock 50 ps short,
+# without its SPEF and without sign-off's report. Each must fail, for its
+# own reason. One functional session at SS each.
 HANDOFF_CASES ?= $(HANDOFF_CHECK)/cases
-HANDOFF_CASE_VIEWS ?= build/handoff/prf_bank
-HANDOFF_CASE_SIGNOFF ?= $(SIGNOFF_OUT)/prf_bank/report.json
-HANDOFF_CASE = python3 flow/handoff/compare.py --level prf_bank --cell prf_bank --views $(HANDOFF_CASE_VIEWS) \
+HANDOFF_CASE_VIEWS ?= build/handoff/prf_bank_eco
+HANDOFF_CASE_SIGNOFF ?= $(SIGNOFF_OUT)/prf_bank_eco/report.json
+HANDOFF_CASE = python3 flow/handoff/compare.py --level prf_bank_eco --cell prf_bank --views $(HANDOFF_CASE_VIEWS) \
   --signoff $(HANDOFF_CASE_SIGNOFF) --sessions func:SS
 handoff-failure:
 	mkdir -p $(HANDOFF_CASES)
 	sed -f tests/cases/handoff_period.sed $(HANDOFF_CASE_VIEWS)/prf_bank.func.sdc > $(HANDOFF_CASES)/short_period.sdc
 	! $(HANDOFF_CASE) --sdc func=$(HANDOFF_CASES)/short_period.sdc --out $(HANDOFF_CASES)/short_period \
 	  > $(HANDOFF_CASES)/short_period.log 2>&1
-	grep -q '^handoff_prf_bank_func_SS_period_ps 1200.0$$' $(HANDOFF_CASES)/short_period/compare.rpt
+	grep -q '^handoff_prf_bank_eco_func_SS_period_ps 1200.0$$' $(HANDOFF_CASES)/short_period/compare.rpt
 	grep -q '^FAIL func_SS setup: .* ps apart' $(HANDOFF_CASES)/short_period/compare.rpt
 	grep -q '^HANDOFF TIMING FAIL' $(HANDOFF_CASES)/short_period/compare.rpt
 	! $(HANDOFF_CASE) --spef $(HANDOFF_CASES)/missing.spef --out $(HANDOFF_CASES)/missing_spef \

@@ -54,11 +54,15 @@ top-rtl-snapshot:
 # Copy of the partitions' abstracts, layouts and timing views, so that a top
 # run is not disturbed when the partitions write new ones: make
 # top-partition-views, then TOP_PARTITION_VIEWS=1
+# The bank's come from the scrub-on-read ECO (make eco-views), which keeps
+# the cell name prf_bank.
 TOP_VIEW_CORNERS := slow fast
+TOP_VIEW_SOURCES := build/eco/prf_bank build/flow/prf_rename
 top-partition-views:
 	mkdir -p build/prf_top/partitions
-	for level in prf_bank prf_rename; do \
-	  cp build/flow/$$level/$$level.lef $(foreach corner,$(TOP_VIEW_CORNERS),build/flow/$$level/$${level}_$(corner).lib) \
+	for source in $(TOP_VIEW_SOURCES); do \
+	  level=$$(basename $$source); \
+	  cp $$source/$$level.lef $(foreach corner,$(TOP_VIEW_CORNERS),$$source/$${level}_$(corner).lib) \
 	    build/prf_top/partitions/; \
-	  cp build/flow/$$level/final.gds build/prf_top/partitions/$$level.gds; \
+	  cp $$source/final.gds build/prf_top/partitions/$$level.gds; \
 	done

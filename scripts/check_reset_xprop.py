@@ -54,12 +54,18 @@ def check(report, args):
             raise FileNotFoundError(f"{tool} not on the path")
 
     design = json.load(open(args.design))
-    sources = [os.path.join(args.rtl_dir, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path
-               for path in design["files"]] + args.macros
+    listed = os.path.normpath(args.listed_rtl) + os.sep
+    moved = [os.path.normpath(path).startswith(listed) for path in design["files"]]
+    if args.rtl_dir and not any(moved):
+        report.item(False, "inputs", f"no file of {args.design} lies in {args.listed_rtl}")
+        return
+    sources = [os.path.join(args.rtl_dir, os.path.relpath(path, listed)) if args.rtl_dir and inside else path
+               for path, inside in zip(design["files"], moved)] + args.macros
     missing = [path for path in sources + [args.liberty, args.cell_models, args.bench] if not os.path.isfile(path)]
     if missing:
         report.item(False, "inputs", "missing " + " ".join(missing))
         return
+    report.figure(f"{prefix}_xprop_rtl", " ".join(sorted({os.path.dirname(path) for path in sources[:len(design['files'])]})))
 
     started = time.time()
     netlist = elaborate(args, sources, args.work)
@@ -121,7 +127,8 @@ def check(report, args):
 def main():
     parser = argparse.ArgumentParser(description="four-state reset simulation of prf_top")
     parser.add_argument("--design", required=True, help="designs/prf_top.json, for its list of sources")
-    parser.add_argument("--rtl-dir", default="rtl", help="folder that stands for rtl/ in the list")
+    parser.add_argument("--listed-rtl", default="rtl", help="RTL folder of the list")
+    parser.add_argument("--rtl-dir", help="folder that stands for the list's RTL folder")
     parser.add_argument("--macros", nargs="*", default=[], help="simulation models of the macros")
     parser.add_argument("--liberty", required=True, help="kit Liberty of the cells that the RTL instantiates")
     parser.add_argument("--cell-models", required=True, help="kit Verilog of those cells")

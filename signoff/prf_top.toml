@@ -1,4 +1,11 @@
 include = ["signoff/prf_top.limits.toml", "signoff/prf_top.bumps.toml"]
+
+# The delivered design holds the scrub-on-read bank in all four placements,
+# so the design's sources, model and bench are the patched copy in
+# build/eco/src (make eco-source). The bench and gate runs then simulate
+# the bank that the GDS contains, and the levels check finds the RTL of the
+# ECO's own run. The top's netlist holds the banks as black boxes and is the
+# same either way.
 design = "designs/prf_top.json"
 
 [files]
@@ -14,11 +21,13 @@ sdc = ["constraints/prf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/prf_top.shift.sdc"]
 
+# The scrub-on-read bank, signed off by signoff/prf_bank_eco.toml
 [[macro]]
 name = "prf_bank"
-lef = "build/flow/prf_bank/prf_bank.lef"
-gds = "build/flow/prf_bank/final.gds"
-lib = { slow = "build/flow/prf_bank/prf_bank_slow.lib", fast = "build/flow/prf_bank/prf_bank_fast.lib", typical = "build/flow/prf_bank/prf_bank_typical.lib" }
+lef = "build/eco/prf_bank/prf_bank.lef"
+gds = "build/eco/prf_bank/final.gds"
+lib = { slow = "build/eco/prf_bank/prf_bank_slow.lib", fast = "build/eco/prf_bank/prf_bank_fast.lib", typical = "build/eco/prf_bank/prf_bank_typical.lib" }
+report = "build/signoff/prf_bank_eco/report.json"
 
 [[macro]]
 name = "prf_rename"
@@ -46,11 +55,11 @@ reason = "scan flops are swapped in and chained in the layout"
 [[extra_bench]]
 top = "prf_tb"
 files = [
-  "model/prf_model.sv",
-  "tb/prf_bench_if.sv",
-  "tb/prf_bench_pkg.sv",
-  "tb/prf_tb.sv",
-  "tb/prf_ram_backdoor.sv"
+  "build/eco/src/model/prf_model.sv",
+  "build/eco/src/tb/prf_bench_if.sv",
+  "build/eco/src/tb/prf_bench_pkg.sv",
+  "build/eco/src/tb/prf_tb.sv",
+  "build/eco/src/tb/prf_ram_backdoor.sv"
 ]
 plusargs = ["+test=backdoor"]
 timescale = "1ns/1ps"

@@ -19,12 +19,14 @@ export FLOW_COMMON := $(PRF_ROOT)/flow/common
 
 OPENROAD := openroad -threads $(NUM_CORES) -no_init -exit
 
-.PHONY: patch route repair final gds FORCE
+.PHONY: patch route repair final gds views FORCE
 patch: $(OUT)/patch.odb
 route: $(OUT)/route.odb
 repair: $(OUT)/repair.odb
 final: $(OUT)/final.odb
 gds: $(OUT)/final.gds
+VIEW_CORNERS := slow typical fast
+views: $(OUT)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(OUT)/$(LEVEL)_$(corner).lib)
 
 .DELETE_ON_ERROR:
 
@@ -41,6 +43,9 @@ STAGE_INPUTS_patch := $(START)/final.odb $(START)/final.spef $(SYNTH) flow/eco/c
 STAGE_INPUTS_route := $(OUT)/patch.odb flow/eco/route.tcl flow/common/eco_nets.tcl $(SDC_FILE)
 STAGE_INPUTS_repair := $(OUT)/route.odb flow/eco/repair.tcl flow/common/eco_nets.tcl flow/common/slew_nets.tcl $(SDC_FILE)
 STAGE_INPUTS_final := $(OUT)/repair.odb flow/eco/final.tcl $(SDC_FILE)
+STAGE_INPUTS_abstract := $(OUT)/final.odb flow/common/abstract.tcl
+$(foreach corner,$(VIEW_CORNERS),$(eval STAGE_INPUTS_view_$(corner) := $(OUT)/final.odb $(OUT)/final.spef \
+  flow/common/views.tcl $(SDC_FILE)))
 
 $(OUT)/%.hash: FORCE
 	$(call hash_inputs,$(STAGE_INPUTS_$*) $(COMMON_TCL))
@@ -48,6 +53,7 @@ $(OUT)/%.hash: FORCE
 $(OUT)/route.hash: $(OUT)/patch.odb
 $(OUT)/repair.hash: $(OUT)/route.odb
 $(OUT)/final.hash: $(OUT)/repair.odb
+$(OUT)/abstract.hash $(foreach corner,$(VIEW_CORNERS),$(OUT)/view_$(corner).hash): $(OUT)/final.odb
 
 # The cones come from both netlists' connectivity as OpenROAD reads it, so
 # that names are escaped alike.
@@ -74,5 +80,13 @@ include flow/common/gds.mk
 
 $(OUT)/final.gds: $(OUT)/final.odb
 	$(call stream_gds)
+
+# Views for the top, as a partition's views step writes them. The ECO keeps
+# the outline and the pins, so the abstract has the bank's footprint.
+$(OUT)/$(LEVEL).lef: $(OUT)/abstract.hash
+	$(OPENROAD) -log $(OUT)/abstract.log flow/common/abstract.tcl
+
+$(OUT)/$(LEVEL)_%.lib: $(OUT)/view_%.hash
+	VIEW_CORNER=$* $(OPENROAD) -log $(OUT)/view_$*.log flow/common/views.tcl
 
 FORCE:

@@ -44,7 +44,8 @@ def main():
     parser.add_argument("--level", required=True, help="sign-off name of the level (prf_bank_eco)")
     parser.add_argument("--cell", required=True, help="its cell (prf_bank)")
     parser.add_argument("--views", required=True, help="folder of the level's hand-off views")
-    parser.add_argument("--blocks", nargs="*", default=[], help="folders of the hand-off views of its blocks")
+    parser.add_argument("--blocks", nargs="*", default=[],
+                        help="folders of the hand-off views of its blocks, as CELL=FOLDER where the names differ")
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the level")
     parser.add_argument("--sdc", action="append", default=[], help="mode=file in place of the handed-off SDC")
     parser.add_argument("--spef", help="in place of the handed-off SPEF")
@@ -61,10 +62,14 @@ def main():
     compared = 0
     os.makedirs(args.out, exist_ok=True)
     prefix = f"handoff_{args.level}"
+    blocks = []
+    for item in args.blocks:
+        cell, _, block_folder = item.rpartition("=")
+        blocks.append((cell or os.path.basename(os.path.normpath(block_folder)), block_folder))
 
     # The views as collected
     listed = {}
-    for folder in [args.views, *args.blocks]:
+    for folder in [args.views, *[block_folder for _, block_folder in blocks]]:
         try:
             with open(os.path.join(folder, "SHA256SUMS")) as handle:
                 for line in handle:
@@ -121,12 +126,11 @@ def main():
         label = f"{mode}_{corner}"
         folder = os.path.join(args.out, label)
         os.makedirs(folder, exist_ok=True)
-        blocks = [os.path.join(block, f"{os.path.basename(os.path.normpath(block))}_{view_corner}.lib")
-                  for block in args.blocks]
+        block_liberty = [os.path.join(block_folder, f"{cell}_{view_corner}.lib") for cell, block_folder in blocks]
         if os.path.exists(os.path.join(folder, "figures.txt")):
             os.remove(os.path.join(folder, "figures.txt"))
         environment = dict(os.environ, HANDOFF_CELL=args.cell, HANDOFF_KIT_CORNER=kit_corner,
-                           HANDOFF_BLOCK_LIBERTY=" ".join(blocks),
+                           HANDOFF_BLOCK_LIBERTY=" ".join(block_liberty),
                            HANDOFF_NETLIST=os.path.join(args.views, f"{args.cell}.v"), HANDOFF_SPEF=spef,
                            HANDOFF_SDC=sdc.get(mode, ""), HANDOFF_OUT=folder, HANDOFF_KIT_DIR=os.path.abspath(args.kit),
                            FLAT_FIGURES=os.path.join(folder, "figures.txt"))

@@ -15,12 +15,14 @@ export FLOW_COMMON := $(PRF_ROOT)/flow/common
 export FLOW_LEVEL_DIR := $(PRF_ROOT)/flow/$(LEVEL)
 export HANDOFF_KIT_DIR ?= $(PRF_ROOT)/build/handoff_kit
 
-# The top times its partitions by the views that their sign-off judged.
-# partition_views.tcl reads them from TOP_<CORNER>_VIEWS.
+# The top times its partitions by the views that its sign-off reads, the
+# bank's from the scrub-on-read ECO. partition_views.tcl reads them from
+# TOP_<CORNER>_VIEWS.
 ifeq ($(LEVEL),prf_top)
-BLOCK_VIEWS_slow := $(foreach level,prf_bank prf_rename,build/flow/$(level)/$(level)_slow.lib)
-BLOCK_VIEWS_typical := $(foreach level,prf_bank prf_rename,build/flow/$(level)/$(level)_typical.lib)
-BLOCK_VIEWS_fast := $(foreach level,prf_bank prf_rename,build/flow/$(level)/$(level)_fast.lib)
+BLOCK_VIEWS := build/eco/prf_bank/prf_bank build/flow/prf_rename/prf_rename
+BLOCK_VIEWS_slow := $(addsuffix _slow.lib,$(BLOCK_VIEWS))
+BLOCK_VIEWS_typical := $(addsuffix _typical.lib,$(BLOCK_VIEWS))
+BLOCK_VIEWS_fast := $(addsuffix _fast.lib,$(BLOCK_VIEWS))
 export TOP_SLOW_VIEWS := $(BLOCK_VIEWS_slow)
 export TOP_TYPICAL_VIEWS := $(BLOCK_VIEWS_typical)
 export TOP_FAST_VIEWS := $(BLOCK_VIEWS_fast)

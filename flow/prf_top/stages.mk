@@ -27,7 +27,7 @@ TOP_SLOW_VIEWS := $(TOP_VIEW_DIR)/prf_bank_slow.lib $(TOP_VIEW_DIR)/prf_rename_s
 TOP_FAST_VIEWS := $(TOP_VIEW_DIR)/prf_bank_fast.lib $(TOP_VIEW_DIR)/prf_rename_fast.lib
 TOP_PARTITION_GDS := $(TOP_VIEW_DIR)/prf_bank.gds $(TOP_VIEW_DIR)/prf_rename.gds
 endif
-TOP_PARTITION_GDS ?= $(PRF_ROOT)/build/flow/prf_bank/final.gds $(PRF_ROOT)/build/flow/prf_rename/final.gds
+TOP_PARTITION_GDS ?= $(PRF_ROOT)/build/eco/prf_bank/final.gds $(PRF_ROOT)/build/flow/prf_rename/final.gds
 export TOP_SLOW_VIEWS TOP_FAST_VIEWS
 
 ifeq ($(TOP_RTL_SNAPSHOT),1)

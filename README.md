@@ -143,9 +143,11 @@ and signs off the scrub-on-read ECO, runs the project's own checks
 (`make checks`) and flat timing (`make flat`, `make flat-eco`) beside the
 top's sign-off, and then collects the hand-off views (`make handoff-collect`)
 and compares their timing with sign-off's figures (`make handoff-check`).
-The partitions' sign-off and the ECO run beside the top's build. It takes
-hours and runs outside CI. `make handoff` builds and collects the views of
-every level into `build/handoff/`.
+The top is built on the views of the ECO bank, which stands in all four
+placements, and the partitions' and the ECO's sign-off run beside the top's
+build. It takes hours and runs outside CI. `make handoff` builds and
+collects the views of every level that is handed over into
+`build/handoff/`, with the ECO bank in place of the bank before the change.
 Other targets: `make partitions-gds`, `make partition-views`,
 `make top-partition-views`, `make top-groute TOP_PARTITION_VIEWS=1`,
 `make checks-failure`, `make flat-failure`, `make handoff-failure`,
