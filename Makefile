@@ -5,15 +5,16 @@ SHELL := /bin/bash
 LEVELS := prf_bank prf_rename prf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-bank ci-others ci-floorplan function clean
+.PHONY: all ci ci-function ci-bank ci-others ci-eco ci-floorplan function clean
 
 all: function
 
 # CI: the function checks of every level beside the early flow checks. The
-# top's sources are the patched copy, so that comes first.
+# top's sources are the patched copy, so that comes first. The ECO's job
+# takes the first of the three slots to come free.
 ci:
 	$(MAKE) eco-source
-	$(MAKE) -j3 ci-function ci-bank ci-others
+	$(MAKE) -j3 ci-function ci-bank ci-others ci-eco
 	$(MAKE) ci-floorplan
 
 # lock, design.json, bench, mutants and coverage of every level, one level at a time
@@ -33,6 +34,13 @@ ci-others:
 	signoff run signoff/prf_rename.toml --early build/flow/prf_rename/synth.v --out $(SIGNOFF_OUT)/ci.prf_rename.early
 	$(MAKE) top-synth
 	signoff run signoff/prf_top.toml --early build/prf_top/synth.v --out $(SIGNOFF_OUT)/ci.prf_top.early
+
+# The scrub-on-read ECO: its patches still apply, its bench passes, and the
+# patched bank's netlist meets the bank's constraints
+ci-eco:
+	$(MAKE) eco-function
+	$(MAKE) eco-synth
+	signoff run signoff/prf_bank_eco.toml --early build/flow/prf_bank_eco/synth.v --out $(SIGNOFF_OUT)/ci.prf_bank_eco.early
 
 # The floorplan check on the bank's and the rename partition's global
 # placement and on the top placed with stand-in abstracts of committed size
