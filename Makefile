@@ -5,14 +5,17 @@ SHELL := /bin/bash
 LEVELS := prf_bank prf_rename prf_top
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all ci ci-function ci-bank ci-others ci-floorplan function clean
+.PHONY: all ci ci-function ci-bank ci-others ci-eco ci-floorplan function clean
 
 all: function
 
 # CI: the function checks of every level and the bench at a write-buffer
-# depth of 2, beside the early flow checks
+# depth of 2, beside the early flow checks. The top's sources are the
+# patched copy, so that comes first. The short jobs take the first of the
+# three slots to come free.
 ci:
-	$(MAKE) -j4 ci-function bench-wb2 ci-bank ci-others
+	$(MAKE) eco-source
+	$(MAKE) -j3 ci-function ci-bank ci-others bench-wb2 ci-eco
 	$(MAKE) ci-floorplan
 
 # lock, design.json, bench, mutants and coverage of every level, one level at a time
@@ -33,6 +36,13 @@ ci-others:
 	$(MAKE) top-synth
 	signoff run signoff/prf_top.toml --early build/prf_top/synth.v --out $(SIGNOFF_OUT)/ci.prf_top.early
 
+# The scrub-on-read ECO: its patches still apply, its bench passes, and the
+# patched bank's netlist meets the bank's constraints
+ci-eco:
+	$(MAKE) eco-function
+	$(MAKE) eco-synth
+	signoff run signoff/prf_bank_eco.toml --early build/flow/prf_bank_eco/synth.v --out $(SIGNOFF_OUT)/ci.prf_bank_eco.early
+
 # The floorplan check on the bank's and the rename partition's global
 # placement and on the top placed with stand-in abstracts of committed size
 CI_BANK_ODB := build/flow/prf_bank_ci/global.odb
@@ -43,20 +53,21 @@ ci-floorplan:
 	$(MAKE) -f flow/prf_top/stages.mk NUM_CORES=4 TOP_PLACEHOLDERS=1 \
 	  TOP_BANK_ODB=$(CI_BANK_ODB) TOP_RENAME_ODB=$(CI_RENAME_ODB) check check-failure
 
-# Sign-off from a clean checkout, the release run: every level to GDS with
-# the partitions' views, the command at every level (the top's after the
-# partitions', whose reports its levels check reads), the scrub-on-read ECO
-# on the bank's database and its own sign-off, the own checks and flat
-# timing beside the top's sign-off (they read the flow's databases and
-# parasitics, not sign-off's), then the hand-off views and their timing
-# against sign-off's figures. Each sign-off run applies the release bars
-# (nothing may be open, and the main figures must lie within 2% of
-# runs/signoff.csv); set SIGNOFF_FLAGS=--record for plain runs that renew
-# the record, which a release run cannot write. It takes hours and runs
-# outside CI. Every part runs even when one fails.
+# Sign-off from a clean checkout, the release run: every level to GDS, the
+# command at every level, the own checks and flat timing, then the hand-off
+# views and their timing against sign-off's figures. The top is built on the
+# views of the scrub-on-read ECO, which stands in all four placements, so it
+# waits for the ECO's build, and the ECO's and the partitions' sign-off run
+# beside it. The top's sign-off follows theirs, since its levels check reads
+# their reports, and runs beside the own checks and flat timing (they read
+# the flow's databases and parasitics, not sign-off's). Each sign-off run
+# applies the release bars (nothing may be open, and the main figures must
+# lie within 2% of runs/signoff.csv); set SIGNOFF_FLAGS=--record for plain
+# runs that renew the record, which a release run cannot write. It takes
+# hours and runs outside CI. Every part runs even when one fails.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS_prf_top := 8
-.PHONY: signoff signoff-partitions-build signoff-top-build signoff-partitions signoff-eco \
+.PHONY: signoff signoff-partitions-build signoff-eco-build signoff-top-build signoff-partitions signoff-eco \
   signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
 signoff:
 	$(MAKE) signoff-partitions-build
@@ -71,15 +82,17 @@ signoff-partitions-build:
 	$(MAKE) partitions-gds
 	$(MAKE) partition-views
 
-signoff-top-build:
+signoff-eco-build:
+	$(MAKE) eco-views
+
+signoff-top-build: signoff-eco-build
 	$(MAKE) top-partition-views
 	$(MAKE) top-gds TOP_PARTITION_VIEWS=1
 
 signoff-partitions:
 	$(MAKE) -j2 -k signoff-prf_bank signoff-prf_rename
 
-signoff-eco:
-	$(MAKE) eco-gds
+signoff-eco: signoff-eco-build
 	$(MAKE) eco-signoff
 
 signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
@@ -88,6 +101,7 @@ signoff-prf_bank signoff-prf_rename signoff-prf_top: signoff-%:
 signoff-scripts: checks flat flat-eco
 
 function:
+	$(MAKE) eco-function
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function; \
 	done
