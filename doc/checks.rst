@@ -39,10 +39,13 @@ that stops, an unread line, a time-out) fails.
 
 The targets live in ``flow/checks.mk`` and run from the repository root, for
 example ``make -f flow/checks.mk checks checks-failure``. By default they read
-``build/flow/prf_bank/final.odb``, ``build/flow/prf_rename/final.odb`` and the
-top's latest database (``final``, ``route`` or ``cts``, else ``place``), and
+the scrub-on-read bank (``build/eco/prf_bank/final.odb``), which stands in all
+four placements, ``build/flow/prf_rename/final.odb`` and the top's latest
+database (``final``, ``route`` or ``cts``, else ``place``), and
 ``CHECK_BANK_ODB``, ``CHECK_RENAME_ODB`` and ``CHECK_TOP_ODB`` name others.
-Netlists are written from the databases without taps, fill and decaps by
+The bank's utilization target is judged on ``build/flow/prf_bank/place.odb``,
+because the ECO starts from the routed bank and keeps its outline. Netlists
+are written from the databases without taps, fill and decaps by
 ``flow/flat/netlist.tcl``.
 
 Scan shift
@@ -82,18 +85,20 @@ that the shift can still be reported as the database connects it.
 Four-state reset
 ----------------
 
-The check simulates the RTL of ``prf_top`` with the macro models in Icarus,
-where every register starts unknown. The clock runs at 1.25 ns, ``rst_n`` is
-held low for 8 cycles and then released, and every input stays idle (no
-valid, every ready high, ``scan_en`` low). From the end of the map clearing
-(48 cycles after the release, the interface's bound for ``iss_ready``) for 64
-cycles, no handshake output may be X or Z: ``iss_ready``, ``iss_rsp_valid``,
-``rr0_valid`` to ``rr3_valid``, ``wb0_ready`` and ``wb1_ready``. The status
-(``iss_rsp_status``) and the error flags (``rr0_err`` to ``rr3_err``) are
-qualified by their valid, like the data, so the report gives the cycles in
-which they were unknown without judging them. It also gives the cycles after
-the release at which the readies rose, and which payload fields were still
-unknown at the end.
+The check simulates the RTL of ``prf_top`` that ``designs/prf_top.json``
+lists, which is the patched copy in ``build/eco/src/rtl/``, with the macro
+models in Icarus, where every register starts unknown. The target runs ``make
+eco-source`` first to bring the copy up to date. The clock runs at 1.25 ns,
+``rst_n`` is held low for 8 cycles and then released, and every input stays
+idle (no valid, every ready high, ``scan_en`` low). From the end of the map
+clearing (48 cycles after the release, the interface's bound for
+``iss_ready``) for 64 cycles, no handshake output may be X or Z:
+``iss_ready``, ``iss_rsp_valid``, ``rr0_valid`` to ``rr3_valid``,
+``wb0_ready`` and ``wb1_ready``. The status (``iss_rsp_status``) and the error
+flags (``rr0_err`` to ``rr3_err``) are qualified by their valid, like the
+data, so the report gives the cycles in which they were unknown without
+judging them. It also gives the cycles after the release at which the readies
+rose, and which payload fields were still unknown at the end.
 
 Icarus does not read two constructs of the RTL (a named pattern for a packed
 struct and a variable index into a packed array of vectors), so the check
@@ -185,8 +190,8 @@ a missing file must fail as well.
        ``scan_en`` (``scan_cut.tcl``)
      - ``FAIL flush prf_bank: chain 3 not flushed``
    * - ``check-xprop-failure``
-     - a copy of the RTL whose ``prf_top_return`` has lost the reset of its
-       skid register (``reset_removed.sed``)
+     - a copy of ``build/eco/src/rtl/`` whose ``prf_top_return`` has lost
+       the reset of its skid register (``reset_removed.sed``)
      - ``FAIL known rr_valid: X or Z``
    * - ``check-physical-failure``
      - the bank with every LVT and RVT buffer and inverter swapped to SLVT
@@ -228,17 +233,21 @@ Verilator options.
 
 Each bank's write buffer holds ``WB_DEPTH`` entries (3 in the design).
 ``make bench-wb2`` (``flow/bench.mk``, part of ``make ci``) runs the
-``latency`` and ``burst`` tests with two entries in every bank. Sign-off's
-bench may not override a design parameter, so the target compiles a copy of
-``rtl/prf_bank.sv`` whose default is 2, and every other file as it stands,
-with Verilator under ``build/bench-wb2/``. ``tb/prf_bench_cells.sv`` models
-the clock-gate cell there, and ``tb/prf_bench_depth.sv`` is bound into each
-bank and prints its depth. A run passes only with ``BENCH PASS``, its latency
-figure and four banks at depth 2. A crash, a time-out or a missing line
-fails it. The build takes about a minute.
+``latency`` and ``burst`` tests with two entries in every bank, on the
+frozen sources of ``rtl/``, ``tb/`` and ``model/`` (``bench-wb2-rtl``) and on
+the ECO's patched copy in ``build/eco/src/`` (``bench-wb2-eco``). Sign-off's
+bench may not override a design parameter, so each run compiles a copy of
+its ``prf_bank.sv`` whose default is 2, and every other file as it stands,
+with Verilator under ``build/bench-wb2-rtl/`` or ``build/bench-wb2-eco/``.
+``tb/prf_bench_cells.sv`` models the clock-gate cell there, and
+``tb/prf_bench_depth.sv`` is bound into each bank and prints its depth. A
+run passes only with ``BENCH PASS``, its latency figure and four banks at
+depth 2. A crash, a time-out or a missing line fails it. A build takes
+about a minute.
 
-The ECO's run list (``designs/prf_bank_eco.json``) holds the twelve runs that
-sign-off allows, so ``burst`` takes the place of the fourth random seed there.
+The run lists of the ECO (``designs/prf_bank_eco.json``) and of the top
+(``designs/prf_top.json``) hold the twelve runs that sign-off allows. Both
+run ``scrub`` and ``burst``, so neither has the fourth random seed.
 
 The test was seen to fail on the design before the writeback delay line (plan,
 Writeback), at both depths: three reads of bank 2 followed by twelve
@@ -255,8 +264,10 @@ repaired at commit ``bd51573`` (``build/flow/prf_bank/final.odb`` and
 ``build/flow/prf_rename/final.odb``, with their placed databases for
 utilization), from the top after its clock tree (``build/prf_top/cts.odb``)
 for the physical figures and from the placed top (``place.odb``) for the scan
-shift, and from the RTL of the same commit. The top has no routed database
-yet, so its scan shift and clock tree were not run on one.
+shift, and from the RTL of the same commit. The top had no routed database at
+that commit, so its scan shift and clock tree were not run on one. The bank in
+these results is the frozen bank, and they will be replaced by the next run of
+``make checks`` on the scrub-on-read bank.
 
 Scan shift at 10 ns:
 
@@ -372,14 +383,16 @@ branches behind its clock gates.
 Mutant survivors
 ----------------
 
-Sign-off's mutant check runs the testbench of ``tb/`` once for each fault
-that it draws from a level's RTL, and a fault that no run catches is a
-survivor. We answer every survivor with a directed test, or show that no
-input at the ports can make it visible. The RTL is never changed to remove
-one. The runs below used the RTL of the work tree, with the scan stage
-registers of ``prf_top``, the bench as it stands and the backdoor run
-described below. No mutant was drawn on the scan stage lines, and the draw
-was the same as in the runs before.
+Sign-off's mutant check runs the testbench of ``tb/`` once for each fault that
+it draws from a level's RTL, and a fault that no run catches is a survivor. We
+answer every survivor with a directed test, or show that no input at the ports
+can make it visible. The RTL is never changed to remove one. The runs below
+used the RTL of the work tree, with the scan stage registers of ``prf_top``,
+the bench as it stands and the backdoor run described below. No mutant was
+drawn on the scan stage lines, and the draw was the same as in the runs
+before. The ``prf_top`` row was measured on the frozen sources of ``rtl/`` and
+``tb/``. The top's configuration reads the patched copy in ``build/eco/src/``,
+which ``make eco-source`` writes, and its next run will replace the row.
 
 .. list-table::
    :header-rows: 1
@@ -504,16 +517,16 @@ returned as stored, which is what ``prf_bank_corrector.sv`` does. The
 interface specifies single and double errors only, so the bench takes this
 expectation from the corrector.
 
-Sign-off's design check rejects a design bench that reaches inside the
-design, and a bind counts as such. The backdoor run is therefore an extra
-bench (``[[extra_bench]]`` in ``signoff/prf_bank.toml``,
+Sign-off's design check rejects a design bench that reaches inside the design,
+and a bind counts as such. The backdoor run is therefore an extra bench
+(``[[extra_bench]]`` in ``signoff/prf_bank.toml``,
 ``signoff/prf_bank_eco.toml`` and ``signoff/prf_top.toml``): the files of the
-design's bench with ``tb/prf_ram_backdoor.sv`` added, and the single run
-``+test=backdoor``. Because of the bind, the same files find the arrays in
-the RTL and in the flattened RTL that the mutant check simulates, where the
-macro instances are named ``\u_ram0.u_macro`` and ``\u_bank0.u_ram0.u_macro``.
-The run takes about 1 s of simulation. Where it runs and where it is
-skipped:
+design's bench with ``tb/prf_ram_backdoor.sv`` added (the patched copy's for
+the ECO and the top), and the single run ``+test=backdoor``. Because of the
+bind, the same files find the arrays in the RTL and in the flattened RTL that
+the mutant check simulates, where the macro instances are named
+``\u_ram0.u_macro`` and ``\u_bank0.u_ram0.u_macro``. The run takes about 1 s
+of simulation. Where it runs and where it is skipped:
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,8 @@ change is kept in two patches that ``make eco-source`` applies to a copy in
      - the reference model, the new bench test ``scrub``, and the scrub's
        specification in ``interface.rst`` and ``plan.rst``
    * - ``flow/eco.mk``
-     - ``eco-source`` and ``eco-function``
+     - ``eco-source``, ``eco-function``, ``eco-synth``, ``eco-gds``,
+       ``eco-views`` and ``eco-signoff``
    * - ``signoff/prf_bank_eco.toml``, ``designs/prf_bank_eco.json``
      - the ECO's sign-off configuration and sources
 
@@ -219,7 +220,9 @@ It stops with an error, and leaves no copy, if a patch does not apply
 exactly. The copy is rebuilt only when the content of one of its inputs
 changes, which a hash in ``build/eco/src/inputs.hash`` records.
 ``make eco-function`` runs the lock, design and bench checks on the copy into
-``build/signoff/eco.prf_bank.function``.
+``build/signoff/eco.prf_bank.function``. ``make ci`` runs it, with
+``eco-synth`` and an early sign-off run of the patched bank's netlist
+(``ci-eco``).
 
 ``signoff/prf_bank_eco.toml`` includes the bank's limits unchanged, so the
 ECO is held to the same timing, size and drop limits. Its sources are the
@@ -385,7 +388,8 @@ macros stay in place is not checked by this configuration.
 Layout
 ------
 
-The ECO is built by ``make eco-gds`` and judged by ``make eco-signoff``.
+The ECO is built by ``make eco-gds``, its views for the top are written by
+``make eco-views``, and it is judged by ``make eco-signoff``.
 ``make eco-synth`` synthesizes the patched copy with the bank's own settings
 into ``build/flow/prf_bank_eco/synth.v``. This netlist is ``files.synth`` of
 the ECO, so the equivalence check proves the patched database against it.
@@ -422,6 +426,13 @@ changes:
        reports timing (``flow/eco/final.tcl``)
    * - ``gds``
      - streams ``final.gds`` with the bank's recipe
+   * - ``views``
+     - writes the abstract ``prf_bank.lef`` (``flow/common/abstract.tcl``)
+       and the Liberty at SS, TT and FF (``prf_bank_slow.lib``,
+       ``_typical.lib``, ``_fast.lib``, ``flow/common/views.tcl``, one
+       session a corner) from ``final.odb`` and ``final.spef``. The top's
+       flow, sign-off and hand-off read these, with ``final.gds``, for the
+       bank in all four placements.
 
 Finding the cones
 ~~~~~~~~~~~~~~~~~

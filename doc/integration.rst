@@ -4,23 +4,27 @@ Cheonan-PRF integration notes
 Cheonan-PRF is delivered as one hard block, ``prf_top``, 483.84 by 322.65 um
 in ASAP7. It contains four bank partitions (``u_bank0`` to ``u_bank3``, module
 ``prf_bank``) in a row under a north strip, and one rename partition
-(``u_rename``, module ``prf_rename``) in a stripe south of them. Every port
-pin is on the north or the south edge. The ports and their behaviour are
-specified in ``interface.rst``.
+(``u_rename``, module ``prf_rename``) in a stripe south of them. Every bank
+placement holds the bank with scrub on read, an ECO of the signed-off bank
+(``eco.rst``). Every port pin is on the north or the south edge. The ports
+and their behaviour are specified in ``interface.rst`` with the scrub-on-read
+patch applied, as ``make eco-source`` writes it to ``build/eco/src/doc/``.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every level to its final database and GDS as ``make
-signoff`` builds it: the partitions, the top on the partitions' views and the
-scrub-on-read bank. It then writes the views that the flows leave out and
-collects the views of ``prf_bank``, ``prf_bank_eco``, ``prf_rename`` and
-``prf_top`` into ``build/handoff/<level>/``, each folder with a
-``SHA256SUMS`` file. ``make handoff-collect`` does the writing and collecting
-alone, without running the flows. Collection fails when a level misses any
-view, after every missing file has been listed. The scrub-on-read bank keeps
-the cell name ``prf_bank`` in its files, since it replaces the bank in all
-four placements.
+signoff`` builds it: the partitions, the scrub-on-read bank with its views,
+and the top on the views of that bank and of the rename partition. It then
+writes the views that the flows leave out and collects the views of
+``prf_bank_eco``, ``prf_rename`` and ``prf_top`` into
+``build/handoff/<level>/``, each folder with a ``SHA256SUMS`` file. ``make
+handoff-collect`` does the writing and collecting alone, without running the
+flows. Collection fails when a level misses any view, after every missing
+file has been listed. The scrub-on-read bank keeps the cell name
+``prf_bank`` in its files, since it stands in all four placements. The bank
+of the frozen RTL has the same cell name and is not handed over, so that
+one layout and one netlist of that name are delivered.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +34,8 @@ four placements.
      - written by
    * - ``<cell>.gds``
      - layout, streamed from ``final.def`` with the kit's cell GDS (the top's
-       with the partitions' layouts merged)
+       with the layouts of the scrub-on-read bank and the rename partition
+       merged)
      - ``flow/common/gds.mk`` (KLayout)
    * - ``<cell>.lef``
      - abstract: signal pins, supply pins, obstructions on every own layer
@@ -57,8 +62,8 @@ parasitics and the propagated clock, so their arcs include the level's own
 clock tree. They are written without the input driver of the constraints,
 because ``write_timing_model`` would add the driver's delay to every arc. The
 top's constraints set the driver in every session, so ``top_view.tcl`` skips
-that command while it reads them, and it times the partitions by their views
-of the same corner.
+that command while it reads them, and it times the scrub-on-read bank and
+the rename partition by their views of the same corner.
 
 The constraints in ``constraints/`` source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which an integrator's tools do not have. The hand-off SDC
@@ -88,23 +93,27 @@ figures. The rename partition has no clock gate and reads the same on both.
 
 ``make handoff-check`` shows that the collected files reproduce sign-off. For
 each level it reads the netlist, the kit's Liberty (and for the top the
-partitions' collected views), the SPEF and the SDC in a fresh OpenSTA session
-for each mode and corner that sign-off reports, and compares the worst setup
-and hold slack with sign-off's (``setup_slack_<mode>_<corner>_ns`` and
-``hold_slack_<mode>_<corner>_ns`` in ``build/signoff/<level>/report.json``). A
-difference over 2 ps fails, and so does a missing file, figure or session, or
-a report whose inputs do not list the hash of the collected GDS (a run with
-``--only`` lists none). The figures and the verdict are in
-``build/handoff_check/<level>/compare.rpt``. The check needs a sign-off run of
-every level on the same databases (``signoff run signoff/<level>.toml``).
-``make handoff-failure`` shows it failing on the bank's SDC with the clock
-period cut from 1,250 to 1,200 ps (``tests/cases/handoff_period.sed``), on a
-missing SPEF and on a missing sign-off report.
+collected views of the scrub-on-read bank and the rename partition), the SPEF
+and the SDC in a fresh OpenSTA session for each mode and corner that sign-off
+reports, and compares the worst setup and hold slack with sign-off's
+(``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns`` in
+``build/signoff/<level>/report.json``). A difference over 2 ps fails, and so
+does a missing file, figure or session, or a report whose inputs do not list
+the hash of the collected GDS (a run with ``--only`` lists none). The figures
+and the verdict are in ``build/handoff_check/<level>/compare.rpt``. The check
+needs a sign-off run of every level on the same databases (``signoff run
+signoff/<level>.toml``). ``make handoff-failure`` shows it failing on the
+scrub-on-read bank's SDC with the clock period cut from 1,250 to 1,200 ps
+(``tests/cases/handoff_period.sed``), on a missing SPEF and on a missing
+sign-off report.
 
-The partitions built from commit ``9085359`` passed the check against their
-whole sign-off runs (SIGNOFF PASS) in both modes at SS, TT and FF, within 0.14
-ps for the bank and 0.49 ps for the rename partition. The top and the
-scrub-on-read bank have not been checked yet.
+In the build area of ``runs/2026-12-24-top-margins.rst`` (partitions of
+``9085359``, top final stage of ``ae69c20``) the check passed against whole
+sign-off runs (SIGNOFF PASS) in both modes at SS, TT and FF, within 0.21 ps
+for the scrub-on-read bank, 0.49 ps for the rename partition and 0.75 ps for
+the top. That top held the frozen bank and was built on its views. The top
+built on the scrub-on-read bank's views has not been checked yet, and its
+run will replace the top's figure.
 
 Clocks and modes
 ----------------
@@ -418,19 +427,22 @@ Flat timing
 -----------
 
 The partitions are timed against port budgets, but the paths between the
-levels are only checked whole in flat timing. ``make flat`` writes the
-netlist of every level from its ``final.odb``, links the hierarchy in one
-OpenSTA session per mode and corner, reads each level's SPEF onto its own
-instances (the bank's SPEF four times, with ``-path u_bankN``) and times the
-top's constraints on the built trees at the slow (SS) and fast (FF) corners.
-The SRAMs get their 10% derates from the session, because the top's
-constraints, which hold no SRAM, do not set them. Each partition is also
-timed alone on its own constraints, and ``build/flat/routed/flat.rpt`` sets
-the two side by side so that the port budgets can be judged. For the paths
-into each partition, out of it and inside it, the table gives the worst
-setup slack at SS and hold slack at FF of the partition alone and of the
-worst of its instances in the flat run. A budget that is too generous shows
-as a path that passes alone and misses flat.
+levels are only checked whole in flat timing. ``make flat-eco`` times the
+delivered design, the routed top with the scrub-on-read bank in all four
+placements (``build/flat/eco/``). ``make flat`` times the same top with the
+frozen bank in its place (``build/flat/routed/``), which shows what the ECO
+moved. Each writes the netlist of every level from its ``final.odb``, links
+the hierarchy in one OpenSTA session per mode and corner, reads each level's
+SPEF onto its own instances (the bank's SPEF four times, with ``-path
+u_bankN``) and times the top's constraints on the built trees at the slow (SS)
+and fast (FF) corners. The SRAMs get their 10% derates from the session,
+because the top's constraints, which hold no SRAM, do not set them. Each
+partition is also timed alone on its own constraints, and the run's
+``flat.rpt`` sets the two side by side so that the port budgets can be judged.
+For the paths into each partition, out of it and inside it, the table gives
+the worst setup slack at SS and hold slack at FF of the partition alone and of
+the worst of its instances in the flat run. A budget that is too generous
+shows as a path that passes alone and misses flat.
 
 A second table sets the top's side of every partition interface against the
 partition's port budgets, in both modes. For an input it gives the top's
@@ -466,19 +478,19 @@ those paths to 15 ps more hold margin than the SDC's
 (``flow/prf_top/patch.tcl``). An integration that builds its own top
 against the partitions' views needs the same margin.
 
-The partitions' timing views carry none of the partitions' on-chip
-variation. ``write_timing_model`` ignores ``set_timing_derate``, so a view's
-setup and hold constraints are those of the partition's internal paths
-without their 5% derates, and the top's own derates never reach a view's
-check arcs. On the bank's ``scan_in[5]`` the view reads 21.0 ps better on
-setup than the bank's own timing (``runs/2026-12-24-scan-stages-and-release.rst``).
-The views also hold scalar setup and hold constraints (no
-dependence on the slew at the pin) and no slew limit on their inputs. A
-top that drives a partition input over a long wire with a slow slew reads
-that path better than flat timing does: 52 ps of setup on ``u_bank1``'s
-``scan_in[5]``, about 30 ps of it from the slew. The top's final stage
-repeats the nets of partition inputs over 280 ps of slew; paths into the
-partitions are judged in flat timing.
+The partitions' timing views carry none of the partitions' on-chip variation.
+``write_timing_model`` ignores ``set_timing_derate``, so a view's setup and
+hold constraints are those of the partition's internal paths without their 5%
+derates, and the top's own derates never reach a view's check arcs. On the
+bank's ``scan_in[5]`` the view reads 21.0 ps better on setup than the bank's
+own timing (``runs/2026-12-24-scan-stages-and-release.rst``). The views also
+hold scalar setup and hold constraints (no dependence on the slew at the pin)
+and no slew limit on their inputs. A top that drives a partition input over a
+long wire with a slow slew reads that path better than flat timing does: 52 ps
+of setup on ``u_bank1``'s ``scan_in[5]`` in the top of ``11c273f``, about 30
+ps of it from the slew. The top's final stage repeats the nets of partition
+inputs over 280 ps of slew; paths into the partitions are judged in flat
+timing.
 
 Until the top is routed, ``make flat-dev`` runs the same sessions on the
 placed top with parasitics estimated from placement. Its top clock is ideal
@@ -490,37 +502,40 @@ Partition budgets
 
 Each partition is built and signed off against the port delays of its own
 constraints (``constraints/prf_bank.<mode>.sdc``,
-``constraints/prf_rename.<mode>.sdc``), counted from the mean clock arrival
-at the partition's registers. The tables below set, for each interface and
-mode, the budget against the worst arrival that the top gives at the
-partition's pins in the release run's flat run (``runs/2026-12-24-release-1.0.rst``, ``make flat``,
-``build/flat/routed/flat.rpt``), and the slack between them. For an input,
-"late" is the latest arrival that the budget allows (the maximum input
-delay) and "early" the earliest (the minimum input delay); for an output,
-they are the time by which the partition must deliver and the earliest it
-may change. A negative slack is a budget that the top breaks: flat timing
-still judges the real path, and it is listed in the flat report as a
-``BROKEN`` line. The tables are written by ``make flat-budget-doc`` from the
-report; the text between the two markers is generated and is not edited by
-hand.
+``constraints/prf_rename.<mode>.sdc``), counted from the mean clock arrival at
+the partition's registers. The tables below set, for each interface and mode,
+the budget against the worst arrival that the top gives at the partition's
+pins, and the slack between them. The figures are those of ``make flat`` in
+the release run (``runs/2026-12-24-release-1.0.rst``), whose top held the
+frozen bank and was built on its views, and they will be replaced from the
+first flat run of the top built on the scrub-on-read bank's views. For an
+input, "late" is the latest arrival that the budget allows (the maximum input
+delay) and "early" the earliest (the minimum input delay); for an output, they
+are the time by which the partition must deliver and the earliest it may
+change. A negative slack is a budget that the top breaks: flat timing still
+judges the real path, and it is listed in the flat report as a ``BROKEN``
+line. The tables are written by ``make flat-budget-doc`` from the report of
+``make flat`` (``build/flat/routed/flat.rpt``), in which the banks are the
+frozen bank. The text between the two markers is generated and is not edited
+by hand.
 
-A top that is built against the partitions' timing views, as ``prf_top``
-is, needs hold margin at the partition edges beyond its constraints' 8 ps.
-The views hold scalar constraints without the partitions' on-chip
-variation derates (``write_timing_model`` leaves them out: 60.1 ps in the
-view against 81.1 ps derated on the bank's ``scan_in[5]``), and flat
-timing, which times the partitions' own cells, read hold at FF 7 to 9 ps
-worse than the top on paths into the banks' write data. The top's final
-stage therefore repairs the partitions' inputs, and the registers at the
-end of input-port paths, against 15 ps more hold uncertainty
-(``flow/prf_top/patch.tcl``). Flat timing also counts the port budgets of
-the top from the mean arrival at every register, the partitions' included,
-which lies later than the top's own mean: on the release run's top, input
-paths read about 16 ps less setup at SS and output paths about 21 ps less
-hold at FF there than in the top's sign-off. The final stage keeps 25 ps of
-extra setup on clock-gate enables from input ports and 30 ps of hold on the
-output ports for that reason (``flow/prf_top/patch_margins.tcl``,
-``flow/prf_top/swap.tcl``).
+A top that is built against the partitions' timing views, as ``prf_top`` is,
+needs hold margin at the partition edges beyond its constraints' 8 ps. The
+views hold scalar constraints without the partitions' on-chip variation
+derates (``write_timing_model`` leaves them out: 60.1 ps in the view against
+81.1 ps derated on the bank's ``scan_in[5]``), and flat timing, which times
+the partitions' own cells, read hold at FF 7 to 9 ps worse than the top on
+paths into the banks' write data (``runs/2026-12-23-top-patch.rst``). The
+top's final stage therefore repairs the partitions' inputs, and the registers
+at the end of input-port paths, against 15 ps more hold uncertainty
+(``flow/prf_top/patch.tcl``). Flat timing also counts the port budgets of the
+top from the mean arrival at every register, the partitions' included, which
+lies later than the top's own mean: on the top of ``e682fe2``
+(``runs/2026-12-24-top-margins.rst``), input paths read about 16 ps less setup
+at SS and output paths about 21 ps less hold at FF there than in the top's
+sign-off. The final stage keeps 25 ps of extra setup on clock-gate enables
+from input ports and 30 ps of hold on the output ports for that reason
+(``flow/prf_top/patch_margins.tcl``, ``flow/prf_top/swap.tcl``).
 
 .. partition budget tables, generated by flow/flat/budget_doc.py
 
@@ -886,9 +901,7 @@ These follow from the plan and from the state of the views.
 - The SRAMs have typical views only, so every timing figure that involves
   them rests on a 10% derate. They have no layout either, and their cells in
   the GDS are empty.
-- With the scrub-on-read bank in all four placements, flat timing of the
-  top of ``11c273f`` missed setup by 19.0 ps on a path from the top's
-  ``scan_in[13]`` straight into ``u_bank1``'s scan input, which no top could
-  meet under the written budgets. The scan stages at the partition edges
-  remove such paths. Flat timing with the ECO bank has not yet been run on
-  a top that has them, so the row stays in ``signoff/pending``.
+- Flat timing of the delivered design (``make flat-eco``) has not been run
+  on a top built on the scrub-on-read bank's views. The release run's top,
+  built on the frozen bank's views, passed it with +19.0 ps of setup at SS
+  and +4.8 ps of hold at FF (``runs/2026-12-24-release-1.0.rst``).
