@@ -515,9 +515,8 @@ are the time by which the partition must deliver and the earliest it may
 change. A negative slack is a budget that the top breaks: flat timing still
 judges the real path, and it is listed in the flat report as a ``BROKEN``
 line. The tables are written by ``make flat-budget-doc`` from the report of
-``make flat`` (``build/flat/routed/flat.rpt``), in which the banks are the
-frozen bank. The text between the two markers is generated and is not edited
-by hand.
+``make flat-eco`` (``build/flat/eco/flat.rpt``), the delivered design. The
+text between the two markers is generated and is not edited by hand.
 
 A top that is built against the partitions' timing views, as ``prf_top`` is,
 needs hold margin at the partition edges beyond its constraints' 8 ps. The

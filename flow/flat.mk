@@ -4,7 +4,7 @@
 #                         partition alone
 #   make flat             the same top with the bank before the change (the frozen RTL's) in its place
 #   make flat-dev         placed top with estimated parasitics and an ideal top clock, never a pass
-#   make flat-budget-doc  the partition budget tables of the integration notes from the routed run
+#   make flat-budget-doc  the partition budget tables of the integration notes from make flat-eco
 #   make flat-failure     the check on a missing SPEF and on a tightened clock, both must fail, and
 #                         a tightened partition budget, which must be reported broken
 
@@ -83,7 +83,7 @@ flat-failure: $(FLAT_ESTIMATE_SPEF)
 	  $(FLAT_CASES)/tight_clock/flat.rpt $(FLAT_CASES)/tight_budget/flat.rpt
 	@echo "flat-failure: flat timing failed on both cases and the budget on the third, as expected"
 
-# The partition budget tables of doc/integration.rst, from the routed run
+# The partition budget tables of doc/integration.rst, from the delivered design's run
 flat-budget-doc:
-	python3 flow/flat/budget_doc.py --report build/flat/routed/flat.rpt --doc doc/integration.rst \
+	python3 flow/flat/budget_doc.py --report build/flat/eco/flat.rpt --doc doc/integration.rst \
 	  $(foreach level,prf_bank prf_rename,$(foreach mode,func shift,--partition-sdc $(level):$(mode)=constraints/$(level).$(mode).sdc))
