@@ -55,19 +55,21 @@ ci-floorplan:
 
 # Sign-off from a clean checkout, the release run: every level to GDS, the
 # command at every level, the own checks and flat timing, then the hand-off
-# views and their timing against sign-off's figures. The top is built on the
-# views of the scrub-on-read ECO, which stands in all four placements, so it
-# waits for the ECO's build, and the ECO's and the partitions' sign-off run
-# beside it. The top's sign-off follows theirs, since its levels check reads
-# their reports, and runs beside the own checks and flat timing (they read
-# the flow's databases and parasitics, not sign-off's). Each sign-off run
+# views and their timing against sign-off's figures. The scrub-on-read ECO
+# keeps the bank's abstract, so the top is placed and routed on the bank's
+# views beside the ECO's build, and its GDS stage, which streams the ECO
+# bank in all four placements, waits for the ECO. The ECO's and the
+# partitions' sign-off run beside the top's build. The top's sign-off follows
+# theirs, since its levels check reads their reports, and runs beside the own
+# checks and flat timing (they read the flow's databases and parasitics, not
+# sign-off's). Each sign-off run
 # applies the release bars (nothing may be open, and the main figures must
 # lie within 2% of runs/signoff.csv); set SIGNOFF_FLAGS=--record for plain
 # runs that renew the record, which a release run cannot write. It takes
 # hours and runs outside CI. Every part runs even when one fails.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_JOBS_prf_top := 8
-.PHONY: signoff signoff-partitions-build signoff-eco-build signoff-top-build signoff-partitions signoff-eco \
+.PHONY: signoff signoff-partitions-build signoff-eco-build signoff-top-place signoff-top-build signoff-partitions signoff-eco \
   signoff-prf_bank signoff-prf_rename signoff-prf_top signoff-scripts
 signoff:
 	$(MAKE) signoff-partitions-build
@@ -85,8 +87,12 @@ signoff-partitions-build:
 signoff-eco-build:
 	$(MAKE) eco-views
 
-signoff-top-build: signoff-eco-build
+signoff-top-place:
 	$(MAKE) top-partition-views
+	$(MAKE) top-final TOP_PARTITION_VIEWS=1
+
+signoff-top-build: signoff-top-place signoff-eco-build
+	$(MAKE) top-partition-gds
 	$(MAKE) top-gds TOP_PARTITION_VIEWS=1
 
 signoff-partitions:

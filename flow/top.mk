@@ -5,7 +5,7 @@ TOP_STAGES := synth floorplan blocks pins pdn global_place place congestion pict
   cts groute route eco final gds image
 
 .PHONY: $(addprefix top-,$(TOP_STAGES)) top-pin-table top-pin-table-check top-placeholders top-rtl-snapshot \
-  top-partition-views
+  top-partition-views top-partition-gds
 
 $(addprefix top-,$(TOP_STAGES)):
 	$(TOP_MAKE) $(patsubst top-%,%,$@)
@@ -51,18 +51,25 @@ top-rtl-snapshot:
 	mkdir -p build/prf_top/rtl_snapshot
 	cp rtl/*.sv build/prf_top/rtl_snapshot/
 
-# Copy of the partitions' abstracts, layouts and timing views, so that a top
-# run is not disturbed when the partitions write new ones: make
-# top-partition-views, then TOP_PARTITION_VIEWS=1
-# The bank's come from the scrub-on-read ECO (make eco-views), which keeps
-# the cell name prf_bank.
+# Copy of the partitions' abstracts and timing views, so that a top run is
+# not disturbed when the partitions write new ones: make top-partition-views,
+# then TOP_PARTITION_VIEWS=1. The scrub-on-read ECO keeps the bank's outline,
+# pins and abstract, so the top is placed and routed on the bank's views,
+# beside the ECO's own build. Its layout is the ECO's: make top-partition-gds
+# copies the partitions' GDS before the top's GDS stage, once the ECO bank's
+# abstract is seen to equal the bank's, and sign-off times the top with the
+# ECO bank's views.
 TOP_VIEW_CORNERS := slow fast
-TOP_VIEW_SOURCES := build/eco/prf_bank build/flow/prf_rename
 top-partition-views:
 	mkdir -p build/prf_top/partitions
-	for source in $(TOP_VIEW_SOURCES); do \
-	  level=$$(basename $$source); \
-	  cp $$source/$$level.lef $(foreach corner,$(TOP_VIEW_CORNERS),$$source/$${level}_$(corner).lib) \
+	for level in prf_bank prf_rename; do \
+	  cp build/flow/$$level/$$level.lef $(foreach corner,$(TOP_VIEW_CORNERS),build/flow/$$level/$${level}_$(corner).lib) \
 	    build/prf_top/partitions/; \
-	  cp $$source/final.gds build/prf_top/partitions/$$level.gds; \
 	done
+
+top-partition-gds:
+	mkdir -p build/prf_top/partitions
+	cmp build/flow/prf_bank/prf_bank.lef build/eco/prf_bank/prf_bank.lef \
+	  || { echo "top-partition-gds: the ECO bank's abstract differs from the bank's"; exit 1; }
+	cp build/eco/prf_bank/final.gds build/prf_top/partitions/prf_bank.gds
+	cp build/flow/prf_rename/final.gds build/prf_top/partitions/prf_rename.gds

@@ -14,7 +14,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = prf_bank prf_rename
 
 # Partition abstracts
-PRF_BANK_LEF ?= $(PRF_ROOT)/build/eco/prf_bank/prf_bank.lef
+PRF_BANK_LEF ?= $(PRF_ROOT)/build/flow/prf_bank/prf_bank.lef
 PRF_RENAME_LEF ?= $(PRF_ROOT)/build/flow/prf_rename/prf_rename.lef
 PRF_BANK_LIB ?=
 PRF_RENAME_LIB ?=
