@@ -431,8 +431,9 @@ changes:
        and the Liberty at SS, TT and FF (``prf_bank_slow.lib``,
        ``_typical.lib``, ``_fast.lib``, ``flow/common/views.tcl``, one
        session a corner) from ``final.odb`` and ``final.spef``. The top's
-       flow, sign-off and hand-off read these, with ``final.gds``, for the
-       bank in all four placements.
+       sign-off and hand-off read these, with ``final.gds``, for the bank in
+       all four placements. The abstract must equal the bank's, since the
+       top is placed and routed on the bank's views.
 
 Finding the cones
 ~~~~~~~~~~~~~~~~~

@@ -15,7 +15,11 @@ Hand-off views
 
 ``make handoff`` builds every level to its final database and GDS as ``make
 signoff`` builds it: the partitions, the scrub-on-read bank with its views,
-and the top on the views of that bank and of the rename partition. It then
+and the top. The ECO keeps the bank's outline, pins and abstract, so the top
+is placed and routed on the bank's and the rename partition's views, and its
+GDS carries the scrub-on-read bank's layout in all four placements. The
+top's GDS stage first checks that the ECO bank's abstract equals the bank's,
+and sign-off times the top with the scrub-on-read bank's views. It then
 writes the views that the flows leave out and collects the views of
 ``prf_bank_eco``, ``prf_rename`` and ``prf_top`` into
 ``build/handoff/<level>/``, each folder with a ``SHA256SUMS`` file. ``make
@@ -111,9 +115,9 @@ In the build area of ``runs/2026-12-24-top-margins.rst`` (partitions of
 ``9085359``, top final stage of ``ae69c20``) the check passed against whole
 sign-off runs (SIGNOFF PASS) in both modes at SS, TT and FF, within 0.21 ps
 for the scrub-on-read bank, 0.49 ps for the rename partition and 0.75 ps for
-the top. That top held the frozen bank and was built on its views. The top
-built on the scrub-on-read bank's views has not been checked yet, and its
-run will replace the top's figure.
+the top. That top held the frozen bank and had no writeback delay line. The
+present top has not been checked yet, and its run will replace the top's
+figure.
 
 Clocks and modes
 ----------------
@@ -507,8 +511,8 @@ the partition's registers. The tables below set, for each interface and mode,
 the budget against the worst arrival that the top gives at the partition's
 pins, and the slack between them. The figures are those of ``make flat`` in
 the release run (``runs/2026-12-24-release-1.0.rst``), whose top held the
-frozen bank and was built on its views, and they will be replaced from the
-first flat run of the top built on the scrub-on-read bank's views. For an
+frozen bank and had no writeback delay line, and they will be replaced from
+the first flat run of the present top. For an
 input, "late" is the latest arrival that the budget allows (the maximum input
 delay) and "early" the earliest (the minimum input delay); for an output, they
 are the time by which the partition must deliver and the earliest it may
@@ -901,6 +905,6 @@ These follow from the plan and from the state of the views.
   them rests on a 10% derate. They have no layout either, and their cells in
   the GDS are empty.
 - Flat timing of the delivered design (``make flat-eco``) has not been run
-  on a top built on the scrub-on-read bank's views. The release run's top,
-  built on the frozen bank's views, passed it with +19.0 ps of setup at SS
-  and +4.8 ps of hold at FF (``runs/2026-12-24-release-1.0.rst``).
+  on the present top, which has the writeback delay line. The release run's
+  top passed it with +19.0 ps of setup at SS and +4.8 ps of hold at FF
+  (``runs/2026-12-24-release-1.0.rst``).
