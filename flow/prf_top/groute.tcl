@@ -61,8 +61,14 @@ if {[needs_repair]} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
+
+  # Setup is repaired here by sizing, Vt and pin swaps only, and the routed
+  # ECO stage adds buffers outside an incremental route. With buffering, the
+  # first reroute of this repair stopped on a vertical edge whose usage had
+  # wrapped below zero (GRT-0229, usage 65535), as the design repair's did
+  # while its buffers stood inside the partitions.
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -max_buffer_percent 50
+  repair_timing -setup -skip_buffering -skip_gate_cloning
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -max_iterations 100 -verbose
   move_out_of_partitions $block
