@@ -86,3 +86,6 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-24 top final stage with the sign-off margins,ae69c20,prf_top,gds,19.2,0,3.7,0,0,8777,52129,12 threads on the release build area from the ECO stage's database; 24 clock cells of u_response's late gated branches to SLVT; 4 far clock leaves copied; 204 hold buffers at 141 input endpoints and 49 output ports; 785 nets rerouted (27.6 min) to 0 markers; 95 swaps with floors in ps; skew 79.9 ps SS 69.2 ps FF; flow figures
 2026-12-24 flat timing of the mended top,ae69c20,prf_top,flat,8.4,0,3.7,,,,,make flat with the release partitions: FLAT TIMING PASS in func and shift at SS and FF; 38 partition budgets reported broken
 2026-12-24 flat timing of the mended top with the ECO bank,ae69c20,prf_top,flat-eco,6.6,0,0.6,,,,,make flat-eco with the release ECO bank: FLAT TIMING PASS; 40 partition budgets reported broken
+2026-12-25 bank rebuilt from an empty build area,3e904f3,prf_bank,sign-off,100.1,0,10.7,0,0,,24793,4 threads; same inputs by content as 2026-12-24; SIGNOFF PASS (28) with --record; IR 0.47%; port skew 46.4 ps
+2026-12-25 rename partition rebuilt from an empty build area,3e904f3,prf_rename,sign-off,12.3,0,10.8,0,0,,26671,8 threads; same inputs by content as 2026-12-24 (setup then +19.2); SIGNOFF PASS (28) with --record; IR 0.60%; port skew 27.0 ps
+2026-12-25 top with the writeback delay line to global route,3e904f3,prf_top,groute (failed),-502.8,-46024,-66.8,0,,,62046,12 threads; 36527 cells at synthesis; 10137 hold buffers at the tree (2947 on the writeback path); figures before repair; setup repair's incremental reroute stopped on GRT-0229

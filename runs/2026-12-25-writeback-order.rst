@@ -1,0 +1,157 @@
+Writebacks in port order, and the delivered top with the scrub-on-read bank
+===========================================================================
+
+Three faults were mended together and laid out once: reads of a bank
+starved behind a stream of writebacks, the top was built, streamed and
+signed off with the bank from before the scrub-on-read change, and the
+project's own checks and CI never judged the scrub-on-read bank.
+
+Reads starved behind writebacks
+-------------------------------
+
+A writeback reached its bank three to four edges before a read issued at the
+same edge, since a read spends four edges in the issue register and the
+rename partition. Writebacks that followed reads of one bank at the ports
+therefore overtook them. A full write buffer drains at the edge at which a
+write arrives and takes that write, so it stayed full while one write
+arrived a cycle, and the read pipeline starts no read while the buffer is
+full. The new bench test (``+test=burst``, ``doc/checks.rst``) on the RTL of
+``49b2626``, with every access of a bank one cycle apart at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write-buffer depth
+     - reads A, B, C of bank 2 at edges 0 to 2, twelve writebacks at 3 to 14
+     - largest latency, bursts of up to 60 writebacks
+     - largest latency, random conflict-free traffic
+   * - 3
+     - 10, 10, 20 edges
+     - 68
+     - 33
+   * - 2
+     - 10, 21, 21 edges
+     - 69
+     - 41
+
+The first failure at depth 3::
+
+    BENCH FAIL bench @485: burst: item 387 source 0 (warp 0 r10, bank 2 row 2) returned after 20 edges, above 12
+
+Each writeback port now has a delay line of three registers ahead of its
+port register (``rtl/prf_top_writeback.sv``). The line moves with the port
+register, so a port that loses a collision stops its line, and the ready's
+lookahead reads the line's last stage instead of the pins. The INJECT pulse
+to the banks passes three registers too, so it meets the same writebacks.
+Every bank then sees its reads and writes in port order, and conflict-free
+traffic never fills a write buffer. Holding a writeback by its ready while an
+older read of its bank waits was considered and not taken: the top learns a
+read's bank only when it leaves the rename partition, so the hold needs an
+age count for every waiting write, a read that is younger than a held write
+would have to be held as well to keep the read-after-write rule, and the
+ready's lookahead would depend on the rename partition's outputs.
+
+With the delay line every operand of ``burst`` and ``latency`` comes back
+after 10 edges at depths 3 and 2, in the frozen sources and in the ECO's
+patched copy (``make bench-wb2``, sign-off's bench of ``prf_top`` and of
+``prf_bank_eco``); every other bench run prints what it printed before. The
+top synthesizes to 36,527 cells with 13,240 flops (29,936 before), within
+its limit of 60,000.
+
+The delivered top
+-----------------
+
+The top is now built on the scrub-on-read bank's views in all four
+placements: the ECO flow writes the bank's abstract and its Liberty at SS,
+TT and FF (``make eco-views``), ``top-partition-views`` copies them with the
+ECO's GDS, and ``signoff/prf_top.toml`` gives sign-off the same views and
+the ECO's report. The top's design description lists the ECO's patched copy,
+so its bench runs on the delivered design. The hand-off leaves the bank from
+before the change out. ``make checks`` runs the scan shift, SLVT,
+utilization and clock-tree checks on the ECO bank's database and the
+four-state check on the patched sources. ``make ci`` adds the ECO's function
+checks, its synthesis and early sign-off, and ``make bench-wb2`` on both
+sources.
+
+The ECO keeps the bank's outline, pins and abstract, so the top is placed and
+routed on the bank's views and need not wait for the ECO until its GDS
+stage, which first checks that the ECO bank's abstract equals the bank's
+(``make top-partition-gds``). Sign-off times the top with the ECO bank's
+views, as flat timing (``make flat-eco``) does with its netlist and
+parasitics.
+
+CI
+--
+
+From a fresh clone of ``3e904f3`` with an empty HOME, ``.ci/run`` passed in
+50 min 17 s, at ``nice 10`` beside the partitions' layout runs. In it the
+top's mutant check on the patched sources caught 30 of 30 and 18 of 20 in
+control::
+
+    note: survivor 97 (control): build/eco/src/rtl/prf_bank_write_buffer.sv:156: '!(|entry_valid_next)' inverted, in the logic of u_bank2.u_write_buffer.capture
+    note: survivor 98 (control): build/eco/src/rtl/prf_rename_map_write.sv:52: the value after 'write_enable[macro] = 1'b1;' stuck at 1, in the logic of u_rename.g_map[11].u_map_ram.write_ena
+
+Survivor 98 is the equivalent one of ``doc/checks.rst``. Survivor 97 is open.
+
+Layout
+------
+
+The machine's build area was empty at the start, so every level was built
+again (``make signoff SIGNOFF_FLAGS=--record`` at ``3e904f3`` from 05:22,
+the partitions at their pinned 4 and 8 threads). The partitions' stage
+inputs are the same by content as in the 2026-12-24 release run, but this
+machine ran them about twice as slowly, partly beside the function runs and
+CI (bank 163.6 min against 78.6, rename 101.8 against 52.8; route and repair
+took most of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup SS
+     - hold FF
+     - port skew
+     - IR drop
+     - placed cells
+   * - ``prf_bank``
+     - SIGNOFF PASS (28)
+     - +100.1 ps (+96.2 before)
+     - +10.7 ps
+     - 46.4 ps
+     - 0.47%
+     - 24,793
+   * - ``prf_rename``
+     - SIGNOFF PASS (28)
+     - +12.3 ps (+19.2 before)
+     - +10.8 ps
+     - 27.0 ps
+     - 0.60%
+     - 26,671
+
+The rename partition, which repeated its build exactly on the previous
+machine, differs on this one: its setup moved by 6.9 ps with the same
+inputs by content.
+
+The top (36,527 cells at synthesis, 13,240 flops) was placed at 61%
+utilization (44,959 cells). Its clock tree stage found 3,453 hold endpoints
+and inserted 10,137 hold buffers (62,046 cells); following each hold buffer
+chain to its load, 2,947 end on the writeback path's registers, most of them
+on the delay line's register-to-register paths, whose stages lie under
+different clones of their clock gates. Global route had no overflow, and
+before repair read::
+
+    slow, scan_en low: setup WNS -502.8 ps, TNS -46024 ps, hold WNS -66.8 ps
+    fast, scan_en low: setup WNS 82.3 ps, TNS 0 ps, hold WNS -84.5 ps
+
+After the design repair the setup repair began at -373.2 ps
+(``u_issue.iss_ready``), and its first incremental reroute stopped::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (427, 139) usage=65535 limit=3400
+
+The design repair's reroute once stopped the same way while its buffers
+stood inside the partitions, which is why it runs in a session of its own.
+The setup repair at global route now sizes and swaps only
+(``repair_timing -setup -skip_buffering -skip_gate_cloning``, ``768dcc8``),
+and the routed ECO stage, which routes outside an incremental session,
+adds the buffers. The top was started again from global route at 09:41.

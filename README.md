@@ -11,90 +11,92 @@ as an ECO on the bank's signed-off database (`doc/eco.rst`).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The release run's final top (`runs/2026-12-24-release-1.0.rst`), power grid
-left out, drawn by `flow/prf_top/picture.tcl` as `make top-image` draws it:
-the four banks in a row, the rename partition below them, the top's logic in
-the north strip and round the rename partition.
+The final top of the 2026-12-24 release run (`runs/2026-12-24-release-1.0.rst`),
+power grid left out, drawn by `flow/prf_top/picture.tcl` as `make top-image`
+draws it: the four banks in a row, the rename partition below them, the
+top's logic in the north strip and round the rename partition. That top has
+neither the writeback delay line nor the scrub-on-read bank's layout, so the
+picture will be replaced by the present top's.
 
-## Release state
+## State
 
-Release 1.0 is not declared yet. Its release run, `make signoff` from an
-empty build area with pinned thread counts, started at commit `1e15633` and
-was resumed at `86d0aef` after two recipe fixes that change no stage input
-(`runs/2026-12-24-release-1.0.rst`). In it the bank, the rename partition
-and the ECO bank read SIGNOFF PASS with the release bars
-(`signoff run --release`: nothing open, figures within 2% of
-`runs/signoff.csv`); the bank's first release run failed on the record
-alone (its setup moved by 33 ps), so its figures were recorded by a plain
-run and committed at `f9e398d`, and its release run then passed. The top
-was built to its final stage and GDS in the same run (the flow reads setup
-+27.6 ps at SS and hold +5.2 ps at FF). `make flat` and `make flat-eco`
-read FLAT TIMING PASS, and `make checks` passed. The top's release
-sign-off (its timing, power, mutants and other checks had passed; DRC was
-running) and the hand-off collection and comparison were still running
-when this was landed, and they are the next work. `signoff/pending` is empty.
+The design is not signed off, and release 1.0 is not declared. Commit
+`__COMMIT__` mends three faults found after the 2026-12-24 release run
+(`runs/2026-12-25-writeback-order.rst`):
+
+- Reads of a bank no longer starve behind a stream of writebacks. Each
+  writeback port has a delay line of three registers, so every bank sees its
+  reads and writes in port order, and the bench's `burst` test holds every
+  operand to 10 edges at write-buffer depths 3 and 2 (it returned operands
+  after up to 68 edges before).
+- The top is streamed with the scrub-on-read bank in all four placements, and
+  its sign-off configuration and design description are those of the
+  delivered design. The ECO keeps the bank's abstract, so the top is placed
+  and routed on the bank's views beside the ECO's build. The bank before the
+  change is no longer handed over.
+- `make checks` judges the scrub-on-read bank's database and the patched
+  sources, and `make ci` runs the ECO's function checks, its synthesis and
+  early sign-off, and the bench at a write-buffer depth of 2 on the frozen and
+  the patched sources.
+
+The levels were laid out again from an empty build area (`make signoff
+SIGNOFF_FLAGS=--record`, from 05:22). The bank and the rename partition
+read SIGNOFF PASS (their sources are unchanged; the figures below are from
+this build). __ECO_STATE__ The top, whose RTL changed, stopped in its first
+global route (GRT-0229 in the incremental route of its setup repair) and was
+started again from global route with setup repaired by sizing and swaps only
+there. __TOP_STATE__ The top's sign-off, `make checks`, `make flat`, `make
+flat-eco` and the hand-off of the present design have not been run.
+`signoff/pending` is empty, since no target has been measured as missed.
 
 ## Targets and results
 
-Partition, ECO and flat-timing figures come from the release run
-(sign-off with `--release` at `86d0aef` and `f9e398d`). The top's sign-off
-figures come from the previous release build area (top final stage of
-`ae69c20`, signed off at `3284450`; `runs/history-40ed73a.md`) and are
-marked so. Every timing and power figure rests on the SRAMs' typical-only
-views, so they are estimates.
+Figures of the bank, the rename partition and the ECO bank come from this
+build's sign-off runs (`runs/signoff.csv`). The top's and flat timing's come
+from the 2026-12-24 release run, on a top without the delay line and with the
+bank before the change in its GDS, and are marked so; they do not describe
+the present design. Every timing and power figure rests on the SRAMs'
+typical-only views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | renames per cycle | at least 0.99 | 1.000 | bench `test=workload`, sign-off of every level |
 | bank accesses per cycle | at least 3.96 | 4.000 | bench `test=workload` |
 | issue to last operand | at most 12 cycles | 10, also under writeback bursts at write-buffer depths 3 and 2 | bench `test=latency`, `test=burst`, `make bench-wb2` |
-| setup at SS, bank partition | 1.25 ns | +96.2 ps | release run |
-| setup at SS, rename partition | 1.25 ns | +19.2 ps | release run |
-| setup at SS, ECO bank | 1.25 ns | +87.5 ps | release run |
-| setup at SS, top | 1.25 ns | +19.2 ps (previous build area) | `ae69c20`, sign-off at `3284450` |
-| hold at FF | no violation | bank +10.1 ps, rename +11.6 ps, ECO bank +3.1 ps (release run); top +3.7 ps (previous build area) | sign-off |
-| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 25.8 ps, ECO bank 45.5 ps (release run); top 45.5 ps (previous build area) | sign-off |
-| flat timing | every target under the budgets | PASS (release run): setup +19.3 ps at SS, hold +5.2 ps at FF; with the ECO bank +19.0 ps and +4.8 ps; 40 and 42 partition budgets broken (open, below) | `make flat`, `make flat-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.49%, rename 0.60%, ECO bank 0.48% (release run); top 1.35% (previous build area) | sign-off |
-| cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,791 placed | release run |
-| cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,670 placed | release run |
-| cells, top (planned 30,000) | limit 60,000 | 29,936 at synthesis (previous build area) | sign-off |
-| ECO bank unmoved share | the ECO's own target | 99.7%: 681 cells added, 76 removed, 9 resized, 2 moved | release run |
-| mutants caught | 26 of 30, 14 of 20 in control | at release: bank and ECO bank 27 of 30 (the corrector's three, reachable only by the backdoor run, which a release does not count; `doc/checks.rst`) and 20 of 20; rename 30 of 30 and 20 of 20 | release run |
+| setup at SS, bank partition | 1.25 ns | +100.1 ps | sign-off, this build |
+| setup at SS, rename partition | 1.25 ns | +12.3 ps | sign-off, this build |
+| setup at SS, ECO bank | 1.25 ns | __ECO_SETUP__ | sign-off, this build |
+| setup at SS, top | 1.25 ns | not measured on the present top (+19.2 ps on the superseded top) | `runs/2026-12-24-release-1.0.rst` |
+| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank __ECO_HOLD__; top not measured (+3.7 ps superseded) | sign-off |
+| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank __ECO_SKEW__; top not measured (45.5 ps superseded) | sign-off |
+| flat timing | every target under the budgets | not run on the present top (superseded top: PASS, +19.0 ps setup SS and +4.8 ps hold FF with the ECO bank, 42 partition budgets broken) | `make flat-eco` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank __ECO_IR__; top not measured (1.35% superseded) | sign-off |
+| cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,793 placed | sign-off, this build |
+| cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
+| cells, top (planned 30,000) | limit 60,000 | 36,527 at synthesis with the delay line | top synthesis, this build |
+| ECO bank unmoved share | the ECO's own target | __ECO_UNMOVED__ | sign-off, this build |
+| mutants caught | 26 of 30, 14 of 20 in control | bank and rename 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 18 of 20 (survivors: the equivalent one of `doc/checks.rst`, and one in the scrub's capture condition of `u_bank2`, open) | sign-off; the top's in CI at `3e904f3` |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 
 Open:
 
-- The top's release sign-off and the hand-off
-  collection and comparison of the release run (to be run again on the
-  same build area at the same commit), then the README for 1.0 with the
-  release run's figures only.
-- 40 partition budgets (42 with the ECO bank) are broken by the top in the
-  release run's flat timing, though flat timing passes. The top is
-  built and timed against the partitions' timing views, which give the
-  partitions' real delays rather than their budgets, so it takes what the
-  partitions leave over: the banks' `req_ready` reaches the top's request
-  queues through about 850 ps of top wires and logic, against a bank budget that
-  lets it arrive 515 ps after the clock (-133 to -239 ps at SS), and so do
-  the rename partition's `req_bank` and `rsp_valid` outputs (-211, -150 ps);
-  the top delivers the banks' `wr_data`, `inj`, `req` and `scan_in` inputs before the
-  0 ps minimum (up to -23 ps at FF), and the reset late (-77 to -93 ps at
-  SS), and takes the partitions' scan and read-return outputs later than
-  their hold budgets allow (up to -49 ps). A partition rebuilt just to its budgets
-  could then fail flat timing. The fix is budgets that the built levels
-  meet on both sides, with the partitions signed off against them, or a
-  top timed against its budgets; either means a new release run.
-- Hold of the ECO bank alone is +3.1 ps at FF in the release run (flat
-  timing with it: +4.8 ps).
+- The present top to GDS, its sign-off, `make checks`, `make flat`,
+  `make flat-eco`, the hand-off and its timing comparison, and a new layout
+  picture. Then a release run at one commit.
+- The top's hold repair at its clock tree inserted 10,137 buffers, about
+  2,900 of them on the delay line's register-to-register paths, whose
+  stages sit under different clones of their clock gates.
+- A control mutant in the scrub's capture condition (`prf_bank_write_buffer.sv`
+  line 156 of the patched copy, in `u_bank2`) survived the top's bench in CI.
+- 42 partition budgets were broken by the superseded top in flat timing,
+  though flat timing passed; the causes are in `doc/integration.rst`. The
+  present top has not been judged against them.
 - The partitions' views carry no OCV of their internal paths; flat timing
   judges those paths.
-- The bank did not repeat its previous build exactly (first difference in
-  the clock tree stage's detailed placement, with the same inputs by
-  content); the release record gives the figures of both.
 - The review's U3, and the older items of `runs/history-11c273f.md`.
 
-The build history before this release run is in `runs/history-40ed73a.md`
-and `runs/history-11c273f.md`, and in the run records of `runs/`.
+The build history is in the run records of `runs/`, with
+`runs/history-40ed73a.md` and `runs/history-11c273f.md`.
 
 ## Repository
 
@@ -132,8 +134,9 @@ the bench at a write-buffer depth of 2 (`make bench-wb2`),
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
 (`scripts/check_floorplan.py`) with its failure demonstration. From a
-fresh clone of commit `40015ca`, with an empty HOME, it passed in 20 minutes
-and 36 seconds beside the top's sign-off run; the aim is 20 minutes.
+fresh clone of commit `3e904f3`, with an empty HOME, it passed in 50 minutes
+and 17 seconds, at low priority beside the partitions' layout runs; the aim is
+20 minutes.
 
 `make signoff` is the release run. From a clean checkout it rebuilds every
 level to GDS, runs the `signoff` command at every level with the release
@@ -144,8 +147,9 @@ and signs off the scrub-on-read ECO, runs the project's own checks
 (`make checks`) and flat timing (`make flat`, `make flat-eco`) beside the
 top's sign-off, and then collects the hand-off views (`make handoff-collect`)
 and compares their timing with sign-off's figures (`make handoff-check`).
-The top is built on the views of the ECO bank, which stands in all four
-placements, and the partitions' and the ECO's sign-off run beside the top's
+The top is placed and routed on the bank's views beside the ECO's build,
+which keeps the bank's abstract, and streamed with the ECO bank in all four
+placements; the partitions' and the ECO's sign-off run beside the top's
 build. It takes hours and runs outside CI. `make handoff` builds and
 collects the views of every level that is handed over into
 `build/handoff/`, with the ECO bank in place of the bank before the change.
