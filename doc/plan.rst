@@ -573,7 +573,9 @@ came to 26,747 cells against 20,000, and the top to 34,374 against 15,000
 hold about 9,400 flops). The planned sizes were then corrected to the first
 synthesis, at 14,500 cells for a bank, 26,500 for the rename partition and
 30,000 for the top, and the specification's cell limits are twice these
-(29,000, 53,000 and 60,000).
+(29,000, 53,000 and 60,000). With the writeback delay line the top
+synthesizes to 36,527 cells, 13,240 of them flops
+(``runs/2026-12-25-writeback-order.rst``).
 
 .. list-table::
    :header-rows: 1
