@@ -88,7 +88,26 @@ global_route -end_incremental -congestion_report_file $reports/eco_repair_conges
 filler_placement [fill_cells]
 check_placement
 global_connect
-route_with_retry $reports/eco_repair_drc.rpt
+
+# A clock net that keeps its wires can still be broken for the router: the
+# first full route of this stage ended on DRT-0206 (checkConnectivity) on
+# clknet_2_2_0_u_read_pipeline.catch_clock after its first pass. Only clock
+# nets keep wires here, so on that error every clock net loses its wires
+# too, and the route is run once more on the guides.
+if {[catch {route_with_retry $reports/eco_repair_drc.rpt} message]} {
+  if {![string match *DRT-0206* $message]} {
+    error $message
+  }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: $cleared clock nets lose their wires after DRT-0206"
+  route_with_retry $reports/eco_repair_drc.rpt
+}
 check_antennas -report_file $reports/eco_repair_antenna.rpt
 
 write_db $out/repair.odb
