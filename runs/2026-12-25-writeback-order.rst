@@ -155,3 +155,16 @@ The setup repair at global route now sizes and swaps only
 (``repair_timing -setup -skip_buffering -skip_gate_cloning``, ``768dcc8``),
 and the routed ECO stage, which routes outside an incremental session,
 adds the buffers. The top was started again from global route at 09:41.
+
+The ECO bank's route stage routed clean (0 violations, 71.9 min). Its repair
+stage added 36 hold buffers and 2 repeaters, changed 75 nets and unrouted
+every signal net but the clock nets whose pins were unchanged. The full
+detailed route's first pass then ended with 55,680 violations and stopped::
+
+    [ERROR DRT-0206] checkConnectivity error.
+    Error: repair.tcl, 91 DRT-0206
+
+on ``clknet_2_2_0_u_read_pipeline.catch_clock``, a clock net that had kept
+its wires. On that error the stage now clears every clock net's wires and
+routes once more (``bffb245``); it was started again from the repair stage
+at 10:14.

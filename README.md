@@ -42,7 +42,7 @@ The design is not signed off, and release 1.0 is not declared. Commit
 The levels were laid out again from an empty build area (`make signoff
 SIGNOFF_FLAGS=--record`, from 05:22). The bank and the rename partition
 read SIGNOFF PASS (their sources are unchanged; the figures below are from
-this build). __ECO_STATE__ The top, whose RTL changed, stopped in its first
+this build). The ECO bank was built to its repair stage, whose full detailed route stopped on DRT-0206 (a broken clock net that had kept its wires); the stage now clears every clock net's wires and routes again on that error, and it was started again at 10:14. The top, whose RTL changed, stopped in its first
 global route (GRT-0229 in the incremental route of its setup repair) and was
 started again from global route with setup repaired by sizing and swaps only
 there. __TOP_STATE__ The top's sign-off, `make checks`, `make flat`, `make
@@ -65,16 +65,16 @@ typical-only views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10, also under writeback bursts at write-buffer depths 3 and 2 | bench `test=latency`, `test=burst`, `make bench-wb2` |
 | setup at SS, bank partition | 1.25 ns | +100.1 ps | sign-off, this build |
 | setup at SS, rename partition | 1.25 ns | +12.3 ps | sign-off, this build |
-| setup at SS, ECO bank | 1.25 ns | __ECO_SETUP__ | sign-off, this build |
+| setup at SS, ECO bank | 1.25 ns | not measured in this build | sign-off, this build |
 | setup at SS, top | 1.25 ns | not measured on the present top (+19.2 ps on the superseded top) | `runs/2026-12-24-release-1.0.rst` |
-| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank __ECO_HOLD__; top not measured (+3.7 ps superseded) | sign-off |
-| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank __ECO_SKEW__; top not measured (45.5 ps superseded) | sign-off |
+| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank not measured in this build; top not measured (+3.7 ps superseded) | sign-off |
+| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank not measured in this build; top not measured (45.5 ps superseded) | sign-off |
 | flat timing | every target under the budgets | not run on the present top (superseded top: PASS, +19.0 ps setup SS and +4.8 ps hold FF with the ECO bank, 42 partition budgets broken) | `make flat-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank __ECO_IR__; top not measured (1.35% superseded) | sign-off |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank not measured in this build; top not measured (1.35% superseded) | sign-off |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,793 placed | sign-off, this build |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
 | cells, top (planned 30,000) | limit 60,000 | 36,527 at synthesis with the delay line | top synthesis, this build |
-| ECO bank unmoved share | the ECO's own target | __ECO_UNMOVED__ | sign-off, this build |
+| ECO bank unmoved share | the ECO's own target | not measured in this build | sign-off, this build |
 | mutants caught | 26 of 30, 14 of 20 in control | bank and rename 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 18 of 20 (survivors: the equivalent one of `doc/checks.rst`, and one in the scrub's capture condition of `u_bank2`, open) | sign-off; the top's in CI at `3e904f3` |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 
