@@ -1,8 +1,8 @@
 diff --git a/tb/prf_bench_pkg.sv b/tb/prf_bench_pkg.sv
-index f7274b6..d5685d9 100644
+index 3beb2ef..53feaea 100644
 --- a/tb/prf_bench_pkg.sv
 +++ b/tb/prf_bench_pkg.sv
-@@ -1235,7 +1235,7 @@ package prf_bench_pkg;
+@@ -1612,7 +1612,7 @@ package prf_bench_pkg;
          void'(push_cfg(CFG_UNCORRECTABLE, b, 0));
        end
        quiesce(2);
@@ -11,7 +11,7 @@ index f7274b6..d5685d9 100644
        expect_count("uncorrectable reads", model.n_uncorrectable_reads, 20);
        test_config();
      endtask
-@@ -1249,6 +1249,203 @@ package prf_bench_pkg;
+@@ -1626,6 +1626,240 @@ package prf_bench_pkg;
        quiesce();
      endtask
  
@@ -31,6 +31,8 @@ index f7274b6..d5685d9 100644
 +        scrub_counts_once(w, k, 5 * k);
 +        scrub_counts_always(w, k, 15 - k);
 +        scrub_keeps_injection(w, k);
++        scrub_own_row(w, k, other, 1);
++        scrub_own_row(w, k, other, 0);
 +      end
 +      for (int k = 0; k < 4; k++) begin
 +        scrub_race(w, k, k % 2 == 0);
@@ -118,6 +120,45 @@ index f7274b6..d5685d9 100644
 +      rewrite(w, k);
 +    endtask
 +
++    // A register of another warp in the same bank is written after the corrected
++    // row, so the write buffer's input register still holds it when the corrected
++    // row is read. The scrub must store the read's own row and leave the other
++    // register's stored error alone.
++    task scrub_own_row(int w, int k, int other, bit other_double);
++      int b = bank_of(w, k);
++      int j = register_in_bank(other, b);
++      int start_count, first_count, second_count, other_count, start_uncorrectable, other_uncorrectable;
++      if (j < 0) return;
++      cfg_write(CFG_INJECT, b, 4 + k);
++      rewrite(w, k);
++      cfg_write(CFG_INJECT, b, {other_double, 4'(12 - k)});
++      rewrite(other, j);
++      read_count(CFG_CORRECTED, b, start_count);
++      read_count(CFG_UNCORRECTABLE, b, start_uncorrectable);
++
++      read_alone(w, k);
++      read_count(CFG_CORRECTED, b, first_count);
++      read_alone(w, k);
++      read_count(CFG_CORRECTED, b, second_count);
++      if (first_count != start_count + 1 || second_count != first_count)
++        fail($sformatf("scrub: bank %0d counted %0d and then %0d reads of a corrected row read after another row's write, expected 1 and then 0",
++                       b, first_count - start_count, second_count - first_count));
++
++      read_alone(other, j);
++      read_count(CFG_CORRECTED, b, other_count);
++      read_count(CFG_UNCORRECTABLE, b, other_uncorrectable);
++      if (other_count != second_count + !other_double || other_uncorrectable != start_uncorrectable + other_double)
++        fail($sformatf("scrub: bank %0d lost the %s error of a row that was not read", b, other_double ? "double-bit" : "single-bit"));
++
++      rewrite(other, j);
++    endtask
++
++    function int register_in_bank(int w, int b);
++      for (int r = 0; r < 4; r++) if (bank_of(w, r) == b) return r;
++      fail($sformatf("bench: warp %0d has no register in bank %0d", w, b));
++      return -1;
++    endfunction
++
 +    // A writeback races the read of a corrected row, to the same row or to
 +    // another row of the bank, from before the read's issue to after its return.
 +    // The model checks that the newest data is read afterwards.
@@ -150,12 +191,8 @@ index f7274b6..d5685d9 100644
 +    // growing gap, across the point from which the scrub is certain.
 +    task scrub_after_read(int w, int k, int other);
 +      int b = bank_of(w, k);
-+      int j = -1;
-+      for (int r = 0; r < 4; r++) if (bank_of(other, r) == b) j = r;
-+      if (j < 0) begin
-+        fail($sformatf("bench: warp %0d has no register in bank %0d", other, b));
-+        return;
-+      end
++      int j = register_in_bank(other, b);
++      if (j < 0) return;
 +      for (int gap = 0; gap <= 16; gap++) begin
 +        longint issued;
 +        cfg_write(CFG_INJECT, b, gap % 16);
@@ -215,7 +252,7 @@ index f7274b6..d5685d9 100644
      task test_config();
        int sum;
        // every address, read and write, with noise in the other fields
-@@ -2038,6 +2235,7 @@ package prf_bench_pkg;
+@@ -2716,6 +2950,7 @@ package prf_bench_pkg;
          "directed":  test_directed();
          "full":      test_full();
          "writeback": test_writeback();
@@ -494,7 +531,7 @@ index 338162a..1d1c6f3 100644
  transfer to the read-return transfer of that operand, with the read-return
  ready held high. Without bank conflicts it is at most 12, and the present
 diff --git a/doc/plan.rst b/doc/plan.rst
-index e55dec7..58cc4b2 100644
+index 498da72..d864a54 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -215,6 +215,20 @@ buffer drains on a cycle with no read to start, or takes the cycle when all
