@@ -399,16 +399,20 @@ was the same as in the runs before.
        after ``make -f Makefile -f flow/eco.mk eco-source``
    * - ``prf_top``
      - 30 of 30 (unchanged)
-     - 19 of 20 (unchanged)
-     - ``signoff run signoff/prf_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.prf_top -v``
+     - 19 of 20 (18 before)
+     - ``signoff run signoff/prf_top.toml -j 2 --only lock,design,bench,mutants --out build/signoff/top_mut``,
+       after ``make eco-source``
    * - ``prf_rename``
      - 30 of 30 (not run again)
      - 20 of 20 (not run again)
      - ``signoff run signoff/prf_rename.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_rename``
 
-The three runs also passed the lock, design and bench checks. The rename
-partition was not run again, because the backdoor run reaches only the bank
-macros and its configuration has no backdoor run.
+The three runs also passed the lock, design and bench checks. The top's
+sources are the patched copy, so its draw includes the scrub logic of the
+bank. One control mutant of the top, ``spare_valid`` inverted at line 112
+of ``prf_bank_read_pipeline.sv``, is proved equivalent and is not counted.
+The rename partition was not run again, because the backdoor run reaches
+only the bank macros and its configuration has no backdoor run.
 
 Directed tests
 ~~~~~~~~~~~~~~
@@ -449,6 +453,24 @@ Directed tests
        the search. The search takes rows 80 and 82 at once and row 80 is
        lost: ``r30 given 767, bank not allowed`` and a retry with free
        registers.
+   * - ``scrub_own_row`` (``test=scrub``, patched bench)
+     - In every bank, a register is written with a single error, and then a
+       register of another warp in the same bank with a double error, and
+       in a second round with a single error. The input register of the
+       write buffer then holds the other row. The corrected register is read
+       twice and the other register once, each alone in a quiet bank.
+       CORRECTED must rise by one and then stay, and the other register must
+       still count its own error.
+     - ``prf_bank_write_buffer.sv`` line 156 of the patched copy in
+       ``u_bank2``, the capture of the input register inverted. The scrub
+       then stores whatever the input register last held. In the other
+       cases of banks 0 and 2 that was always the row being read, with its
+       current data, so only the race with a writeback to another row, run
+       in banks 1 and 3, caught the mutant there. Here the other register is
+       stored clean and the corrected row keeps its error: ``scrub: bank 2
+       counted 1 and then 1 reads of a corrected row read after another
+       row's write, expected 1 and then 0`` and ``scrub: bank 2 lost the
+       double-bit error of a row that was not read``.
    * - ``ecc_port_cases`` (``test=ecc``)
      - Known data is written with a single error in each lane of each bank,
        and with a double error in four lanes of each bank, and read once. The
@@ -479,7 +501,7 @@ Directed tests
        60d359d8``, and of data bit 8 of lane 4: ``lane 4 read da27c8d5,
        expected da27c9d5``. The same three are caught in ``prf_bank_eco``.
 
-The failures of the first three tests and of ``test_backdoor`` are those of
+The failures of the first four tests and of ``test_backdoor`` are those of
 the mutants themselves, in the runs of the table above (``mutants/runs/`` of
 each folder). The model records the raced writeback as clean, whatever the
 arming, and ``settle_race`` in the bench makes the new error its record when

@@ -253,7 +253,7 @@ lie between the certain count and the certain count plus those reads. The
 data check is unchanged, so a scrub that overwrote newer data shows as wrong
 data in a later read.
 
-The bench test ``scrub`` covers the cases below, the first five in every
+The bench test ``scrub`` covers the cases below, the first six in every
 bank:
 
 - A single-bit error is read twice in a quiet bank. The first read counts,
@@ -261,6 +261,11 @@ bank:
 - A double-bit error is read twice, and both reads count in UNCORRECTABLE.
 - A double-bit injection is armed before a scrub. The scrubbed row reads
   clean afterwards, and the next writeback takes the injection.
+- A register of another warp in the same bank is written after the
+  corrected row, first with a double-bit and then with a single-bit error,
+  so the write buffer's input register holds that other row when the
+  corrected row is read. The corrected row counts once over two reads, and
+  the other register still counts its own error when it is read.
 - A writeback to the same row (for two of the four registers) or to another
   row of the bank (for the other two) races the read, at 25 offsets from
   12 cycles before the read's issue to 12 after it. The register is then
