@@ -91,7 +91,15 @@ control::
     note: survivor 97 (control): build/eco/src/rtl/prf_bank_write_buffer.sv:156: '!(|entry_valid_next)' inverted, in the logic of u_bank2.u_write_buffer.capture
     note: survivor 98 (control): build/eco/src/rtl/prf_rename_map_write.sv:52: the value after 'write_enable[macro] = 1'b1;' stuck at 1, in the logic of u_rename.g_map[11].u_map_ram.write_ena
 
-Survivor 98 is the equivalent one of ``doc/checks.rst``. Survivor 97 is open.
+Survivor 98 is the equivalent one of ``doc/checks.rst``. Survivor 97 lived
+because, with the capture inverted, a scrub writes back whatever row the
+buffer's input register last held, and in banks 0 and 2 the scrub test only
+ever read the row that it had just written. The scrub test now also reads a
+corrected row right after a write to another row of its bank, in every bank
+(``scrub_own_row``, ``doc/checks.rst``). With it the top's mutant run
+(``signoff run --only lock,design,bench,mutants`` on the patched copy, 14 min
+40 s at ``-j 2``) caught 30 of 30 and 19 of 20, survivor 98 alone left, and
+the mutant was caught in every bank in scratch builds.
 
 Layout
 ------

@@ -75,7 +75,7 @@ typical-only views, so they are estimates.
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
 | cells, top (planned 30,000) | limit 60,000 | 36,527 at synthesis with the delay line | top synthesis, this build |
 | ECO bank unmoved share | the ECO's own target | not measured in this build | sign-off, this build |
-| mutants caught | 26 of 30, 14 of 20 in control | bank and rename 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 18 of 20 (survivors: the equivalent one of `doc/checks.rst`, and one in the scrub's capture condition of `u_bank2`, open) | sign-off; the top's in CI at `3e904f3` |
+| mutants caught | 26 of 30, 14 of 20 in control | bank and rename 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 19 of 20 (the survivor is the equivalent one of `doc/checks.rst`) | sign-off; the top's `signoff run --only mutants` with the bench of this commit |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 
 Open:
@@ -86,8 +86,6 @@ Open:
 - The top's hold repair at its clock tree inserted 10,137 buffers, about
   2,900 of them on the delay line's register-to-register paths, whose
   stages sit under different clones of their clock gates.
-- A control mutant in the scrub's capture condition (`prf_bank_write_buffer.sv`
-  line 156 of the patched copy, in `u_bank2`) survived the top's bench in CI.
 - 42 partition budgets were broken by the superseded top in flat timing,
   though flat timing passed; the causes are in `doc/integration.rst`. The
   present top has not been judged against them.
