@@ -176,3 +176,12 @@ on ``clknet_2_2_0_u_read_pipeline.catch_clock``, a clock net that had kept
 its wires. On that error the stage now clears every clock net's wires and
 routes once more (``bffb245``); it was started again from the repair stage
 at 10:14.
+
+The bank's and the rename partition's figures above are in
+``runs/signoff.csv`` (committed with ``768dcc8``). The ECO's sign-off, which
+follows its repair stage, will run on the sources of ``bffb245``; the scrub
+test's ``scrub_own_row`` came later, in the landing's bench patch.
+
+Not run in this session on the present design: the top past global route,
+its sign-off, the ECO's sign-off, ``make checks``, ``make flat``, ``make
+flat-eco`` and the hand-off.

@@ -20,8 +20,8 @@ picture will be replaced by the present top's.
 
 ## State
 
-The design is not signed off, and release 1.0 is not declared. Commit
-`__COMMIT__` mends three faults found after the 2026-12-24 release run
+The design is not signed off, and release 1.0 is not declared. The commits
+of 2026-12-25 mend three faults found after the 2026-12-24 release run
 (`runs/2026-12-25-writeback-order.rst`):
 
 - Reads of a bank no longer starve behind a stream of writebacks. Each
@@ -40,14 +40,19 @@ The design is not signed off, and release 1.0 is not declared. Commit
   the patched sources.
 
 The levels were laid out again from an empty build area (`make signoff
-SIGNOFF_FLAGS=--record`, from 05:22). The bank and the rename partition
-read SIGNOFF PASS (their sources are unchanged; the figures below are from
-this build). The ECO bank was built to its repair stage, whose full detailed route stopped on DRT-0206 (a broken clock net that had kept its wires); the stage now clears every clock net's wires and routes again on that error, and it was started again at 10:14. The top, whose RTL changed, stopped in its first
-global route (GRT-0229 in the incremental route of its setup repair) and was
-started again from global route with setup repaired by sizing and swaps only
-there. __TOP_STATE__ The top's sign-off, `make checks`, `make flat`, `make
-flat-eco` and the hand-off of the present design have not been run.
-`signoff/pending` is empty, since no target has been measured as missed.
+SIGNOFF_FLAGS=--record`, from 05:22). The bank and the rename partition read
+SIGNOFF PASS (their sources are unchanged; the figures below are from this
+build, recorded in `runs/signoff.csv`). The ECO bank routed clean, but the
+full detailed route of its repair stage stopped on DRT-0206, a broken clock
+net that had kept its wires. On that error the stage now clears every clock
+net's wires and routes again, and it was started again at 10:14. The top,
+whose RTL changed, stopped in its first global route on GRT-0229 in the
+incremental route of its setup repair. Its setup repair at global route now
+sizes and swaps only, and it was started again from global route at 09:41;
+at this landing it was still in that stage. The top's and the ECO's sign-off,
+`make checks`, `make flat`, `make flat-eco` and the hand-off of the present
+design have not been run. `signoff/pending` is empty, since no target has
+been measured as missed.
 
 ## Targets and results
 
