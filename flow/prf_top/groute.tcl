@@ -42,43 +42,21 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 timing_summary $reports/groute_before_repair.rpt
 
-# Repair
-# Every hold buffer routes the whole grid again (updateDirtyRoutes), at
-# about a second each, and the 2,000 endpoints that miss here took more
-# than 45 minutes. Hold repair here therefore stops after 100 iterations,
-# which takes the worst endpoints first, and the rest is left to the
-# routed database. Setup is repaired with scan_en low, hold with it free.
-# The design repair's buffers are legalized, out of the partitions, and
-# routed in an incremental session of their own: with them still in place
-# as inserted, the timing repair's first reroute stopped twice on an edge
-# whose usage had wrapped below zero (GRT-0228, GRT-0229, usage 65534 and
-# 65535), after 1,150 to 1,651 buffers.
+# Design repair
+# Its buffers are legalized, out of the partitions, and routed in an
+# incremental session of their own: with them still in place as inserted,
+# the timing repair's first reroute stopped twice on an edge whose usage had
+# wrapped below zero (GRT-0228, GRT-0229, usage 65534 and 65535). Timing is
+# repaired in the routed ECO stage, on extracted wires and outside an
+# incremental route, since on the top with the writeback delay line the
+# timing repair's first incremental reroute here stopped the same way, with
+# buffering (GRT-0229) and with sizing and swaps only (GRT-0228).
 if {[needs_repair]} {
   global_route -start_incremental
   repair_design -max_wire_length $::max_wire
   move_out_of_partitions $block
   detailed_placement
   global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-
-  # Setup is repaired here by sizing, Vt and pin swaps only, and the routed
-  # ECO stage adds buffers outside an incremental route. With buffering, the
-  # first reroute of this repair stopped on a vertical edge whose usage had
-  # wrapped below zero (GRT-0229, usage 65535), as the design repair's did
-  # while its buffers stood inside the partitions.
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -skip_buffering -skip_gate_cloning
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -max_iterations 100 -verbose
-  move_out_of_partitions $block
-  detailed_placement
-  # With the cells kept out from under the M7 straps, this incremental
-  # route ended with congestion (GRT-0116) after 300 hold buffers, where the
-  # full route before the repair had none. It is let through here and its
-  # overflow is reported, so that the detailed route can be judged on it.
-  global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $reports/groute_congestion_repair.rpt
   global_connect
   estimate_parasitics -global_routing
 }
