@@ -159,10 +159,16 @@ After the design repair the setup repair began at -373.2 ps
 
 The design repair's reroute once stopped the same way while its buffers
 stood inside the partitions, which is why it runs in a session of its own.
-The setup repair at global route now sizes and swaps only
-(``repair_timing -setup -skip_buffering -skip_gate_cloning``, ``768dcc8``),
-and the routed ECO stage, which routes outside an incremental session,
-adds the buffers. The top was started again from global route at 09:41.
+With the setup repair at global route reduced to sizing and swaps
+(``768dcc8``, started at 09:41) the same first reroute stopped again, on the
+same figures before repair::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (442, 16) usage=65535 limit=3300
+
+So the wrap does not come from new buffers. Global route now repairs only
+the design rules, and timing is repaired in the routed ECO stage, on
+extracted wires and outside an incremental route (``ad2bd44``). The top was
+started again from global route at 10:57.
 
 The ECO bank's route stage routed clean (0 violations, 71.9 min). Its repair
 stage added 36 hold buffers and 2 repeaters, changed 75 nets and unrouted

@@ -46,10 +46,11 @@ build, recorded in `runs/signoff.csv`). The ECO bank routed clean, but the
 full detailed route of its repair stage stopped on DRT-0206, a broken clock
 net that had kept its wires. On that error the stage now clears every clock
 net's wires and routes again, and it was started again at 10:14. The top,
-whose RTL changed, stopped in its first global route on GRT-0229 in the
-incremental route of its setup repair. Its setup repair at global route now
-sizes and swaps only, and it was started again from global route at 09:41;
-at this landing it was still in that stage. The top's and the ECO's sign-off,
+whose RTL changed, stopped twice in global route, where the timing repair's
+first incremental reroute found an edge usage wrapped below zero (GRT-0229
+with buffering, GRT-0228 with sizing and swaps only). Its timing is now
+repaired only in the routed ECO stage, and it was started again from global
+route at 10:57. The top's and the ECO's sign-off,
 `make checks`, `make flat`, `make flat-eco` and the hand-off of the present
 design have not been run. `signoff/pending` is empty, since no target has
 been measured as missed.
