@@ -91,6 +91,9 @@ control::
     note: survivor 97 (control): build/eco/src/rtl/prf_bank_write_buffer.sv:156: '!(|entry_valid_next)' inverted, in the logic of u_bank2.u_write_buffer.capture
     note: survivor 98 (control): build/eco/src/rtl/prf_rename_map_write.sv:52: the value after 'write_enable[macro] = 1'b1;' stuck at 1, in the logic of u_rename.g_map[11].u_map_ram.write_ena
 
+A fresh clone of ``04f736a``, with ``scrub_own_row``, passed ``.ci/run`` in
+44 min 40 s, also at ``nice 10`` beside the layout runs.
+
 Survivor 98 is the equivalent one of ``doc/checks.rst``. Survivor 97 lived
 because, with the capture inverted, a scrub writes back whatever row the
 buffer's input register last held, and in banks 0 and 2 the scrub test only

@@ -138,9 +138,9 @@ the bench at a write-buffer depth of 2 (`make bench-wb2`),
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
 (`scripts/check_floorplan.py`) with its failure demonstration. From a
-fresh clone of commit `3e904f3`, with an empty HOME, it passed in 50 minutes
-and 17 seconds, at low priority beside the partitions' layout runs; the aim is
-20 minutes.
+fresh clone of commit `04f736a`, with an empty HOME, it passed in 44 minutes
+and 40 seconds, at low priority beside the top's and the ECO's layout runs;
+the aim is 20 minutes.
 
 `make signoff` is the release run. From a clean checkout it rebuilds every
 level to GDS, runs the `signoff` command at every level with the release
