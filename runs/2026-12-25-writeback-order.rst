@@ -194,3 +194,10 @@ test's ``scrub_own_row`` came later, in the landing's bench patch.
 Not run in this session on the present design: the top past global route,
 its sign-off, the ECO's sign-off, ``make checks``, ``make flat``, ``make
 flat-eco`` and the hand-off.
+
+On the second run of the ECO's repair stage (from 10:14) the first full
+route stopped on DRT-0206 again, 457 clock nets then lost their wires, and
+the second route's first pass stood at 66,926 violations at 80% at 11:40,
+against 5,646 after the bank's own first pass. A first pass this far off
+points at the nets' guides after the incremental global route rather than at
+one broken net; the stage is open.

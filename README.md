@@ -45,7 +45,9 @@ SIGNOFF PASS (their sources are unchanged; the figures below are from this
 build, recorded in `runs/signoff.csv`). The ECO bank routed clean, but the
 full detailed route of its repair stage stopped on DRT-0206, a broken clock
 net that had kept its wires. On that error the stage now clears every clock
-net's wires and routes again, and it was started again at 10:14. The top,
+net's wires and routes again; started again at 10:14, it stopped on the
+same error, and its second route's first pass stood at about 67,000
+violations, so the stage is open. The top,
 whose RTL changed, stopped twice in global route, where the timing repair's
 first incremental reroute found an edge usage wrapped below zero (GRT-0229
 with buffering, GRT-0228 with sizing and swaps only). Its timing is now
