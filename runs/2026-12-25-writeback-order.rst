@@ -201,3 +201,15 @@ the second route's first pass stood at 66,926 violations at 80% at 11:40,
 against 5,646 after the bank's own first pass. A first pass this far off
 points at the nets' guides after the incremental global route rather than at
 one broken net; the stage is open.
+
+The top's third global route (design repair only, ``ad2bd44``) ended at
+11:48 with no overflow and::
+
+    slow, scan_en low: setup WNS -373.2 ps, TNS -25560 ps, hold WNS -59.9 ps
+    fast, scan_en low: setup WNS 127.9 ps, TNS 0 ps, hold WNS -82.0 ps
+
+The worst path runs from ``u_issue.in_src_valid[1]`` to ``u_issue.iss_ready``,
+and the leaf buffers of the south clock tap (``clock_tap_south_net_regs``)
+read up to 651 ps of slew against the limit of 320 ps. Both are for the
+routed ECO stage to repair, or for the tree and placement stages if it cannot.
+Detailed route started at 11:48.

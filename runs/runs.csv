@@ -90,3 +90,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-25 rename partition rebuilt from an empty build area,3e904f3,prf_rename,sign-off,12.3,0,10.8,0,0,,26671,8 threads; same inputs by content as 2026-12-24 (setup then +19.2); SIGNOFF PASS (28) with --record; IR 0.60%; port skew 27.0 ps
 2026-12-25 top with the writeback delay line to global route,3e904f3,prf_top,groute (failed),-502.8,-46024,-66.8,0,,,62046,12 threads; 36527 cells at synthesis; 10137 hold buffers at the tree (2947 on the writeback path); figures before repair; setup repair's incremental reroute stopped on GRT-0229
 2026-12-25 top global route with setup repair by sizing and swaps,768dcc8,prf_top,groute (failed),-502.8,-46024,-66.8,0,,,,12 threads; setup repair's first incremental reroute stopped on GRT-0228 (horizontal edge usage 65535); timing repair then moved out of global route (ad2bd44)
+2026-12-25 top global route with design repair only,ad2bd44,prf_top,groute,-373.2,-25560,-82.0,0,,,,12 threads; worst path u_issue.in_src_valid[1] to u_issue.iss_ready; 83 slew or capacitance lines over the limit (clock leaves of clock_tap_south_net_regs up to 651 ps against 320); timing left to the routed ECO stage; detailed route started 11:48

@@ -51,8 +51,10 @@ violations, so the stage is open. The top,
 whose RTL changed, stopped twice in global route, where the timing repair's
 first incremental reroute found an edge usage wrapped below zero (GRT-0229
 with buffering, GRT-0228 with sizing and swaps only). Its timing is now
-repaired only in the routed ECO stage, and it was started again from global
-route at 10:57. The top's and the ECO's sign-off,
+repaired only in the routed ECO stage. Started again from global route at
+10:57, it passed global route with no overflow and setup at -373.2 ps
+before that repair (the issue credit path to `iss_ready`), with south clock
+leaves over the slew limit, and was in detailed route at this landing. The top's and the ECO's sign-off,
 `make checks`, `make flat`, `make flat-eco` and the hand-off of the present
 design have not been run. `signoff/pending` is empty, since no target has
 been measured as missed.
