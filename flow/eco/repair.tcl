@@ -51,21 +51,21 @@ foreach net [$block getNets] {
 set masters [cell_masters]
 
 # Repair, with the fill out so that new and larger cells find room. The
-# margins are the route stage's.
+# margins are the route stage's. The repair's new nets are timed on wire-load
+# models (EST-0027): a placement estimate under the extracted wires stops the
+# repeater pass on EST-0104 (inconsistent parasitics).
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(ROUTE_ADJUSTMENT)
-global_route -start_incremental
 repeat_long_nets $slew_pins
 repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 10 \
   -skip_buffer_removal -skip_gate_cloning -verbose
 legalize_changed $masters ""
 
-# Every signal net loses its wires and is routed again on the guides of
-# the incremental global route, except clock nets whose pins are as they
-# were (as in the route stage). With only the changed nets unrouted, the
-# router stopped on a broken net that the repair had not touched
-# (checkConnectivity on wr_data[489], then a crash) in the bank's ECO.
+# Wires and guides as in the route stage, which routed this bank clean:
+# every signal net loses its wires, except clock nets whose pins are as they
+# were, and a full global route gives every net its guides. With an
+# incremental global route here, which gives guides to the changed nets only,
+# the router stood at 66,000 violations after three passes (and stopped once
+# on DRT-0206, checkConnectivity, on a kept clock net).
 set changed 0
 set unrouted 0
 foreach net [$block getNets] {
@@ -83,17 +83,17 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
-global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(ROUTE_ADJUSTMENT)
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_repair_congestion.rpt
 
 filler_placement [fill_cells]
 check_placement
 global_connect
 
-# A clock net that keeps its wires can still be broken for the router: the
-# first full route of this stage ended on DRT-0206 (checkConnectivity) on
-# clknet_2_2_0_u_read_pipeline.catch_clock after its first pass. Only clock
-# nets keep wires here, so on that error every clock net loses its wires
-# too, and the route is run once more on the guides.
+# A kept clock net that the router finds broken (DRT-0206) loses its wires
+# with every other clock net, and the route runs once more on a new full
+# global route.
 if {[catch {route_with_retry $reports/eco_repair_drc.rpt} message]} {
   if {![string match *DRT-0206* $message]} {
     error $message
@@ -106,6 +106,7 @@ if {[catch {route_with_retry $reports/eco_repair_drc.rpt} message]} {
     }
   }
   puts "eco: $cleared clock nets lose their wires after DRT-0206"
+  global_route -allow_congestion -congestion_iterations 30
   route_with_retry $reports/eco_repair_drc.rpt
 }
 check_antennas -report_file $reports/eco_repair_antenna.rpt

@@ -5,9 +5,10 @@
 # that come late against the registers' median are hung on an earlier net,
 # early leaves are padded to that median, and then each partition's pin is
 # padded to the registers' mean less the partition's latency. A pin that is
-# already late moves both taps later first. ::balance_estimate names the
+# already late moves every tap later first. ::balance_estimate names the
 # estimate, and ::balance_tag keeps the names of a second pass apart from
-# the first's.
+# the first's. Each register tap (cts.tcl) is balanced on the registers
+# that its tree clocks.
 set balance_estimate -placement
 set balance_tag ""
 
@@ -227,17 +228,23 @@ proc balance_tree {} {
   global latency
   set block [ord::get_db_block]
   estimate_parasitics $::balance_estimate
-  lassign [register_arrivals slow] north south
-  set offset_north [expr {[mean $north] - [arrival_at clock_tap_north/A slow]}]
-  set offset_south [expr {[mean $south] - [arrival_at clock_tap_south/A slow]}]
-  set target [expr {max([mean $north], [mean $south])}]
+  set offsets [dict create]
+  set target 0
+  dict for {tap times} [tap_arrivals slow] {
+    if {$tap ne "trunk"} {
+      dict set offsets $tap [expr {[mean $times] - [arrival_at $tap/A slow]}]
+    }
+    set target [expr {max($target, [mean $times])}]
+    puts [format "balance: %s registers %d, mean %.1f ps" $tap [llength $times] [mean $times]]
+  }
   foreach name {u_rename u_bank0 u_bank1 u_bank2 u_bank3} {
     set master [[[$block findInst $name] getMaster] getName]
     set target [expr {max($target, [arrival_at $name/clk slow] + [dict get $latency slow $master])}]
   }
-  puts [format "balance: register means north %.1f, south %.1f ps, target %.1f ps" [mean $north] [mean $south] $target]
-  pad_branch clock_tap_north [expr {$target - $offset_north}]
-  pad_branch clock_tap_south [expr {$target - $offset_south}]
+  puts [format "balance: target %.1f ps" $target]
+  dict for {tap offset} $offsets {
+    pad_branch $tap [expr {$target - $offset}]
+  }
 
   lassign [register_arrivals slow] north south
   hang_late_gates [median [concat $north $south]] $::pad_step

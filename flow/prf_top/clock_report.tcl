@@ -78,6 +78,87 @@ proc mean {values} {
 }
 
 set north_edge [[[$block findInst u_bank0] getBBox] yMax]
+set south_edge [[[$block findInst u_bank0] getBBox] yMin]
+set bank_east_edges [lsort -integer [lmap bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  [[$block findInst $bank] getBBox] xMax}]]
+
+# Clock regions: north of the banks, south of them, and the gaps beside and
+# between the banks in their row (gap0 west of u_bank0 to gap4 east of
+# u_bank3). cts.tcl gives each region's sinks a tap of their own.
+proc clock_region {x y} {
+  if {$y >= $::north_edge} {
+    return north
+  }
+  if {$y < $::south_edge} {
+    return south
+  }
+  set gap 0
+  foreach east $::bank_east_edges {
+    if {$x >= $east} {
+      incr gap
+    }
+  }
+  return gap$gap
+}
+
+# The tap (clock_tap_REGION) that a register's clock comes through, found up
+# the tree through buffers and clock gates; "trunk" for a register whose gate
+# the balance hung on the trunk above every tap
+proc register_tap {iterm} {
+  set net [$iterm getNet]
+  set seen {}
+  set tap ""
+  while {$net ne "NULL"} {
+    if {[dict exists $::tap_of_net [$net getName]]} {
+      set tap [dict get $::tap_of_net [$net getName]]
+      break
+    }
+    lappend seen [$net getName]
+    set tap ""
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      set tap trunk
+      break
+    }
+    if {[regexp {^clock_tap_(north|south|gap[0-9])$} [$driver getName]]} {
+      set tap [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  foreach name $seen {
+    dict set ::tap_of_net $name $tap
+  }
+  return $tap
+}
+
+# Arrivals of the registers by the tap that clocks them
+proc tap_arrivals {corner} {
+  sta::worst_slack_cmd max
+  set ::tap_of_net [dict create]
+  set taps [dict create]
+  foreach entry [register_pins] {
+    set pin [lindex $entry 0]
+    set tap [register_tap [sta::sta_to_db_pin $pin]]
+    if {$tap eq ""} {
+      error "clock: [get_full_name $pin] hangs on no register tap"
+    }
+    dict lappend taps $tap [arrival $pin $corner]
+  }
+  return $taps
+}
 
 proc register_arrivals {corner} {
   sta::worst_slack_cmd max
@@ -111,6 +192,10 @@ proc clock_summary {file} {
     set registers [mean $all]
     puts $channel [format "%s: all registers %d, insertion mean %.1f ps, skew %.1f ps" $corner [llength $all] \
       $registers [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    dict for {tap values} [tap_arrivals $corner] {
+      puts $channel [format "%s: %s registers %d, insertion mean %.1f ps, %.1f to %.1f ps" $corner $tap \
+        [llength $values] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
     set sorted [lsort -real $all]
     set count [llength $sorted]
     puts $channel [format "%s: percentiles 1, 10, 50, 90, 99: %s ps" $corner [join [lmap share {0.01 0.1 0.5 0.9 0.99} \

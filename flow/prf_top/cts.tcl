@@ -79,26 +79,33 @@ foreach gate [$block getInsts] {
 puts "cts: $moved clock gates at the centre of their registers"
 
 # Clock sinks
-# Every sink comes off clk. Register and clock-gate pins north of the banks
-# go to the north tap, the others to the south tap; each partition's pin
-# gets a branch of its own.
+# Every sink comes off clk. Register and clock-gate pins go to the tap of
+# their region (clock_region in clock_report.tcl): north of the banks, south
+# of them, or a gap beside or between the banks in their row. Each partition's
+# pin gets a branch of its own. With the gaps' sinks on the south tap, its
+# tree reached the centre gap's registers from a buffer that legalization
+# had put 120 um west at the corner of u_bank1 (leaf slew up to 651 ps at
+# SS after global route, registers up to 942 ps late).
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
-set north_sinks {}
-set south_sinks {}
+set region_sinks [dict create]
 set partition_pins [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     dict set partition_pins [$inst getName] $iterm
-  } elseif {[lindex [$inst getLocation] 1] >= $bank_top} {
-    lappend north_sinks $iterm
   } else {
-    lappend south_sinks $iterm
+    dict lappend region_sinks [clock_region {*}[$inst getLocation]] $iterm
   }
   $iterm disconnect
 }
-puts "cts: [llength $north_sinks] north and [llength $south_sinks] south sinks, [dict size $partition_pins] partitions"
+foreach region {north south} {
+  if {![dict exists $region_sinks $region]} {
+    error "cts: no clock sinks $region of the banks"
+  }
+}
+puts "cts: sinks by region: [join [lmap {region sinks} $region_sinks {format "%s %d" $region [llength $sinks]}] {, }],\
+ [dict size $partition_pins] partitions"
 
 proc connect_all {iterms net} {
   foreach iterm $iterms {
@@ -116,10 +123,28 @@ set trunk_middle [add_buffer clock_trunk_middle $centre_x [expr {($bank_bottom +
 set trunk_north [add_buffer clock_trunk_north $centre_x $north_y $trunk_middle]
 
 # Register taps
-set tap_south [add_buffer clock_tap_south $centre_x $channel_y $trunk_south]
-connect_all $south_sinks $tap_south
-set tap_north [add_buffer clock_tap_north $centre_x $north_y $trunk_north]
-connect_all $north_sinks $tap_north
+# A gap's tap stands at the centre of its sinks and hangs on the trunk's
+# middle buffer.
+set tap_nets {}
+lappend tap_nets [add_buffer clock_tap_south $centre_x $channel_y $trunk_south]
+connect_all [dict get $region_sinks south] [lindex $tap_nets end]
+lappend tap_nets [add_buffer clock_tap_north $centre_x $north_y $trunk_north]
+connect_all [dict get $region_sinks north] [lindex $tap_nets end]
+dict for {region sinks} $region_sinks {
+  if {$region in {north south}} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  lappend tap_nets [add_buffer clock_tap_$region [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}] \
+    $trunk_middle]
+  connect_all $sinks [lindex $tap_nets end]
+}
 
 # Partition branches
 # Each pin has its own driver just outside it. The banks' pins hang on two
@@ -141,7 +166,7 @@ foreach {side banks} {west {u_bank0 u_bank1} east {u_bank2 u_bank3}} {
 # Only the nets named are built, so the clock gates' outputs are named too.
 # The names go in as a plain string: as a Tcl list, the escaped brackets of
 # the gates' nets would be braced, and the builder would not find them.
-set tree_nets [list [$tap_north getName] [$tap_south getName]]
+set tree_nets [lmap net $tap_nets {$net getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

@@ -111,7 +111,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
 
-# The global and detailed route run in a session of their own
-# (eco_route.tcl): in this one, with the timer's extracted parasitics still
-# loaded, the router reached 46.7 GB in its seventh pass and was killed.
+# Guides, with the layers assigned by resistance along the timing at hand,
+# as in the global route stage (groute.tcl)
+global_route -allow_congestion -verbose -congestion_iterations 30 \
+  -congestion_report_file $reports/eco_congestion.rpt -resistance_aware
+
+# The detailed route runs in a session of its own (eco_route.tcl), on the
+# guides kept in the database: in this one, with the timer's extracted
+# parasitics still loaded, the router reached 46.7 GB in its seventh pass
+# and was killed.
 write_db $out/eco_repaired.odb
