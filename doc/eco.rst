@@ -425,8 +425,8 @@ changes:
      - extracts the routed wires and repairs what they miss: nets over the
        slew limit get repeaters, or a buffer for their far loads, and
        setup and hold are repaired with the route stage's margins; the
-       bank is then routed again on an incremental global route, clock
-       wires kept as above. A bank that meets timing and its slew limit
+       bank is then routed again on a full global route, clock wires kept
+       as above. A bank that meets timing and its slew limit
        as routed passes through unchanged (``flow/eco/repair.tcl``)
    * - ``final``
      - writes ``final.odb`` and ``final.def``, extracts ``final.spef`` and

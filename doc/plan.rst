@@ -355,7 +355,12 @@ its global route. The router reads the top's clock nets with about 18% more
 capacitance than a plain M5 wire, since each one reaches its pins through M2
 and M3, so the tree is timed with 1.3 times M5's resistance and 1.1 times its
 capacitance. Each clock gate is placed at the centre of its registers before
-the tree is built, and every net longer than 100 um gets repeaters.
+the tree is built, and every net longer than 100 um gets repeaters. The
+registers north of the banks, those south of them and those in each gap
+beside or between the banks hang on taps of their own, and each tap is
+balanced on the registers that its tree clocks. The top's global routes
+assign layers by resistance along the timing at hand, so that long nets
+take the upper layers.
 
 ``rst_n`` is registered once in the top, and every partition is reset from
 that register. The readies of the issue and writeback ports sample ``rst_n``

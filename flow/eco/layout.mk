@@ -41,7 +41,7 @@ COMMON_TCL := flow/common/open.tcl flow/$(LEVEL)/config.mk
 STAGE_INPUTS_patch := $(START)/final.odb $(START)/final.spef $(SYNTH) flow/eco/cones.py flow/eco/dump.tcl flow/eco/patch.tcl \
   flow/common/eco_nets.tcl
 STAGE_INPUTS_route := $(OUT)/patch.odb flow/eco/route.tcl flow/common/eco_nets.tcl $(SDC_FILE)
-STAGE_INPUTS_repair := $(OUT)/route.odb flow/eco/repair.tcl flow/common/eco_nets.tcl flow/common/slew_nets.tcl $(SDC_FILE)
+STAGE_INPUTS_repair := $(OUT)/route.odb flow/eco/extract.tcl flow/eco/repair.tcl flow/common/eco_nets.tcl flow/common/slew_nets.tcl $(SDC_FILE)
 STAGE_INPUTS_final := $(OUT)/repair.odb flow/eco/final.tcl $(SDC_FILE)
 STAGE_INPUTS_abstract := $(OUT)/final.odb flow/common/abstract.tcl
 $(foreach corner,$(VIEW_CORNERS),$(eval STAGE_INPUTS_view_$(corner) := $(OUT)/final.odb $(OUT)/final.spef \
@@ -71,6 +71,7 @@ $(OUT)/route.odb: $(OUT)/route.hash
 	$(OPENROAD) -log $(OUT)/route.log flow/eco/route.tcl
 
 $(OUT)/repair.odb: $(OUT)/repair.hash
+	$(OPENROAD) -log $(OUT)/extract.log flow/eco/extract.tcl
 	$(OPENROAD) -log $(OUT)/repair.log flow/eco/repair.tcl
 
 $(OUT)/final.odb: $(OUT)/final.hash

@@ -3,7 +3,8 @@
 # the routed bank of commit 255fa31 then missed hold by 7.7 ps at FF on 44
 # macro data inputs and read 438 ps of slew on a net that the patch gave a
 # load 110 um away. This stage times the routed wires as extracted, repairs
-# what they miss, and routes the bank again on an incremental global route.
+# what they miss, and routes the bank again on a full global route. The
+# wires come extracted from a session of their own (extract.tcl).
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_COMMON)/eco_nets.tcl
@@ -18,9 +19,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*}
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/repair_input.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/repair_input.spef
 }
@@ -51,10 +49,15 @@ foreach net [$block getNets] {
 set masters [cell_masters]
 
 # Repair, with the fill out so that new and larger cells find room. The
-# margins are the route stage's. The repair's new nets are timed on wire-load
-# models (EST-0027): a placement estimate under the extracted wires stops the
-# repeater pass on EST-0104 (inconsistent parasitics).
+# margins are the route stage's. The nets that the repair changes are timed
+# on the placement estimate, every other net as extracted; the estimate comes
+# after the fill is out (with the fill in, the repeater pass stopped on
+# EST-0104, inconsistent parasitics).
 remove_fillers
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/repair_input.spef
+}
 repeat_long_nets $slew_pins
 repair_timing -setup -hold -setup_margin 10 -hold_margin 12 -max_buffer_percent 10 \
   -skip_buffer_removal -skip_gate_cloning -verbose
@@ -62,10 +65,10 @@ legalize_changed $masters ""
 
 # Wires and guides as in the route stage, which routed this bank clean:
 # every signal net loses its wires, except clock nets whose pins are as they
-# were, and a full global route gives every net its guides. With an
-# incremental global route here, which gives guides to the changed nets only,
-# the router stood at 66,000 violations after three passes (and stopped once
-# on DRT-0206, checkConnectivity, on a kept clock net).
+# were, and a full global route gives every net its guides. Runs of this
+# stage with the extraction in its session and an incremental global route
+# (guides for the changed nets only) stood at 66,000 violations after three
+# passes.
 set changed 0
 set unrouted 0
 foreach net [$block getNets] {
@@ -91,8 +94,8 @@ filler_placement [fill_cells]
 check_placement
 global_connect
 
-# A kept clock net that the router finds broken (DRT-0206) loses its wires
-# with every other clock net, and the route runs once more on a new full
+# Should a kept clock net still be broken for the router (DRT-0206), every
+# clock net loses its wires, and the route runs once more on a new full
 # global route.
 if {[catch {route_with_retry $reports/eco_repair_drc.rpt} message]} {
   if {![string match *DRT-0206* $message]} {
