@@ -47,23 +47,43 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 timing_summary $reports/groute_before_repair.rpt
 
-# Design repair
-# Its buffers are legalized, out of the partitions, and routed in an
-# incremental session of their own: with them still in place as inserted,
-# the timing repair's first reroute stopped twice on an edge whose usage had
-# wrapped below zero (GRT-0228, GRT-0229, usage 65534 and 65535). Timing is
-# repaired in the routed ECO stage, on extracted wires and outside an
-# incremental route, since on the top with the writeback delay line the
-# timing repair's first incremental reroute here stopped the same way, with
-# buffering (GRT-0229) and with sizing and swaps only (GRT-0228).
+# Repair
+# The repair runs on the global route's estimate, written out and read back
+# as parasitics, with the nets that it changes on the placement estimate,
+# outside any incremental route: the timing repair's incremental reroutes
+# here stopped on an edge usage wrapped below zero (GRT-0228, GRT-0229,
+# usage 65534 and 65535) with buffering and with sizing and swaps only on
+# the top with the writeback delay line, and the design repair's
+# incremental reroute, which assigns no layers by resistance, took setup
+# from -89.2 to -345.6 ps on the top of commit 040b5d3 and left 471 pins over
+# the slew limit (nets in the channel between u_rename and the banks on
+# wandering guides). The whole top is then routed again as the first time.
+# Setup is repaired with scan_en low, hold with it free.
 if {[needs_repair]} {
-  global_route -start_incremental
+  estimate_parasitics -global_routing -spef_file $out/groute_estimate.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/groute_estimate_$corner.spef
+  }
+  timing_summary $reports/groute_estimate.rpt
   repair_design -max_wire_length $::max_wire
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 10 -max_buffer_percent 20
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 50
   move_out_of_partitions $block
   detailed_placement
-  global_route -end_incremental
+  check_placement -verbose
   global_connect
+  estimate_parasitics -placement
+  global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $reports/groute_congestion_repair.rpt -resistance_aware -verbose
   estimate_parasitics -global_routing
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    file delete $out/groute_estimate_$corner.spef
+  }
 }
 
 stage_reports $reports groute
