@@ -17,22 +17,23 @@ prf_bank,synth_cells,14338
 prf_bank,timed_endpoints,17262
 prf_bank,wire_length_um,237186
 prf_bank_eco,bench_bank_accesses_per_cycle,4
+prf_bank_eco,bench_burst_latency_max,10
 prf_bank_eco,bench_cycles,4729
 prf_bank_eco,bench_operand_latency_max,10
 prf_bank_eco,bench_renames_per_cycle,1
-prf_bank_eco,cell_area_um2,3440.21
+prf_bank_eco,cell_area_um2,3429.77
 prf_bank_eco,core_area_um2,17662
 prf_bank_eco,die_area_um2,18859.2
 prf_bank_eco,excepted_endpoints,0
 prf_bank_eco,exceptions,2
-prf_bank_eco,hold_slack_ns,0.010848
+prf_bank_eco,hold_slack_ns,0.008636
 prf_bank_eco,period_ns,1.25
-prf_bank_eco,power_mw,39.5891
-prf_bank_eco,setup_slack_ns,0.066789
+prf_bank_eco,power_mw,39.1499
+prf_bank_eco,setup_slack_ns,0.075714
 prf_bank_eco,synth_cells,15532
 prf_bank_eco,timed_endpoints,17262
-prf_bank_eco,unmoved_share,0.996877
-prf_bank_eco,wire_length_um,246383
+prf_bank_eco,unmoved_share,0.996854
+prf_bank_eco,wire_length_um,246379
 prf_rename,bench_bank_accesses_per_cycle,4
 prf_rename,bench_burst_latency_max,10
 prf_rename,bench_cycles,4729
