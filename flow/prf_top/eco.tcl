@@ -1,31 +1,25 @@
-# Setup, hold and slew repair on the routed top, timed on extracted
-# parasitics; every net then loses its wires for eco_route.tcl
+# Setup, hold and slew repair on the routed top, timed on the parasitics
+# that eco_extract.tcl extracted in a session of its own. The nets that the
+# repair changes lose their wires and get guides from an incremental global
+# route; every other net keeps its wires for eco_route.tcl, as in the patch
+# stage (patch.tcl).
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
 source $::env(FLOW_COMMON)/place_setup.tcl
 source $::env(FLOW_LEVEL_DIR)/move_out.tcl
 source $::env(FLOW_LEVEL_DIR)/repair.tcl
+source $::env(FLOW_LEVEL_DIR)/extracted.tcl
 source $::env(FLOW_COMMON)/eco_nets.tcl
 set reports $out/reports
 file mkdir $reports
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_input.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_input.spef
-}
-# The SDC again, now that the wires are extracted: its port budgets take
-# as reference the register whose clock arrival is nearest the mean when
-# it is read, and before extraction that register is another one.
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# The SPEF, then the SDC again (read_extracted): the port budgets take as
+# reference the register whose clock arrival is nearest the mean when it is
+# read, and before extraction that register is another one.
+read_top_sdc
+read_extracted $out/eco_input.spef
+file delete $out/eco_repaired.odb
 
 # The repair works to 280 ps against the 320 ps slew limit. The reroute
 # after it took 23 pins past the limit (up to 376 ps), on scan flops'
@@ -62,20 +56,23 @@ foreach net [$block getNets] {
 set masters [cell_masters]
 
 # Repair
-# Fill comes out first: the repair's own estimate then stands for the nets
-# that it changes (with the fill in, it stopped on EST-0104), and the
-# extracted wires for every other net. The nets over the slew limit are
-# repaired one by one on that estimate, which had them under the limit, so
-# each gets repeaters every 50 um and a slew margin of 20%, or a buffer
-# for its far loads where that pass leaves it as it was.
+# The incremental global route starts ahead of any change, so that it sees
+# every net that the repair touches. Fill comes out first: the repair's own
+# estimate then stands for the nets that it changes (with the fill in, it
+# stopped on EST-0104), and the extracted wires for every other net. The
+# nets over the slew limit are repaired one by one on that estimate, which
+# had them under the limit, so each gets repeaters every 50 um and a slew
+# margin of 20%, or a buffer for its far loads where that pass leaves it as
+# it was.
+set top_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
+global_route -start_incremental
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco_input.spef
 }
-set top_layer $::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
 repeat_long_nets $slew_pins
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -max_buffer_percent 20
@@ -87,15 +84,15 @@ legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 remove_strap_blockages $block
 timing_summary $reports/eco_repaired.rpt
 
-# Every net loses its wires and gets new guides from a global route of the
-# whole top. An incremental global route around the repair stopped on
-# GRT-0703 (no segment at a pin) on the top routed on commit 3416636. With
-# the wires of the unchanged clock nets kept, as the bank's ECO keeps them,
-# the router's first pass on the top of commit bc83fc2 ended with 182,780
-# violations (18,874 in the route stage) and then stopped on a broken clock
-# net (DRT-0206 on clock_leaf_second_pad_61_net).
+# Nets whose pins changed or moved lose their wires and get new guides.
+# Before the extraction moved to a session of its own, this stage unrouted
+# every net and routed the whole top again: kept wires had come out broken
+# for the router (182,780 violations after its first pass on the top of
+# commit bc83fc2, then DRT-0206 on a clock net), as the bank's ECO later
+# showed extraction to do to the wires in its session. An incremental global
+# route around this repair once stopped on GRT-0703 (no segment at a pin) on
+# the top of commit 3416636; the patch stage's has not.
 set changed 0
-set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -103,21 +100,15 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
     incr changed
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-puts "eco: $changed nets changed in repair, $unrouted nets lose their wires"
+puts "eco: $changed nets changed in repair"
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/eco_congestion.rpt
 
-# Guides, with the layers assigned by resistance along the timing at hand,
-# as in the global route stage (groute.tcl)
-global_route -allow_congestion -verbose -congestion_iterations 30 \
-  -congestion_report_file $reports/eco_congestion.rpt -resistance_aware
-
-# The detailed route runs in a session of its own (eco_route.tcl), on the
-# guides kept in the database: in this one, with the timer's extracted
-# parasitics still loaded, the router reached 46.7 GB in its seventh pass
-# and was killed.
+# The detailed route runs in a session of its own (eco_route.tcl): with the
+# timer's extracted parasitics loaded, the router reached 46.7 GB in its
+# seventh pass once and was killed.
 write_db $out/eco_repaired.odb

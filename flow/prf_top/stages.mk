@@ -123,7 +123,8 @@ STAGE_INPUTS_cts := $(OUT)/place.odb flow/prf_top/cts.tcl flow/prf_top/clock_rep
   $(REPAIR_INPUTS)
 STAGE_INPUTS_groute := $(OUT)/cts.odb flow/prf_top/groute.tcl flow/prf_top/strap_blockages.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_route := $(OUT)/groute.odb flow/prf_top/route.tcl flow/common/route.tcl
-STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco.tcl flow/prf_top/eco_route.tcl flow/common/slew_nets.tcl \
+STAGE_INPUTS_eco := $(OUT)/route.odb flow/prf_top/eco_extract.tcl flow/prf_top/eco.tcl flow/prf_top/eco_route.tcl \
+  flow/prf_top/extracted.tcl flow/common/slew_nets.tcl \
   flow/prf_top/strap_blockages.tcl \
   flow/common/eco_nets.tcl $(REPAIR_INPUTS)
 STAGE_INPUTS_final := $(OUT)/eco.odb flow/prf_top/final.tcl flow/prf_top/clock_report.tcl \
@@ -157,8 +158,11 @@ $(OUT)/%.odb: $(OUT)/%.hash
 
 # The ECO stage repairs in one session and routes in another
 $(OUT)/eco.odb: $(OUT)/eco.hash
+	$(OPENROAD) -log $(OUT)/eco_extract.log flow/prf_top/eco_extract.tcl
 	$(OPENROAD) -log $(OUT)/eco.log flow/prf_top/eco.tcl
-	$(OPENROAD) -log $(OUT)/eco_route.log flow/prf_top/eco_route.tcl
+	@# A top that meets timing as routed leaves no eco_repaired.odb: eco.tcl
+	@# copies the routed database through.
+	if [ -f $(OUT)/eco_repaired.odb ]; then $(OPENROAD) -log $(OUT)/eco_route.log flow/prf_top/eco_route.tcl; fi
 
 # The final stage: threshold-voltage swaps that a session of its own finds
 # on extracted parasitics, the last repairs as an ECO on the routed top
