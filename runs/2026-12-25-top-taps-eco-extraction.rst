@@ -91,3 +91,94 @@ its own (``flow/eco/extract.tcl``) and reads the parasitics from its file
 (``040b5d3``). The earlier record put the far first pass down to the guides
 of the incremental global route; that was not tested, and the extraction
 explains both runs.
+
+From ``040b5d3`` the stage routed clean (first pass 4,710 violations, 0
+after the passes that follow), and the ECO's sign-off
+(``make signoff-eco SIGNOFF_FLAGS=--record``) read::
+
+    SIGNOFF PASS prf_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO bank, this run
+     - recorded before
+   * - setup at SS
+     - +75.7 ps
+     - +66.8 ps
+   * - hold at FF
+     - +8.6 ps
+     - +10.8 ps
+   * - port register skew
+     - 45.5 ps
+     -
+   * - static IR drop (VDD)
+     - 0.46%
+     -
+   * - unmoved share
+     - 99.685%
+     - 99.688%
+   * - mutants caught
+     - 30 of 30, 20 of 20 in control
+     -
+
+The repair stage added 36 hold buffers and 2 repeaters on extracted wires
+and changed 75 nets; every other signal net was routed again on the full
+global route, and the clock nets kept the signed-off tree's wires. The
+"recorded before" column is the row of ``runs/signoff.csv`` that this run
+replaced. The ECO bank's abstract equals the bank's byte for byte
+(``make top-partition-gds``).
+
+The top's global route with repairs on its estimate
+---------------------------------------------------
+
+On the new tree the design repair in an incremental session, as ``e5f64a7``
+ran it, took setup from -89.2 to -345.6 ps and left 471 pins over the slew
+limit. Most of them are on nets in the 10 um channel between ``u_rename``
+and the banks: a net of ten loads across 80 um there came out on 171 guide
+boxes, driven by a ``BUFx2`` at 656 ps of slew, and a ``NAND2x1`` took
+330 ps on a 77 um net. The incremental reroute assigns no layers by
+resistance. The top's route of that database was stopped in its second pass
+(first pass 34,396 violations).
+
+The stage now writes the global route's estimate out as parasitics
+(``estimate_parasitics -global_routing -spef_file``), reads it back with the
+placement estimate under it for the nets that change, repairs design rules,
+setup (``scan_en`` low, 10 ps margin) and hold (10 ps margin) outside any
+incremental route, legalizes, and routes the whole top again by resistance
+(``480f65d``). A trial of the same sequence on the rename partition's
+database ran through without a stop. On the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, SS with ``scan_en`` low / FF
+     - setup SS
+     - hold FF
+   * - first global route, before repair
+     - -89.2 ps
+     - -8.8 ps
+   * - the same, written out and read back
+     - -82.5 ps
+     - -9.5 ps
+   * - after the repairs, on that estimate (design: 311 repeaters, 40 cells resized; setup: 7 buffers, 30 cells resized, 5 pin swaps, 2 buffers removed; hold: 591 buffers)
+     - +10.0 ps
+     - +10.0 ps
+   * - second global route by resistance (22 min 57 s)
+     - -55.5 ps
+     - -15.2 ps
+
+The second route moved the paths from ``u_bank0/req_ready`` into
+``gen_queue[0]`` by about 65 ps, and 194 pins read over the slew limit on
+its estimate (up to 500 ps). Those are left to the routed ECO stage, which
+now repairs on extraction from a session of its own and reroutes only the
+nets it changes (``879ff30``, not yet run). Detailed route started at
+16:36.
+
+CI
+--
+
+From a fresh clone of ``040b5d3`` with an empty HOME, ``.ci/run`` passed in
+101 min 57 s, at ``nice 15`` beside the ECO's repair and sign-off and the
+top's layout runs.

@@ -91,3 +91,7 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-25 top with the writeback delay line to global route,3e904f3,prf_top,groute (failed),-502.8,-46024,-66.8,0,,,62046,12 threads; 36527 cells at synthesis; 10137 hold buffers at the tree (2947 on the writeback path); figures before repair; setup repair's incremental reroute stopped on GRT-0229
 2026-12-25 top global route with setup repair by sizing and swaps,768dcc8,prf_top,groute (failed),-502.8,-46024,-66.8,0,,,,12 threads; setup repair's first incremental reroute stopped on GRT-0228 (horizontal edge usage 65535); timing repair then moved out of global route (ad2bd44)
 2026-12-25 top global route with design repair only,ad2bd44,prf_top,groute,-373.2,-25560,-82.0,0,,,,12 threads; worst path u_issue.in_src_valid[1] to u_issue.iss_ready; 83 slew or capacitance lines over the limit (clock leaves of clock_tap_south_net_regs up to 651 ps against 320); timing left to the routed ECO stage; detailed route started 11:48
+2026-12-25 top tree with a tap for each gap between the banks,e5f64a7,prf_top,cts,-25.7,-118,6.3,,,,,12 threads; placement estimate; skew 140.0 ps SS (was 261.3); south tail 743.7 ps (was 835.6); 9801 hold buffers
+2026-12-25 top global route by resistance with the design repair's incremental reroute,e5f64a7,prf_top,route (stopped),-345.6,-27927,-65.8,0,,,,12 threads; before repair -89.2 ps setup SS scan_en low and -8.8 ps hold FF; after the incremental design repair 471 slew pins; detailed route stopped in its second pass (first pass 34396 violations)
+2026-12-25 ECO repair stage with its extraction apart,040b5d3,prf_bank_eco,sign-off,75.7,0,8.6,0,0,3430,,4 threads; 36 hold buffers and 2 repeaters; full global route; router 4710 then 0 violations; SIGNOFF PASS (29) with --record; IR 0.46%; port skew 45.5 ps; unmoved share 99.685%
+2026-12-25 top global route with repairs on its written estimate,480f65d,prf_top,groute,-55.5,-600,-15.2,0,,,,12 threads; estimate before repair -82.5 ps SS scan_en low; repaired to +10.0 and +10.0 on it (311 repeaters; 591 hold buffers); 194 slew pins on the second route by resistance; detailed route started 16:36

@@ -31,38 +31,41 @@ of 2026-12-25 mend three faults found after the 2026-12-24 release run
   after up to 68 edges before).
 - The top is streamed with the scrub-on-read bank in all four placements, and
   its sign-off configuration and design description are those of the
-  delivered design. The ECO keeps the bank's abstract, so the top is placed
-  and routed on the bank's views beside the ECO's build. The bank before the
-  change is no longer handed over.
+  delivered design. The ECO keeps the bank's abstract (its abstract equals
+  the bank's byte for byte), so the top is placed and routed on the bank's
+  views beside the ECO's build. The bank before the change is no longer
+  handed over.
 - `make checks` judges the scrub-on-read bank's database and the patched
   sources, and `make ci` runs the ECO's function checks, its synthesis and
   early sign-off, and the bench at a write-buffer depth of 2 on the frozen and
   the patched sources.
 
-The levels were laid out again from an empty build area (`make signoff
-SIGNOFF_FLAGS=--record`, from 05:22). The bank and the rename partition read
-SIGNOFF PASS (their sources are unchanged; the figures below are from this
-build, recorded in `runs/signoff.csv`). The ECO bank routed clean, but the
-full detailed route of its repair stage stopped on DRT-0206, a broken clock
-net that had kept its wires. On that error the stage now clears every clock
-net's wires and routes again; started again at 10:14, it stopped on the
-same error, and its second route's first pass stood at about 67,000
-violations, so the stage is open. The top,
-whose RTL changed, stopped twice in global route, where the timing repair's
-first incremental reroute found an edge usage wrapped below zero (GRT-0229
-with buffering, GRT-0228 with sizing and swaps only). Its timing is now
-repaired only in the routed ECO stage. Started again from global route at
-10:57, it passed global route with no overflow and setup at -373.2 ps
-before that repair (the issue credit path to `iss_ready`), with south clock
-leaves over the slew limit, and was in detailed route at this landing. The top's and the ECO's sign-off,
-`make checks`, `make flat`, `make flat-eco` and the hand-off of the present
-design have not been run. `signoff/pending` is empty, since no target has
-been measured as missed.
+Signed off in this build area (`runs/signoff.csv`): the bank (SIGNOFF PASS
+at `3e904f3`), the rename partition (SIGNOFF PASS at `3e904f3`) and the
+scrub-on-read ECO bank (SIGNOFF PASS at `040b5d3`, recorded in `da565e5`).
+The ECO's repair stage now extracts in a session of its own, since an
+extraction in its session broke the clock wires that it keeps for the
+router (`runs/2026-12-25-top-taps-eco-extraction.rst`).
+
+The top is open. Its tree now gives the registers in each gap between the
+banks a tap of their own (skew at SS after the tree 140.0 ps, was 261.3),
+its global routes assign layers by resistance, and its global route stage
+repairs on the route's own estimate outside any incremental route
+(`480f65d`): setup -55.5 ps at SS with `scan_en` low and hold -15.2 ps at
+FF on the final global route, with 194 pins over the slew limit, left to
+the routed ECO stage. That stage was rewritten to reroute only the nets it
+changes, on an extraction from a session of its own (`879ff30`), and has
+not run yet. The top's detailed route of `480f65d` started at 16:36 and
+was running at this landing. The top's GDS and sign-off, `make checks`,
+`make flat`, `make flat-eco` and the hand-off of the present design have
+not been run. `signoff/pending` is empty, since no target has been
+measured as missed.
 
 ## Targets and results
 
-Figures of the bank, the rename partition and the ECO bank come from this
-build's sign-off runs (`runs/signoff.csv`). The top's and flat timing's come
+Figures of the bank and the rename partition come from this build's
+sign-off runs at `3e904f3`, and the ECO bank's from its sign-off run at
+`040b5d3` (`runs/signoff.csv`). The top's and flat timing's come
 from the 2026-12-24 release run, on a top without the delay line and with the
 bank before the change in its GDS, and are marked so; they do not describe
 the present design. Every timing and power figure rests on the SRAMs'
@@ -75,17 +78,17 @@ typical-only views, so they are estimates.
 | issue to last operand | at most 12 cycles | 10, also under writeback bursts at write-buffer depths 3 and 2 | bench `test=latency`, `test=burst`, `make bench-wb2` |
 | setup at SS, bank partition | 1.25 ns | +100.1 ps | sign-off, this build |
 | setup at SS, rename partition | 1.25 ns | +12.3 ps | sign-off, this build |
-| setup at SS, ECO bank | 1.25 ns | not measured in this build | sign-off, this build |
+| setup at SS, ECO bank | 1.25 ns | +75.7 ps | sign-off, this build |
 | setup at SS, top | 1.25 ns | not measured on the present top (+19.2 ps on the superseded top) | `runs/2026-12-24-release-1.0.rst` |
-| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank not measured in this build; top not measured (+3.7 ps superseded) | sign-off |
-| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank not measured in this build; top not measured (45.5 ps superseded) | sign-off |
+| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank +8.6 ps; top not measured (+3.7 ps superseded) | sign-off |
+| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank 45.5 ps; top not measured (45.5 ps superseded) | sign-off |
 | flat timing | every target under the budgets | not run on the present top (superseded top: PASS, +19.0 ps setup SS and +4.8 ps hold FF with the ECO bank, 42 partition budgets broken) | `make flat-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank not measured in this build; top not measured (1.35% superseded) | sign-off |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank 0.46%; top not measured (1.35% superseded) | sign-off |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,793 placed | sign-off, this build |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
 | cells, top (planned 30,000) | limit 60,000 | 36,527 at synthesis with the delay line | top synthesis, this build |
-| ECO bank unmoved share | the ECO's own target | not measured in this build | sign-off, this build |
-| mutants caught | 26 of 30, 14 of 20 in control | bank and rename 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 19 of 20 (the survivor is the equivalent one of `doc/checks.rst`) | sign-off; the top's `signoff run --only mutants` with the bench of this commit |
+| ECO bank unmoved share | the ECO's own target | 99.685% | sign-off, this build |
+| mutants caught | 26 of 30, 14 of 20 in control | bank, rename and ECO bank 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 19 of 20 (the survivor is the equivalent one of `doc/checks.rst`) | sign-off; the top's `signoff run --only mutants` with the bench of this commit |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 
 Open:
@@ -93,9 +96,10 @@ Open:
 - The present top to GDS, its sign-off, `make checks`, `make flat`,
   `make flat-eco`, the hand-off and its timing comparison, and a new layout
   picture. Then a release run at one commit.
-- The top's hold repair at its clock tree inserted 10,137 buffers, about
-  2,900 of them on the delay line's register-to-register paths, whose
-  stages sit under different clones of their clock gates.
+- The top's hold repair at its clock tree inserted 9,801 buffers (10,137 on
+  the tree before the gap taps), about 2,900 of them on the delay line's
+  register-to-register paths, whose stages sit under different clones of
+  their clock gates.
 - 42 partition budgets were broken by the superseded top in flat timing,
   though flat timing passed; the causes are in `doc/integration.rst`. The
   present top has not been judged against them.
@@ -142,8 +146,9 @@ the bench at a write-buffer depth of 2 (`make bench-wb2`),
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
 (`scripts/check_floorplan.py`) with its failure demonstration. From a
-fresh clone of commit `04f736a`, with an empty HOME, it passed in 44 minutes
-and 40 seconds, at low priority beside the top's and the ECO's layout runs;
+fresh clone of commit `040b5d3`, with an empty HOME, it passed in 101
+minutes and 57 seconds, at low priority beside the top's and the ECO's
+layout runs (44 minutes and 40 seconds from `04f736a` beside lighter runs);
 the aim is 20 minutes.
 
 `make signoff` is the release run. From a clean checkout it rebuilds every
