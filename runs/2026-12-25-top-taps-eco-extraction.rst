@@ -182,3 +182,19 @@ CI
 From a fresh clone of ``040b5d3`` with an empty HOME, ``.ci/run`` passed in
 101 min 57 s, at ``nice 15`` beside the ECO's repair and sign-off and the
 top's layout runs.
+
+The project's checks that need no top
+-------------------------------------
+
+Run from the build area above while the top was in detailed route:
+
+- ``make check-scan-prf_bank`` on the ECO bank's database: 3,700 scan
+  flops, chains 0 to 7 flush at 462 to 463 flops, SCAN SHIFT CHECK PASS;
+  ``check-scan-prf_rename``: 2,731 flops, SCAN SHIFT CHECK PASS.
+- ``make check-xprop`` on the patched sources: RESET XPROP CHECK PASS.
+- ``make check-clocks-prf_bank-SS`` and ``-FF`` on the ECO bank: every one
+  of 3,705 clock pins reached, flop skew 62.0 ps at SS and 60.9 ps at FF,
+  CLOCK TREE CHECK PASS; the rename partition's at SS and FF pass too.
+
+The scan shift of the top's 56 chains, the physical check and the flat
+clock check need the routed top and were not run.
