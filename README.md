@@ -93,9 +93,13 @@ typical-only views, so they are estimates.
 
 Open:
 
-- The present top to GDS, its sign-off, `make checks`, `make flat`,
+- The present top through its routed ECO stage (rewritten, not yet run) to
+  GDS, its sign-off, the parts of `make checks` that need it (the scan shift
+  of its 56 chains, the physical check, the flat clock check), `make flat`,
   `make flat-eco`, the hand-off and its timing comparison, and a new layout
-  picture. Then a release run at one commit.
+  picture. Then a release run at one commit. The scan shift of the ECO bank
+  and of the rename partition, the four-state check on the patched sources
+  and the clock-tree checks of both partitions pass in this build area.
 - The top's hold repair at its clock tree inserted 9,801 buffers (10,137 on
   the tree before the gap taps), about 2,900 of them on the delay line's
   register-to-register paths, whose stages sit under different clones of
