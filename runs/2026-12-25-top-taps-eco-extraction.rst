@@ -174,7 +174,10 @@ The second route moved the paths from ``u_bank0/req_ready`` into
 its estimate (up to 500 ps). Those are left to the routed ECO stage, which
 now repairs on extraction from a session of its own and reroutes only the
 nets it changes (``879ff30``, not yet run). Detailed route started at
-16:36.
+16:36 at 12 threads; its first pass ended at 17:26 with 35,857 violations
+(24,218 on the top of ``4e55a7c``) and its second at 18:07 with 7,785
+(5,101). It was in its third pass at the landing, to be followed by the
+ECO stage, the final stage and the GDS in the same build area.
 
 CI
 --

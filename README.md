@@ -56,7 +56,8 @@ FF on the final global route, with 194 pins over the slew limit, left to
 the routed ECO stage. That stage was rewritten to reroute only the nets it
 changes, on an extraction from a session of its own (`879ff30`), and has
 not run yet. The top's detailed route of `480f65d` started at 16:36 and
-was running at this landing. The top's GDS and sign-off, `make checks`,
+was in its third pass at this landing (35,857 violations after the first,
+7,785 after the second). The top's GDS and sign-off, `make checks`,
 `make flat`, `make flat-eco` and the hand-off of the present design have
 not been run. `signoff/pending` is empty, since no target has been
 measured as missed.
