@@ -2,9 +2,9 @@ The top's clock taps by region, resistance-aware global routes, and the ECO's ex
 ========================================================================================
 
 This record follows ``runs/2026-12-25-writeback-order.rst``. The build area
-of that session was still on the machine, so the partitions' databases and
+of those runs was still on the machine, so the partitions' databases and
 views, the ECO bank's route stage and the top's placement were kept; the
-top's detailed route of that session had been stopped with the session.
+top's detailed route of ``ad2bd44`` had been stopped before it ended.
 
 The top's clock tail
 --------------------
