@@ -176,8 +176,24 @@ now repairs on extraction from a session of its own and reroutes only the
 nets it changes (``879ff30``, not yet run). Detailed route started at
 16:36 at 12 threads; its first pass ended at 17:26 with 35,857 violations
 (24,218 on the top of ``4e55a7c``) and its second at 18:07 with 7,785
-(5,101). It was in its third pass at the landing, to be followed by the
-ECO stage, the final stage and the GDS in the same build area.
+(5,101). It ended at 18:46 after its seventh pass with 20 markers and no
+antenna violation.
+
+The rewritten ECO stage (``879ff30``) then ran from that database. Its
+extraction took 1.4 min in its own session, and the repair 10.1 min::
+
+    as extracted:  slow, scan_en low: setup WNS -171.5 ps, TNS -4343 ps, hold WNS 1.4 ps
+                   fast, scan_en low: setup WNS 193.0 ps, TNS 0 ps, hold WNS -8.4 ps
+    repaired:      slow, scan_en low: setup WNS -25.5 ps, TNS -71 ps, hold WNS 20.2 ps
+                   fast, scan_en low: setup WNS 193.0 ps, TNS 0 ps, hold WNS 10.0 ps
+
+905 pins read over the stage's 280 ps slew target as extracted; the
+repeater pass added 702 cells on 303 nets, the setup repair 4 buffers and 76
+resized cells (48 of them Vt swaps), and the hold repair 402 buffers; 2,164
+nets changed, and the incremental global route around them ran through
+without a stop and without overflow. Its detailed route of the whole top
+started at 18:58 and stood at 4,820 violations at 40% of its first pass at
+19:20; the final stage and the GDS follow it in the same build area.
 
 CI
 --

@@ -55,9 +55,11 @@ repairs on the route's own estimate outside any incremental route
 FF on the final global route, with 194 pins over the slew limit, left to
 the routed ECO stage. That stage was rewritten to reroute only the nets it
 changes, on an extraction from a session of its own (`879ff30`), and has
-not run yet. The top's detailed route of `480f65d` started at 16:36 and
-was in its third pass at this landing (35,857 violations after the first,
-7,785 after the second). The top's GDS and sign-off, `make checks`,
+run once: on the extracted wires of the top's route of `480f65d` (20
+markers left) it read -171.5 ps of setup at SS and -8.4 ps of hold at FF,
+and -25.5 ps and +10.0 ps after its repair, on the estimate of the 2,164
+nets that it changed. Its detailed route was in its first pass at this
+landing. The top's GDS and sign-off, `make checks`,
 `make flat`, `make flat-eco` and the hand-off of the present design have
 not been run. `signoff/pending` is empty, since no target has been
 measured as missed.
@@ -94,7 +96,7 @@ typical-only views, so they are estimates.
 
 Open:
 
-- The present top through its routed ECO stage (rewritten, not yet run) to
+- The present top through the detailed route of its routed ECO stage to
   GDS, its sign-off, the parts of `make checks` that need it (the scan shift
   of its 56 chains, the physical check, the flat clock check), `make flat`,
   `make flat-eco`, the hand-off and its timing comparison, and a new layout
