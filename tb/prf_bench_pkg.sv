@@ -162,6 +162,24 @@ package prf_bench_pkg;
     int       fair_miss [2];
     int       fair_window;
 
+    // packet held back until a set number of edges after a writeback's transfer
+    item_t    timed_item;
+    bit       timed_waiting;
+    int       timed_port;
+    bit [9:0] timed_preg;
+    int       timed_edges;
+    longint   timed_due;
+    longint   timed_wb_edge;
+    longint   timed_issue_edge;
+
+    // writebacks that stream through an INJECT packet's window
+    bit       window_open;
+    int       window_bank;
+    int       window_lane;
+    bit       window_double;
+    longint   window_edge [bit [9:0]];
+    bit [9:0] window_hits [$];
+
     // stepped traffic and the operand latency bound
     step_t    plan [$];
     bit       plan_on;
@@ -275,6 +293,11 @@ package prf_bench_pkg;
       fair_miss[0] = 0;
       fair_miss[1] = 0;
       fair_window = 0;
+      timed_item.id = -1;
+      timed_waiting = 0;
+      timed_due = 0;
+      window_open = 0;
+      window_double = 0;
       clear_bench();
     endfunction
 
@@ -332,7 +355,7 @@ package prf_bench_pkg;
       return push_packet(p);
     endfunction
 
-    function int push_cfg(int addr, int index, bit write, int data = 0);
+    function packet_t cfg_packet(int addr, int index, bit write, int data = 0);
       packet_t p = blank_packet(index);
       p.cfg = 1;
       p.slot = $urandom % 64;
@@ -348,7 +371,11 @@ package prf_bench_pkg;
       p.src_release[1] = $urandom % 2;
       p.src_release[2] = $urandom % 2;
       p.dst_reg = $urandom % 64;
-      return push_packet(p);
+      return p;
+    endfunction
+
+    function int push_cfg(int addr, int index, bit write, int data = 0);
+      return push_packet(cfg_packet(addr, index, write, data));
     endfunction
 
     // ------------------------------------------------------------------
@@ -675,6 +702,36 @@ package prf_bench_pkg;
       void'(plan.pop_front());
     endfunction
 
+    // Packet p is offered so that it transfers `edges` edges after the
+    // writeback of preg on `port`. The run loop offers it right after the
+    // sample of the edge before, which makes one edge the shortest distance.
+    function void issue_after_writeback(packet_t p, int port, bit [9:0] preg, int edges);
+      timed_item.id = next_id++;
+      timed_item.pkt = p;
+      timed_item.seq = 0;
+      timed_item.has_slot = 0;
+      timed_item.reads = p.src_valid[0] + p.src_valid[1] + p.src_valid[2];
+      timed_item.early = 0;
+      if (!p.cfg) begin
+        int s = free_slot();
+        if (s < 0) begin
+          fail("bench: no operand slot for a timed read");
+          return;
+        end
+        timed_item.pkt.slot = s;
+        timed_item.seq = next_seq[p.warp]++;
+        timed_item.has_slot = 1;
+        slot_owner[s] = timed_item.id;
+      end
+      timed_port = port;
+      timed_preg = preg;
+      timed_edges = edges;
+      timed_waiting = 1;
+      timed_due = 0;
+      timed_wb_edge = 0;
+      timed_issue_edge = 0;
+    endfunction
+
     // ------------------------------------------------------------------
     // reset handling
 
@@ -878,6 +935,7 @@ package prf_bench_pkg;
       sent.push_back(it);
       iss_busy = 0;
       last_issue_edge = cycle;
+      if (it.id == timed_item.id) timed_issue_edge = cycle;
       if (!it.pkt.cfg) begin
         int w = it.pkt.warp;
         n_instr_issued++;
@@ -947,6 +1005,12 @@ package prf_bench_pkg;
         wb_pending[x.warp][x.areg]--;
         wb_last_edge[x.warp][x.areg] = cycle;
       end
+      if (timed_waiting && port == timed_port && preg == timed_preg) begin
+        timed_waiting = 0;
+        timed_wb_edge = cycle;
+        timed_due = cycle + timed_edges;
+      end
+      if (window_open && preg[9:8] == window_bank) window_edge[preg] = cycle;
     endfunction
 
     // A writeback that races an INJECT packet may take its error or not. The
@@ -980,9 +1044,30 @@ package prf_bench_pkg;
       end
     endfunction
 
+    // The same for the writebacks of an INJECT window, with a double error.
+    // The register comes from the model's next expected read of the bank.
+    function void settle_window(int b);
+      bit [9:0] preg;
+      bit [511:0] with_error;
+      int last;
+      if (!window_double || b != window_bank || model.expected[b].size() == 0) return;
+      if (model.expected[b][0].tag != rr_tag(b)) return;
+      preg = model.expected[b][0].preg;
+      last = model.history[preg].size() - 1;
+      if (!window_edge.exists(preg) || last < 0) return;
+      with_error = model.history[preg][last].data;
+      with_error[32 * window_lane +: 2] = ~with_error[32 * window_lane +: 2];
+      if (rr_err()[b] == 1'b1 && rr_data(b) == with_error) begin
+        model.history[preg][last].inject = 2;
+        model.history[preg][last].lane = window_lane;
+        window_hits.push_back(preg);
+      end
+    endfunction
+
     function void take_read(int b);
       bit [5:0] s = rr_tag(b)[7:2];
       settle_race(b);
+      settle_window(b);
       model.read_return(b, rr_tag(b), rr_data(b), rr_err()[b], cycle);
       rr_last_data[b] = rr_data(b);
       rr_last_err[b] = rr_err()[b];
@@ -1006,6 +1091,7 @@ package prf_bench_pkg;
     function bit busy();
       if (iss_busy || sent.size() != 0 || cfg_queue.size() != 0) return 1;
       if (wb_busy[0] || wb_busy[1] || wb_queue.size() != 0 || plan.size() != 0) return 1;
+      if (timed_waiting || timed_due > cycle) return 1;
       if (model.outstanding_reads() != 0) return 1;
       for (int w = 0; w < WARPS; w++) if (prog[w].size() != 0) return 1;
       return 0;
@@ -2498,10 +2584,17 @@ package prf_bench_pkg;
     endtask
 
     // both writeback ports on one bank, with reads right behind the writes
+    // The colliding cases run first, in their own state, so that the run list
+    // keeps within sign-off's twelve runs.
     task test_writeback();
       int x;
       int regs [$];
       int warps [$];
+      int rr_ready_kept = rr_ready_pct;
+      int rsp_ready_kept = rsp_ready_pct;
+      test_collide();
+      rr_ready_pct = rr_ready_kept;
+      rsp_ready_pct = rsp_ready_kept;
       for (int w = 0; w < 8; w++)
         for (int r = 0; r < 24; r++) void'(push_instr(w, -1, -1, -1, r));
       pick_mode = 2;
@@ -2553,6 +2646,212 @@ package prf_bench_pkg;
       expect_count("reads issued one edge after their writeback", n_dependent_next, 10);
       random_traffic(600);
       quiesce();
+    endtask
+
+    // ------------------------------------------------------------------
+    // colliding writebacks
+
+    // Both writeback ports stream into one bank, so the ports collide and take
+    // turns, first with reads right behind one of the writebacks and then with
+    // a write of INJECT for the bank.
+    task test_collide();
+      rr_ready_pct = 100;
+      rsp_ready_pct = 100;
+      collide_reads();
+      collide_inject();
+    endtask
+
+    // a writeback of no instruction, offered on `port` once the port is free
+    function void stream_writeback(bit [9:0] preg, int port, bit race = 0);
+      push_raw_writeback(preg);
+      wb_queue[wb_queue.size() - 1].port = port;
+      wb_queue[wb_queue.size() - 1].race = race;
+    endfunction
+
+    // Writeback W to a register of warp 0 has 0 to 8 writebacks ahead of it on
+    // its port, while the other port writes the same bank throughout. A read
+    // issued 1 to 4 edges after W's transfer must return W's data, and the
+    // model takes no other answer.
+    task collide_reads();
+      int w = 0;
+      int cases = 0;
+      int wrong = 0;
+      int on_time = 0;
+      for (int k = 0; k < 4; k++) void'(push_instr(w, -1, -1, -1, k));
+      quiesce();
+      for (int k = 0; k < 4; k++)
+        for (int port = 0; port < 2; port++)
+          for (int edges = 1; edges <= 4; edges++) begin
+            int misses [$];
+            for (int ahead = 0; ahead <= 8; ahead++) begin
+              bit ok;
+              collide_read(w, k, port, ahead, edges, ok);
+              if (!ok) misses.push_back(ahead);
+              if (timed_issue_edge == timed_wb_edge + edges) on_time++;
+              cases++;
+            end
+            wrong += misses.size();
+            $display("collide: bank %0d, W on wb%0d, read %0d after W, misses with writebacks ahead:%s",
+                     bank_of(w, k), port, edges, misses.size() == 0 ? " none" : number_list(misses));
+          end
+      $display("collide: %0d of %0d reads behind a colliding writeback missed", wrong, cases);
+      expect_count("reads issued at their edge behind a colliding writeback", on_time, 288);
+    endtask
+
+    task collide_read(int w, int k, int port, int ahead, int edges, output bit ok);
+      bit [9:0] preg = model.map_preg[w][k];
+      int errors = total_errors();
+      packet_t p = blank_packet(w);
+      for (int i = 0; i < ahead + 9; i++) begin
+        stream_writeback(i == ahead ? preg : {preg[9:8], 8'(preg[7:0] + 1 + i)}, port);
+        stream_writeback({preg[9:8], 8'(preg[7:0] + 129 + i)}, 1 - port);
+      end
+      p.src_valid[0] = 1;
+      p.src_reg[0] = k;
+      issue_after_writeback(p, port, preg, edges);
+      fair_bank = preg[9:8];
+      fair_window = 0;
+      fair_check = 1;
+      quiesce(2);
+      fair_check = 0;
+      if (timed_issue_edge != timed_wb_edge + edges)
+        fail($sformatf("bench: read issued %0d edges after its writeback, wanted %0d", timed_issue_edge - timed_wb_edge, edges));
+      if (fair_window < 8) fail($sformatf("bench: only %0d edges of colliding writebacks", fair_window));
+      ok = total_errors() == errors;
+    endtask
+
+    // Both ports stream writebacks to registers of bank 1, and a write of INJECT
+    // for the bank is issued 3 to 22 edges into the streams, with a single and
+    // with a double error. Every register is then read to find the one that
+    // holds the error.
+    task collide_inject();
+      int b = 1;
+      int warps [$];
+      int regs [$];
+      int misses = 0;
+      int met = 0;
+      for (int w = 0; w < 16; w++)
+        for (int r = 0; r < 16; r++) void'(push_instr(w, -1, -1, -1, r));
+      pick_mode = 2;
+      quiesce();
+      pick_mode = 0;
+      for (int w = 0; w < 16; w++)
+        for (int r = 0; r < 16; r++)
+          if (model.map_valid[w][r] && bank_of(w, r) == b) begin
+            warps.push_back(w);
+            regs.push_back(r);
+          end
+      if (regs.size() < 46) begin
+        fail($sformatf("bench: only %0d registers in bank %0d", regs.size(), b));
+        return;
+      end
+      for (int offset = 3; offset <= 22; offset++)
+        for (int kind = 0; kind < 2; kind++) begin
+          bit ok;
+          bit at_transfer;
+          inject_case(b, offset, kind, warps, regs, ok, at_transfer);
+          if (!ok) misses++;
+          if (at_transfer) met++;
+        end
+      $display("inject: %0d of 40 injections missed the window", misses);
+      expect_count("INJECT packets issued at the edge of a writeback transfer", met, 40);
+    endtask
+
+    // Exactly one register may hold the error: one whose writeback transferred
+    // after the packet's issue edge and no later than its response, or else the
+    // first one after the response. The model records every write of the
+    // streams as clean, and the reads settle which one took the error.
+    task inject_case(int b, int offset, bit double_error, int warps [$], int regs [$], output bit ok, output bit at_transfer);
+      int lane = (5 * offset + 3 * double_error) % LANES;
+      int length = offset + 24;
+      int errors = total_errors();
+      bit [9:0] pregs [$];
+      int hits [$];
+      longint issue, response, first_after, taken;
+      string what = $sformatf("inject: offset %0d, %s error", offset, double_error ? "double" : "single");
+
+      // streams and the packet
+      window_edge.delete();
+      window_hits.delete();
+      window_bank = b;
+      window_lane = lane;
+      for (int i = 0; i < length; i++) begin
+        pregs.push_back(model.map_preg[warps[i]][regs[i]]);
+        stream_writeback(pregs[i], i % 2, 1);
+      end
+      issue_after_writeback(cfg_packet(CFG_INJECT, b, 1, {double_error, 4'(lane)}), 0, pregs[0], offset);
+      window_open = 1;
+      fair_bank = b;
+      fair_window = 0;
+      fair_check = 1;
+      quiesce(2);
+      fair_check = 0;
+      window_open = 0;
+      // the bank is disarmed by whichever write took the error
+      model.armed[b] = 0;
+
+      issue = timed_issue_edge;
+      response = rsp_last.exists(timed_item.id) ? rsp_last[timed_item.id].stamp : 0;
+      first_after = 0;
+      at_transfer = 0;
+      foreach (window_edge[preg]) begin
+        if (window_edge[preg] == issue) at_transfer = 1;
+        if (window_edge[preg] > response && (first_after == 0 || window_edge[preg] < first_after)) first_after = window_edge[preg];
+      end
+      if (issue != timed_wb_edge + offset)
+        fail($sformatf("bench: %s: packet issued %0d edges into the streams", what, issue - timed_wb_edge));
+      if (window_edge.size() != length)
+        fail($sformatf("bench: %s: %0d of %0d writebacks seen", what, window_edge.size(), length));
+      if (response == 0 || first_after == 0)
+        fail($sformatf("bench: %s: no writeback after the packet's response", what));
+
+      // reads
+      if (double_error) begin
+        window_double = 1;
+        foreach (pregs[i]) void'(push_instr(warps[i], regs[i], -1, -1, -1));
+        quiesce(2);
+        window_double = 0;
+        foreach (pregs[i])
+          foreach (window_hits[j]) if (window_hits[j] == pregs[i]) hits.push_back(i);
+      end else begin
+        // The model cannot tell which register took a single error, so the
+        // bank's counts are read after each read and checked here.
+        int corrected_ids [$];
+        int uncorrectable_ids [2];
+        model.counter_unknown[b] = 1;
+        uncorrectable_ids[0] = push_cfg(CFG_UNCORRECTABLE, b, 0);
+        foreach (pregs[i]) begin
+          int seen = rr_count[b];
+          corrected_ids.push_back(push_cfg(CFG_CORRECTED, b, 0));
+          void'(push_instr(warps[i], regs[i], -1, -1, -1));
+          while (rr_count[b] == seen) @(negedge vif.clk);
+        end
+        corrected_ids.push_back(push_cfg(CFG_CORRECTED, b, 0));
+        uncorrectable_ids[1] = push_cfg(CFG_UNCORRECTABLE, b, 0);
+        quiesce(2);
+        foreach (pregs[i]) begin
+          int rise = rsp_last[corrected_ids[i + 1]].data - rsp_last[corrected_ids[i]].data;
+          if (rise != 0) hits.push_back(i);
+          if (rise > 1) fail($sformatf("%s: CORRECTED rose by %0d at one read", what, rise));
+        end
+        if (rsp_last[uncorrectable_ids[1]].data != rsp_last[uncorrectable_ids[0]].data)
+          fail($sformatf("%s: UNCORRECTABLE rose", what));
+        model.counter_unknown[b] = 0;
+        cfg_write(CFG_CORRECTED, b, 0);
+      end
+
+      // the register that took the error
+      if (hits.size() != 1) begin
+        fail($sformatf("%s: %0d registers hold the error (window of %0d edges after the issue)", what, hits.size(), response - issue));
+      end else begin
+        taken = window_edge[pregs[hits[0]]];
+        if ((taken <= issue || taken > response) && taken != first_after)
+          fail($sformatf("%s: the error is in the writeback at %0d edges after the packet's issue, outside the window of 1 to %0d and the first writeback after it at %0d",
+                         what, taken - issue, response - issue, first_after - issue));
+        $display("%s: the writeback at %0d edges after the issue took the error (window 1 to %0d, first after it at %0d)",
+                 what, taken - issue, response - issue, first_after - issue);
+      end
+      ok = total_errors() == errors;
     endtask
 
     task test_random();
@@ -2639,6 +2938,10 @@ package prf_bench_pkg;
         bit       next_rsp_ready;
         @(posedge vif.clk);
         sample();
+        if (!vif.scan_en && !iss_busy && timed_due == cycle + 1) begin
+          iss_item = timed_item;
+          iss_busy = 1;
+        end
         if (!vif.scan_en && plan_on) pick_step();
         else if (!vif.scan_en) begin
           if (!iss_busy) pick_issue();
@@ -2710,6 +3013,7 @@ package prf_bench_pkg;
         "workload":  test_workload();
         "latency":   test_latency();
         "burst":     test_burst();
+        "collide":   test_collide();
         "reset":     test_reset();
         "ecc":       test_ecc();
         "backdoor":  test_backdoor();
