@@ -249,12 +249,43 @@ The run lists of the ECO (``designs/prf_bank_eco.json``) and of the top
 (``designs/prf_top.json``) hold the twelve runs that sign-off allows. Both
 run ``scrub`` and ``burst``, so neither has the fourth random seed.
 
-The test was seen to fail on the design before the writeback delay line (plan,
+The test was seen to fail on a top without the writeback lanes (plan,
 Writeback), at both depths: three reads of bank 2 followed by twelve
 writebacks returned the last operand after 20 edges at depth 3, and bursts of
 60 writebacks after 68 (``runs/2026-12-25-writeback-order.rst``). With the
-delay line every operand of the test comes back after 10 edges, at depth 3
-and 2, in the design and in the ECO's patched copy.
+lanes every operand of the test comes back after 10 edges, at depth 3 and 2,
+in the design and in the ECO's patched copy.
+
+Colliding writebacks
+--------------------
+
+Two rules of the interface depend on a writeback's way to its bank when both
+writeback ports write one bank and take turns: a read issued at least one
+edge after a writeback's transfer returns the written data, and an INJECT
+error lands on a writeback that transfers after the packet's issue edge and
+no later than its response, or else on the first one after the response. The
+``writeback`` test (``+test=writeback``) runs these cases first, in the
+bench's ``test_collide``, so that the run list stays at twelve. The other
+port writes the same bank throughout both parts.
+
+- For each bank, writeback W on ``wb0`` and then on ``wb1``, with 0 to 8
+  writebacks to the bank ahead of it on its port, and a read of W's register
+  issued exactly 1 to 4 edges after W's transfer (288 reads). The model
+  takes only W's data.
+- A write of INJECT for bank 1, single and double, issued 3 to 22 edges into
+  the streams at an edge at which a writeback also transfers (40 cases).
+  Every register written by the streams is then read, with the CORRECTED
+  count read after each read for a single error. Exactly one register may
+  hold the error, and its writeback must lie in the window.
+
+The part fails when a read or an injection misses, when a read is not
+issued at its edge, or when the ports collide at fewer edges than planned.
+It was seen to fail on a top whose writeback delay line stopped with its
+port at every lost collision (``runs/2026-12-25-writeback-lanes.rst``): 96
+of the 288 reads returned the old data and all 40 injections landed on the
+writeback at the packet's issue edge, 136 errors in all. On the present
+RTL, frozen and patched, it passes and adds about 20,000 cycles to the
+test.
 
 Last results
 ------------

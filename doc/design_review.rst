@@ -187,10 +187,13 @@ Review of the revised plan
        writebacks to it, one access of the bank a cycle at the ports, return
        the last read after 20 edges, and with 60 writebacks after 41.
      - high
-     - Each writeback port has a delay line of three registers ahead of its
-       port register (3,138 flops), and the INJECT pulse is delayed to match,
-       so every bank sees its reads and writes in port order.
-     - bench ``test=burst`` at ``WB_DEPTH`` 3 and 2
+     - A granted writeback passes a lane of three registers after its port
+       register (3,138 flops in the two lanes), and the INJECT pulse is
+       delayed to match, so every bank sees its reads and writes in port
+       order. A writeback that loses a collision waits in its port register
+       with the port's ready low, so it is late by one edge at most.
+     - bench ``test=burst`` at ``WB_DEPTH`` 3 and 2, and the colliding cases
+       of ``test=writeback``
    * - T3
      - With two rows of banks, 1,024 wires cross the centre line in the
        middle stripe, where the rename partition leaves the top only M6

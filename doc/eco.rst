@@ -144,15 +144,14 @@ The scrub is certain when the bank is quiet: no writeback to the bank
 transfers from 8 edges before the read's issue until the read's return
 transfer, and every earlier read of the bank had its read-return transfer at
 least 8 edges before the read's issue. A writeback reaches the bank's input
-register six edges after its transfer (three of them in the top's delay
-line), one more for each collision that its port waits at, and enters the
-buffer one edge later. A read reaches the bank's head register six edges
-after its issue, and its read return transfers three edges after its access
-at the earliest. Without collisions the last write therefore enters the
-buffer 2 edges before the issue at the latest, the bank has no read from 10
-edges before the issue until the read arrives, and three drains empty the
-buffer by 1 edge after the issue, well ahead of the access at 7 edges after
-it or later.
+register five edges after its transfer (three of them in the top's lanes),
+six if its port waited at a collision, and enters the buffer one edge later.
+A read reaches the bank's head register six edges after its issue, and its
+read return transfers three edges after its access at the earliest. The last
+write therefore enters the buffer 2 edges before the issue at the latest,
+the bank has no read from 10 edges before the issue until the read arrives,
+and three drains empty the buffer by 1 edge after the issue, well ahead of
+the access at 7 edges after it or later.
 
 Injection
 ~~~~~~~~~

@@ -115,7 +115,7 @@ In the build area of ``runs/2026-12-24-top-margins.rst`` (partitions of
 ``9085359``, top final stage of ``ae69c20``) the check passed against whole
 sign-off runs (SIGNOFF PASS) in both modes at SS, TT and FF, within 0.21 ps
 for the scrub-on-read bank, 0.49 ps for the rename partition and 0.75 ps for
-the top. That top held the frozen bank and had no writeback delay line. The
+the top. That top held the frozen bank and an earlier writeback path. The
 present top has not been checked yet, and its run will replace the top's
 figure.
 
@@ -511,7 +511,7 @@ the partition's registers. The tables below set, for each interface and mode,
 the budget against the worst arrival that the top gives at the partition's
 pins, and the slack between them. The figures are those of ``make flat`` in
 the release run (``runs/2026-12-24-release-1.0.rst``), whose top held the
-frozen bank and had no writeback delay line, and they will be replaced from
+frozen bank and an earlier writeback path, and they will be replaced from
 the first flat run of the present top. For an
 input, "late" is the latest arrival that the budget allows (the maximum input
 delay) and "early" the earliest (the minimum input delay); for an output, they
@@ -905,6 +905,6 @@ These follow from the plan and from the state of the views.
   them rests on a 10% derate. They have no layout either, and their cells in
   the GDS are empty.
 - Flat timing of the delivered design (``make flat-eco``) has not been run
-  on the present top, which has the writeback delay line. The release run's
+  on the present top. The release run's
   top passed it with +19.0 ps of setup at SS and +4.8 ps of hold at FF
   (``runs/2026-12-24-release-1.0.rst``).

@@ -317,21 +317,25 @@ store empty still goes straight to the head.
 Writeback
 ~~~~~~~~~
 
-Each writeback port has a delay line of three registers at the pins, then a
-port register, which is steered to the per-bank write registers that drive
-the banks. When both port registers target one bank, the ports take turns, and
-the waiting port's delay line stops with it, so a waiting writeback always
-goes before a younger one. A read spends four edges in the issue register and
-the rename partition before its queue, so without the delay line a writeback
-would reach its bank three to four edges ahead of a read issued at the same
-edge. Writebacks that follow reads of one bank at the ports would then
-overtake them, keep the bank's write buffer full and hold the reads back for
-as long as the stream lasts. With the delay line every bank sees its reads and
-writes in port order, and a conflict-free stream never fills the write buffer.
-A writeback reaches its bank within six edges of its transfer, so a read
-issued one edge later still finds the data in the write buffer or the
-macros. The INJECT pulse to the banks passes three registers as well, so it
-meets the same writebacks as it would without the delay.
+Each writeback port transfers into a port register, which moves at the next
+edge into a lane of three stages and then into the write register of its bank,
+which drives the bank for one cycle. When both port registers target one bank,
+the ports take turns. The losing port keeps its writeback and drops its ready
+for that edge, so a writeback waits at most one edge and never falls behind a
+younger one. The lanes move at every edge, and two writebacks granted at one
+edge target different banks, so the lanes never meet at a write register.
+
+A read spends four edges in the issue register and the rename partition before
+its queue, so without the lanes a writeback would reach its bank three to four
+edges ahead of a read issued at the same edge. Writebacks that follow reads of
+one bank at the ports would then overtake them, keep the bank's write buffer
+full and hold the reads back for as long as the stream lasts. With the lanes
+every bank sees its reads and writes in port order, and a conflict-free stream
+never fills the write buffer. A writeback reaches its bank five edges after
+its transfer, six if it waited at a collision, so a read issued one edge later
+still finds the data in the write buffer or the macros. The INJECT pulse to
+the banks passes three registers as well, so it meets the writebacks that it
+would meet without the lanes, give or take the one edge of a collision.
 
 Read return
 ~~~~~~~~~~~
@@ -578,9 +582,9 @@ came to 26,747 cells against 20,000, and the top to 34,374 against 15,000
 hold about 9,400 flops). The planned sizes were then corrected to the first
 synthesis, at 14,500 cells for a bank, 26,500 for the rename partition and
 30,000 for the top, and the specification's cell limits are twice these
-(29,000, 53,000 and 60,000). With the writeback delay line the top
-synthesizes to 36,527 cells, 13,240 of them flops
-(``runs/2026-12-25-writeback-order.rst``).
+(29,000, 53,000 and 60,000). With the writeback lanes the top
+synthesizes to 36,526 cells, 13,240 of them flops
+(``runs/2026-12-25-writeback-lanes.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -96,4 +96,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-25 ECO repair stage with its extraction apart,040b5d3,prf_bank_eco,sign-off,75.7,0,8.6,0,0,3430,,4 threads; 36 hold buffers and 2 repeaters; full global route; router 4710 then 0 violations; SIGNOFF PASS (29) with --record; IR 0.46%; port skew 45.5 ps; unmoved share 99.685%
 2026-12-25 top global route with repairs on its written estimate,480f65d,prf_top,groute,-55.5,-600,-15.2,0,,,,12 threads; estimate before repair -82.5 ps SS scan_en low; repaired to +10.0 and +10.0 on it (311 repeaters; 591 hold buffers); 194 slew pins on the second route by resistance; detailed route started 16:36
 2026-12-25 top detailed route after the repairs on the written estimate,480f65d,prf_top,route,,,,,20,,,12 threads; 16:36 to 18:46; markers 35857 7785 7160 166 23 20 20 in iterations 0 to 6; 0 antenna violations
-2026-12-25 top ECO stage with its extraction apart and incremental reroute,879ff30,prf_top,eco (running),-25.5,-71,10.0,0,,,,12 threads; as extracted -171.5 ps setup SS scan_en low and -8.4 ps hold FF with 905 pins over 280 ps; repair on the estimate of 2164 changed nets (702 slew cells; 402 hold buffers; 76 resized); incremental global route without overflow; detailed route started 18:58
+2026-12-25 top ECO stage with its extraction apart and incremental reroute,879ff30,prf_top,eco (stopped in its detailed route),-25.5,-71,10.0,0,,,,12 threads; stopped at 70% of the first pass of its detailed route (12495 violations) when the session ended; superseded by the writeback lanes; as extracted -171.5 ps setup SS scan_en low and -8.4 ps hold FF with 905 pins over 280 ps; repair on the estimate of 2164 changed nets (702 slew cells; 402 hold buffers; 76 resized); incremental global route without overflow; detailed route started 18:58
+2026-12-25 top synthesis with the writeback lanes,2ab946c,prf_top,synth,,,,,,5880,36526,13240 flops; 36527 with the delay line

@@ -1,0 +1,106 @@
+Writeback lanes behind the port registers
+=========================================
+
+With both writeback ports writing one bank, a read issued one or two edges
+after a writeback could return the old data, and the writeback at an INJECT
+packet's issue edge took the error. Both came from the writeback delay line
+of ``ae56f9c``.
+
+Cause
+-----
+
+Each port's delay line of three registers sat ahead of its port register
+and moved only when that register was empty or granted. The ready's
+lookahead saw only the port register's next move, so a port kept taking
+writebacks at full rate while the collisions of the ones it had taken still
+lay three edges ahead, and each collision lost there stopped every writeback
+behind it for one edge. Reads and the INJECT pulse take a fixed number of
+edges, so a writeback with k writebacks ahead of it on its port reached its
+bank about k edges late. A stand-alone Icarus run of ``prf_top_writeback``
+with both ports writing bank 0 from edge 14 shows the line filling while the
+write registers run one a cycle::
+
+    edge 14: wb0 transfer preg 16     edge 14: wb1 transfer preg 32
+    edge 15: wb0 transfer preg 17     edge 15: wb1 transfer preg 33
+    edge 16: wb0 transfer preg 18     edge 16: wb1 transfer preg 34
+    edge 17: wb0 transfer preg 19     edge 17: wb1 transfer preg 35
+    ...
+    edge 28: write reg of bank 0 holds row 37 (loaded at previous edge)
+
+Row 37 transferred at edge 19 and was written at edge 27, eight edges later
+instead of four.
+
+Fix
+---
+
+The ports transfer into their port registers as before the delay line:
+turns on a collision, and the losing port keeps its writeback and drops its
+ready (``rtl/prf_top_writeback.sv``, ``2ab946c``). A granted writeback then
+passes three stages of its port's lane, which move at every edge, into its
+bank's write register. Writebacks granted at one edge target different
+banks, so the lanes never meet at a write register. A writeback now waits at
+most one edge, and without a collision it reaches its bank at the same edge
+as before. In the same run the ports took turns, and no row was written
+more than five edges after its transfer::
+
+    edge 14: wb0 transfer preg 16     edge 14: wb1 transfer preg 32
+    edge 15: wb0 transfer preg 17     edge 16: wb1 transfer preg 34
+    edge 17: wb0 transfer preg 19     edge 18: wb1 transfer preg 36
+    ...
+    edge 24: write reg of bank 0 holds row 36 (loaded at previous edge)
+
+The INJECT pulse keeps its three registers. The quiet window of the
+scrub-on-read change holds as written in ``doc/eco.rst``, now with a
+collision's edge inside it.
+
+Tests
+-----
+
+The ``writeback`` test now runs the colliding cases first (``c348637``,
+``doc/checks.rst``, Colliding writebacks): 288 reads issued 1 to 4 edges
+after a writeback W with 0 to 8 writebacks ahead of it on its port, for each
+bank and port, and 40 INJECT packets for bank 1 at offsets 3 to 22, single
+and double.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - reads that returned old data
+     - injections outside the window
+     - result
+   * - delay line (``eb382e2``), frozen and patched
+     - 96 of 288
+     - 40 of 40, each on the writeback at the issue edge
+     - BENCH FAIL (136 errors)
+   * - lanes (``2ab946c``), frozen and patched
+     - 0
+     - 0, each on the writeback 3 edges after the issue
+     - BENCH PASS
+
+On the old RTL the reads missed with 2 or more writebacks ahead at 1 edge
+and 3 or more at 2 edges on the port that lost the first collision, one
+more on the other. The first failure::
+
+    BENCH FAIL model @163: port 0 tag 28 register 0: data or error flag wrong (err 0, written err kind 0 lane 0 at edge 152, issue edge 153)
+
+The other tests pass on the lanes with the Verilator bench at ``WB_DEPTH`` 3:
+workload (1.000 renames and 4.000 bank accesses a cycle), latency (10),
+burst (10), reset, ecc, directed, full and random on the frozen sources, and
+scrub, burst, ecc, directed and writeback on the patched copy. The
+four-state check (``make check-xprop``) passes on the patched sources.
+
+Synthesis
+---------
+
+The top synthesizes to 36,526 cells, 13,240 of them flops, against 36,527
+and 13,240 with the delay line. The top's layout of ``480f65d`` and
+``879ff30`` is superseded: its ECO stage's detailed route was stopped at
+70% of its first pass (12,495 violations) when the session ended, and the
+top is laid out again from synthesis on the lanes.
+
+Not checked
+-----------
+
+No proof covers the lanes. The arbitration and the lanes are judged by the
+bench only, and the top's layout and sign-off on them are still to come.

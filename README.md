@@ -11,68 +11,62 @@ as an ECO on the bank's signed-off database (`doc/eco.rst`).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The final top of the 2026-12-24 release run (`runs/2026-12-24-release-1.0.rst`),
-power grid left out, drawn by `flow/prf_top/picture.tcl` as `make top-image`
-draws it: the four banks in a row, the rename partition below them, the
-top's logic in the north strip and round the rename partition. That top has
-neither the writeback delay line nor the scrub-on-read bank's layout, so the
-picture will be replaced by the present top's.
+The picture shows the final top of the 2026-12-24 release run
+(`runs/2026-12-24-release-1.0.rst`), power grid left out, drawn by
+`flow/prf_top/picture.tcl` as `make top-image` draws it: the four banks in a
+row, the rename partition below them, the top's logic in the north strip and
+round the rename partition. It is an earlier top, with the bank from before
+the scrub-on-read change, and will be replaced by the present top's once
+that is routed.
 
 ## State
 
-The design is not signed off, and release 1.0 is not declared. The commits
-of 2026-12-25 mend three faults found after the 2026-12-24 release run
-(`runs/2026-12-25-writeback-order.rst`):
+The design is not signed off, and release 1.0 is not declared.
 
-- Reads of a bank no longer starve behind a stream of writebacks. Each
-  writeback port has a delay line of three registers, so every bank sees its
-  reads and writes in port order, and the bench's `burst` test holds every
-  operand to 10 edges at write-buffer depths 3 and 2 (it returned operands
-  after up to 68 edges before).
-- The top is streamed with the scrub-on-read bank in all four placements, and
-  its sign-off configuration and design description are those of the
-  delivered design. The ECO keeps the bank's abstract (its abstract equals
-  the bank's byte for byte), so the top is placed and routed on the bank's
-  views beside the ECO's build. The bank before the change is no longer
-  handed over.
-- `make checks` judges the scrub-on-read bank's database and the patched
-  sources, and `make ci` runs the ECO's function checks, its synthesis and
-  early sign-off, and the bench at a write-buffer depth of 2 on the frozen and
-  the patched sources.
-
-Signed off in this build area (`runs/signoff.csv`): the bank (SIGNOFF PASS
-at `3e904f3`), the rename partition (SIGNOFF PASS at `3e904f3`) and the
-scrub-on-read ECO bank (SIGNOFF PASS at `040b5d3`, recorded in `da565e5`).
-The ECO's repair stage now extracts in a session of its own, since an
-extraction in its session broke the clock wires that it keeps for the
-router (`runs/2026-12-25-top-taps-eco-extraction.rst`).
-
-The top is open. Its tree now gives the registers in each gap between the
-banks a tap of their own (skew at SS after the tree 140.0 ps, was 261.3),
-its global routes assign layers by resistance, and its global route stage
-repairs on the route's own estimate outside any incremental route
-(`480f65d`): setup -55.5 ps at SS with `scan_en` low and hold -15.2 ps at
-FF on the final global route, with 194 pins over the slew limit, left to
-the routed ECO stage. That stage was rewritten to reroute only the nets it
-changes, on an extraction from a session of its own (`879ff30`), and has
-run once: on the extracted wires of the top's route of `480f65d` (20
-markers left) it read -171.5 ps of setup at SS and -8.4 ps of hold at FF,
-and -25.5 ps and +10.0 ps after its repair, on the estimate of the 2,164
-nets that it changed. Its detailed route was in its first pass at this
-landing. The top's GDS and sign-off, `make checks`,
-`make flat`, `make flat-eco` and the hand-off of the present design have
-not been run. `signoff/pending` is empty, since no target has been
-measured as missed.
+- Function. Every bench test passes on the frozen and on the patched sources
+  at `c348637` (Verilator bench, write-buffer depth 3). The top's writeback
+  path arbitrates the two ports at their port registers and delays each
+  granted writeback through a lane of three stages that never stops
+  (`doc/plan.rst`, Writeback). Every bank therefore sees its reads and
+  writes in port order. The `burst` test holds every operand to 10 edges
+  under writeback bursts at write-buffer depths 3 and 2, and the
+  `writeback` test checks reads right behind colliding writebacks and
+  INJECT at every offset into colliding streams.
+- Delivered design. The top is streamed with the scrub-on-read bank in all
+  four placements, and its sign-off configuration and design description
+  are those of the delivered design. The ECO keeps the bank's abstract
+  byte for byte, so the top is placed and routed on the bank's views beside
+  the ECO's build. The bank before the change is not handed over.
+  `make checks` judges the ECO bank's database and the patched sources, and
+  `make ci` runs the ECO's function checks, its synthesis and early
+  sign-off, and the bench at a write-buffer depth of 2 on the frozen and the
+  patched sources.
+- Partitions. The bank and the rename partition are signed off (SIGNOFF
+  PASS at `3e904f3`), and so is the scrub-on-read ECO bank (SIGNOFF PASS at
+  `040b5d3`, recorded in `da565e5`), in this build area
+  (`runs/signoff.csv`). The lanes change only the top's RTL, so the
+  partitions' layouts and their figures stand. The ECO's bench, coverage and
+  mutant checks simulate the whole top, so those of its sign-off run were
+  made on the top before the lanes. The scan shift
+  of the ECO bank (3,700 flops, 8 chains) and of the rename partition and
+  the clock-tree checks of both partitions at SS and FF pass in this build
+  area, and the four-state check passes on the patched sources of
+  `c348637`.
+- Top. The top is open. It is laid out from synthesis on the lanes
+  (36,526 cells), and at this landing its run has not reached detailed
+  routing. Its GDS and sign-off, the parts of `make checks` that need it
+  (the scan shift of its 56 chains, the physical check, the flat clock
+  check), `make flat`, `make flat-eco` and the hand-off have not been run
+  on the present design. `signoff/pending` is empty, since no target has
+  been measured as missed.
 
 ## Targets and results
 
 Figures of the bank and the rename partition come from this build's
 sign-off runs at `3e904f3`, and the ECO bank's from its sign-off run at
-`040b5d3` (`runs/signoff.csv`). The top's and flat timing's come
-from the 2026-12-24 release run, on a top without the delay line and with the
-bank before the change in its GDS, and are marked so; they do not describe
-the present design. Every timing and power figure rests on the SRAMs'
-typical-only views, so they are estimates.
+`040b5d3` (`runs/signoff.csv`). The present top has not been measured.
+Every timing and power figure rests on the SRAMs' typical-only views, so
+they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -82,36 +76,36 @@ typical-only views, so they are estimates.
 | setup at SS, bank partition | 1.25 ns | +100.1 ps | sign-off, this build |
 | setup at SS, rename partition | 1.25 ns | +12.3 ps | sign-off, this build |
 | setup at SS, ECO bank | 1.25 ns | +75.7 ps | sign-off, this build |
-| setup at SS, top | 1.25 ns | not measured on the present top (+19.2 ps on the superseded top) | `runs/2026-12-24-release-1.0.rst` |
-| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank +8.6 ps; top not measured (+3.7 ps superseded) | sign-off |
-| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank 45.5 ps; top not measured (45.5 ps superseded) | sign-off |
-| flat timing | every target under the budgets | not run on the present top (superseded top: PASS, +19.0 ps setup SS and +4.8 ps hold FF with the ECO bank, 42 partition budgets broken) | `make flat-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank 0.46%; top not measured (1.35% superseded) | sign-off |
+| setup at SS, top | 1.25 ns | not measured | top sign-off |
+| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank +8.6 ps; top not measured | sign-off |
+| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank 45.5 ps; top not measured | sign-off |
+| flat timing | every target under the budgets | not run on the present top | `make flat-eco` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank 0.46%; top not measured | sign-off |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,793 placed | sign-off, this build |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
-| cells, top (planned 30,000) | limit 60,000 | 36,527 at synthesis with the delay line | top synthesis, this build |
+| cells, top (planned 30,000) | limit 60,000 | 36,526 at synthesis | top synthesis, this build |
 | ECO bank unmoved share | the ECO's own target | 99.685% | sign-off, this build |
 | mutants caught | 26 of 30, 14 of 20 in control | bank, rename and ECO bank 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 19 of 20 (the survivor is the equivalent one of `doc/checks.rst`) | sign-off; the top's `signoff run --only mutants` with the bench of this commit |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 
 Open:
 
-- The present top through the detailed route of its routed ECO stage to
-  GDS, its sign-off, the parts of `make checks` that need it (the scan shift
-  of its 56 chains, the physical check, the flat clock check), `make flat`,
-  `make flat-eco`, the hand-off and its timing comparison, and a new layout
-  picture. Then a release run at one commit. The scan shift of the ECO bank
-  and of the rename partition, the four-state check on the patched sources
-  and the clock-tree checks of both partitions pass in this build area.
-- The top's hold repair at its clock tree inserted 9,801 buffers (10,137 on
-  the tree before the gap taps), about 2,900 of them on the delay line's
-  register-to-register paths, whose stages sit under different clones of
-  their clock gates.
-- 42 partition budgets were broken by the superseded top in flat timing,
-  though flat timing passed; the causes are in `doc/integration.rst`. The
-  present top has not been judged against them.
+- The present top through detailed routing, its routed ECO stage and final
+  stage to GDS, its sign-off, the parts of `make checks` that need it,
+  `make flat`, `make flat-eco`, the hand-off and its timing comparison, and
+  a new layout picture. Then a release run at one commit.
+- The hold repair at the top's clock tree inserts buffers on the writeback
+  stages' register-to-register paths, whose stages sit under different
+  clones of their clock gates (9,801 hold buffers in all on the top of
+  `480f65d`, about 2,900 of them there). The present top's count is not
+  known yet.
+- The present top has not been judged against the partitions' budgets
+  (`doc/integration.rst` lists the 42 that the release run's top broke,
+  though its flat timing passed).
 - The partitions' views carry no OCV of their internal paths; flat timing
   judges those paths.
+- No proof covers the writeback arbitration and lanes; the bench alone
+  judges them.
 - The review's U3, and the older items of `runs/history-11c273f.md`.
 
 The build history is in the run records of `runs/`, with
