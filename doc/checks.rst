@@ -8,7 +8,7 @@ design lie outside what it measures: whether the scan chains shift, whether
 the control outputs come out of reset with known values, some floorplan
 figures of the specification, and the clock insertion delay of each
 partition, which the top's tree has to match. We check these with four
-scripts of our own. Each prints PASS or FAIL for every item, writes its
+scripts of our own, and one mutant survivor with a proof. Each prints PASS or FAIL for every item, writes its
 figures as ``key value`` lines to a report under ``build/checks/``, and exits
 non-zero on a miss. A check that cannot run (a missing tool or file, a tool
 that stops, an unread line, a time-out) fails.
@@ -36,6 +36,10 @@ that stops, an unread line, a time-out) fails.
      - ``scripts/check_clock_tree.tcl``
      - ``check-clocks``
      - ``check-clocks-failure``
+   * - mutant survivor
+     - SAT proof in ``flow/checks.mk``, ``tests/cases/map_write_survivor.sv``
+     - ``check-survivors``
+     - ``check-survivors-failure``
 
 The targets live in ``flow/checks.mk`` and run from the repository root, for
 example ``make -f flow/checks.mk checks checks-failure``. By default they read
@@ -421,9 +425,10 @@ can make it visible. The RTL is never changed to remove one. The runs below
 used the RTL of the work tree, with the scan stage registers of ``prf_top``,
 the bench as it stands and the backdoor run described below. No mutant was
 drawn on the scan stage lines, and the draw was the same as in the runs
-before. The ``prf_top`` row was measured on the frozen sources of ``rtl/`` and
-``tb/``. The top's configuration reads the patched copy in ``build/eco/src/``,
-which ``make eco-source`` writes, and its next run will replace the row.
+before. The ``prf_top`` row was measured on the patched copy in
+``build/eco/src/``, which ``make eco-source`` writes and the top's
+configuration reads. Its control survivor is the map write enable of the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -442,19 +447,19 @@ which ``make eco-source`` writes, and its next run will replace the row.
      - ``signoff run signoff/prf_bank_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut2.prf_bank_eco -v``,
        after ``make -f Makefile -f flow/eco.mk eco-source``
    * - ``prf_top``
-     - 30 of 30 (unchanged)
-     - 19 of 20 (18 before)
-     - ``signoff run signoff/prf_top.toml -j 2 --only lock,design,bench,mutants --out build/signoff/top_mut``,
-       after ``make eco-source``
+     - 30 of 30
+     - 19 of 20
+     - ``make ci`` at ``cc1d11b`` (``ci-function``), on the patched copy
    * - ``prf_rename``
      - 30 of 30 (not run again)
      - 20 of 20 (not run again)
      - ``signoff run signoff/prf_rename.toml -j 4 --only lock,design,bench,mutants --out build/signoff/mut.prf_rename``
 
-The three runs also passed the lock, design and bench checks. The top's
-sources are the patched copy, so its draw includes the scrub logic of the
-bank. One control mutant of the top, ``spare_valid`` inverted at line 112
-of ``prf_bank_read_pipeline.sv``, is proved equivalent and is not counted.
+The runs also passed the lock, design and bench checks. The top's sources
+are the patched copy, so its draw includes the scrub logic of the bank. One
+control mutant of the top, ``spare_valid`` inverted at line 112 of
+``prf_bank_read_pipeline.sv``, is found equivalent by sign-off and is not
+counted.
 The rename partition was not run again, because the backdoor run reaches
 only the bank macros and its configuration has no backdoor run.
 
@@ -643,4 +648,6 @@ Survivors that the ports cannot show
        stuck at 1
      - Without a hit in that macro its write mask is all zero, and the macro
        writes only masked bits, so the row is left as it was. The read port
-       is separate, so no output changes.
+       is separate, so no output changes. ``check-survivors`` proves it with
+       Yosys's SAT solver on the written row and every other output of the
+       map write logic, and fails when the enable is held low instead.

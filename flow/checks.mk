@@ -20,10 +20,11 @@ CHECK_TOP_ODB ?= $(firstword $(wildcard build/prf_top/final.odb build/prf_top/ro
   build/prf_top/place.odb)
 
 .PHONY: checks checks-failure check-scan check-scan-failure check-xprop check-xprop-failure \
-  check-physical check-physical-failure check-clocks check-clocks-failure
+  check-physical check-physical-failure check-clocks check-clocks-failure check-survivors check-survivors-failure
 
-checks: check-scan check-xprop check-physical check-clocks
-checks-failure: check-scan-failure check-xprop-failure check-physical-failure check-clocks-failure
+checks: check-scan check-xprop check-physical check-clocks check-survivors
+checks-failure: check-scan-failure check-xprop-failure check-physical-failure check-clocks-failure \
+  check-survivors-failure
 
 # Netlists without the physical-only cells
 define write_netlist
@@ -188,3 +189,35 @@ check-clocks-failure: $(CHECK_BANK_ODB)
 	grep -q '^FAIL check: ' $(CHECK_OUT)/cases/clock_missing.log
 	@grep -E '^(PASS|FAIL|CLOCK)' $(CHECK_OUT)/cases/clock_cut.log
 	@echo "check-clocks-failure: the check failed as expected"
+
+# Mutant survivors
+# The top's control mutant that holds write_enable[11] of the map write logic
+# high survives every run. Its mask is all zero whenever the design leaves the
+# enable low, so the macro's row keeps its value, and a SAT proof on the
+# written row and every other output shows that. The failure case holds the
+# same enable low instead, which the proof must reject on the row alone.
+SURVIVOR_OUT := $(CHECK_OUT)/survivors
+SURVIVOR_RTL := rtl/prf_rename_map_write.sv
+SURVIVOR_PROOF = yosys -p "read_slang $(SURVIVOR_RTL) $(1) tests/cases/map_write_survivor.sv --top map_write_survivor; \
+  proc; flatten; opt; sat -prove same 1 -verify"
+
+define survivor_mutant
+	mkdir -p $(SURVIVOR_OUT)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  end = "      end\n    end\n  end\n\nendmodule"; assert text.count(end) == 1, "no end of the write loop"; \
+	  text = text.replace("module prf_rename_map_write (", "module prf_rename_map_write_mutant ("); \
+	  open(sys.argv[2], "w").write(text.replace(end, "      end\n    end\n    " + sys.argv[3] + "\n  end\n\nendmodule"))' \
+	  $(SURVIVOR_RTL) $(SURVIVOR_OUT)/$(1).sv "$(2)"
+endef
+
+check-survivors:
+	$(call survivor_mutant,enable_held,write_enable[11] = 1'b1;)
+	$(call SURVIVOR_PROOF,$(SURVIVOR_OUT)/enable_held.sv) > $(SURVIVOR_OUT)/enable_held.log 2>&1
+	grep -q 'SAT proof finished - no model found: SUCCESS!' $(SURVIVOR_OUT)/enable_held.log
+	echo "SURVIVOR PASS write_enable[11] held high: no input changes macro 11 or any other output"
+
+check-survivors-failure:
+	$(call survivor_mutant,enable_low,write_enable[11] = 1'b0;)
+	! $(call SURVIVOR_PROOF,$(SURVIVOR_OUT)/enable_low.sv) > $(SURVIVOR_OUT)/enable_low.log 2>&1
+	grep -q 'proof did fail' $(SURVIVOR_OUT)/enable_low.log
+	echo "check-survivors-failure: the proof failed as expected"
