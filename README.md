@@ -85,7 +85,7 @@ they are estimates.
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
 | cells, top (planned 30,000) | limit 60,000 | 36,526 at synthesis | top synthesis, this build |
 | ECO bank unmoved share | the ECO's own target | 99.685% | sign-off, this build |
-| mutants caught | 26 of 30, 14 of 20 in control | bank, rename and ECO bank 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 19 of 20 (the survivor is the equivalent one of `doc/checks.rst`) | sign-off; the top's `signoff run --only mutants` with the bench of this commit |
+| mutants caught | 26 of 30, 14 of 20 in control | bank, rename and ECO bank 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 19 of 20 (its survivor is proved to change no output, `make -f flow/checks.mk check-survivors`) | sign-off; the top's from `make ci` at `cc1d11b` |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 
 Open:
@@ -106,6 +106,7 @@ Open:
   judges those paths.
 - No proof covers the writeback arbitration and lanes; the bench alone
   judges them.
+- CI takes 48 minutes beside a layout run, against the 20 minutes aimed at.
 - The review's U3, and the older items of `runs/history-11c273f.md`.
 
 The build history is in the run records of `runs/`, with
@@ -147,10 +148,9 @@ the bench at a write-buffer depth of 2 (`make bench-wb2`),
 the bank through global placement with its constraint, supply and macro
 checks, the early sign-off of every level, and the floorplan check
 (`scripts/check_floorplan.py`) with its failure demonstration. From a
-fresh clone of commit `040b5d3`, with an empty HOME, it passed in 101
-minutes and 57 seconds, at low priority beside the top's and the ECO's
-layout runs (44 minutes and 40 seconds from `04f736a` beside lighter runs);
-the aim is 20 minutes.
+fresh clone of commit `cc1d11b`, with an empty HOME, it passed in 47
+minutes and 43 seconds, at low priority beside the top's layout run; the
+aim is 20 minutes.
 
 `make signoff` is the release run. From a clean checkout it rebuilds every
 level to GDS, runs the `signoff` command at every level with the release
