@@ -42,12 +42,12 @@ The design is not signed off, and release 1.0 is not declared.
   sign-off, and the bench at a write-buffer depth of 2 on the frozen and the
   patched sources.
 - Partitions. The bank and the rename partition are signed off (SIGNOFF
-  PASS at `3e904f3`), and so is the scrub-on-read ECO bank (SIGNOFF PASS at
-  `040b5d3`, recorded in `da565e5`), in this build area
-  (`runs/signoff.csv`). The lanes change only the top's RTL, so the
+  PASS at `3e904f3`), and so is the scrub-on-read ECO bank, in this build
+  area (`runs/signoff.csv`). The lanes change only the top's RTL, so the
   partitions' layouts and their figures stand. The ECO's bench, coverage and
-  mutant checks simulate the whole top, so those of its sign-off run were
-  made on the top before the lanes. The scan shift
+  mutant checks simulate the whole top, so its sign-off ran again at
+  `d79d316`, on the lanes and the present bench: SIGNOFF PASS (29 passed),
+  with every recorded figure as before. The scan shift
   of the ECO bank (3,700 flops, 8 chains) and of the rename partition and
   the clock-tree checks of both partitions at SS and FF pass in this build
   area, and the four-state check passes on the patched sources of
@@ -64,7 +64,7 @@ The design is not signed off, and release 1.0 is not declared.
 
 Figures of the bank and the rename partition come from this build's
 sign-off runs at `3e904f3`, and the ECO bank's from its sign-off run at
-`040b5d3` (`runs/signoff.csv`). The present top has not been measured.
+`d79d316` (`runs/signoff.csv`). The present top has not been measured.
 Every timing and power figure rests on the SRAMs' typical-only views, so
 they are estimates.
 
