@@ -1,8 +1,7 @@
 # Setup, hold and slew repair on the routed top, timed on the parasitics
 # that eco_extract.tcl extracted in a session of its own. The nets that the
-# repair changes lose their wires and get guides from an incremental global
-# route; every other net keeps its wires for eco_route.tcl, as in the patch
-# stage (patch.tcl).
+# repair changes lose their wires and get guides from a global route of the
+# whole top; every other net keeps its wires for eco_route.tcl.
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
@@ -56,9 +55,10 @@ foreach net [$block getNets] {
 set masters [cell_masters]
 
 # Repair
-# The incremental global route starts ahead of any change, so that it sees
-# every net that the repair touches. Fill comes out first: the repair's own
-# estimate then stands for the nets that it changes (with the fill in, it
+# No global route runs during the repair: an incremental one stopped on
+# GRT-0703 (no segment at a pin) in the setup repair's first pass, on the
+# tops of 3416636 and 2ab946c. Fill comes out first: the placement estimate
+# then stands for the nets that the repair changes (with the fill in, it
 # stopped on EST-0104), and the extracted wires for every other net. The
 # nets over the slew limit are repaired one by one on that estimate, which
 # had them under the limit, so each gets repeaters every 50 um and a slew
@@ -67,7 +67,6 @@ set masters [cell_masters]
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
-global_route -start_incremental
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -84,14 +83,13 @@ legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 remove_strap_blockages $block
 timing_summary $reports/eco_repaired.rpt
 
-# Nets whose pins changed or moved lose their wires and get new guides.
-# Before the extraction moved to a session of its own, this stage unrouted
-# every net and routed the whole top again: kept wires had come out broken
-# for the router (182,780 violations after its first pass on the top of
-# commit bc83fc2, then DRT-0206 on a clock net), as the bank's ECO later
-# showed extraction to do to the wires in its session. An incremental global
-# route around this repair once stopped on GRT-0703 (no segment at a pin) on
-# the top of commit 3416636; the patch stage's has not.
+# Nets whose pins changed or moved lose their wires and get new guides from
+# a global route of the whole top, by resistance as in the global route
+# stage; every other net keeps its wires. Before the extraction moved to a
+# session of its own, kept wires had come out broken for the router
+# (182,780 violations after its first pass on the top of commit bc83fc2,
+# then DRT-0206 on a clock net), as the bank's ECO later showed extraction
+# to do to the wires in its session.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -106,7 +104,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets changed in repair"
-global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/eco_congestion.rpt
+estimate_parasitics -placement
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt \
+  -resistance_aware -verbose
 
 # The detailed route runs in a session of its own (eco_route.tcl): with the
 # timer's extracted parasitics loaded, the router reached 46.7 GB in its
