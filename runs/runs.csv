@@ -98,3 +98,7 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-25 top detailed route after the repairs on the written estimate,480f65d,prf_top,route,,,,,20,,,12 threads; 16:36 to 18:46; markers 35857 7785 7160 166 23 20 20 in iterations 0 to 6; 0 antenna violations
 2026-12-25 top ECO stage with its extraction apart and incremental reroute,879ff30,prf_top,eco (stopped in its detailed route),-25.5,-71,10.0,0,,,,12 threads; stopped at 70% of the first pass of its detailed route (12495 violations) when the session ended; superseded by the writeback lanes; as extracted -171.5 ps setup SS scan_en low and -8.4 ps hold FF with 905 pins over 280 ps; repair on the estimate of 2164 changed nets (702 slew cells; 402 hold buffers; 76 resized); incremental global route without overflow; detailed route started 18:58
 2026-12-25 top synthesis with the writeback lanes,2ab946c,prf_top,synth,,,,,,5880,36526,13240 flops; 36527 with the delay line
+2026-12-25 top with the writeback lanes to its clock tree,2ab946c,prf_top,cts,3.4,0,4.1,,,,,12 threads; 21:15 to 22:00 from synthesis; 8697 hold buffers at the tree (2663 ending on the lanes and port registers); skew 357.6 ps SS over all registers (99th percentile 746.4 ps against a mean of 648.2); figures with scan_en low
+2026-12-25 top with the writeback lanes to global route,2ab946c,prf_top,groute,-151.2,-1106,-7.3,0,,,,12 threads; 22:00 to 22:49; before repair -37.2 ps SS scan_en low on the first route by resistance; 592 hold buffers; worst path u_rename req_bank[2] to a request queue entry gate through a BUFx6f of 179.5 ps
+2026-12-25 top with the writeback lanes to detailed route,2ab946c,prf_top,route,,,,,9,,,12 threads; 22:49 to 00:19; markers 28013 3732 2577 89 18 9 9 in iterations 0 to 6
+2026-12-25 top ECO stage on the lanes with an incremental global route,2ab946c,prf_top,eco (failed),-55.9,-1369,,,,,,12 threads; as extracted -55.9 ps setup SS scan_en low at the setup repair's first pass after a slew pass of 1402 cells on 580 nets; stopped on GRT-0703 (no segment at a pin) in the incremental global route
