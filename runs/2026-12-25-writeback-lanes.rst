@@ -90,17 +90,66 @@ burst (10), reset, ecc, directed, full and random on the frozen sources, and
 scrub, burst, ecc, directed and writeback on the patched copy. The
 four-state check (``make check-xprop``) passes on the patched sources.
 
-Synthesis
----------
+Layout of the top
+-----------------
 
 The top synthesizes to 36,526 cells, 13,240 of them flops, against 36,527
 and 13,240 with the delay line. The top's layout of ``480f65d`` and
 ``879ff30`` is superseded: its ECO stage's detailed route was stopped at
 70% of its first pass (12,495 violations) when the session ended, and the
-top is laid out again from synthesis on the lanes.
+top was laid out again from synthesis on the lanes, at 12 threads, with
+the stage scripts of ``879ff30``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS, ``scan_en`` low
+     - hold FF
+     - other
+   * - clock tree
+     - +3.4 ps
+     - +4.1 ps
+     - 8,697 hold buffers, 2,663 of them ending on the lanes and port
+       registers
+   * - global route, before repair
+     - -37.2 ps
+     - -71.3 ps
+     -
+   * - global route, final
+     - -151.2 ps (TNS -1.1 ns)
+     - -7.3 ps
+     - no overflow
+   * - detailed route
+     -
+     -
+     - 9 markers after 7 passes (28,013, 3,732, 2,577, 89, 18, 9, 9)
+
+The worst path after the global route runs from the rename partition's
+``req_bank[2]`` to the clock gate of a request queue entry, through a
+BUFx6f of 179.5 ps on a long net, which the ECO stage is there to repair::
+
+    385.6  843.1 ^ u_rename/req_bank[2] (prf_rename)
+    ...
+    179.5 1705.9 v _44472_/Y (BUFx6f_ASAP7_75t_SL)
+     57.7 1763.6 v wire7842/Y (BUFx6f_ASAP7_75t_L)
+          -151.2   slack (VIOLATED)
+
+The ECO stage then stopped in its repair. On the extracted wires it read
+-55.9 ps at SS, its slew pass added 1,402 cells on 580 nets over the slew
+limit, and the incremental global route that runs under the repair stopped
+at the setup repair's first pass::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+It had stopped the same way once before, on the top of ``3416636``. The
+stage now runs its repair with no global route in the session and gives the
+changed nets guides from a global route of the whole top by resistance, as
+the bank's ECO does (``23ba0e2``).
 
 Not checked
 -----------
 
 No proof covers the lanes. The arbitration and the lanes are judged by the
-bench only, and the top's layout and sign-off on them are still to come.
+bench only. The top's ECO stage on ``23ba0e2``, its final stage, GDS and
+sign-off were not finished in this record.
