@@ -147,9 +147,32 @@ stage now runs its repair with no global route in the session and gives the
 changed nets guides from a global route of the whole top by resistance, as
 the bank's ECO does (``23ba0e2``).
 
+On ``23ba0e2`` the repair ran through. The global route that follows it
+routed the 2,969 changed nets (72,596 um) in 1 min 15 s without overflow,
+and the nets that keep their wires were left as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO stage
+     - setup SS, ``scan_en`` low
+     - hold FF
+     - other
+   * - as extracted
+     - -148.0 ps (TNS -1.4 ns)
+     - -17.5 ps
+     - 1,851 pins over the 280 ps repair limit
+   * - after the repair, on its estimate
+     - -18.0 ps, one endpoint (``u_response.north_ready``)
+     - +10.0 ps
+     - 78 hold buffers, 242 cells resized, 2,969 nets changed
+
+Its detailed route reported 16,709 violations after the first pass and 988
+after the second, and was in its third pass when this record was written.
+
 Not checked
 -----------
 
 No proof covers the lanes. The arbitration and the lanes are judged by the
-bench only. The top's ECO stage on ``23ba0e2``, its final stage, GDS and
-sign-off were not finished in this record.
+bench only. The top's ECO stage's detailed route, its final stage, GDS
+and sign-off were not finished in this record.

@@ -53,8 +53,13 @@ The design is not signed off, and release 1.0 is not declared.
   area, and the four-state check passes on the patched sources of
   `c348637`.
 - Top. The top is open. It is laid out from synthesis on the lanes
-  (36,526 cells), and at this landing its run has not reached detailed
-  routing. Its GDS and sign-off, the parts of `make checks` that need it
+  (36,526 cells) at `2ab946c`, with the stage scripts of `23ba0e2`
+  (`runs/2026-12-25-writeback-lanes.rst`). Its detailed route ended with 9
+  markers. Its ECO stage read -148.0 ps of setup at SS (`scan_en` low) and
+  -17.5 ps of hold at FF on the extracted wires, and -18.0 ps and +10.0 ps
+  after its repair, on the estimate of the 2,969 nets that it changed; the
+  detailed route of those nets was in its third pass at this landing. Its
+  final stage, GDS and sign-off, the parts of `make checks` that need it
   (the scan shift of its 56 chains, the physical check, the flat clock
   check), `make flat`, `make flat-eco` and the hand-off have not been run
   on the present design. `signoff/pending` is empty, since no target has
@@ -90,15 +95,18 @@ they are estimates.
 
 Open:
 
-- The present top through detailed routing, its routed ECO stage and final
+- The present top through its ECO stage's detailed route and its final
   stage to GDS, its sign-off, the parts of `make checks` that need it,
   `make flat`, `make flat-eco`, the hand-off and its timing comparison, and
   a new layout picture. Then a release run at one commit.
 - The hold repair at the top's clock tree inserts buffers on the writeback
   stages' register-to-register paths, whose stages sit under different
-  clones of their clock gates (9,801 hold buffers in all on the top of
-  `480f65d`, about 2,900 of them there). The present top's count is not
-  known yet.
+  clones of their clock gates: 8,697 hold buffers in all on the present
+  top, 2,663 of them ending on the lanes and port registers.
+- The present top's tree clocks the banks' write registers late: at SS its
+  registers' insertion runs from 584.9 to 941.8 ps against a mean of
+  648.2 ps (skew 357.6 ps, 99th percentile 746.4 ps), and the latest are the
+  write registers of bank 1. This has not been looked into yet.
 - The present top has not been judged against the partitions' budgets
   (`doc/integration.rst` lists the 42 that the release run's top broke,
   though its flat timing passed).
