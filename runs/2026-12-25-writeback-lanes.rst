@@ -168,7 +168,14 @@ and the nets that keep their wires were left as they were.
      - 78 hold buffers, 242 cells resized, 2,969 nets changed
 
 Its detailed route reported 16,709 violations after the first pass and 988
-after the second, and was in its third pass when this record was written.
+after the second, and stopped in the third::
+
+    [ERROR DRT-1231] Pin u_return2.rr_data\[199\]$_DFF_P_/SE does not have access point
+    eco: scan_enable_leaf_397_net loses its wires after DRT-1231
+
+The stage's retry then started the detailed route again from its first pass
+(17,680 violations), and that route was in its second pass when this record
+was written.
 
 Not checked
 -----------

@@ -57,8 +57,10 @@ The design is not signed off, and release 1.0 is not declared.
   (`runs/2026-12-25-writeback-lanes.rst`). Its detailed route ended with 9
   markers. Its ECO stage read -148.0 ps of setup at SS (`scan_en` low) and
   -17.5 ps of hold at FF on the extracted wires, and -18.0 ps and +10.0 ps
-  after its repair, on the estimate of the 2,969 nets that it changed; the
-  detailed route of those nets was in its third pass at this landing. Its
+  after its repair, on the estimate of the 2,969 nets that it changed. Its
+  detailed route stopped in its third pass on DRT-1231 (no access point at
+  a scan enable pin), and the stage cleared that net's wires and started the
+  route again, which was in its second pass at this landing. Its
   final stage, GDS and sign-off, the parts of `make checks` that need it
   (the scan shift of its 56 chains, the physical check, the flat clock
   check), `make flat`, `make flat-eco` and the hand-off have not been run
