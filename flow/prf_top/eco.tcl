@@ -1,7 +1,7 @@
 # Setup, hold and slew repair on the routed top, timed on the parasitics
-# that eco_extract.tcl extracted in a session of its own. The nets that the
-# repair changes lose their wires and get guides from a global route of the
-# whole top; every other net keeps its wires for eco_route.tcl.
+# that eco_extract.tcl extracted in a session of its own. Every signal net
+# then loses its wires and gets guides from a global route of the whole
+# top, for the detailed route in eco_route.tcl.
 set previous_stage route
 source $::env(FLOW_COMMON)/open.tcl
 source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
@@ -83,14 +83,17 @@ legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 remove_strap_blockages $block
 timing_summary $reports/eco_repaired.rpt
 
-# Nets whose pins changed or moved lose their wires and get new guides from
-# a global route of the whole top, by resistance as in the global route
-# stage; every other net keeps its wires. Before the extraction moved to a
-# session of its own, kept wires had come out broken for the router
-# (182,780 violations after its first pass on the top of commit bc83fc2,
-# then DRT-0206 on a clock net), as the bank's ECO later showed extraction
-# to do to the wires in its session.
+# Every signal net then loses its wires and gets new guides from a global
+# route of the whole top, by resistance as in the global route stage, and
+# eco_route.tcl routes the top again from those guides. Keeping the wires
+# of the nets that the repair left alone did not serve: the legalizer puts
+# the new repeaters and hold buffers over those wires, and on the top of
+# 2ab946c the router stopped at 968 markers (543 shorts, most between a new
+# net and a kept one, in the rows over the banks' north edges) and took
+# none of them away in 60 passes. The route stage, from guides alone,
+# left 9 markers after seven passes.
 set changed 0
+set unwired 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -98,12 +101,13 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $keys $name] || [dict get $keys $name] ne [net_pins_key $net]} {
     incr changed
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
   }
 }
-puts "eco: $changed nets changed in repair"
+puts "eco: $changed nets changed in repair; $unwired nets lose their wires"
 estimate_parasitics -placement
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt \
   -resistance_aware -verbose

@@ -1,6 +1,6 @@
 # The top after its ECO repair (eco.tcl): fill, and the detailed route of
-# the whole top, which routes the changed nets on their guides and mends the
-# markers that the route stage left, in a session that holds no parasitics
+# the whole top on the guides of eco.tcl's global route, run to its end, in
+# a session that holds no parasitics
 set previous_stage eco_repaired
 set corners {slow SS}
 source $::env(FLOW_COMMON)/open.tcl
