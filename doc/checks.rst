@@ -8,7 +8,8 @@ design lie outside what it measures: whether the scan chains shift, whether
 the control outputs come out of reset with known values, some floorplan
 figures of the specification, and the clock insertion delay of each
 partition, which the top's tree has to match. We check these with four
-scripts of our own, and one mutant survivor with a proof. Each prints PASS or FAIL for every item, writes its
+scripts of our own, one mutant survivor with a proof, and a formal proof of
+the writeback lanes. Each prints PASS or FAIL for every item, writes its
 figures as ``key value`` lines to a report under ``build/checks/``, and exits
 non-zero on a miss. A check that cannot run (a missing tool or file, a tool
 that stops, an unread line, a time-out) fails.
@@ -40,6 +41,10 @@ that stops, an unread line, a time-out) fails.
      - SAT proof in ``flow/checks.mk``, ``tests/cases/map_write_survivor.sv``
      - ``check-survivors``
      - ``check-survivors-failure``
+   * - writeback lanes
+     - SymbiYosys proof, ``tests/cases/writeback_lanes.sv`` and ``.sby``
+     - ``check-lanes``
+     - ``check-lanes-failure``
 
 The targets live in ``flow/checks.mk`` and run from the repository root, for
 example ``make -f flow/checks.mk checks checks-failure``. By default they read
@@ -175,6 +180,92 @@ database.
 partitions, with the top's SPEF and each partition's SPEF under its
 instance paths (all four banks), against the top's functional
 constraints: the insertion delay and skew of the whole design.
+
+Writeback lanes
+---------------
+
+``check-lanes`` proves with SymbiYosys that ``prf_top_writeback`` in
+``rtl/`` moves writebacks as the plan describes (plan, Writeback). The harness
+``tests/cases/writeback_lanes.sv`` instantiates the module and
+``tests/cases/writeback_lanes.sby`` runs it with Yices. The proof is
+unbounded. It closes by k-induction at 12 clock cycles, and its base case
+covers the first 12 cycles after reset. Edges are counted from the edge at
+which a writeback transfers at its port. The harness takes a writeback to
+have lost a collision when its port's ready is low in the cycle after the
+transfer. It proves the following.
+
+- Delivery. The bank's write register takes the writeback at the fourth edge
+  after the transfer, or at the fifth when it lost a collision, so the bank
+  takes it at the fifth or sixth edge as the plan says. The write goes to
+  bank ``preg[9:8]`` with ``preg[7:0]`` as its row and the transferred data.
+- Bank writes. In every cycle, a bank's ``wr_valid`` is high exactly when one
+  transfer is due there by the rule above, and two are never due at one bank
+  in one cycle. So every transfer is written once, and there is no write that
+  no transfer caused.
+- Waiting. From the second cycle after the release of reset, neither ready
+  is low in two cycles in a row, whatever the valids do. A ready is low only
+  while both port registers hold writebacks to one bank, and then exactly one
+  of the two readies is low. Port 1 waits at the first such collision after reset and
+  the ports take turns after that. When both readies are high and the
+  transfers at an edge name different banks, both readies stay high.
+- Order. Of two writebacks to one bank, the one that transferred at an
+  earlier edge is written at an earlier edge. Two that transferred at one
+  edge are written at different edges.
+
+The harness derives the contents of the port registers from the ports
+alone. A register keeps its writeback while its ready is low and takes the
+port's transfer otherwise. Two tracked transfers carry the delivery and order properties.
+Free inputs pick each one and one bit of its data at a free index, so the
+solver covers every bit of every transfer while the harness keeps one bit
+instead of 512. One assertion looks inside the module. It ties the harness's
+turn to the arbiter's ``turn``, because the induction cannot otherwise see
+which port wins a collision that lies further ahead than its depth. It is
+proved with the rest.
+
+The assumptions are on the inputs only. ``rst_n`` is low in the first cycle,
+and once it is high it stays high, so a reset in mid-run is not covered.
+``rst_n_port`` is high whenever ``rst_n`` is, which holds in ``prf_top``
+from the release onwards, since ``rst_n_port`` is the pin there and
+``rst_n`` its register. ``scan_en`` is low, which is functional mode. The
+writeback ports are free in every cycle, and a valid may fall without a
+transfer.
+
+The module keeps its twelve ``prf_clock_gate`` instances. Their kit cell
+``ICGx1_ASAP7_75t_R`` is the bench's model (``tb/prf_bench_cells.sv``), a
+latch that is open while the clock is low and an AND, as in the kit's own
+model. sby runs with ``multiclock on``, so Yosys's ``clk2fflogic`` turns
+every gated clock into a clock of its own, derived from ``clk`` and the
+gate's enable. The clock comes from ``tests/cases/writeback_lanes_clock.v``,
+which flips it at every solver step, as slang does not read
+``$global_clock``. The cell itself is not proved here. Its enable timing is
+judged by sign-off's slack check, which includes the gating checks.
+
+A cover run must reach six cases, so that no property holds only for want of
+a trace. They are a tracked writeback written at once and one written after
+a wait, a pair in one bank whose first writeback waited, a pair that
+collided, the second collision after reset, and two banks written in one
+cycle. On this machine ``check-lanes`` took 72 s, of which the proof took
+59 s on two solver processes and the covers 12 s. It writes its figures to
+``build/checks/lanes/lanes.rpt``. sby stops an engine after
+240 s and the shell stops sby after 300 s, and an undecided or timed-out
+proof fails the target.
+
+``check-lanes-failure`` makes two mutant copies of the RTL under
+``build/checks/lanes/``. In ``writeback_stopped_lanes.sed`` a lane's valid
+bits hold while its port register waits, and in
+``writeback_fixed_turn.sed`` the turn never flips. Each runs a bounded check
+to 12 cycles that goes on after the first failure. The target passes only
+when sby reports FAIL for the named assertion. We saw both fail, counting
+the reset edge as edge 1.
+
+- Stopped lanes (22 s). Port 0's writeback to bank 3 transferred at edge 3
+  and went ahead at once. Port 0's next one, to bank 1 at edge 5, lost a
+  collision, the lane stood still for that edge, and bank 3 was not written
+  after edge 7. ``delivered`` and ``write_when_due`` failed there.
+- Fixed turn (38 s). Both ports wrote bank 0 at edge 3 and port 0 wrote it
+  again at edge 4, so port 1's ready was low after edges 3 and 4
+  (``waits_one_edge``). ``turns`` and ``turn_model`` failed at the same edge,
+  and ``write_when_due`` later.
 
 Failure cases
 -------------

@@ -20,11 +20,12 @@ CHECK_TOP_ODB ?= $(firstword $(wildcard build/prf_top/final.odb build/prf_top/ro
   build/prf_top/place.odb)
 
 .PHONY: checks checks-failure check-scan check-scan-failure check-xprop check-xprop-failure \
-  check-physical check-physical-failure check-clocks check-clocks-failure check-survivors check-survivors-failure
+  check-physical check-physical-failure check-clocks check-clocks-failure check-survivors check-survivors-failure \
+  check-lanes check-lanes-failure
 
-checks: check-scan check-xprop check-physical check-clocks check-survivors
+checks: check-scan check-xprop check-physical check-clocks check-survivors check-lanes
 checks-failure: check-scan-failure check-xprop-failure check-physical-failure check-clocks-failure \
-  check-survivors-failure
+  check-survivors-failure check-lanes-failure
 
 # Netlists without the physical-only cells
 define write_netlist
@@ -221,3 +222,46 @@ check-survivors-failure:
 	! $(call SURVIVOR_PROOF,$(SURVIVOR_OUT)/enable_low.sv) > $(SURVIVOR_OUT)/enable_low.log 2>&1
 	grep -q 'proof did fail' $(SURVIVOR_OUT)/enable_low.log
 	echo "check-survivors-failure: the proof failed as expected"
+
+# Writeback lanes
+# A k-induction proof on prf_top_writeback with its gated clocks, and the
+# reached cases of the harness. Each failure case is a mutant copy, which must
+# fail at the property named. sby stops an engine after 240 s and the shell
+# after 300 s, and either makes the target fail.
+LANES_OUT := $(CHECK_OUT)/lanes
+LANES_RTL := rtl/prf_top_writeback.sv
+LANES_STEPS := $(shell sed -n 's/^prove: depth //p' tests/cases/writeback_lanes.sby)
+LANES_COVERS := $(shell grep -c ': cover ' tests/cases/writeback_lanes.sv)
+LANES_PROOF = timeout 300 sby -j 2 -f -d $(LANES_OUT)/$(1) tests/cases/writeback_lanes.sby $(1) > $(LANES_OUT)/$(1).log 2>&1
+
+define lanes_mutant
+	mkdir -p $(LANES_OUT)/rtl_$(1)
+	sed -f tests/cases/writeback_$(1).sed $(LANES_RTL) > $(LANES_OUT)/rtl_$(1)/prf_top_writeback.sv
+	! cmp -s $(LANES_RTL) $(LANES_OUT)/rtl_$(1)/prf_top_writeback.sv
+	! $(call LANES_PROOF,$(1))
+	grep -q 'DONE (FAIL, rc=2)' $(LANES_OUT)/$(1).log
+	grep -q 'failed assertion writeback_lanes_clock\.u_lanes\..*$(2) at ' $(LANES_OUT)/$(1).log
+	grep 'failed assertion' $(LANES_OUT)/$(1).log | sed 's/.*failed assertion writeback_lanes_clock\.u_lanes\.//' | sort -u
+endef
+
+check-lanes:
+	mkdir -p $(LANES_OUT)
+	$(call LANES_PROOF,prove)
+	grep -q 'successful proof by k-induction' $(LANES_OUT)/prove.log
+	grep -q 'DONE (PASS, rc=0)' $(LANES_OUT)/prove.log
+	$(call LANES_PROOF,cover)
+	grep -q 'DONE (PASS, rc=0)' $(LANES_OUT)/cover.log
+	grep -o 'Reached cover statement in step [0-9]* at .*' $(LANES_OUT)/cover.log | sort -u > $(LANES_OUT)/covers.txt
+	test $$(wc -l < $(LANES_OUT)/covers.txt) -eq $(LANES_COVERS)
+	{ echo "lanes_induction_cycles $$(($(LANES_STEPS) / 2))"; echo "lanes_covers_reached $(LANES_COVERS)"; \
+	  sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\))$$/lanes_prove_seconds \1/p' $(LANES_OUT)/prove.log; \
+	  sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\))$$/lanes_cover_seconds \1/p' $(LANES_OUT)/cover.log; \
+	  } > $(LANES_OUT)/lanes.rpt
+	cat $(LANES_OUT)/lanes.rpt
+	echo "PASS lanes proof: delivery, bank writes, waiting and order, unbounded by k-induction at $$(($(LANES_STEPS) / 2)) cycles"
+	echo "PASS lanes covers: $(LANES_COVERS) of $(LANES_COVERS) reached"
+
+check-lanes-failure:
+	$(call lanes_mutant,stopped_lanes,gen_track\[[01]\]\.delivered)
+	$(call lanes_mutant,fixed_turn,gen_wait\[1\]\.waits_one_edge)
+	echo "check-lanes-failure: the proof failed as expected"
