@@ -2,8 +2,8 @@
 # not touch: the threshold-voltage swaps that swap.tcl found, a buffer on
 # each net still over the slew limit or too slow at a partition's input,
 # and hold margin on the paths that the top's own timing reads better than
-# flat timing does. The changed nets
-# get guides from an incremental global route here and their wires from
+# flat timing does, and the setup that the ECO stage's route lost. The
+# changed nets get guides from a global route here and their wires from
 # patch_route.tcl, in a session of its own.
 set previous_stage eco
 source $::env(FLOW_COMMON)/open.tcl
@@ -117,12 +117,12 @@ set input_hold_plan [find_input_hold_endpoints 12 8 100]
 set output_hold_plan [find_output_hold_ports 30 8 100]
 
 # Repair
-# The incremental global route starts ahead of any change, so that it sees
-# every net that the repair touches.
+# No global route runs during the repair, as in the ECO stage: an incremental
+# one stopped on GRT-0703 in a setup repair there. The changed nets get
+# their guides from a global route once the repair is done.
 set top_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$top_layer $::env(TOP_ROUTE_ADJUSTMENT)
-global_route -start_incremental
 
 set keys [dict create]
 foreach net [$block getNets] {
@@ -143,6 +143,16 @@ timing_summary $reports/patch_margin.rpt
 if {[llength $slew_pins] + [llength $partition_slew_pins] > 0} {
   repeat_long_nets [concat $slew_pins $partition_slew_pins]
 }
+
+# Setup
+# The ECO stage repairs setup on the placement estimate of the nets that it
+# changes and then routes the whole top again, so the routed top can miss
+# setup where the new route differs from that estimate. On the top of
+# 25e6558 it read -267.0 ps at SS with scan_en low (652 endpoints), worst
+# behind u_rename/req_bank[4], whose net was routed to 85 fF.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 timing_summary $reports/patch_margin_repaired.rpt
 add_strap_blockages $block
@@ -164,7 +174,7 @@ foreach net [$block getNets] {
   }
 }
 puts "patch: $changed nets changed"
-global_route -end_incremental -allow_congestion -verbose
+global_route -allow_congestion -verbose
 
 # Timing on the SDC's own margins, the changed nets on their estimate
 unset_clock_uncertainty -hold $margin_pins
