@@ -18,6 +18,15 @@ source $::env(FLOW_LEVEL_DIR)/partition_views.tcl
 source $::env(FLOW_LEVEL_DIR)/extracted.tcl
 source $::env(FLOW_COMMON)/slew_nets.tcl
 source $::env(FLOW_COMMON)/vt_swap.tcl
+
+# No hold swaps here. Each candidate cell's setup slack is read with scan_en
+# set and taken back, which times the whole top again every time: on the top
+# of 25e6558 the hold pass on 20 endpoints was still running after 30
+# minutes. The patch's hold buffers repair those endpoints.
+rename vt_timing_swaps flow_vt_timing_swaps
+proc vt_timing_swaps {swaps setup_case} {
+  flow_vt_timing_swaps $swaps $setup_case 3 10.0 30.0 0
+}
 set reports $out/reports
 file mkdir $reports
 
