@@ -159,6 +159,29 @@ add_strap_blockages $block
 legalize_changed $masters "" {move_out_of_partitions [ord::get_db_block]}
 remove_strap_blockages $block
 
+# Clock buffers left without a sink
+# The leaf split can move every sink of a driver to its copies. That driver
+# and its net are taken out, so that no net of one pin keeps the guides of
+# its old route (DRT-0222 on the top of 25e6558).
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set name [$net getName]
+  if {[llength $iterms] != 1 || ![dict exists $keys $name] || [dict get $keys $name] eq [net_pins_key $net]} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  if {![$iterm isOutputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  puts "patch: [$inst getName] lost every sink and is taken out with $name"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
 # Nets whose pins changed or moved lose their wires
 set changed 0
 foreach net [$block getNets] {
