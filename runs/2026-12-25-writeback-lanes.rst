@@ -174,8 +174,69 @@ after the second, and stopped in the third::
     eco: scan_enable_leaf_397_net loses its wires after DRT-1231
 
 The stage's retry then started the detailed route again from its first pass
-(17,680 violations), and that route was in its second pass when this record
-was written.
+(17,680 violations). That route came down to 968 violations by its fifth
+pass and stayed at exactly 968 through its 64th, and the stage wrote its
+database with them. Of the 968, 543 are shorts, mostly on M2, and 435 of
+those lie between a net that the repair added and one that kept its wires.
+Most of them sit in the rows just north of the banks' edges (y from 238 to
+272 um), where the top's logic meets the banks' pins::
+
+    violation type: Short
+        srcs: net:u_return0.bank_data\[328\] net:slew_split_159_net21441
+        bbox = (90.0670, 240.9120) - (90.1130, 240.9300) on Layer M2
+
+The legalizer had put the 1,718 new repeaters and hold buffers over the
+kept wires of nets that the repair left alone, and the router did not move
+those wires out of the way. The route stage, which routes from guides
+alone, had left 9 markers after seven passes. The ECO stage now takes the
+wires off every signal net after its repair and routes the whole top again
+from a global route of all nets by resistance (``25e6558``). The repair
+itself is unchanged and gave the same figures again. The global route of
+all 65,958 nets took 21 min 19 s and left an overflow of 72 (35 on M6, 25
+on M4, 9 on M2), all of it beside the east end of the rename partition
+(x from 340 to 360 um, y from 20 to 80 um), where the request queues of
+bank 2 sit.
+
+The detailed route from those guides reached no marker after eight passes
+(29,157, 3,764, 2,439, 67, 7, 6, 6 and 0) in 1 h 32 min, at 30.5 GB at
+the most. The new route cost the timing that the repair had reached on its
+estimate. Extracted, the routed top read -267.0 ps at SS with ``scan_en``
+low (652 endpoints, TNS -36.6 ns) and -27.2 ps of hold at FF, with 146 pins
+over the slew limit. The worst paths start at the rename partition's
+``req_bank`` outputs, whose nets the new global route left long and low::
+
+     1   85.3  555.2  478.6  939.6 ^ u_rename/req_bank[4] (prf_rename)
+     8   20.5   57.6  231.2 1170.8 ^ wire7188/Y (BUFx16f_ASAP7_75t_SL)
+    ...
+                            -267.0   slack (VIOLATED)
+
+The final stage's patch repaired hold and slew only. It now repairs setup
+too, on the extracted wires of the routed top, gives the changed nets
+guides from a global route after the repair rather than an incremental one
+during it, and routes the nets that any marker names once more before it
+gives up (``bbbd937``).
+
+Two more faults of the final stage showed on that top. The swap pass's
+hold part reads each candidate cell's setup slack with ``scan_en`` set and
+then taken back, which times the whole top again every time, and after 30
+minutes it was still on its 20 hold endpoints. The top's swap pass now
+makes no hold swaps and leaves those endpoints to the patch's hold buffers
+(``9379e2d``). Then the patch's route stopped at once::
+
+    [ERROR DRT-0222] Pin clkbuf_1_1__f_gen_queue\[2\].u_queue.gen_store\[10\].entry_clock/Y is not visited by any guide
+
+The patch copies a clock buffer next to a group of far sinks, and here
+both groups of one queue entry's buffer (8 sinks each, 57 and 61 um away)
+went to copies. The buffer was left driving a net with no sink, which the
+global route skipped and which still held the guides of its old route. The
+patch now takes such a buffer out together with its net (``2af655f``).
+
+On the third try the patch read -231.2 ps at SS with ``scan_en`` low before
+its repair. Its repeaters on the 27 nets over the slew limit (58 cells)
+took that to -47.9 ps on their estimate, and its setup repair to +11.0 ps
+(5 cells resized, one buffer removed). It then added 95 hold buffers at
+input endpoints and output ports and repaired hold at 66 endpoints, and
+changed 434 nets, which its global route routed in 28 s.
 
 Not checked
 -----------

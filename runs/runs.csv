@@ -102,4 +102,5 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-25 top with the writeback lanes to global route,2ab946c,prf_top,groute,-151.2,-1106,-7.3,0,,,,12 threads; 22:00 to 22:49; before repair -37.2 ps SS scan_en low on the first route by resistance; 592 hold buffers; worst path u_rename req_bank[2] to a request queue entry gate through a BUFx6f of 179.5 ps
 2026-12-25 top with the writeback lanes to detailed route,2ab946c,prf_top,route,,,,,9,,,12 threads; 22:49 to 00:19; markers 28013 3732 2577 89 18 9 9 in iterations 0 to 6
 2026-12-25 top ECO stage on the lanes with an incremental global route,2ab946c,prf_top,eco (failed),-55.9,-1369,,,,,,12 threads; as extracted -55.9 ps setup SS scan_en low at the setup repair's first pass after a slew pass of 1402 cells on 580 nets; stopped on GRT-0703 (no segment at a pin) in the incremental global route
-2026-12-25 top ECO stage on the lanes with a global route of the changed nets,23ba0e2,prf_top,eco (running),-18.0,-18,10.0,0,,,,12 threads; as extracted -148.0 ps setup SS scan_en low and -17.5 ps hold FF with 1851 pins over 280 ps; repair on the placement estimate of 2969 changed nets (78 hold buffers; 242 resized); their global route 1 min 15 s without overflow; detailed route 16709 then 988 violations after two passes, then DRT-1231 at a scan enable pin in the third; started again after clearing that net's wires (17680 after its first pass at 02:42)
+2026-12-25 top ECO stage on the lanes with a global route of the changed nets,23ba0e2,prf_top,eco (failed),-18.0,-18,10.0,0,968,,,12 threads; as extracted -148.0 ps setup SS scan_en low and -17.5 ps hold FF with 1851 pins over 280 ps; repair on the placement estimate of 2969 changed nets (1718 new cells: repeaters and 78 hold buffers; 242 resized); their global route 1 min 15 s without overflow; detailed route 16709 then 988 violations after two passes, then DRT-1231 at a scan enable pin in the third; started again after clearing that net's wires: 17680 1968 1661 988 968 and 968 in every later pass to the 64th (543 shorts, most between a new net and a kept one, in the rows over the banks' north edges); eco.odb written with 968 markers at 03:22
+2026-12-26 top ECO stage with every wire taken off after the repair,25e6558,prf_top,eco,-267.0,-36644,-27.2,72,0,,,12 threads; repair as on 23ba0e2 (same figures); 64239 nets lose their wires; global route of all 65958 nets by resistance in 21 min 19 s with an overflow of 72 (M6 35; M4 25; M2 9); detailed route 1 h 32 min: 29157 3764 2439 67 7 6 6 0 (peak 30.5 GB); as extracted setup -267.0 ps SS scan_en low with 652 endpoints (worst behind u_rename/req_bank[4] at 85 fF) and hold -27.2 ps FF; 146 pins over the slew limit

@@ -31,7 +31,11 @@ The design is not signed off, and release 1.0 is not declared.
   writes in port order. The `burst` test holds every operand to 10 edges
   under writeback bursts at write-buffer depths 3 and 2, and the
   `writeback` test checks reads right behind colliding writebacks and
-  INJECT at every offset into colliding streams.
+  INJECT at every offset into colliding streams. A k-induction proof
+  (`make -f flow/checks.mk check-lanes`, unbounded) shows that every
+  writeback reaches its bank's write register four edges after its
+  transfer, or five after a lost collision, that writes to one bank keep
+  their order, and that no ready is low two cycles running.
 - Delivered design. The top is streamed with the scrub-on-read bank in all
   four placements, and its sign-off configuration and design description
   are those of the delivered design. The ECO keeps the bank's abstract
@@ -49,23 +53,24 @@ The design is not signed off, and release 1.0 is not declared.
   `d79d316`, on the lanes and the present bench: SIGNOFF PASS (29 passed),
   with every recorded figure as before. The scan shift
   of the ECO bank (3,700 flops, 8 chains) and of the rename partition and
-  the clock-tree checks of both partitions at SS and FF pass in this build
-  area, and the four-state check passes on the patched sources of
-  `c348637`.
+  the four-state check on the patched sources pass at `2af655f`, and the
+  clock-tree checks of both partitions at SS and FF pass in this build
+  area.
 - Top. The top is open. It is laid out from synthesis on the lanes
-  (36,526 cells) at `2ab946c`, with the stage scripts of `23ba0e2`
-  (`runs/2026-12-25-writeback-lanes.rst`). Its detailed route ended with 9
-  markers. Its ECO stage read -148.0 ps of setup at SS (`scan_en` low) and
-  -17.5 ps of hold at FF on the extracted wires, and -18.0 ps and +10.0 ps
-  after its repair, on the estimate of the 2,969 nets that it changed. Its
-  detailed route stopped in its third pass on DRT-1231 (no access point at
-  a scan enable pin), and the stage cleared that net's wires and started the
-  route again, which was in its second pass at this landing. Its
-  final stage, GDS and sign-off, the parts of `make checks` that need it
-  (the scan shift of its 56 chains, the physical check, the flat clock
-  check), `make flat`, `make flat-eco` and the hand-off have not been run
-  on the present design. `signoff/pending` is empty, since no target has
-  been measured as missed.
+  (36,526 cells) at `2ab946c` (`runs/2026-12-25-writeback-lanes.rst`).
+  Its detailed route ended with 9 markers. Its ECO stage read -148.0 ps of
+  setup at SS (`scan_en` low) and -17.5 ps of hold at FF on the extracted
+  wires and repaired them on its estimate, then took the wires off every
+  net and routed the whole top again from a global route of all nets
+  (`25e6558`), to no marker. That route read -267.0 ps at SS and -27.2 ps
+  at FF as extracted, so the final stage's patch now repairs setup as well
+  (`bbbd937`, `9379e2d`, `2af655f`). On its estimate the patch reached
+  +11.0 ps of setup at SS, and its route of the 434 nets that it changed
+  was running at this landing. The top's GDS and sign-off, the parts of
+  `make checks` that need it (the scan shift of its 56 chains, the
+  physical check, the flat clock check), `make flat`, `make flat-eco` and
+  the hand-off have not been run on the present design. `signoff/pending`
+  is empty, since no target has been measured as missed.
 
 ## Targets and results
 
@@ -97,10 +102,13 @@ they are estimates.
 
 Open:
 
-- The present top through its ECO stage's detailed route and its final
-  stage to GDS, its sign-off, the parts of `make checks` that need it,
-  `make flat`, `make flat-eco`, the hand-off and its timing comparison, and
-  a new layout picture. Then a release run at one commit.
+- The present top through the rest of its final stage to GDS, its
+  sign-off, the parts of `make checks` that need it, `make flat`,
+  `make flat-eco`, the hand-off and its timing comparison, and a new
+  layout picture. Then a release run at one commit.
+- The top's ECO stage now routes the whole top again after its repair, and
+  that route lost 249 ps of the setup that the repair had reached on its
+  estimate. The final stage's patch has to win it back.
 - The hold repair at the top's clock tree inserts buffers on the writeback
   stages' register-to-register paths, whose stages sit under different
   clones of their clock gates: 8,697 hold buffers in all on the present
@@ -114,8 +122,6 @@ Open:
   though its flat timing passed).
 - The partitions' views carry no OCV of their internal paths; flat timing
   judges those paths.
-- No proof covers the writeback arbitration and lanes; the bench alone
-  judges them.
 - CI takes 48 minutes beside a layout run, against the 20 minutes aimed at.
 - The review's U3, and the older items of `runs/history-11c273f.md`.
 
