@@ -238,9 +238,35 @@ took that to -47.9 ps on their estimate, and its setup repair to +11.0 ps
 input endpoints and output ports and repaired hold at 66 endpoints, and
 changed 434 nets, which its global route routed in 28 s.
 
+The patch's route kept every other wire and reached no marker after six
+passes (1,294, 97, 48, 4, 4 and 0) in 71.6 min, so its retry of the nets
+that markers name was not needed. The second swap pass made 23 more cells
+faster. The final stage's own extracted timing of the routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final stage of ``2af655f``
+     - value
+   * - setup at SS, ``scan_en`` low
+     - +9.7 ps
+   * - hold at FF
+     - -0.7 ps, ``u_response.store_count[0]`` to ``u_response.skid[2]``,
+       whose clocks arrive 327.7 and 475.2 ps after the source
+   * - clock pins over the 320 ps slew limit
+     - 4, the worst ``clock_tap_gap3_pad_0/A`` at 367.1 ps
+   * - register clock skew at SS
+     - 316.5 ps (insertion 557.4 to 873.9 ps)
+   * - cells, cell area
+     - 63,908, 10,493 um2
+
+The scan shift through all 56 chains of this top passes (``make -f
+flow/checks.mk check-scan-prf_top``), and so does the physical check (SLVT
+8.4% of the top's cells, 11.4% of all levels).
+
 Not checked
 -----------
 
-No proof covers the lanes. The arbitration and the lanes are judged by the
-bench only. The top's ECO stage's detailed route, its final stage, GDS
-and sign-off were not finished in this record.
+The top's sign-off, flat timing and hand-off had not finished when this
+record was last written. The hold miss and the clock slew pins above have
+no repair yet.

@@ -11,13 +11,11 @@ as an ECO on the bank's signed-off database (`doc/eco.rst`).
 
 ![routed top level](doc/images/prf_top_routed.png)
 
-The picture shows the final top of the 2026-12-24 release run
-(`runs/2026-12-24-release-1.0.rst`), power grid left out, drawn by
-`flow/prf_top/picture.tcl` as `make top-image` draws it: the four banks in a
-row, the rename partition below them, the top's logic in the north strip and
-round the rename partition. It is an earlier top, with the bank from before
-the scrub-on-read change, and will be replaced by the present top's once
-that is routed.
+The picture shows the final top of the present design, drawn from the
+build of `2af655f` by `flow/prf_top/picture.tcl` as
+`make top-image TOP_PARTITION_VIEWS=1` draws it, power grid left out: the
+four banks in a row, the rename partition below them, and the top's logic
+in the north strip and round the rename partition.
 
 ## State
 
@@ -64,13 +62,16 @@ The design is not signed off, and release 1.0 is not declared.
   net and routed the whole top again from a global route of all nets
   (`25e6558`), to no marker. That route read -267.0 ps at SS and -27.2 ps
   at FF as extracted, so the final stage's patch now repairs setup as well
-  (`bbbd937`, `9379e2d`, `2af655f`). On its estimate the patch reached
-  +11.0 ps of setup at SS, and its route of the 434 nets that it changed
-  was running at this landing. The top's GDS and sign-off, the parts of
-  `make checks` that need it (the scan shift of its 56 chains, the
-  physical check, the flat clock check), `make flat`, `make flat-eco` and
-  the hand-off have not been run on the present design. `signoff/pending`
-  is empty, since no target has been measured as missed.
+  (`bbbd937`, `9379e2d`, `2af655f`). The final stage of `2af655f` routed
+  to no marker and read +9.7 ps of setup at SS (`scan_en` low) and -0.7 ps
+  of hold at FF in the flow's own extracted timing, with 4 clock pins over
+  the 320 ps slew limit (the worst 367.1 ps at `clock_tap_gap3_pad_0/A`);
+  63,908 cells. In that build the scan shift through all 56 chains of the
+  top and the physical check (outline, channels, SLVT 8.4% of the top's
+  cells and 11.4% of all levels, utilization) pass. The top's sign-off was
+  running at this landing. `make flat`, `make flat-eco` and the hand-off
+  have not finished on the present design. `signoff/pending` is empty,
+  since sign-off has not yet measured the present top.
 
 ## Targets and results
 
@@ -95,17 +96,19 @@ they are estimates.
 | static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank 0.46%; top not measured | sign-off |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,793 placed | sign-off, this build |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
-| cells, top (planned 30,000) | limit 60,000 | 36,526 at synthesis | top synthesis, this build |
+| cells, top (planned 30,000) | limit 60,000 | 36,526 at synthesis, 63,908 placed | top synthesis and final stage of `2af655f`, this build |
 | ECO bank unmoved share | the ECO's own target | 99.685% | sign-off, this build |
 | mutants caught | 26 of 30, 14 of 20 in control | bank, rename and ECO bank 30 of 30 and 20 of 20 (this build); top on the patched sources 30 of 30 and 19 of 20 (its survivor is proved to change no output, `make -f flow/checks.mk check-survivors`) | sign-off; the top's from `make ci` at `cc1d11b` |
 | outlines | bank 110.00 x 171.45, rename 239.98 x 43.47, top 483.84 x 322.65 um | as set, fixed in the flow's settings | floorplan check in CI |
 
 Open:
 
-- The present top through the rest of its final stage to GDS, its
-  sign-off, the parts of `make checks` that need it, `make flat`,
-  `make flat-eco`, the hand-off and its timing comparison, and a new
-  layout picture. Then a release run at one commit.
+- The present top's sign-off, `make flat`, `make flat-eco`, the hand-off
+  and its timing comparison, then a release run at one commit. The flow's
+  own timing of the final top reads -0.7 ps of hold at FF (from
+  `u_response.store_count[0]` to `u_response.skid[2]`, across 147 ps of
+  clock skew) and 4 clock pins over the slew limit, which need a last ECO
+  on the routed top.
 - The top's ECO stage now routes the whole top again after its repair, and
   that route lost 249 ps of the setup that the repair had reached on its
   estimate. The final stage's patch has to win it back.
