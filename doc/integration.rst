@@ -509,10 +509,10 @@ constraints (``constraints/prf_bank.<mode>.sdc``,
 ``constraints/prf_rename.<mode>.sdc``), counted from the mean clock arrival at
 the partition's registers. The tables below set, for each interface and mode,
 the budget against the worst arrival that the top gives at the partition's
-pins, and the slack between them. The figures are those of ``make flat`` in
-the release run (``runs/2026-12-24-release-1.0.rst``), whose top held the
-frozen bank and an earlier writeback path, and they will be replaced from
-the first flat run of the present top. For an
+pins, and the slack between them. The figures are those of
+``make flat-eco`` on the top whose final stage ran at ``2af655f``
+(``runs/2026-12-25-writeback-lanes.rst``), with the scrub-on-read bank in
+all four placements. For an
 input, "late" is the latest arrival that the budget allows (the maximum input
 delay) and "early" the earliest (the minimum input delay); for an output, they
 are the time by which the partition must deliver and the earliest it may
@@ -556,197 +556,197 @@ from input ports and 30 ps of hold on the output ports for that reason
    * - ``cor_*`` out
      - func
      - 515.0
-     - 679.2
-     - 164.2
+     - 497.3
+     - -17.7
      - 8.0
-     - -68.3
-     - 76.3
+     - -81.4
+     - 89.4
    * - ``cor_*`` out
      - shift
      - 4465.0
-     - 9429.2
-     - 4964.2
+     - 9247.3
+     - 4782.3
      - 8.0
-     - -68.3
-     - 76.3
+     - -81.4
+     - 89.4
    * - ``inj_*`` in
      - func
      - 500.0
-     - 390.8
-     - 109.2
+     - 511.7
+     - -11.7
      - 0.0
-     - -6.2
-     - -6.2
+     - -25.8
+     - -25.8
    * - ``inj_*`` in
      - shift
      - 5500.0
-     - 390.8
-     - 5109.2
+     - 511.7
+     - 4988.3
      - 0.0
-     - -6.2
-     - -6.2
+     - -25.8
+     - -25.8
    * - ``rel_*`` out
      - func
      - 515.0
-     - 767.9
-     - 252.9
+     - 772.5
+     - 257.5
      - 8.0
-     - -73.8
-     - 81.8
+     - -51.8
+     - 59.8
    * - ``rel_*`` out
      - shift
      - 4465.0
-     - 9517.9
-     - 5052.9
+     - 9522.5
+     - 5057.5
      - 8.0
-     - -73.8
-     - 81.8
+     - -51.8
+     - 59.8
    * - ``req_*`` in
      - func
      - 500.0
-     - 495.1
-     - 4.9
+     - 455.0
+     - 45.0
      - 0.0
-     - -22.7
-     - -22.7
+     - 11.0
+     - 11.0
    * - ``req_*`` in
      - shift
      - 5500.0
-     - 495.1
-     - 5004.9
+     - 455.0
+     - 5045.0
      - 0.0
-     - -22.7
-     - -22.7
+     - 11.0
+     - 11.0
    * - ``req_*`` out
      - func
      - 515.0
-     - 275.8
-     - -239.2
+     - 218.5
+     - -296.5
      - 8.0
-     - -141.8
-     - 149.8
+     - -33.1
+     - 41.1
    * - ``req_*`` out
      - shift
      - 4465.0
-     - 9025.8
-     - 4560.8
+     - 8968.5
+     - 4503.5
      - 8.0
-     - -141.8
-     - 149.8
+     - -33.1
+     - 41.1
    * - ``rr_*`` in
      - func
      - 500.0
-     - 414.6
-     - 85.4
+     - 287.2
+     - 212.8
      - 0.0
-     - 45.1
-     - 45.1
+     - 18.9
+     - 18.9
    * - ``rr_*`` in
      - shift
      - 5500.0
-     - 414.6
-     - 5085.4
+     - 287.2
+     - 5212.8
      - 0.0
-     - 45.1
-     - 45.1
+     - 18.9
+     - 18.9
    * - ``rr_*`` out
      - func
      - 515.0
-     - 570.4
-     - 55.4
+     - 618.6
+     - 103.6
      - 8.0
-     - 39.6
-     - -31.6
+     - 37.2
+     - -29.2
    * - ``rr_*`` out
      - shift
      - 4465.0
-     - 9320.4
-     - 4855.4
+     - 9368.6
+     - 4903.6
      - 8.0
-     - 39.6
-     - -31.6
+     - 37.2
+     - -29.2
    * - ``rst_*`` in
      - func
      - 500.0
-     - 593.4
-     - -93.4
+     - 623.8
+     - -123.8
      - 0.0
-     - 153.7
-     - 153.7
+     - 119.4
+     - 119.4
    * - ``rst_*`` in
      - shift
      - 5500.0
-     - 593.4
-     - 4906.6
+     - 623.8
+     - 4876.2
      - 0.0
-     - 153.7
-     - 153.7
+     - 119.4
+     - 119.4
    * - ``scan_*`` in
      - func
      - 500.0
-     - 358.7
-     - 141.3
+     - 258.7
+     - 241.3
      - 0.0
-     - -21.1
-     - -21.1
+     - -22.8
+     - -22.8
    * - ``scan_*`` in
      - shift
      - 5500.0
-     - 358.7
-     - 5141.3
+     - 258.7
+     - 5241.3
      - 0.0
-     - -21.1
-     - -21.1
+     - -22.8
+     - -22.8
    * - ``scan_*`` out
      - func
      - 515.0
-     - 827.0
-     - 312.0
+     - 831.6
+     - 316.6
      - 8.0
-     - 56.6
-     - -48.6
+     - 6.1
+     - 1.9
    * - ``scan_*`` out
      - shift
      - 4465.0
-     - 9577.0
-     - 5112.0
+     - 9581.6
+     - 5116.6
      - 8.0
-     - 56.6
-     - -48.6
+     - 6.1
+     - 1.9
    * - ``unc_*`` out
      - func
      - 515.0
-     - 684.8
-     - 169.8
+     - 425.8
+     - -89.2
      - 8.0
-     - -99.0
-     - 107.0
+     - -93.1
+     - 101.1
    * - ``unc_*`` out
      - shift
      - 4465.0
-     - 9434.8
-     - 4969.8
+     - 9175.8
+     - 4710.8
      - 8.0
-     - -99.0
-     - 107.0
+     - -93.1
+     - 101.1
    * - ``wr_*`` in
      - func
      - 500.0
-     - 470.8
-     - 29.2
+     - 946.1
+     - -446.1
      - 0.0
-     - -17.5
-     - -17.5
+     - -14.5
+     - -14.5
    * - ``wr_*`` in
      - shift
      - 5500.0
-     - 470.8
-     - 5029.2
+     - 946.1
+     - 4553.9
      - 0.0
-     - -17.5
-     - -17.5
+     - -14.5
+     - -14.5
 
-The top's tree reaches the clock pin of ``u_bank0`` 423.8 ps at SS and 290.5 ps at FF, ``u_bank1`` 427.0 ps at SS and 293.5 ps at FF, ``u_bank2`` 428.9 ps at SS and 296.1 ps at FF, ``u_bank3`` 433.9 ps at SS and 300.3 ps at FF.
+The top's tree reaches the clock pin of ``u_bank0`` 453.7 ps at SS and 295.4 ps at FF, ``u_bank1`` 481.3 ps at SS and 313.3 ps at FF, ``u_bank2`` 484.6 ps at SS and 315.6 ps at FF, ``u_bank3`` 484.7 ps at SS and 315.7 ps at FF.
 
 .. list-table:: prf_rename, ps after the mean clock arrival at its registers
    :header-rows: 1
@@ -762,133 +762,133 @@ The top's tree reaches the clock pin of ``u_bank0`` 423.8 ps at SS and 290.5 ps 
    * - ``in_*`` in
      - func
      - 500.0
-     - 355.0
-     - 145.0
+     - 262.3
+     - 237.7
      - 0.0
-     - 35.8
-     - 35.8
+     - -1.3
+     - -1.3
    * - ``in_*`` in
      - shift
      - 5500.0
-     - 355.0
-     - 5145.0
+     - 262.3
+     - 5237.7
      - 0.0
-     - 35.8
-     - 35.8
+     - -1.3
+     - -1.3
    * - ``in_*`` out
      - func
      - 515.0
-     - 913.3
-     - 398.3
+     - 1065.4
+     - 550.4
      - 8.0
-     - -52.1
-     - 60.1
+     - 17.8
+     - -9.8
    * - ``in_*`` out
      - shift
      - 4465.0
-     - 9663.3
-     - 5198.3
+     - 9815.4
+     - 5350.4
      - 8.0
-     - -52.1
-     - 60.1
+     - 17.8
+     - -9.8
    * - ``rel_*`` in
      - func
      - 500.0
-     - 476.5
-     - 23.5
+     - 474.1
+     - 25.9
      - 0.0
-     - 86.6
-     - 86.6
+     - 68.9
+     - 68.9
    * - ``rel_*`` in
      - shift
      - 5500.0
-     - 476.5
-     - 5023.5
+     - 474.1
+     - 5025.9
      - 0.0
-     - 86.6
-     - 86.6
+     - 68.9
+     - 68.9
    * - ``req_*`` out
      - func
      - 515.0
-     - 304.0
-     - -211.0
+     - 211.5
+     - -303.5
      - 8.0
-     - -4.2
-     - 12.2
+     - 66.8
+     - -58.8
    * - ``req_*`` out
      - shift
      - 4465.0
-     - 9054.0
-     - 4589.0
+     - 8961.5
+     - 4496.5
      - 8.0
-     - -4.2
-     - 12.2
+     - 66.8
+     - -58.8
    * - ``rsp_*`` out
      - func
      - 515.0
-     - 365.1
-     - -149.9
+     - 408.9
+     - -106.1
      - 8.0
-     - -10.3
-     - 18.3
+     - 81.4
+     - -73.4
    * - ``rsp_*`` out
      - shift
      - 4465.0
-     - 9115.1
-     - 4650.1
+     - 9158.9
+     - 4693.9
      - 8.0
-     - -10.3
-     - 18.3
+     - 81.4
+     - -73.4
    * - ``rst_*`` in
      - func
      - 500.0
-     - 459.7
-     - 40.3
+     - 413.6
+     - 86.4
      - 0.0
-     - 183.8
-     - 183.8
+     - 161.6
+     - 161.6
    * - ``rst_*`` in
      - shift
      - 5500.0
-     - 459.7
-     - 5040.3
+     - 413.6
+     - 5086.4
      - 0.0
-     - 183.8
-     - 183.8
+     - 161.6
+     - 161.6
    * - ``scan_*`` in
      - func
      - 500.0
-     - 114.0
-     - 386.0
+     - 131.2
+     - 368.8
      - 0.0
-     - 12.8
-     - 12.8
+     - 17.7
+     - 17.7
    * - ``scan_*`` in
      - shift
      - 5500.0
-     - 114.0
-     - 5386.0
+     - 131.2
+     - 5368.8
      - 0.0
-     - 12.8
-     - 12.8
+     - 17.7
+     - 17.7
    * - ``scan_*`` out
      - func
      - 515.0
-     - 1121.8
-     - 606.8
+     - 1175.3
+     - 660.3
      - 8.0
-     - 46.7
-     - -38.7
+     - 52.7
+     - -44.7
    * - ``scan_*`` out
      - shift
      - 4465.0
-     - 9871.8
-     - 5406.8
+     - 9925.3
+     - 5460.3
      - 8.0
-     - 46.7
-     - -38.7
+     - 52.7
+     - -44.7
 
-The top's tree reaches the clock pin of ``u_rename`` 415.6 ps at SS and 247.8 ps at FF.
+The top's tree reaches the clock pin of ``u_rename`` 460.8 ps at SS and 277.5 ps at FF.
 
 .. end of the partition budget tables
 
@@ -904,7 +904,8 @@ These follow from the plan and from the state of the views.
 - The SRAMs have typical views only, so every timing figure that involves
   them rests on a 10% derate. They have no layout either, and their cells in
   the GDS are empty.
-- Flat timing of the delivered design (``make flat-eco``) has not been run
-  on the present top. The release run's
-  top passed it with +19.0 ps of setup at SS and +4.8 ps of hold at FF
-  (``runs/2026-12-24-release-1.0.rst``).
+- Flat timing of the delivered design (``make flat-eco``) on the present
+  top reads +10.1 ps of setup at SS and -2.8 ps of hold at FF, on two paths
+  into ``u_response.skid`` whose clocks arrive up to 147 ps after their
+  sources'. The miss is listed in ``signoff/pending`` and is not repaired
+  yet.
