@@ -264,9 +264,51 @@ The scan shift through all 56 chains of this top passes (``make -f
 flow/checks.mk check-scan-prf_top``), and so does the physical check (SLVT
 8.4% of the top's cells, 11.4% of all levels).
 
+Sign-off and flat timing
+------------------------
+
+``make signoff-prf_top SIGNOFF_FLAGS=--record`` on that top (``-j 8``)
+passed the function, equivalence, crossing, placement, grid, IR drop
+(1.35% VDD, 1.12% VSS), LVS and routing checks, met setup (+6.1 ps at SS in
+func), and missed three items::
+
+    FAIL  slack        28 of 30 items passed, 1044 s
+            fail hold/func/FF: -0.000664 ns (at least 0), u_response.store_count[0]$_SDFF_PN0_/QN to u_response.skid[2]$_DFF_P_/D; 1 of 29142 endpoints miss
+    FAIL  electrical   7 of 13 items passed, 1038 s
+            fail slew/func/SS: 4 pins over; worst clock_tap_gap3_pad_0/A 0.3671 ns (at most 0.32), clkbuf_0_u_writeback.gen_bank[1].u_write_gate.gated_clk_clone_4/A 0.3601 ns (at most 0.32)
+    FAIL  clocks       9 of 10 items passed, 2522 s
+            fail port_skew/func/SS/clk: 0.071421 ns (at most 0.0625), u_issue.in_dst_reg[0]$_DFF_P_/CLK at 0.5667, mean 0.6381; 43 of 3336 port registers over
+
+Flat timing reads the same hold miss a little worse, on two paths into
+``u_response.skid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup SS
+     - hold FF
+     - budgets broken
+   * - ``make flat``
+     - +9.1 ps
+     - -2.8 ps (2 endpoints, TNS -3.5 ps)
+     - 54
+   * - ``make flat-eco``
+     - +10.1 ps
+     - -2.8 ps (2 endpoints, TNS -3.5 ps)
+     - 51
+
+Every miss sits on the clock tree of this top: the registers of
+``u_response.skid`` are clocked up to 147 ps after their sources, the port
+registers spread over 71.4 ps, and the ECO stage's route of the whole top
+lengthened the clock nets of two clock taps and one write-register gate
+clone past the slew limit. They stand in ``signoff/pending``. The next
+step is a last ECO on the routed top (hold buffers into ``u_response.skid``,
+buffers on the three clock nets, and delay on the early port registers).
+
 Not checked
 -----------
 
-The top's sign-off, flat timing and hand-off had not finished when this
-record was last written. The hold miss and the clock slew pins above have
-no repair yet.
+The top's DRC and levels checks had not reported when this record was last
+written, and the hand-off timing comparison waits for the top's sign-off
+report.

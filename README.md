@@ -66,18 +66,25 @@ The design is not signed off, and release 1.0 is not declared.
   to no marker and read +9.7 ps of setup at SS (`scan_en` low) and -0.7 ps
   of hold at FF in the flow's own extracted timing, with 4 clock pins over
   the 320 ps slew limit (the worst 367.1 ps at `clock_tap_gap3_pad_0/A`);
-  63,908 cells. In that build the scan shift through all 56 chains of the
-  top and the physical check (outline, channels, SLVT 8.4% of the top's
-  cells and 11.4% of all levels, utilization) pass. The top's sign-off was
-  running at this landing. `make flat`, `make flat-eco` and the hand-off
-  have not finished on the present design. `signoff/pending` is empty,
-  since sign-off has not yet measured the present top.
+  63,908 cells. Its sign-off at `2af655f` (`signoff run --record`) found
+  setup met (+6.1 ps at SS), LVS, routing, IR drop (1.35% VDD, 1.12% VSS)
+  and every function check passing, and three misses: hold -0.66 ps at FF
+  on one endpoint (`u_response.skid[2]`), 4 clock pins over the slew limit
+  (worst 367.1 ps at `clock_tap_gap3_pad_0/A`) and port register skew of
+  71.4 ps against 62.5. Its DRC and levels checks had not reported at this
+  landing. Flat timing (`make flat`, `make flat-eco`) reads +9.1 and
+  +10.1 ps of setup at SS and -2.8 ps of hold at FF on two paths into
+  `u_response.skid`. The scan shift through all 56 chains of the top and
+  the physical check (outline, channels, SLVT 8.4% of the top's cells and
+  11.4% of all levels, utilization) pass. All of these misses stand in
+  `signoff/pending`, and a last ECO on the routed top is the next step.
 
 ## Targets and results
 
 Figures of the bank and the rename partition come from this build's
 sign-off runs at `3e904f3`, and the ECO bank's from its sign-off run at
-`d79d316` (`runs/signoff.csv`). The present top has not been measured.
+`d79d316` (`runs/signoff.csv`). The top's come from its sign-off run and
+flat timing on the final stage of `2af655f`, in this build area.
 Every timing and power figure rests on the SRAMs' typical-only views, so
 they are estimates.
 
@@ -89,11 +96,11 @@ they are estimates.
 | setup at SS, bank partition | 1.25 ns | +100.1 ps | sign-off, this build |
 | setup at SS, rename partition | 1.25 ns | +12.3 ps | sign-off, this build |
 | setup at SS, ECO bank | 1.25 ns | +75.7 ps | sign-off, this build |
-| setup at SS, top | 1.25 ns | not measured | top sign-off |
-| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank +8.6 ps; top not measured | sign-off |
-| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank 45.5 ps; top not measured | sign-off |
-| flat timing | every target under the budgets | not run on the present top | `make flat-eco` |
-| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank 0.46%; top not measured | sign-off |
+| setup at SS, top | 1.25 ns | +6.1 ps | top sign-off, `2af655f` |
+| hold at FF | no violation | bank +10.7 ps, rename +10.8 ps, ECO bank +8.6 ps; top -0.66 ps on 1 endpoint (pending) | sign-off |
+| port register skew | 62.5 ps (5% of the period) | bank 46.4 ps, rename 27.0 ps, ECO bank 45.5 ps; top 71.4 ps (pending) | sign-off |
+| flat timing | every target under the budgets | setup +10.1 ps, hold -2.8 ps at FF (pending); 51 partition budgets broken | `make flat-eco`, `2af655f` |
+| static IR drop | 3% per rail (2% top, 1% each partition) | bank 0.47%, rename 0.60%, ECO bank 0.46%; top 1.35% VDD, 1.12% VSS | sign-off |
 | cells, bank (planned 14,500) | limit 29,000 | 14,338 at synthesis, 24,793 placed | sign-off, this build |
 | cells, rename (planned 26,500) | limit 53,000 | 26,371 at synthesis, 26,671 placed | sign-off, this build |
 | cells, top (planned 30,000) | limit 60,000 | 36,526 at synthesis, 63,908 placed | top synthesis and final stage of `2af655f`, this build |
@@ -103,12 +110,11 @@ they are estimates.
 
 Open:
 
-- The present top's sign-off, `make flat`, `make flat-eco`, the hand-off
-  and its timing comparison, then a release run at one commit. The flow's
-  own timing of the final top reads -0.7 ps of hold at FF (from
-  `u_response.store_count[0]` to `u_response.skid[2]`, across 147 ps of
-  clock skew) and 4 clock pins over the slew limit, which need a last ECO
-  on the routed top.
+- The present top's three sign-off misses and its flat hold miss (above,
+  `signoff/pending`), all on the clock tree's skew or the clock wires of
+  the final route, need a last ECO on the routed top. Then its DRC and
+  levels checks, the hand-off timing comparison and a release run at one
+  commit.
 - The top's ECO stage now routes the whole top again after its repair, and
   that route lost 249 ps of the setup that the repair had reached on its
   estimate. The final stage's patch has to win it back.
