@@ -267,10 +267,11 @@ flow/checks.mk check-scan-prf_top``), and so does the physical check (SLVT
 Sign-off and flat timing
 ------------------------
 
-``make signoff-prf_top SIGNOFF_FLAGS=--record`` on that top (``-j 8``)
-passed the function, equivalence, crossing, placement, grid, IR drop
-(1.35% VDD, 1.12% VSS), LVS and routing checks, met setup (+6.1 ps at SS in
-func), and missed three items::
+``make signoff-prf_top SIGNOFF_FLAGS=--record`` on that top (``-j 8``, 2 h)
+gave SIGNOFF FAIL with 26 checks passed. It passed the function,
+equivalence, crossing, placement, grid, IR drop (1.35% VDD, 1.12% VSS),
+LVS, routing, DRC and levels checks, met setup (+6.1 ps at SS in func), and
+missed three items::
 
     FAIL  slack        28 of 30 items passed, 1044 s
             fail hold/func/FF: -0.000664 ns (at least 0), u_response.store_count[0]$_SDFF_PN0_/QN to u_response.skid[2]$_DFF_P_/D; 1 of 29142 endpoints miss
@@ -309,6 +310,6 @@ buffers on the three clock nets, and delay on the early port registers).
 Not checked
 -----------
 
-The top's DRC and levels checks had not reported when this record was last
-written, and the hand-off timing comparison waits for the top's sign-off
-report.
+The hand-off timing comparison (``make handoff-check``) ran after the
+top's sign-off, see below if it finished before this record was last
+written.

@@ -105,4 +105,4 @@ run,commit,level,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 2026-12-25 top ECO stage on the lanes with a global route of the changed nets,23ba0e2,prf_top,eco (failed),-18.0,-18,10.0,0,968,,,12 threads; as extracted -148.0 ps setup SS scan_en low and -17.5 ps hold FF with 1851 pins over 280 ps; repair on the placement estimate of 2969 changed nets (1718 new cells: repeaters and 78 hold buffers; 242 resized); their global route 1 min 15 s without overflow; detailed route 16709 then 988 violations after two passes, then DRT-1231 at a scan enable pin in the third; started again after clearing that net's wires: 17680 1968 1661 988 968 and 968 in every later pass to the 64th (543 shorts, most between a new net and a kept one, in the rows over the banks' north edges); eco.odb written with 968 markers at 03:22
 2026-12-26 top ECO stage with every wire taken off after the repair,25e6558,prf_top,eco,-267.0,-36644,-27.2,72,0,,,12 threads; repair as on 23ba0e2 (same figures); 64239 nets lose their wires; global route of all 65958 nets by resistance in 21 min 19 s with an overflow of 72 (M6 35; M4 25; M2 9); detailed route 1 h 32 min: 29157 3764 2439 67 7 6 6 0 (peak 30.5 GB); as extracted setup -267.0 ps SS scan_en low with 652 endpoints (worst behind u_rename/req_bank[4] at 85 fF) and hold -27.2 ps FF; 146 pins over the slew limit
 2026-12-26 top final stage with the patch's setup repair,2af655f,prf_top,gds,9.7,0,-0.7,,0,10493,63908,12 threads; from the ECO stage of 25e6558; swap pass 379 cells faster (no hold swaps; 6.4 min); patch (9.5 min): -231.2 ps SS scan_en low before it; 58 repeaters on 27 slew nets; setup repair to +11.0 ps on its estimate; 95 hold buffers at 35 input endpoints and 32 output ports and hold repair at 66 endpoints; one clock buffer left without a sink taken out; 434 nets changed and globally routed in 28 s; route 1294 97 48 4 4 0 (71.6 min); second swap 23 cells; flow figures: hold -0.7 ps FF from u_response.store_count[0] to u_response.skid[2] (147 ps of clock skew); 4 clock pins over the 320 ps slew limit (worst clock_tap_gap3_pad_0/A 367.1 ps); register skew 316.5 ps SS
-2026-12-26 top sign-off,2af655f,prf_top,gds,6.1,0,-0.66,,,10493,63908,signoff run -j 8 --record (DRC and levels still running at this row): slack FAIL hold -0.66 ps FF on 1 endpoint (u_response.store_count[0] to u_response.skid[2]); electrical FAIL 4 clock pins over 320 ps slew at SS (clock_tap_gap3_pad_0/A 367.1 ps); clocks FAIL port skew 71.4 ps (43 of 3336); ir 1.35% VDD 1.12% VSS; lvs routing bench mutants coverage equiv pass; make flat +9.1/-2.8 ps, make flat-eco +10.1/-2.8 ps (u_response.skid); scan 56 chains and physical checks pass
+2026-12-26 top sign-off,2af655f,prf_top,gds,6.1,0,-0.66,,0,10493,63908,signoff run -j 8 --record: SIGNOFF FAIL 26 passed (drc and levels among them); slack FAIL hold -0.66 ps FF on 1 endpoint (u_response.store_count[0] to u_response.skid[2]); electrical FAIL 4 clock pins over 320 ps slew at SS (clock_tap_gap3_pad_0/A 367.1 ps); clocks FAIL port skew 71.4 ps (43 of 3336); ir 1.35% VDD 1.12% VSS; lvs routing bench mutants coverage equiv pass; make flat +9.1/-2.8 ps, make flat-eco +10.1/-2.8 ps (u_response.skid); scan 56 chains and physical checks pass

@@ -52,18 +52,19 @@ prf_rename,synth_cells,26371
 prf_rename,timed_endpoints,14458
 prf_rename,wire_length_um,222392
 prf_top,bench_bank_accesses_per_cycle,4
+prf_top,bench_burst_latency_max,10
 prf_top,bench_cycles,4729
 prf_top,bench_operand_latency_max,10
 prf_top,bench_renames_per_cycle,1
-prf_top,cell_area_um2,8776.56
+prf_top,cell_area_um2,10493.5
 prf_top,core_area_um2,155066
 prf_top,die_area_um2,156111
 prf_top,excepted_endpoints,0
 prf_top,exceptions,2
-prf_top,hold_slack_ns,0.003653
+prf_top,hold_slack_ns,-0.000664
 prf_top,period_ns,1.25
-prf_top,power_mw,283.216
-prf_top,setup_slack_ns,0.019166
-prf_top,synth_cells,29936
-prf_top,timed_endpoints,49522
-prf_top,wire_length_um,1.28706e+06
+prf_top,power_mw,289.578
+prf_top,setup_slack_ns,0.006091
+prf_top,synth_cells,36521
+prf_top,timed_endpoints,62648
+prf_top,wire_length_um,1.4605e+06

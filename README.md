@@ -71,8 +71,8 @@ The design is not signed off, and release 1.0 is not declared.
   and every function check passing, and three misses: hold -0.66 ps at FF
   on one endpoint (`u_response.skid[2]`), 4 clock pins over the slew limit
   (worst 367.1 ps at `clock_tap_gap3_pad_0/A`) and port register skew of
-  71.4 ps against 62.5. Its DRC and levels checks had not reported at this
-  landing. Flat timing (`make flat`, `make flat-eco`) reads +9.1 and
+  71.4 ps against 62.5 (SIGNOFF FAIL, 26 passed, DRC and levels among
+  them; 289.6 mW). Flat timing (`make flat`, `make flat-eco`) reads +9.1 and
   +10.1 ps of setup at SS and -2.8 ps of hold at FF on two paths into
   `u_response.skid`. The scan shift through all 56 chains of the top and
   the physical check (outline, channels, SLVT 8.4% of the top's cells and
@@ -112,8 +112,8 @@ Open:
 
 - The present top's three sign-off misses and its flat hold miss (above,
   `signoff/pending`), all on the clock tree's skew or the clock wires of
-  the final route, need a last ECO on the routed top. Then its DRC and
-  levels checks, the hand-off timing comparison and a release run at one
+  the final route, need a last ECO on the routed top. Then the top's
+  sign-off again, the hand-off timing comparison and a release run at one
   commit.
 - The top's ECO stage now routes the whole top again after its repair, and
   that route lost 249 ps of the setup that the repair had reached on its
