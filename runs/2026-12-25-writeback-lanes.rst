@@ -310,6 +310,9 @@ buffers on the three clock nets, and delay on the early port registers).
 Not checked
 -----------
 
-The hand-off timing comparison (``make handoff-check``) ran after the
-top's sign-off, see below if it finished before this record was last
-written.
+No last ECO on the routed top has been written or run yet.
+
+The hand-off views of the three levels (``make handoff-collect``) matched
+sign-off within 2 ps in both modes at SS, TT and FF (``make
+handoff-check``: HANDOFF TIMING PASS for the scrub-on-read bank, the rename
+partition and this top).

@@ -74,8 +74,9 @@ The design is not signed off, and release 1.0 is not declared.
   71.4 ps against 62.5 (SIGNOFF FAIL, 26 passed, DRC and levels among
   them; 289.6 mW). Flat timing (`make flat`, `make flat-eco`) reads +9.1 and
   +10.1 ps of setup at SS and -2.8 ps of hold at FF on two paths into
-  `u_response.skid`. The scan shift through all 56 chains of the top and
-  the physical check (outline, channels, SLVT 8.4% of the top's cells and
+  `u_response.skid`. The hand-off views of every level match sign-off
+  within 2 ps (`make handoff-check`, the top's within 0.6 ps). The scan
+  shift through all 56 chains of the top and the physical check (outline, channels, SLVT 8.4% of the top's cells and
   11.4% of all levels, utilization) pass. All of these misses stand in
   `signoff/pending`, and a last ECO on the routed top is the next step.
 
@@ -113,8 +114,7 @@ Open:
 - The present top's three sign-off misses and its flat hold miss (above,
   `signoff/pending`), all on the clock tree's skew or the clock wires of
   the final route, need a last ECO on the routed top. Then the top's
-  sign-off again, the hand-off timing comparison and a release run at one
-  commit.
+  sign-off again and a release run at one commit.
 - The top's ECO stage now routes the whole top again after its repair, and
   that route lost 249 ps of the setup that the repair had reached on its
   estimate. The final stage's patch has to win it back.
