@@ -111,13 +111,11 @@ scrub-on-read bank's SDC with the clock period cut from 1,250 to 1,200 ps
 (``tests/cases/handoff_period.sed``), on a missing SPEF and on a missing
 sign-off report.
 
-In the build area of ``runs/2026-12-24-top-margins.rst`` (partitions of
-``9085359``, top final stage of ``ae69c20``) the check passed against whole
-sign-off runs (SIGNOFF PASS) in both modes at SS, TT and FF, within 0.21 ps
-for the scrub-on-read bank, 0.49 ps for the rename partition and 0.75 ps for
-the top. That top held the frozen bank and an earlier writeback path. The
-present top has not been checked yet, and its run will replace the top's
-figure.
+On the top whose final stage ran at ``2af655f``
+(``runs/2026-12-25-writeback-lanes.rst``) the check passed against whole
+sign-off runs in both modes at SS, TT and FF, within 0.57 ps for the
+scrub-on-read bank, 0.39 ps for the rename partition and 0.59 ps for the
+top. That top's own sign-off still has three misses (``signoff/pending``).
 
 Clocks and modes
 ----------------
